@@ -1,0 +1,489 @@
+Istres-DRS interface
+====================
+
+The Istres-DRS is one chip with 64 pads: 50 signals, five core supply pairs and
+two I/O supply pairs. Everything at the pads runs from the 115.2 MHz core clock
+``clk``, except the SPI port, which has its own clock. This note gives what can
+be seen at the pads and through the registers, fully enough to verify the chip
+from. Times in core cycles are periods of ``clk`` (8.6806 ns).
+
+Pads
+----
+
+Inputs use ``sg13g2_IOPadIn``; outputs use ``sg13g2_IOPadOut16mA``. The order is
+given along each edge, west to east on the north and south edges and south to
+north on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - order
+   * - west
+     - ``adc_sdata[0]``, ``adc_sdata[1]``, ``adc_sdata[2]``, ``adc_sdata[3]``,
+       ``adc_bclk``, IOVDD, VDD, VSS, IOVSS, ``adc_fsync``, ``adc_sdata[4]``,
+       ``adc_sdata[5]``, ``adc_sdata[6]``, ``adc_sdata[7]``
+   * - east
+     - ``out_data[0]`` to ``out_data[7]``, ``out_valid``, ``out_sync``, IOVDD,
+       VDD, VSS, IOVSS, ``out_clk``, ``out_data[8]`` to ``out_data[15]``
+   * - north
+     - ``spi_sclk``, ``spi_cs_n``, VDD, VSS, ``spi_mosi``, ``spi_miso``, VDD,
+       VSS, ``lock``, ``irq``
+   * - south
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[3]``, VDD, VSS, ``bist_start``, ``scan_out[0]`` to
+       ``scan_out[3]``, ``bist_done``, ``bist_fail``
+
+.. list-table:: Signal ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - own
+     - core clock, 115.2 MHz in operation and BIST, at most 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - async
+     - reset, active low
+   * - ``adc_sdata[7:0]``
+     - in
+     - ``adc_bclk``
+     - TDM lanes, four 16-bit channels each
+   * - ``adc_bclk``
+     - out
+     - ``clk``/16
+     - ADC bit clock, 7.2 MHz
+   * - ``adc_fsync``
+     - out
+     - ``clk``/16
+     - ADC frame sync, one bit period per frame
+   * - ``out_data[15:0]``
+     - out
+     - ``out_clk``
+     - output word, two's complement
+   * - ``out_clk``
+     - out
+     - ``clk``/4
+     - forwarded clock, 28.8 MHz
+   * - ``out_valid``
+     - out
+     - ``out_clk``
+     - ``out_data`` holds a word
+   * - ``out_sync``
+     - out
+     - ``out_clk``
+     - the word is channel 0's
+   * - ``spi_sclk``
+     - in
+     - own
+     - SPI clock, at most 10 MHz, asynchronous to ``clk``
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - SPI select, active low
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI data out, driven low outside read data
+   * - ``lock``
+     - out
+     - ``out_clk``
+     - the rate loop is locked
+   * - ``irq``
+     - out
+     - ``clk``
+     - interrupt, active high, level
+   * - ``test_mode``
+     - in
+     - static
+     - scan test; 0 in operation
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - scan shift enable; 0 in operation
+   * - ``scan_in[3:0]``
+     - in
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - ``clk``
+     - scan chain outputs
+   * - ``bist_start``
+     - in
+     - async
+     - a rising edge starts the memory BIST
+   * - ``bist_done``
+     - out
+     - ``clk``
+     - the BIST has finished
+   * - ``bist_fail``
+     - out
+     - ``clk``
+     - the BIST found a fault in some macro
+
+ADC lanes
+---------
+
+A frame is 1,200 core cycles, or 75 bit periods of 16 cycles. ``adc_bclk``
+falls at the start of each bit period and rises 8 cycles later. ``adc_fsync``
+is high for the last bit period of a frame (bit 74), so the ADC sees it at the
+rising edge of ``adc_bclk`` in that period, and sends the MSB of slot 0 from the
+next falling edge on. The ADC drives each bit after a falling edge of
+``adc_bclk``, and the chip samples the lanes two core cycles after the edge
+that drives ``adc_bclk`` low, which leaves 17.4 ns for the pads and the ADC's
+3.5 ns.
+
+Lane ``l`` carries channel ``4l + s`` in slot ``s`` (0 to 3), in bits ``16s``
+to ``16s + 15`` of the frame, MSB first. Bits 64 to 74 are ignored. Samples are
+16-bit two's complement. The clocks run from the end of reset, whether or not
+the datapath runs.
+
+Output bus
+----------
+
+``out_clk`` is ``clk``/4 and has a fixed phase relative to the frame. The chip
+changes ``out_data``, ``out_valid`` and ``out_sync`` after a falling edge of
+``out_clk``; the receiver samples them at the rising edge. A word is valid for
+exactly one ``out_clk`` period, and at most one word is sent per period.
+
+Each frame gives one word per channel, 32 in all, in arrival order: slot 0
+(channels 0, 4, ..., 28), then slot 1 (channels 1, 5, ..., 29), and so on.
+``out_sync`` is high with channel 0's word. The eight words of a slot follow
+the slot's last bit within the latency limit below. Between words, and while
+the datapath is stopped, ``out_valid`` and ``out_sync`` are low and
+``out_data`` is 0.
+
+Latency is at most 20 core cycles from the ``adc_bclk`` falling edge that
+starts the last bit of channel 0 (bit 15) to the ``out_clk`` rising edge that
+samples channel 0's word. The longest gap between two complete 32-word frames
+is 1,200 core cycles.
+
+Output word
+^^^^^^^^^^^
+
+The words are the input channels retimed by the resampling ratio ``R`` (input
+samples per output sample, Q2.30, 1.0 is ``0x4000_0000``). Each frame ``t``
+has a lag ``L`` (0 to 240) and a 30-bit phase ``f``. Before frame ``t + 1``
+they step as follows, with ``c`` the integer part of ``f + R`` (0, 1 or 2)::
+
+   f <- (f + R) mod 2^30
+   L <- L + 1 - c
+
+If the new ``L`` would be below 0 or above 240, ``L`` is set to the
+``LAG_CENTRE`` register instead, and ``STATUS.SLIP`` is set. The phase index
+``p`` is ``f[29:23]``. The word of channel ``c`` in frame ``t`` is::
+
+   acc  = sum over n = 0..15 of x[t - L - n] * h[p][n]
+   word = saturate16((acc + 2^14) >> 15)
+
+with ``x`` the channel's samples (0 before the first frame of a run), ``h`` the
+16-bit coefficients of phase ``p`` in Q1.15, and the shift arithmetic. At the
+start of a run ``L`` is ``LAG_CENTRE``, ``f`` is 0 and ``R`` is
+``RATIO_INIT``; ``R`` then follows the rate loop.
+
+SPI port
+--------
+
+The SPI port is a slave in mode 0: the host changes ``spi_mosi`` after falling
+edges of ``spi_sclk``, and both sides sample at rising edges. ``spi_sclk`` is
+low while ``spi_cs_n`` falls and rises. A frame is 32 bits, MSB first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - from host
+     - from chip
+   * - 31
+     - 1 read, 0 write
+     - 0
+   * - 30:24
+     - register address
+     - 0
+   * - 23:16
+     - ignored (turnaround)
+     - 0
+   * - 15:0
+     - write data, or ignored
+     - read data, or 0
+
+A write takes effect after the 32nd rising edge; a frame with fewer than 32
+rising edges before ``spi_cs_n`` rises is ignored. Read data is the register's
+value some time after the eighth rising edge and before the 16th. The chip
+drives bit 15 of it after the 16th falling edge, so the turnaround byte gives
+the core eight ``spi_sclk`` periods to answer. ``spi_cs_n`` must stay high for
+at least 100 ns between frames.
+
+Registers
+---------
+
+Addresses are 7 bits and registers 16 bits. Unlisted addresses read 0 and
+ignore writes. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0xD5A1
+     - chip identification
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0000
+     - bit 0 ``RUN``, bit 1 ``LOOP_ENABLE``
+   * - 0x02
+     - ``STATUS``
+     - R, W1C
+     - 0x0000
+     - bit 0 ``LOCK``, bit 1 ``SLIP`` (sticky), bit 2 ``WRITE_ERROR``
+       (sticky), bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``, bit 5 ``CLEARING``,
+       bit 6 ``ACTIVE``, bit 7 ``MEM_BUSY``
+   * - 0x03
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000
+     - bit 1 ``SLIP``, bit 2 ``WRITE_ERROR``, bit 3 ``BIST_DONE``
+   * - 0x04
+     - ``RATIO_INIT_HIGH``
+     - RW
+     - 0x4000
+     - bits 31:16 of the starting ratio
+   * - 0x05
+     - ``RATIO_INIT_LOW``
+     - RW
+     - 0x0000
+     - bits 15:0 of the starting ratio
+   * - 0x06
+     - ``RATIO_HIGH``
+     - R
+     - 0x4000
+     - bits 31:16 of the ratio; a read copies bits 15:0 into ``RATIO_LOW``
+   * - 0x07
+     - ``RATIO_LOW``
+     - R
+     - 0x0000
+     - bits 15:0 of the ratio, as copied by the last read of ``RATIO_HIGH``
+   * - 0x08
+     - ``LOOP_GAIN``
+     - RW
+     - 0x0003
+     - bits 3:0, the loop filter's shift (see Rate loop)
+   * - 0x09
+     - ``LOCK_TOLERANCE``
+     - RW
+     - see Rate loop
+     - largest error inside lock
+   * - 0x0A
+     - ``LOCK_COUNT``
+     - RW
+     - 0x0004
+     - bits 7:0, blocks inside tolerance before lock
+   * - 0x0B
+     - ``POWER_THRESHOLD``
+     - RW
+     - see Rate loop
+     - least peak power of a valid block
+   * - 0x0C
+     - ``DRIFT_SCALE``
+     - RW
+     - see Rate loop
+     - time scale per bin of drift
+   * - 0x0D
+     - ``LAG_CENTRE``
+     - RW
+     - 0x0078
+     - bits 7:0, the starting and re-centred lag (at most 240)
+   * - 0x0E
+     - ``LAG``
+     - R
+     - 0x0078
+     - bits 7:0 ``L``, bits 14:8 phase index ``p``
+   * - 0x0F
+     - ``PEAK``
+     - R
+     - 0x0000
+     - bits 4:0 peak bin, bits 15:8 fraction of the last valid block
+   * - 0x10
+     - ``MEM_ADDRESS``
+     - RW
+     - 0x0000
+     - bits 8:0 word address, bits 13:12 memory window
+   * - 0x11
+     - ``MEM_COMMAND``
+     - W, R
+     - 0x0000
+     - write 1 to read a word, 2 to write one; reads bit 0 ``MEM_BUSY``
+   * - 0x12 to 0x15
+     - ``MEM_DATA0`` to ``MEM_DATA3``
+     - RW
+     - 0x0000
+     - bits 15:0 to 63:48 of the word
+   * - 0x16
+     - ``BIST_RESULT``
+     - R
+     - 0x0000
+     - bits 9:0, a failing macro each (see Memory BIST)
+   * - 0x17
+     - ``RESIDUAL``
+     - R
+     - 0x0000
+     - error of the last block (see Rate loop)
+
+``irq`` is high while any ``STATUS`` bit 1, 2 or 3 is set together with its
+``IRQ_ENABLE`` bit. Writing 1 to ``STATUS`` bit 1 or 2 clears it.
+
+Starting and stopping
+^^^^^^^^^^^^^^^^^^^^^
+
+``RUN`` is 0 after reset. While it is 0 the datapath is idle, ``out_valid``
+stays low and the host loads the replica and coefficients. Setting ``RUN``
+clears the history and bin-state memories (512 core cycles, ``CLEARING``),
+loads ``RATIO_INIT``, ``LAG_CENTRE`` and a zero phase, and restarts the rate
+loop. Capture then starts at the next frame, the first of the run (``t`` = 0,
+``ACTIVE``). Clearing ``RUN`` stops capture at the next frame start, after the
+32 words of the frame in progress. ``RATIO_INIT`` and ``LAG_CENTRE`` are read
+only at the start of a run.
+
+Memory windows
+^^^^^^^^^^^^^^
+
+The host reaches the memories by ``MEM_ADDRESS``, ``MEM_DATA*`` and
+``MEM_COMMAND``. A command sets ``MEM_BUSY`` until it completes, which takes a
+free cycle of the macro, at most 1,200 core cycles later and usually a few.
+``MEM_ADDRESS`` then steps by one (modulo 512, in the same window). Read data
+lands in ``MEM_DATA*``. A command written while ``MEM_BUSY`` is set is ignored
+and sets ``WRITE_ERROR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - memory
+     - address
+     - word
+     - writes
+   * - 0
+     - replica
+     - sweep index
+     - bits 31:16 I, bits 15:0 Q, Q1.15
+     - only while ``RUN``, ``CLEARING`` and ``ACTIVE`` are 0
+   * - 1
+     - coefficients
+     - ``{p, g}``, phase and tap group
+     - bits 63:48 tap ``4g``, 47:32 tap ``4g+1``, 31:16 tap ``4g+2``,
+       15:0 tap ``4g+3``, Q1.15
+     - only while ``RUN``, ``CLEARING`` and ``ACTIVE`` are 0
+   * - 2
+     - bin state of even bins
+     - ``{channel, k[4:1]}``
+     - bits 47:24 I, bits 23:0 Q
+     - never
+   * - 3
+     - bin state of odd bins
+     - ``{channel, k[4:1]}``
+     - as window 2
+     - never
+
+A refused write changes no memory and sets ``WRITE_ERROR``. The replica and
+coefficients are refused while the datapath runs because a replica word
+changed between a sample's entering and leaving reads leaves a residue in every
+bin, and a phase rewritten over several frames mixes two filters. The
+memories keep their contents through ``rst_n``, not through the BIST.
+
+Where requests meet
+^^^^^^^^^^^^^^^^^^^
+
+- Host and datapath on one macro: the datapath has priority, and the host waits
+  for a free cycle. A read of the bin state while running returns the word
+  before or after that frame's update; which one is not specified.
+- Two SPI writes to one register: the later frame wins, since frames are
+  serial.
+- A write to ``STATUS`` in the cycle in which the core sets a sticky bit: the
+  bit stays set.
+- ``RUN`` set while a memory command is pending: the command completes first
+  if it was accepted; a write accepted before ``RUN`` rose is never refused.
+- ``bist_start`` while the datapath runs: the BIST takes every macro at once
+  and halts the datapath, whatever it was doing.
+
+Rate loop
+---------
+
+The rate loop settles one resampling ratio from the beat-frequency peak of all
+channels. Its register fields are given in the specification's rate-loop
+section.
+
+Memory BIST
+-----------
+
+A rising edge on ``bist_start`` (synchronized inside) runs March C- on all ten
+macros at once, both ports of the two-port macros, at the full clock. The run
+takes 5,120 core cycles plus a few. The datapath halts, ``RUN`` is ignored, and
+the memories are left with test patterns; only ``rst_n`` restarts the datapath.
+``bist_done`` rises at the end and stays high until reset; ``bist_fail`` rises
+with it if any read differed. ``BIST_RESULT`` bits are: 0 to 3 history SRAMs
+0 to 3, 4 replica, 5 to 8 bin state (even high, even low, odd high, odd low),
+9 coefficients.
+
+Resets
+------
+
+There is one reset pin. ``rst_n`` low must last at least 8 core cycles with
+``clk`` running. It asserts asynchronously in the core and releases two cycles
+after its rising edge. The memory enables are cleared synchronously, so a
+write in progress either completes or does not happen, and the replica and
+coefficients survive a reset. Every register returns to its reset value, the
+datapath stops, and ``bist_done`` and ``bist_fail`` clear.
+
+The SPI logic is held in reset while ``spi_cs_n`` is high, and a frame counts
+only if the core had seen ``spi_cs_n`` high after the end of ``rst_n`` before
+the frame's first rising edge of ``spi_sclk``. So a frame in progress when
+``rst_n`` ends is ignored whole, never shifted. The first frame after reset
+may start with a falling edge of ``spi_cs_n`` 100 ns after ``rst_n`` rises.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+   * - func
+     - 0
+     - 0
+     - 115.2 MHz
+   * - bist
+     - 0
+     - 0
+     - 115.2 MHz, BIST running
+   * - shift
+     - 1
+     - 1
+     - at most 25 MHz
+   * - capture
+     - 1
+     - 0
+     - at most 25 MHz
+
+With ``test_mode`` high, the core resets follow ``rst_n`` directly and the SPI
+logic is clocked by ``clk``, so every flip-flop is on one scan clock. The four
+chains run from ``scan_in[i]`` to ``scan_out[i]``. Scan patterns leave the
+chip in an unknown state: apply ``rst_n`` with ``test_mode`` low afterwards.
