@@ -216,8 +216,10 @@ low while ``spi_cs_n`` falls and rises. A frame is 32 bits, MSB first:
      - write data, or ignored
      - read data, or 0
 
-A write takes effect after the 32nd rising edge; a frame with fewer than 32
-rising edges before ``spi_cs_n`` rises is ignored. Read data is the register's
+A write takes effect after the 32nd rising edge; a write frame with fewer than
+32 rising edges before ``spi_cs_n`` rises is ignored. A read frame cut short
+after its eighth rising edge has still read the register, which matters only
+for the copy that a read of ``RATIO_HIGH`` makes. Read data is the register's
 value some time after the eighth rising edge and before the 16th. The chip
 drives bit 15 of it after the 16th falling edge, so the turnaround byte gives
 the core eight ``spi_sclk`` periods to answer. ``spi_cs_n`` must stay high for

@@ -1,0 +1,204 @@
+Istres-DRS design review
+========================
+
+Before the RTL, the specification was worked through with concrete cases:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Cases
+R1 to R12 came from that pass and R13 to R17 from a second reading after the
+first fixes. The fixes below are now part of the specification.
+
+A serious case breaks the function or a limit in ordinary operation. A
+moderate one breaks it in a corner case, a mode or a margin, or is a decision
+to keep the specification as it stands.
+
+Bench runs are named as they are selected on the bench's command line, and
+model tests as they stand in the reference model's tests. A cover marked
+pending does not exist yet. For a bench run that means the run is not written
+yet. For timing and sign-off it means the layout stage that it needs has not
+been reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The ADC lanes cannot be sampled one cycle after the edge that drives
+       ``adc_bclk`` low. Flip-flop, output pad at 5 pF, the ADC's 3.5 ns,
+       input pad, setup and uncertainty take about 8.7 ns of the 8.68 ns
+       period before derates.
+     - serious
+     - The lane registers sample in the second cycle after that edge, with a
+       multicycle of 2 for setup and 1 for hold from ``adc_bclk`` and an
+       assertion on the enable phase. Latency grows by one cycle.
+     - timing mode func at slow and fast (pending: needs a layout); bench
+       capture, with the assertion in ``u_capture`` (pending)
+   * - R2
+     - With damping in the bins but a plain leaving term, a tone on a bin
+       centre decays. At ``rho`` = 1 - 2^-14 on bin 5, ``|S|`` falls from 254
+       at frame 256 to 7 at frame 60,000.
+     - serious
+     - The leaving term is scaled by ``rho^256``, with ``rho`` folded into the
+       twiddles.
+     - model test_steady_tone_keeps_bin_power (100,000 frames); bench
+       workload, bit for bit against the model (pending)
+   * - R3
+     - A replica word written while the datapath runs leaves a residue in all
+       32 bins of all 32 channels. A reload in flight gave a residue of 218
+       against a true peak of 128, and a coefficient phase rewritten over
+       three frames mixes two filters.
+     - serious
+     - A ``RUN`` bit, 0 after reset. Replica and coefficient writes are
+       refused while it runs, with a sticky ``WRITE_ERROR``. Setting it clears
+       history and bin state and starts capture at the next frame.
+     - bench memory (refused write, flag, unchanged outputs, restart with a
+       new sweep) (pending)
+   * - R4
+     - A parabola on plain bin power reads a tone at bin ``k`` + 0.1 as 0.001
+       bin off. The drift gain runs from 0.03 at 0.1 bin offset to 8.8 at
+       0.5, and bins 0 and 31 have no neighbour.
+     - serious
+     - Hann-weighted bins, a parabola on ``log2`` of the summed power, and a
+       peak search over bins 2 to 29.
+     - model test_drift_gain (offsets 0, 0.25, 0.5 within about 0.8 to 1.1);
+       bench workload (pending)
+   * - R5
+     - With noise only, the block drift has about 13 bins rms and the loop
+       walks the ratio to its clamp. An all-zero input gives a zero divisor.
+     - serious
+     - A block below the power threshold, with a divisor that is not positive,
+       or with its peak at a search edge gives a zero error. The divider's
+       result for a zero divisor is specified.
+     - model test_all_zero_input_holds_ratio,
+       test_noise_only_holds_ratio and
+       test_tone_at_search_edge_gives_zero_residual; bench nosignal
+       (pending)
+   * - R6
+     - If the lag follows the accumulator's integer part, at a ratio of 1 it
+       runs from 120 to 241 in 121 frames and the bank slips every 1.26 ms.
+     - moderate
+     - The ratio is input samples per output sample, and ``L <- L + 1 - c``
+       with ``c`` the accumulator's carry.
+     - model test_lag_and_phase_stand_still_at_one and
+       test_lag_and_phase_at_one_plus_2_to_minus_10; bench still (ratio 1
+       and 1 + 2^-10); bench slip; bench lagzero (bench runs pending)
+   * - R7
+     - Sign-off judges IR drop at the tracking workload by default, but the
+       BIST draws about 61 mW of macro power against 14 mW, much of it at the
+       core centre.
+     - moderate
+     - The IR check uses the larger of the tracking and BIST runs, in its own
+       mode, at 1.6%. Current density is read from that run scaled by 1.25,
+       and power is reported for both runs.
+     - full sign-off run and runs/ record with both power figures (pending:
+       needs the routed layout)
+   * - R8
+     - SRAM inputs miss hold by about 0.72 ns at slow and 0.26 ns at fast
+       with equal clocks, on about 1,060 driven inputs.
+     - moderate
+     - SRAM clock pins early on the tree within the skew target, delay cells
+       at the pin edges budgeted in the area, unused inputs tied to
+       constants.
+     - hold in modes func and bist at slow and fast after the tree and after
+       routing, with the hold cell count in runs/ (pending: needs the clock
+       tree)
+   * - R9
+     - An asynchronous clear can change an SRAM input inside its sampling
+       window. A reset 0.8 ns after the clock edge of an SPI write can write
+       another word, and a reset during BIST drops ``BIST_EN`` mid-cycle.
+     - moderate
+     - No reset on the address, data and mask flip-flops. Enables clear at a
+       clock edge, and ``BIST_EN`` at least one cycle after ``BIST_MEN``. The
+       minimum reset length covers the sequence.
+     - bench resets (``rst_n`` at each cycle offset of a replica write, then
+       every word read back) (pending)
+   * - R10
+     - ``rst_n`` released while ``spi_cs_n`` is low frees the SPI logic at any
+       point of the ``spi_sclk`` period, so the bit counter can start
+       mid-frame and decode a command.
+     - moderate
+     - The SPI logic is gated by ``spi_cs_n`` high and by the core-domain
+       ``armed`` flag, set once ``spi_cs_n`` has been seen high after reset.
+       R16 completes this fix.
+     - bench resets (release at every bit of a frame) (pending)
+   * - R11
+     - A 5 pF load exceeds the 2.1 pF max_capacitance of the 16 mA output
+       pad, so the electrical check fails on all outputs.
+     - moderate
+     - None. 5 pF is the board's load. Each output pad's outside pin is held
+       to the range of its delay tables (15 pF) instead, and budgets use the
+       slow-corner pad delays.
+     - electrical check of the full sign-off run (pending: needs the routed
+       layout)
+   * - R12
+     - The sign-off size limit of 60,000 cells passes up to 90,000, three
+       times the 30,000-cell estimate.
+     - moderate
+     - None to the limit, which is a ceiling because synthesis settings alone
+       move the count by half. ``COLUMNS`` is set to come nearest 30,000
+       scan-inserted logic cells by our own count.
+     - cell count and ``COLUMNS`` choice in runs/ (pending: first synthesis of
+       the whole RTL)
+   * - R13
+     - The loop integrated an open-loop measurement. With a steady +100 ppm
+       time scale and gain 1/8 the ratio passed the right value after 8
+       blocks and ran on to the clamp, so lock could never assert.
+     - serious
+     - The integrator and the lock test take ``e = m - (R - 1)``, and ``e`` is
+       0 for an invalid block.
+     - model test_loop_settles_to_the_time_scale; bench workload (lock and
+       ratio per block) (pending)
+   * - R14
+     - A steady time scale moves the beat peak to the search edge (0.01 bin
+       per block takes bin 16 to 29 in 1,300 blocks, 0.43 s). Each later block
+       had a zero error inside tolerance, so lock stayed high on a frozen
+       ratio.
+     - moderate
+     - An invalid block holds the ratio and clears lock. Re-centring the peak
+       by shifting the replica index needs the chirp slope and is not built.
+       It stays open as a known limitation.
+     - model test_tone_at_search_edge_gives_zero_residual; bench
+       nosignal (pending)
+   * - R15
+     - An asynchronous ``rst_n`` edge just before a ``clk`` edge could clear
+       some upstream address bits of a replica write while the request still
+       read 1, so the SRAM pin flip-flops wrote a wrong word (``0x100`` for
+       ``0x155``).
+     - moderate
+     - Registers that drive SRAM request inputs reset synchronously from
+       ``sync_rst_n``, whose assertion is synchronous too.
+     - bench resets (reset at each cycle offset of a replica write, then every
+       word read back) (pending); the synchronous reset paths are timed in
+       all modes (pending: needs a layout)
+   * - R16
+     - ``armed`` could rise 17.4 ns after ``spi_cs_n`` fell, after the first
+       ``spi_sclk`` rising edge (10 ns later at 10 MHz), so the frame was taken
+       shifted by one bit.
+     - moderate
+     - ``armed`` is sampled at the frame's first rising edge into a
+       frame-valid flag, and the bit counter is reset by ``spi_cs_n`` alone.
+     - bench resets (release at every bit of a frame) (pending)
+   * - R17
+     - No timing mode covered scan capture, where SPI and core flip-flops
+       share ``clk`` through the test mux, so a direct SPI-to-synchronizer
+       path could fail hold.
+     - moderate
+     - A fourth timing mode, capture (``test_mode`` 1, ``scan_en`` 0,
+       ``clk`` 40 ns), times the SPI-to-core paths as ordinary paths.
+     - timing mode capture at slow and fast (pending: needs the capture
+       constraints and a layout)
+
+The first pass found these parts of the specification sound:
+
+- macro sizes and row widths against a 1.88 mm core at 53% utilization
+- the SRAM read path, with more than 1 ns of margin
+- the 1,024-of-1,200-cycle sliding-DFT schedule with no same-address access,
+  and the read before write returning ``x[t-256]``
+- the 64-pad count and the length of the east edge
+- the output bus and lock budgets against ``out_clk``
+- the 2% / 1.25 = 1.6% translation of the IR limit
+- a clock insertion near 2.6 ns

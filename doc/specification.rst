@@ -1,0 +1,829 @@
+Istres-DRS specification
+========================
+
+The Istres-DRS is a 32-channel block-Doppler resampler for a subsea telemetry
+receiver, built as one chip in IHP SG13G2 with a 64-pad ring and ten SRAMs. It
+captures eight TDM ADC lanes, dechirps each channel against a stored chirp
+replica, tracks 32 beat-frequency bins per channel with one sliding-DFT lane,
+turns the drift of the power peak into one resampling ratio, and retimes all
+channels with a 128-phase, 16-tap polyphase bank. Everything runs from one
+115.2 MHz core clock, 1,200 cycles per 96 kSPS sample frame.
+
+The pads, ports and registers are specified in the interface specification.
+The arithmetic of the tracking datapath, with its word lengths and rounding, is
+given in the datapath description and its reference model.
+
+Design
+------
+
+We build one flat level, ``drs_chip``: the pad ring, all logic and the ten
+SRAMs in one database. At about 30,000 cells a hardened core partition gains
+nothing, and a flat level gives one clock tree from the clock pad and a true
+pad-to-cell IR analysis. The whole IR budget therefore belongs to this level.
+The core logic is ``drs_core`` (instance ``u_core``). Its units are listed
+below, one module per file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+     - contains
+   * - clocks and resets
+     - ``drs_clock_reset``
+     - ``u_clock_reset``
+     - reset synchronizers, test-mode bypass, SPI clock mux
+   * - frame timebase
+     - ``drs_timebase``
+     - ``u_timebase``
+     - frame counter 0 to 1,199, bit strobes, ``adc_bclk``, ``adc_fsync``,
+       run and clear sequence
+   * - capture
+     - ``drs_capture``
+     - ``u_capture``
+     - eight lane deserializers and the sample holding registers
+   * - history
+     - ``drs_history``
+     - ``u_history``
+     - four history SRAMs and their read and write schedule
+   * - dechirp
+     - ``drs_dechirp``
+     - ``u_dechirp``
+     - replica SRAM, entering and leaving products, difference ``d``
+   * - sliding DFT
+     - ``drs_sliding_dft``
+     - ``u_sliding_dft``
+     - four bin-state SRAMs, twiddle table, rotator pipeline
+   * - rate loop
+     - ``drs_rate_loop``
+     - ``u_rate_loop``
+     - bin power, peak search and fit, drift, loop filter, lock
+   * - polyphase bank
+     - ``drs_polyphase_bank``
+     - ``u_polyphase_bank``
+     - coefficient SRAM, phase accumulator, lag, window buffer,
+       ``COLUMNS`` instances of ``drs_mac_column``
+   * - output
+     - ``drs_output``
+     - ``u_output``
+     - output words, ``out_clk``, ``out_valid``, ``out_sync``
+   * - SPI slave
+     - ``drs_spi_slave``
+     - ``u_spi_slave``
+     - SPI shift logic in the SPI clock domain
+   * - registers
+     - ``drs_registers``
+     - ``u_registers``
+     - register file, SPI crossing, memory window engine, ``armed`` flag
+   * - memory BIST
+     - ``drs_memory_bist``
+     - ``u_memory_bist``
+     - March C- sequencer for all ten macros
+
+SRAMs, clock gates and synchronizers are reached only through wrappers
+(``drs_sram_1p512x64``, ``drs_sram_1p512x32``, ``drs_sram_2p512x32``,
+``drs_sram_2p512x16``, ``drs_clock_gate`` on ``sg13g2_slgcp_1``,
+``drs_synchronizer``, ``drs_reset_synchronizer``). Each SRAM wrapper registers
+each macro input and captures each macro output in a flip-flop, and holds the
+BIST collar. The macro inside each wrapper is ``u_macro``.
+
+Data flow
+^^^^^^^^^
+
+Samples flow through the units in this order:
+
+- ``u_capture`` deserializes the eight lanes and hands a slot of eight samples
+  (one per lane) to the history when the slot's last bit is in.
+- ``u_history`` reads the word that the new sample will go into, which returns
+  the sample leaving the 256-sample window, and then writes the new sample with
+  the bit mask. The pair (entering, leaving) goes to the dechirp for each
+  channel.
+- ``u_dechirp`` forms ``d = y[t] - rho^256 y[t-256]`` with ``y = x r``, using
+  two replica words per frame (``r[t mod 512]`` and ``r[(t-256) mod 512]``)
+  common to all channels. The factor ``rho^256`` matches the damping of the
+  bins, because without it a tone on a bin centre decays to zero.
+- ``u_sliding_dft`` updates one bin per cycle, ``S <- rho W_k (S + d)`` with
+  ``W_k = exp(j 2 pi k / 256)`` for ``k`` = 0 to 31. The damping ``rho`` is
+  folded into the twiddle table so that round-off cannot accumulate.
+- ``u_rate_loop`` receives the bins in order and settles the ratio ``R``
+  (see Rate loop below).
+- ``u_polyphase_bank`` steps the phase and the lag once per frame, reads the
+  16 coefficients of the frame's phase into registers, fetches each channel's
+  16-sample window from the history SRAMs and runs the MAC columns.
+- ``u_output`` sends one saturated word per channel per frame on the
+  forwarded-clock bus.
+
+The phase, lag and output word arithmetic is the interface specification's,
+section Output word.
+
+Frame schedule
+--------------
+
+A frame is 75 bit periods of 16 core cycles. Lane ``l`` carries channel
+``4l + s`` in slot ``s``, so a slot completes for eight channels at once and
+slots complete 256 cycles apart. The units therefore work in four bursts per
+frame, one per slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - per slot
+     - per frame
+   * - capture, bit 15 of slot 0 starts at frame cycle 240
+     - 8 samples
+     - 32 samples
+   * - history read before write
+     - 8 word reads, 8 masked writes
+     - 32 of each
+   * - dechirp products
+     - 16, on one complex-by-real multiplier pair
+     - 64, and 2 replica reads
+   * - sliding-DFT updates
+     - 8 x 32 = 256 cycles
+     - 1,024 of 1,200 cycles
+   * - polyphase MACs
+     - 8 channels x 16/``COLUMNS`` cycles
+     - 512/``COLUMNS`` cycles, 4 coefficient word reads
+   * - output words
+     - 8, one per ``out_clk`` period at most
+     - 32
+
+Each (channel, bin) of the bin state is read and written exactly once per
+frame, and the bank is selected by ``k[0]`` so that updates alternate banks.
+The two-port bin-state macros therefore do not see a read and a write of one
+address close together. The lane does not stall and leaves 176 cycles of each
+frame idle.
+
+The ADC drives each bit after a falling edge of ``adc_bclk``. The lane
+registers sample in the second core cycle after the clock edge that drives
+``adc_bclk`` low, because one cycle is too short at the slow corner (see Timing
+budgets). A bench assertion in ``u_capture`` checks that enable phase.
+
+A ``RUN`` bit starts and stops the datapath. While it is 0 the host loads the
+replica and coefficients. Setting it clears the history and bin state in 512
+cycles (``clearing``), and ``active`` rises at the next frame start with frame
+index ``t`` = 0. Replica and coefficient writes are refused while ``RUN``,
+``clearing`` or ``active`` is set, because a replica word changed between a
+sample's entering and leaving reads leaves a residue in every bin, and a phase
+rewritten over several frames mixes two filters.
+
+Rate loop
+---------
+
+The rate loop works on the bins of all channels together:
+
+- Each bin is Hann-weighted as ``H_k = S_k/2 - (S_(k-1) + S_(k+1))/4`` while
+  the lane delivers the bins in order, and ``P_k`` sums ``|H_k|^2`` over the
+  channels.
+- After slot 3 of each frame the peak is searched over bins 2 to 29 and a
+  parabola is fitted to ``log2 P`` at the peak and its two neighbours (leading
+  one detector, a small table and a sequential divider). A parabola on plain
+  power of rectangular-window bins has a drift gain between 0 and 9 across one
+  bin, and the Hann weights with the log fit keep it within about 0.8 to 1.1.
+- The drift of the peak over each block of 32 frames is scaled by
+  ``DRIFT_SCALE`` into a measured time scale ``m``.
+
+The measurement is open-loop, since the beat peak moves with the time scale of
+the received signal whatever ratio the bank applies. The loop filter therefore
+integrates the difference between the measurement and the time scale that the
+ratio already holds::
+
+   e = m - (R - 1)
+   R <- clamp(R + (e >> LOOP_GAIN))      between RATIO_MIN and RATIO_MAX
+
+``R`` settles where ``R - 1`` equals the measured time scale. A block is
+invalid when its peak power is below ``POWER_THRESHOLD``, when the parabola's
+divisor is not positive, or when the peak sits at a search edge (bin 2 or 29)
+in any frame of the block. An invalid block gives ``e`` = 0, so ``R`` holds
+without signal. ``LOCK`` asserts after ``LOCK_COUNT`` consecutive valid blocks
+with ``|e|`` within ``LOCK_TOLERANCE``. Any invalid block, or any block outside
+the tolerance, clears lock and the count, so lock drops whenever there is no
+valid measurement. With ``LOOP_ENABLE`` at 0 the ratio holds while the
+measurement, ``PEAK``, ``RESIDUAL`` and lock still update.
+
+The units and reset values of ``DRIFT_SCALE``, ``LOCK_TOLERANCE``,
+``POWER_THRESHOLD``, ``RESIDUAL`` and the ``PEAK`` fraction are given in the
+datapath description, section Rate loop registers.
+
+A steady time scale keeps the beat peak moving across the bins. At a net 0.01
+bin per block a peak starting at bin 16 reaches bin 29 after 1,300 blocks
+(0.43 s). From then on all blocks are invalid, lock drops and the ratio holds
+at its last value. Re-centring the peak by shifting the replica index would
+need the chirp slope and is not built. This is a known limitation of the
+design.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances under ``u_core``
+     - word
+     - address
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``u_history/u_history_sram0`` to ``u_history_sram3``
+     - 4 samples of one channel (16-bit lane ``(t >> 2) mod 4``)
+     - ``{channel, (t >> 4) mod 16}`` in SRAM ``t mod 4``
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``u_polyphase_bank/u_coefficient_sram``
+     - 4 taps of one phase
+     - ``{p, g}``, phase and tap group
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``u_dechirp/u_replica_sram``
+     - I and Q, 16 bits each
+     - sweep index
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``u_sliding_dft/u_bin_sram_even_high``, ``u_bin_sram_odd_high``
+     - upper 16 bits of I and Q
+     - ``{channel, k[4:1]}``, bank ``k[0]``
+   * - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - ``u_sliding_dft/u_bin_sram_even_low``, ``u_bin_sram_odd_low``
+     - lower 8 bits of I and Q
+     - as above
+
+The two-port macros read on port A and write on port B. All wrappers have three
+cycles of read latency: a request in cycle ``n`` is registered at the end of
+``n``, the macro acts at the end of ``n + 1``, and the read data is registered
+at the pin edge at the end of ``n + 2``. A read and a write of one word in
+consecutive cycles (read first) return the old word, which is how the history
+returns ``x[t-256]`` before the new sample overwrites it.
+
+The macro timing that shapes the design is the following:
+
+- The clock-to-output of these macros is 6.4 to 6.6 ns at the slow corner, of
+  the 8.68 ns period. Each DOUT goes straight into a flip-flop at the macro's
+  pin edge and each input comes straight from a flip-flop.
+- Input hold is about 1.05 ns at the slow corner and 0.4 ns at the fast one,
+  while setup is negative. See Timing budgets for the repair.
+- ``A_DLY`` and ``B_DLY`` are tied to 1. Unused mask bits and port A's write
+  inputs on the two-port macros are tied to constants.
+- The BIST uses the macros' BIST port set. The functional ports do not run
+  while ``BIST_EN`` changes, because the datasheet asks for an idle cycle on
+  each side of that change.
+
+The replica and coefficient SRAMs keep their contents through ``rst_n``, and a
+write in progress either completes or does not happen (see Resets). The BIST
+leaves all macros with test patterns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - note
+   * - ``clk``
+     - pad ``clk``, south-west corner
+     - 8.6806 ns in func and bist, 40 ns in shift and capture
+     - all core registers, and the SPI logic in test mode
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 100 ns or longer
+     - asynchronous to ``clk``, through the test-mode mux as ``spi_clk``
+   * - ``adc_bclk``
+     - register in ``u_timebase``, port ``adc_bclk``
+     - ``clk``/16, 138.89 ns
+     - generated clock on the output port
+   * - ``out_clk``
+     - register in ``u_output``, port ``out_clk``
+     - ``clk``/4, 34.72 ns
+     - generated clock on the output port
+
+``adc_bclk`` and ``out_clk`` are driven by flip-flops on ``clk`` and are not
+used to clock anything inside the chip. They are declared at their output
+ports so that the lane inputs and the output bus are timed against the clock
+that the board actually sees. Large register banks with an enable are clocked
+through ``drs_clock_gate``, whose test enable is ``scan_en``.
+
+The SPI logic is clocked by ``spi_clk``, which is ``spi_sclk`` in operation and
+``clk`` in test mode. The mux is one instantiated kit cell, so that synthesis
+keeps it whole.
+
+Crossings between ``spi_clk`` and ``clk`` are a toggle request, a toggle
+acknowledge and held data. Each toggle passes a two-stage ``drs_synchronizer``,
+and the data it qualifies is held stable from before the toggle until the
+other side has taken it. In func these crossings are bounded by a maximum delay
+that ignores clock latency, with the hold check removed. In capture both sides
+run on ``clk`` and they are timed as ordinary paths.
+
+Resets
+------
+
+Each reset is described separately below.
+
+``rst_n``
+^^^^^^^^^
+
+``rst_n`` is the only reset pin. It drives two internal resets:
+
+- ``core_rst_n`` asserts asynchronously and releases two ``clk`` edges after
+  ``rst_n`` rises (``drs_reset_synchronizer``). Core flip-flops with a
+  reset use it.
+- ``sync_rst_n`` is a plain two-stage register chain fed by ``core_rst_n``, so
+  it both asserts and releases at ``clk`` edges. Registers that drive an
+  SRAM request input use it as a synchronous reset, or have no reset at all.
+
+The second reset exists because of the SRAM inputs. An asynchronous clear can
+change a flip-flop at any point in the cycle. If the registers upstream of a
+replica write (host address, data and request) were cleared asynchronously, a
+``rst_n`` edge just before a ``clk`` edge could clear some address bits and
+not others while the request still read 1. The wrapper's pin flip-flops would
+then write a wrong word (``0x100`` instead of ``0x155``). With ``sync_rst_n``
+the whole request path changes together at one edge, so a write that the
+wrapper has taken completes and any later one does not start. Address, data and
+mask flip-flops at the macro pins have no reset.
+
+The functional enables (MEN, WEN, REN) and ``BIST_MEN`` clear at the first edge
+at which ``sync_rst_n`` is low. ``BIST_EN`` follows the BIST active flag through
+two registers and has no reset of its own, so it falls at least one cycle after
+``BIST_MEN`` and the macro sees an idle cycle before the port sets change. The
+minimum length of ``rst_n`` follows from that sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after ``rst_n`` falls
+     - ``clk`` edges
+   * - ``core_rst_n`` low, all asynchronous resets applied
+     - 0
+   * - ``sync_rst_n`` low through two stages, one edge lost when ``core_rst_n``
+       falls close to an edge
+     - 3
+   * - request registers, MEN, WEN, REN and ``BIST_MEN`` cleared
+     - 4
+   * - BIST active flag registered in the wrappers
+     - 5
+   * - ``BIST_EN`` low at the macro pin
+     - 6
+   * - idle cycle at the macro after ``BIST_EN`` changes
+     - 7
+
+Seven edges fall within seven cycles of ``rst_n`` falling at any phase. We
+require ``rst_n`` low for at least 8 cycles with ``clk`` running, so that the
+whole sequence is over before ``rst_n`` rises and does not overlap the release.
+The bench tests at that length.
+
+On release, ``core_rst_n`` rises at the second edge after ``rst_n`` (third if
+the first sample falls at the transition), and ``sync_rst_n`` two edges later.
+The SRAM request paths are therefore out of reset within five edges after
+``rst_n`` rises. ``rst_n`` clears ``RUN``, all registers, ``bist_done``,
+``bist_fail`` and the ``armed`` flag. It does not reset the SPI shift logic,
+which has a reset of its own.
+
+In test mode both ``core_rst_n`` and ``sync_rst_n`` follow ``rst_n`` directly.
+
+SPI reset by ``spi_cs_n``
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Outside test mode the SPI bit counter, shift register and command register
+are reset asynchronously by ``spi_cs_n`` high, and by nothing else. A frame
+therefore always starts counting at its first ``spi_sclk`` rising edge and
+cannot be taken shifted by a bit.
+
+Whether a frame counts is decided once, at its first rising edge of
+``spi_sclk``. There the core-domain flag ``armed`` is sampled into the
+frame-valid flag, and a frame without it is ignored whole. ``armed`` is cleared
+by ``rst_n`` and set once the core has seen ``spi_cs_n`` high (through a
+two-stage synchronizer) after the reset. Note that ``armed`` can rise close to
+that first edge. The frame-valid flag is first used at the eighth rising edge,
+so it has most of a microsecond to settle, and a frame is then either taken
+whole or ignored whole. The frame-valid flag is also cleared by ``core_rst_n``,
+and so are the request toggle with its held address and data and the core's
+synchronizer of that toggle. Both sides of the crossing thus start equal, and a
+frame that spans ``rst_n`` never reaches the registers.
+
+``spi_cs_n`` must stay high for at least 100 ns between frames. That covers the
+asynchronous clear of the SPI flip-flops and, after ``rst_n``, the four
+``clk`` cycles (35 ns) that the core needs to see ``spi_cs_n`` high through its
+synchronizer and set ``armed``. A frame cut short by ``spi_cs_n`` has fewer
+than 32 rising edges and is ignored, as the interface specification states in
+its section SPI port.
+
+First access after each reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- After ``rst_n``, the first SPI frame may start (``spi_cs_n`` falling) 100 ns
+  after ``rst_n`` rises. ``core_rst_n`` is released within three edges,
+  ``spi_cs_n`` is seen high two or three edges later and ``armed`` is set one
+  edge after that, at most 61 ns after ``rst_n`` rises. The SRAM request paths
+  leave reset within 43 ns, long before a frame's eighth rising edge can issue
+  a request.
+- After ``spi_cs_n`` high, the next frame may start once ``spi_cs_n`` has been
+  high for 100 ns.
+- ``bist_start`` may rise once ``rst_n`` has been high for 8 cycles.
+- Capture and output start only when ``RUN`` is set, 512 cycles of clearing
+  and up to one frame after the write that sets it.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk`` period
+     - timed for
+   * - func
+     - 0
+     - 0
+     - 8.6806 ns
+     - operation, all four clocks
+   * - bist
+     - 0
+     - 0
+     - 8.6806 ns
+     - the BIST sequencer and both port sets of the macros
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - the four scan chains
+   * - capture
+     - 1
+     - 0
+     - 40 ns
+     - scan capture, with the SPI logic on ``clk``
+
+Each mode is timed at the slow and the fast corner.
+
+- func is entered by releasing ``rst_n`` with ``test_mode`` and ``scan_en``
+  low, and left only by reset or by a BIST.
+- bist is entered from func by a rising edge of ``bist_start``, which is
+  synchronized inside. March C- runs on all ten macros at once, both ports of
+  the two-port macros, in 5,120 cycles plus a few. The datapath halts, and
+  ``bist_done`` and ``bist_fail`` hold their values. Only ``rst_n`` leaves the
+  mode, after which the replica and coefficients must be loaded again.
+- shift is entered by setting ``test_mode`` and then ``scan_en``, with ``clk``
+  at 25 MHz or less. Both core resets follow ``rst_n`` directly and all clock
+  gates are forced open by ``scan_en``. The four chains run from
+  ``scan_in[i]`` to ``scan_out[i]``.
+- capture is ``test_mode`` high with ``scan_en`` low, on the same slow
+  ``clk``. Because the SPI logic then runs on ``clk`` through the test mux, a
+  direct path from an SPI flip-flop into a synchronizer is an ordinary
+  single-clock path, and its hold must hold. This mode times those paths as
+  such, at both corners, with no asynchronous exception.
+- Test modes are left by clearing ``test_mode`` with ``rst_n`` low, then
+  applying ``rst_n`` for its minimum length. Scan leaves the chip in an unknown
+  state.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - capture, timebase, output
+     - 2,000
+   * - history control and window buffers
+     - 2,500
+   * - dechirp
+     - 3,000
+   * - sliding-DFT lane
+     - 9,000
+   * - rate loop
+     - 6,000
+   * - polyphase bank, four columns
+     - 6,500
+   * - SPI, registers, BIST, wrappers, resets
+     - 4,000
+   * - total
+     - about 33,000
+
+Each MAC column is about 1,500 cells. ``COLUMNS`` (2, 4 or 8, default 4) is
+set after the first synthesis to the value whose scan-inserted netlist comes
+nearest 30,000 logic cells, counted without buffers and ties. The choice and
+the count are recorded in the run records. The estimates above point to 2
+columns, which cost 4 cycles of latency (see Latency) and still send at most
+one word per ``out_clk`` period.
+
+Hold repair at the SRAM inputs adds 1,000 to 2,000 delay cells after that,
+which the core area allows for. The size limit in the sign-off configuration,
+60,000 cells, is a ceiling at twice the estimate, because synthesis settings
+alone move the count by half. The planned size is our own count against
+30,000.
+
+Floorplan
+---------
+
+Core and die
+^^^^^^^^^^^^
+
+Utilization is counted as standard-cell plus macro area over core area, on the
+scan-inserted netlist, and is 53% at the start. The ten macros take 1.31 mm²
+(five 784.48 x 191.34 µm, one 416.64 x 191.34 µm, two 685.49 x 219.77 µm and
+two 402.61 x 219.77 µm). With about 0.57 mm² of cells (estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core area
+     - (0.57 + 1.31) / 0.53 = 3.55 mm²
+   * - core, square
+     - 1.88 x 1.88 mm, near 1.9 x 1.9 mm
+   * - die
+     - near 2.6 x 2.6 mm
+   * - longest pad edge (east, 23 pads of 80 µm)
+     - 1,840 µm, which fits between the corner cells
+
+The die adds about 0.36 mm on each side for the core ring, the 180 µm pad
+cells, the bond pads and the seal ring (estimate). The final core and die
+figures are set from the first synthesis and frozen with the RTL.
+
+Macro rows
+^^^^^^^^^^
+
+The macros stand in four rows. In R0 all their pins are on the bottom edge,
+and each row is turned so that its pins face the logic channel that uses them.
+Halos and the gaps between macros are 40 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the south
+     - contents
+     - orientation
+     - width
+   * - row 1, on the south edge
+     - history SRAMs 0 and 1
+     - MX, pins up
+     - 1,609 µm
+   * - channel 1-2
+     - history control, window buffers, MAC columns, capture at the west end,
+       output at the east end
+     -
+     -
+   * - row 2
+     - history SRAMs 2 and 3
+     - R0, pins down
+     - 1,609 µm
+   * - row 3
+     - coefficient SRAM, replica SRAM, one low bin-state SRAM
+     - MX, pins up
+     - 1,684 µm
+   * - channel 3-4
+     - dechirp, sliding-DFT lane, rate loop, SPI and registers at the
+       north-west end under the SPI pads
+     -
+     -
+   * - row 4, on the north edge
+     - the other three bin-state SRAMs
+     - R0, pins down
+     - 1,853 µm
+
+Row widths are the macro widths plus the 40 µm gaps: 2 x 784.48 + 40 =
+1,609 µm for rows 1 and 2, and 2 x 685.49 + 402.61 + 2 x 40 = 1,853 µm for
+row 4. Row 4 sets the core's minimum width and fits the 1.88 mm core without
+end halos. Rows 1 and 2 leave strips of about 140 µm at the west and east ends
+for capture, output and the clock trunk.
+
+Rows 2 and 3 stand back to back, so the macro rows take 822 µm of height and
+the two channels share about 1,020 µm. Rows 2 and 3 move as one block, and
+their position is the one setting that divides the height between the
+channels. Channel 3-4 carries about twice the logic of channel 1-2 (22,000
+against 11,000 estimated cells).
+
+The wide buses stay inside their channels: 4 x 64 bits of history read data in
+channel 1-2 and 2 x 96 bits of bin state in channel 3-4. Metal5 over the macros
+is thus left to the SRAM power straps. The narrow links between the channels
+(leaving samples, the coefficient words read four times a frame, the ratio)
+pass through the 40 µm gaps and the end strips.
+
+Pads
+^^^^
+
+The pad order and edges are the interface specification's, section Pads. ADC
+lanes are on the west edge, the output bus on the east, SPI and status on the
+north, and clock, reset and test on the south, with ``clk`` westmost. The ring
+is 180 µm deep, with corner cells and I/O fillers between pads.
+
+Clock tree
+----------
+
+The clock enters at the south-west pad while the SRAMs and the arithmetic sit
+at the centre and north-east, so the insertion and skew limits apply across the
+whole die. We design the trunk rather than leave it to the tree builder:
+
+- A buffered trunk on Metal3 and Metal4, at double width and spacing, runs from
+  the ``clk`` pad up the west strip to the core centre.
+- From there a balanced tree with fanout at most 8 feeds both channels and
+  the SRAM clock pins (``A_CLK``, ``A_BIST_CLK``, and ``B_CLK``,
+  ``B_BIST_CLK`` on the two-port macros).
+- SRAM clock pins are placed early on the tree, within the skew target,
+  because that helps both the SRAM input hold and the read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - target
+     - limit
+   * - insertion delay from the pad
+     - 3.0 ns
+     - 3.5 ns
+   * - skew over all sinks
+     - 0.4 ns
+     - 0.6 ns
+   * - fanout
+     - 8
+     - 8
+
+We expect an insertion near 2.6 ns (estimate). Our own script measures
+insertion and skew over all sinks, including clock gates and SRAM clock pins.
+
+Power grid
+----------
+
+The core supply enters only through the five VDD/VSS pad pairs: one on each
+edge and a second on the north edge. The grid is built as follows:
+
+- A core ring on TopMetal1 and TopMetal2 joins the five pairs.
+- TopMetal2 straps run east-west and TopMetal1 straps north-south. The coarse
+  straps sit on the lines of the feed points (the west and east pairs on
+  TopMetal2, the north and south pairs on TopMetal1), because feed-point pitch
+  and strap alignment dominate static drop.
+- Metal5 straps cross each SRAM to reach its Metal4 ``VDD!``, ``VDDARRAY!``
+  and ``VSS!`` pins.
+- Standard-cell rows use Metal1 followpins, with via stacks at the TopMetal1
+  straps.
+
+The limits are 2% static drop per rail and current density under 70% of the
+technology LEF's DC limits, both at 1.25 times the peak workload. Both scale
+linearly with current, so at the peak workload itself the drop limit is
+2% / 1.25 = 1.6% (19.2 mV at 1.2 V) and the density limit is 56% of the LEF's.
+The sign-off drop limit is set to 1.6%. Current density is checked by our own
+script from the sign-off current files, scaled by 1.25.
+
+The peak workload is the larger of full tracking on all channels and BIST on
+all ten macros. Both are bench runs and power is reported for both. The macros'
+Liberty puts BIST near 61 mW of macro power against about 14 mW for tracking,
+much of it in rows 2 and 3 at the core centre, so we expect the BIST run in
+mode bist to be the peak. The measured figures decide which run the IR check
+uses.
+
+Timing budgets
+--------------
+
+All figures below are at the slow corner unless marked, with 0.26 ns setup and
+0.05 ns hold uncertainty and 5% early and late derates. Figures that rest on
+Liberty tables before layout are estimates.
+
+SRAM read path
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 8.68
+   * - macro clock to DOUT, largest
+     - 6.60
+   * - 5% late derate on it
+     - 0.33
+   * - wire to the pin-edge flip-flop
+     - 0.05
+   * - flip-flop setup
+     - 0.15
+   * - uncertainty
+     - 0.26
+   * - margin
+     - about 1.3
+
+Any logic before the first register would break this path. An early SRAM clock
+adds to the margin.
+
+SRAM input hold
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+   * - macro input hold
+     - 1.05
+     - 0.39
+   * - flip-flop clock to output
+     - 0.38
+     - 0.18
+   * - slack with equal clocks and 0.05 uncertainty
+     - -0.72
+     - -0.26
+
+About 1,060 functional inputs are driven from flip-flops, and as many BIST
+inputs. We place the SRAM clock pins early on the tree, up to the skew target,
+and repair the rest with one or two delay cells at each pin edge. Hold is
+checked after the tree and after routing, and the count of hold cells is
+recorded.
+
+ADC capture
+^^^^^^^^^^^
+
+The path runs from the ``clk`` edge that drives ``adc_bclk`` low to a lane
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - flip-flop and route to the pad
+     - 0.59
+   * - output pad, 16 mA at 5 pF
+     - 3.25
+   * - ADC, clock to data
+     - 3.50
+   * - input pad
+     - 0.75
+   * - setup and uncertainty
+     - 0.60
+   * - total
+     - about 8.7
+
+One cycle (8.68 ns) leaves no margin, and it fails by a few tenths of a
+nanosecond once the derates are applied. No pad type is faster at this corner.
+The lane registers therefore sample in the second cycle after the launching
+edge, and the constraints state a multicycle of 2 for setup and 1 for hold from
+``adc_bclk`` to those registers. Two cycles (17.36 ns) leave about 8 ns, which
+also covers the board's flight time. Hold is checked at the launching edge and
+is met by the pads' delay. The input budget is 0 to 3.5 ns against
+``adc_bclk`` at its pad.
+
+Output bus and lock
+^^^^^^^^^^^^^^^^^^^
+
+``out_data``, ``out_valid``, ``out_sync`` and ``lock`` are budgeted against
+``out_clk`` at its own pad, 0 to 4.3 ns for the bus and 0 to 4.8 ns for lock.
+The forwarded clock and the data leave through the same flip-flop type and the
+same pad type, so the pad delay (3.25 to 3.6 ns at 5 pF) cancels except for
+its spread. The budgets that the core clock alone could not meet, with up to
+3.5 ns of tree, are therefore referenced to the forwarded clock.
+
+The single-cycle check from ``clk`` to ``out_clk`` is kept without exceptions.
+Over one ``clk`` period it leaves about 3 ns for the bus and 2.5 ns for lock
+(estimate). Because the timer takes every ``clk`` edge as a possible launch, it
+also checks hold against the ``out_clk`` rising edge made by the same edge.
+Data and clock then take matching paths, and that check comes out near
+-0.5 ns at the fast corner. We repair it with delay cells on the data side.
+
+SPI
+^^^
+
+In SPI mode 0 both sides launch on a falling edge of ``spi_sclk`` and sample
+on the next rising edge, half a period later. The host is given 40% of the
+period on each side (40 ns at 10 MHz), so the chip keeps 10 ns of each half
+period. For ``spi_miso`` that 10 ns covers the clock pad, the SPI clock mux and
+tree, the flip-flop and the output pad, about 6 ns (estimate). For
+``spi_mosi`` and ``spi_cs_n`` the input pad is offset by the SPI clock's own
+insertion, which is short.
+
+Latency
+-------
+
+The latency limit of 20 core cycles, and the edges it is measured between, are
+given in the interface specification, section Output bus. With four columns
+the budget is as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - capture, including the sample two cycles after the edge
+     - 3
+   * - MAC, window prefetched
+     - 4
+   * - multiplier pipeline
+     - 2
+   * - column sum
+     - 1
+   * - round and saturate
+     - 1
+   * - output register
+     - 1
+   * - launch on the ``out_clk`` falling edge, capture on the next rising edge
+     - 2
+   * - pads
+     - about 1
+   * - total
+     - about 15
+
+Two columns double the MAC step to 8 cycles and bring the total to about 19,
+which leaves one cycle. Eight columns save two. The bench measures the worst
+latency over all frames of the workload run, and the longest gap between
+complete 32-word frames.
