@@ -285,11 +285,11 @@ ignore writes. Bits not listed read 0.
      - ``LOOP_GAIN``
      - RW
      - 0x0003
-     - bits 3:0, the loop filter's shift (see Rate loop)
+     - bits 3:0, the loop filter's shift
    * - 0x09
      - ``LOCK_TOLERANCE``
      - RW
-     - see Rate loop
+     - 0x0100
      - largest error inside lock
    * - 0x0A
      - ``LOCK_COUNT``
@@ -299,12 +299,12 @@ ignore writes. Bits not listed read 0.
    * - 0x0B
      - ``POWER_THRESHOLD``
      - RW
-     - see Rate loop
+     - 0x0010
      - least peak power of a valid block
    * - 0x0C
      - ``DRIFT_SCALE``
      - RW
-     - see Rate loop
+     - 0x0800
      - time scale per bin of drift
    * - 0x0D
      - ``LAG_CENTRE``
@@ -345,7 +345,7 @@ ignore writes. Bits not listed read 0.
      - ``RESIDUAL``
      - R
      - 0x0000
-     - error of the last block (see Rate loop)
+     - error of the last block
 
 ``irq`` is high while any ``STATUS`` bit 1, 2 or 3 is set together with its
 ``IRQ_ENABLE`` bit. Writing 1 to ``STATUS`` bit 1 or 2 clears it.
@@ -427,8 +427,12 @@ Rate loop
 ---------
 
 The rate loop settles one resampling ratio from the beat-frequency peak of all
-channels. Its register fields are given in the specification's rate-loop
-section.
+channels. The units and use of ``LOOP_GAIN``, ``LOCK_TOLERANCE``,
+``POWER_THRESHOLD``, ``DRIFT_SCALE``, ``RESIDUAL`` and ``PEAK`` are given in the
+datapath description, section Rate loop registers, with the rules for a valid
+block and for lock. The result of a block that ends with frame ``t`` appears in
+``RATIO_HIGH``, ``RATIO_LOW``, ``PEAK``, ``RESIDUAL`` and ``lock`` one cycle
+after the start of frame ``t + 2``.
 
 Memory BIST
 -----------

@@ -1,0 +1,341 @@
+Tracking datapath
+=================
+
+The tracking datapath turns the raw channel samples into one resampling ratio.
+The dechirp unit multiplies each entering and leaving sample by the chirp
+replica, the sliding-DFT lane keeps 32 damped beat-frequency bins per channel,
+and the rate loop finds the power peak, measures its drift over 32-frame blocks
+and filters that into the ratio. The polyphase bank then uses the ratio as the
+interface specification, section Output word, describes.
+
+The reference model (``model/drs_model.py``) is the arithmetic specification.
+Every rounding and word length below is taken from it, and the RTL of
+``drs_dechirp``, ``drs_sliding_dft`` and ``drs_rate_loop`` matches it bit for
+bit. Frame ``t`` counts frames from the first frame of a run, so ``t mod 512``
+is the timebase's ``frame_index``.
+
+Dechirp
+-------
+
+Each frame, the replica SRAM is read twice, shortly after the frame start: the
+entering word ``r[t mod 512]`` and the leaving word ``r[(t - 256) mod 512]``,
+whose address is the entering one with bit 8 inverted. A replica word holds I
+in bits 31:16 and Q in bits 15:0, both Q1.15.
+
+The leaving word is damped once per frame on the same multiplier pair:
+
+.. code-block:: text
+
+   G          = round(rho^256 * 2^16) = 61565          (Q0.16)
+   r_damped   = (r_leaving * G + 2^15) >> 16           (I and Q)
+   y_new      = (x[t] * r_new + 2^14) >> 15
+   y_leaving  = (x[t-256] * r_damped + 2^14) >> 15
+   d          = y_new - y_leaving                      (18 bits, I and Q)
+
+All shifts are arithmetic, so each rounding is half up. ``x[t-256]`` is 0 for
+the first 256 frames of a run. One complex-by-real multiplier pair does all 16
+products of a slot, two cycles per channel, and ``d`` leaves six cycles after
+the pair is accepted.
+
+Sliding DFT
+-----------
+
+One bin is updated per cycle:
+
+.. code-block:: text
+
+   u = S_k + d                                          (25 bits)
+   S_k <- sat24(trunc((u * W_k) / 2^22))
+   W_k = rho * exp(j 2 pi k / 256),  k = 0..31,  Q1.22 in 24 bits
+
+``trunc`` rounds each component toward zero. In exact arithmetic the leaving
+term cancels the entering one 256 frames later, so ``S_k`` is a DFT over the
+last 256 samples with the window ``rho^m``.
+
+We chose ``rho = 1 - 2^-12`` and magnitude truncation. Truncation never grows
+a component, so the recursion cannot hold a limit cycle, and a lone state
+decays to zero once the input stops. Round-half-up has a dead band near
+``0.5 / (1 - rho)`` LSB in which a state can persist. The cost of truncation is
+a small loss that grows as the bin gets weaker, because the dropped fraction
+acts as extra damping next to ``1 - rho``. The model shows why the damping
+cannot be as small as ``2^-14``:
+
+.. list-table:: Bin magnitude of a steady tone on a bin centre, relative to the ideal, after 20,000 frames
+   :header-rows: 1
+
+   * - beat amplitude (LSB)
+     - rho = 1 - 2^-12
+     - rho = 1 - 2^-13
+     - rho = 1 - 2^-14
+   * - 30
+     - 0.78
+     - 0.53, still falling
+     - 0 (decayed)
+   * - 300
+     - 0.97
+     - 0.94
+     - 0.91, still falling
+   * - 3000
+     - 1.00
+     - 0.99
+     - 0.99, still falling
+
+With ``2^-12`` the window tapers to ``rho^255 = 0.94`` at its oldest sample,
+which the Hann weighting tolerates. Without the ``rho^256`` factor on the
+leaving term, a tone on a bin centre decays (to 30% of its level after 20,000
+frames with ``2^-14``), and the model test of a 100,000-frame tone fails.
+
+Bin-state storage
+^^^^^^^^^^^^^^^^^
+
+Bank ``k[0]`` holds the bin, at address ``{channel, k[4:1]}``. Each bank is a
+two-port 512x32 macro holding bits 23:8 of I (31:16) and Q (15:0) and a
+two-port 512x16 macro holding bits 7:0 of I (15:8) and Q (7:0). Port A reads
+and port B writes. The lane reads each (channel, bin) once per frame and writes
+it back nine cycles later, so a read never meets a pending write of the same
+word. Setting ``RUN`` clears all 512 words of both banks through port B.
+
+Host reads of the bin state take port A of the requested bank in a cycle in
+which the lane reads the other bank, which happens every other cycle during a
+burst. The word is I in bits 47:24 and Q in bits 23:0.
+
+Rate loop
+---------
+
+Bin power
+^^^^^^^^^
+
+The lane delivers the bins of a channel in order, k = 0 to 31. For k = 1 to
+30 the rate loop forms the Hann-weighted bin and its power:
+
+.. code-block:: text
+
+   h_k = (2 S_k - S_(k-1) - S_(k+1)) >> 8               (18 bits, I and Q)
+   P_k = sum over the 32 channels of h_k,I^2 + h_k,Q^2  (41 bits)
+
+``h_k`` is ``H_k / 64`` with ``H_k = S_k/2 - (S_(k-1) + S_(k+1))/4``, rounded
+down. The 30 sums circulate through a shift register, so every channel adds
+into its head. For a real echo of amplitude ``A`` LSB on every channel (a beat
+of ``A/2``), ``P`` at the peak is close to ``32 A^2``.
+
+Peak and fit
+^^^^^^^^^^^^
+
+When the last channel of a frame has passed, the peak ``n`` is the first
+maximum of ``P_2`` to ``P_29``. A log-parabolic fit gives its fraction:
+
+.. code-block:: text
+
+   l(P)    = e * 2^16 + T[i] + ((T[i+1] - T[i]) * f) >> 11      (Q6.16)
+   a, b, c = l(P_(n-1)), l(P_n), l(P_(n+1))
+   D       = 2 (2b - a - c)
+   delta   = sign(c - a) * floor(|c - a| * 2^16 / D)           (16 restoring steps)
+   q       = n * 2^16 + delta                                    (bins, Q5.16)
+
+Here ``e`` is the position of the leading one of ``P``, ``i`` the next five
+bits and ``f`` the eleven after them, and ``T[j] = round(2^16 log2(1 + j/32))``
+for j = 0 to 32. ``l(0)`` is 0. Because ``b`` is the largest of the three,
+``|delta|`` never exceeds half a bin.
+
+A frame is valid when all of these hold:
+
+- ``P_n >= POWER_THRESHOLD * 2^12``,
+- ``n`` is neither 2 nor 29,
+- ``D > 0``,
+- ``t >= 256``, so the DFT window is full.
+
+``delta`` is 0 in a frame that fails one of the first three. The fourth rule
+keeps out the first eight blocks of a run, whose peaks narrow as the window
+fills and would read as drift.
+
+Drift and loop filter
+^^^^^^^^^^^^^^^^^^^^^
+
+Blocks are frames 32b to 32b + 31. A block is valid when every one of its
+frames is valid. Its drift and the loop filter are:
+
+.. code-block:: text
+
+   drift = sum of q over frames 16..31 - sum of q over frames 0..15   (2^-16 bin)
+   m     = sat32((drift * DRIFT_SCALE) >> 4)                           (2^-30)
+   e     = m - (R - 2^30)            for a valid block, else 0
+   R     <- clamp(R + (e >> LOOP_GAIN), RATIO_MIN, RATIO_MAX)          if LOOP_ENABLE
+
+``m`` is the time scale measured from the input alone, which does not depend
+on ``R``. The filter therefore integrates the difference between the
+measurement and the time scale that ``R`` already holds, and ``R - 1`` settles
+at ``m``. ``RATIO_MIN`` and ``RATIO_MAX`` are ``1 -/+ 2^-6``. With
+``LOOP_ENABLE`` at 0, ``R`` holds while ``RESIDUAL``, ``PEAK`` and the lock
+still update.
+
+A block counts toward lock when it is valid and ``|e| <= LOCK_TOLERANCE *
+2^8``. The count saturates at 255 and clears on any other block, and ``LOCK``
+is set after a block that brings the count to ``LOCK_COUNT`` or more. Lock
+therefore drops at the first block without a valid measurement.
+
+The bins of frame ``t`` are complete early in frame ``t + 1``. The result of
+a block that ends with frame ``t`` is computed then and applied at the frame
+start of frame ``t + 2``: ``ratio``, ``locked``, ``PEAK`` and ``RESIDUAL``
+change together in the cycle after that ``frame_start`` pulse and hold for the
+rest of the frame. The polyphase bank steps with the ratio it sees at
+``frame_start``, which is the ratio of the frame that ends. During clearing,
+``ratio`` is ``RATIO_INIT`` and the lock, its count and the status fields are
+0.
+
+Rate loop registers
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset
+     - unit and use
+   * - ``LOOP_GAIN``
+     - 0x0003
+     - bits 3:0, the shift ``e >> LOOP_GAIN``; the ratio follows ``m`` with a
+       time constant near ``2^LOOP_GAIN`` blocks
+   * - ``LOCK_TOLERANCE``
+     - 0x0100
+     - bits 15:0, unsigned, in units of 2^-22 of the ratio (0.238 ppm); the
+       reset value is 61 ppm
+   * - ``LOCK_COUNT``
+     - 0x0004
+     - bits 7:0, blocks inside tolerance before ``LOCK``
+   * - ``POWER_THRESHOLD``
+     - 0x0010
+     - bits 15:0, unsigned, in units of 2^12 of ``P``; the reset value asks for
+       ``P_n >= 65,536``, an echo of about 45 LSB on every channel
+   * - ``DRIFT_SCALE``
+     - 0x0800
+     - bits 15:0, unsigned; ``m = (drift * DRIFT_SCALE) >> 4``, so one bin of
+       block drift is ``DRIFT_SCALE * 2^-18`` of time scale
+   * - ``RESIDUAL``
+     - 0x0000
+     - ``sat16(e >> 8)``, signed, in units of 2^-22 of the ratio, from the last
+       block; 0 after an invalid block
+   * - ``PEAK``
+     - 0x0000
+     - bits 4:0 ``n`` and bits 15:8 ``sat8(delta >> 8)``, signed, in units of
+       2^-8 bin, from the last frame of the last valid block
+
+``DRIFT_SCALE`` depends on how far the beat moves per frame for a given time
+scale, which the sweep sets. For a peak that moves ``kappa`` bins per frame
+per unit of time scale, the block drift is ``256 kappa`` bins per unit, and
+``DRIFT_SCALE = 1024 / kappa``. The reset value is for ``kappa = 0.5``, which
+a sweep across the whole sample rate in 512 samples gives from the delay change
+alone. An upward drift raises the ratio.
+
+``POWER_THRESHOLD`` must sit above the noise peak. The model's noise-only
+runs give a largest peak ``P`` of about 850 for white noise of 30 LSB rms on
+every channel, 10,000 for 100 LSB and 92,000 for 300 LSB. The last one passes
+the reset threshold and walks the ratio by 0.8% in 600 frames.
+
+Word lengths
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample ``x``
+     - 16 bits, signed
+   * - replica ``r``, damped replica
+     - Q1.15
+   * - damping ``G``
+     - Q0.16, unsigned
+   * - difference ``d``
+     - 18 bits, signed, I and Q
+   * - twiddle ``W_k``
+     - Q1.22 in 24 bits
+   * - bin state ``S_k``
+     - 24 bits, signed, I and Q
+   * - Hann bin ``h_k``
+     - 18 bits, signed
+   * - power sum ``P_k``
+     - 41 bits, unsigned
+   * - ``l(P)``
+     - Q6.16, unsigned
+   * - peak position ``q``
+     - Q5.16
+   * - block drift
+     - 28 bits, signed, 2^-16 bin
+   * - measured time scale ``m``
+     - 32 bits, signed, 2^-30
+   * - error ``e``
+     - 34 bits, signed, 2^-30
+   * - ratio ``R``
+     - Q2.30, unsigned
+
+Unit links
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - signals
+     - rule
+   * - history to dechirp
+     - ``pair_valid``, ``pair_ready``, ``pair_channel``, ``pair_new``,
+       ``pair_leaving``
+     - the dechirp accepts a pair every other cycle, not in frame cycles 1 to 6
+       (replica reads and damping), and only while ``diff_ready`` is high
+   * - dechirp to sliding DFT
+     - ``diff_valid``, ``diff_ready``, ``diff_channel``, ``diff_i``, ``diff_q``
+     - ``diff_ready`` is high while at most five differences wait, which leaves
+       room for the three the dechirp may still deliver; the queue holds eight
+   * - sliding DFT to rate loop
+     - ``bin_valid``, ``bin_channel``, ``bin_index``, ``bin_i``, ``bin_q``
+     - the 32 bins of a channel in order, one per cycle, ten cycles after the
+       lane takes the difference; no handshake
+
+The lane starts a channel as soon as its difference waits and runs its 32
+bins back to back, so a slot takes 256 cycles and the lane is idle for 176
+cycles of each frame. The rate loop counts channels, not slots, so it needs
+only that every channel of a frame passes before the next frame's first.
+
+Limitations
+-----------
+
+- A steady time scale keeps the beat moving, by about ``kappa`` times the time
+  scale in bins per frame (0.0001 bin at 200 ppm). Once the peak reaches bin 2
+  or 29, every block is invalid, lock drops and the ratio holds. Re-centring
+  the replica index to bring the beat back is not built.
+- A signal that starts during a run fills the window over 256 frames. Its first
+  blocks read the narrowing peak as drift, unless they stay below
+  ``POWER_THRESHOLD``.
+- The drift gain of the Hann and log-parabolic fit varies across the bin. The
+  model gives a mean gain of 1.08, 0.98 and 0.90 for beats at offsets 0, 0.25
+  and 0.5 bin, so the settled ratio carries that error of the time scale.
+- Block-to-block scatter of the drift is about 10% of a 200 ppm time scale in
+  the model's workload, so ``LOCK_TOLERANCE`` below about 30 ppm can drop lock
+  at that scale.
+
+Model and vectors
+-----------------
+
+The model runs with NumPy. ``python3 -m pytest model`` runs its tests in
+about 15 seconds, and ``python3 model/make_vectors.py`` rewrites the vector
+files in ``tests/cases``, which that folder's README describes.
+
+.. list-table:: Model tests
+   :header-rows: 1
+
+   * - test
+     - result
+   * - steady tone on bin 5 for 100,000 frames
+     - magnitude within 1% of the ideal from frame 20,000 on, with no trend
+   * - drift gain at offsets 0, 0.25, 0.5 bin
+     - 1.08, 0.98, 0.90
+   * - ratio exactly 1.0
+     - lag and phase stand still for 5,000 frames
+   * - ratio 1 + 2^-10
+     - phase index rises every 8 frames, lag falls at frames 1,024 and 2,048
+   * - all-zero input, and noise of 100 LSB rms
+     - ratio stays at its start value, no lock
+   * - beat on bin 2 or 29
+     - every block invalid, residual 0
+   * - beat at 13.3 bins with 200 ppm, ``LOOP_GAIN`` 1
+     - ratio settles within 15% of 1 + 200 ppm and locks

@@ -1,0 +1,165 @@
+import numpy as np
+import pytest
+
+import drs_model as m
+
+REPLICA = m.chirp_replica()
+COEFFICIENTS = m.interpolator_coefficients()
+
+
+def run_frames(frames, config=None):
+    return m.Datapath(REPLICA, COEFFICIENTS, config).run(frames)
+
+
+def blocks(status):
+    return [s["block"] for s in status if s["block"]]
+
+
+# STEADY TONE ON A BIN CENTRE
+def test_steady_tone_keeps_bin_power():
+    frames = 100_000
+    samples = m.chirp_echo(frames, 5.0, 0.0, 3000, channels=1, gain_spread=0.0)[:, 0]
+    r_i, r_q = m.replica_split(REPLICA)
+    s_i = np.zeros((1, m.BINS), dtype=np.int64)
+    s_q = np.zeros((1, m.BINS), dtype=np.int64)
+    magnitude = []
+    for t in range(frames):
+        index = t % m.REPLICA_LENGTH
+        leaving = samples[t - m.WINDOW] if t >= m.WINDOW else 0
+        d_i, d_q = m.dechirp(samples[t], leaving, (r_i[index], r_q[index]),
+                             (r_i[index ^ 256], r_q[index ^ 256]))
+        s_i, s_q = m.dft_update(s_i, s_q, np.array([d_i]), np.array([d_q]))
+        if t % 1000 == 999:
+            magnitude.append(np.hypot(float(s_i[0, 5]), float(s_q[0, 5])))
+    magnitude = np.array(magnitude)
+
+    # beat amplitude is half the echo's, and the window weights rho^m
+    expected = 1500 * sum(m.RHO ** j for j in range(m.WINDOW))
+    settled = magnitude[20:]
+    assert settled.min() > 0.99 * expected
+    assert settled.max() < 1.01 * expected
+    assert abs(settled[-20:].mean() - settled[:20].mean()) < 0.001 * expected
+
+
+# DRIFT GAIN ACROSS THE BIN
+@pytest.mark.parametrize("offset", [0.0, 0.25, 0.5])
+def test_drift_gain(offset):
+    time_scale = 4e-4
+    samples = m.chirp_echo(640, 12.0 + offset, time_scale, 3000, noise=10)
+    status = run_frames(samples, {"loop_enable": 0})
+    usable = [b for b in blocks(status) if b["valid"]]
+    assert len(usable) >= 8
+    expected = m.WINDOW * 0.5 * time_scale * 2 ** m.PEAK_FRACTION
+    gain = np.mean([b["drift"] for b in usable]) / expected
+    assert 0.8 <= gain <= 1.1
+
+
+# PHASE AND LAG
+def test_lag_and_phase_stand_still_at_one():
+    phase, lag = 0, 120
+    for _ in range(5000):
+        phase, lag, slip = m.lag_step(phase, lag, m.RATIO_ONE, 120)
+        assert (phase, lag, slip) == (0, 120, False)
+
+
+def test_lag_and_phase_at_one_plus_2_to_minus_10():
+    ratio = m.RATIO_ONE + 2 ** 20
+    phase, lag = 0, 120
+    indices, lags = [], []
+    for _ in range(3 * 1024):
+        indices.append(phase >> 23)
+        lags.append(lag)
+        phase, lag, slip = m.lag_step(phase, lag, ratio, 120)
+        assert not slip
+    indices = np.array(indices)
+    lags = np.array(lags)
+    assert np.array_equal(indices[:1024], np.arange(1024) // 8)
+    steps = np.flatnonzero(np.diff(lags))
+    assert np.array_equal(steps + 1, [1024, 2048])
+    assert np.all(np.diff(lags)[steps] == -1)
+
+
+def test_datapath_reports_the_same_lag_and_phase():
+    status = run_frames(np.zeros((80, m.CHANNELS), dtype=np.int64),
+                        {"loop_enable": 0, "ratio_init": m.RATIO_ONE + 2 ** 20})
+    assert [s["phase_index"] for s in status[:80]] == [t // 8 for t in range(80)]
+    assert all(s["lag"] == 120 for s in status)
+
+
+def test_lag_slip_recentres():
+    phase, lag, slip = m.lag_step(0, 0, m.RATIO_ONE + 2 ** 30 - 1, 120)
+    assert (lag, slip) == (0, False)
+    phase, lag, slip = m.lag_step(2 ** 30 - 1, 0, m.RATIO_ONE + 2 ** 30 - 1, 120)
+    assert (lag, slip) == (120, True)
+
+
+# NO SIGNAL
+def test_all_zero_input_holds_ratio():
+    status = run_frames(np.zeros((700, m.CHANNELS), dtype=np.int64))
+    assert all(s["ratio"] == m.RATIO_ONE for s in status)
+    assert all(not b["valid"] and b["residual"] == 0 for b in blocks(status))
+    assert all(s["locked"] == 0 for s in status)
+
+
+def test_noise_only_holds_ratio():
+    rng = np.random.default_rng(7)
+    samples = np.floor(rng.normal(0, 100, (700, m.CHANNELS)) + 0.5).astype(np.int64)
+    status = run_frames(samples)
+    assert all(s["ratio"] == m.RATIO_ONE for s in status)
+    assert all(s["locked"] == 0 for s in status)
+
+
+# SEARCH EDGE
+@pytest.mark.parametrize("position", [2.0, 29.0])
+def test_tone_at_search_edge_gives_zero_residual(position):
+    samples = m.chirp_echo(700, position, 2e-4, 3000, noise=10)
+    status = run_frames(samples)
+    late = [b for b in blocks(status)][8:]
+    assert all(not b["valid"] and b["error"] == 0 and b["residual"] == 0 for b in late)
+    assert all(s["ratio"] == m.RATIO_ONE for s in status)
+
+
+# CLOSED LOOP
+def test_loop_settles_to_the_time_scale():
+    time_scale = 2e-4
+    samples = m.chirp_echo(1200, 13.3, time_scale, 3000, noise=30)
+    status = run_frames(samples, {"loop_gain": 1})
+    settled = [(s["ratio"] - m.RATIO_ONE) / 2 ** 30 for s in status[800:]]
+    assert abs(np.mean(settled) / time_scale - 1) < 0.15
+    assert status[-1]["locked"] == 1
+    assert m.RATIO_MIN <= min(s["ratio"] for s in status)
+
+
+def test_loop_disabled_holds_ratio():
+    samples = m.chirp_echo(700, 13.3, 2e-4, 3000, noise=30)
+    status = run_frames(samples, {"loop_enable": 0})
+    assert all(s["ratio"] == m.RATIO_ONE for s in status)
+    assert any(b["residual"] != 0 for b in blocks(status))
+
+
+# ARITHMETIC DETAILS
+def test_rotator_truncation_lets_a_lone_state_decay():
+    s_i = np.full((1, m.BINS), 5000, dtype=np.int64)
+    s_q = np.full((1, m.BINS), -3000, dtype=np.int64)
+    for _ in range(20_000):
+        s_i, s_q = m.dft_update(s_i, s_q, np.zeros(1, np.int64), np.zeros(1, np.int64))
+    assert not s_i.any() and not s_q.any()
+
+
+def test_log2_is_monotonic_and_exact_at_powers_of_two():
+    values = [m.log2_fixed(p) for p in range(1, 5000)]
+    assert all(b >= a for a, b in zip(values, values[1:]))
+    for e in range(41):
+        assert m.log2_fixed(1 << e) == e << 16
+    assert m.log2_fixed(0) == 0
+
+
+def test_capture_round_trip():
+    rng = np.random.default_rng(3)
+    samples = rng.integers(-32768, 32768, m.CHANNELS)
+    assert np.array_equal(m.capture_frame(m.serialize_frame(samples)), samples)
+
+
+def test_coefficient_phase_zero_is_a_delay():
+    assert COEFFICIENTS[0, 8] == 32767
+    assert np.all(np.delete(COEFFICIENTS[0], 8) == 0)
