@@ -119,6 +119,7 @@ module drs_core
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .sync_rst_n              (sync_rst_n),
+    .scan_en                 (scan_en),
     .spi_armed               (spi_armed),
     .spi_cs_n                (spi_cs_n),
     .spi_request             (spi_request),
@@ -209,6 +210,7 @@ module drs_core
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .adc_sdata    (adc_sdata),
+    .adc_bclk     (adc_bclk),
     .bit_strobe   (bit_strobe),
     .bit_index    (bit_index),
     .active       (active),
@@ -224,7 +226,6 @@ module drs_core
   logic [15:0]                   pair_new;
   logic [15:0]                   pair_leaving;
   logic                          window_request;
-  logic                          window_ready;
   logic [4:0]                    window_channel;
   logic [7:0]                    window_lag;
   logic                          window_valid;
@@ -235,7 +236,9 @@ module drs_core
     .rst_n          (core_rst_n),
     .sync_rst_n     (sync_rst_n),
     .scan_en        (scan_en),
+    .frame_cycle    (frame_cycle),
     .frame_index    (frame_index),
+    .active         (active),
     .clearing       (clearing),
     .clear_address  (clear_address),
     .slot_valid     (slot_valid),
@@ -247,7 +250,6 @@ module drs_core
     .pair_new       (pair_new),
     .pair_leaving   (pair_leaving),
     .window_request (window_request),
-    .window_ready   (window_ready),
     .window_channel (window_channel),
     .window_lag     (window_lag),
     .window_valid   (window_valid),
@@ -258,6 +260,7 @@ module drs_core
 
   // DECHIRP
   logic                          diff_valid;
+  logic                          diff_ready;
   logic [4:0]                    diff_channel;
   logic signed [DIFF_WIDTH-1:0]  diff_i;
   logic signed [DIFF_WIDTH-1:0]  diff_q;
@@ -275,6 +278,7 @@ module drs_core
     .pair_new            (pair_new),
     .pair_leaving        (pair_leaving),
     .diff_valid          (diff_valid),
+    .diff_ready          (diff_ready),
     .diff_channel        (diff_channel),
     .diff_i              (diff_i),
     .diff_q              (diff_q),
@@ -303,6 +307,7 @@ module drs_core
     .clearing         (clearing),
     .clear_address    (clear_address),
     .diff_valid       (diff_valid),
+    .diff_ready       (diff_ready),
     .diff_channel     (diff_channel),
     .diff_i           (diff_i),
     .diff_q           (diff_q),
@@ -358,11 +363,10 @@ module drs_core
     .clearing         (clearing),
     .active           (active),
     .frame_start      (frame_start),
+    .frame_cycle      (frame_cycle),
+    .frame_index      (frame_index),
     .ratio            (ratio),
-    .slot_valid       (slot_valid),
-    .slot             (slot),
     .window_request   (window_request),
-    .window_ready     (window_ready),
     .window_channel   (window_channel),
     .window_lag       (window_lag),
     .window_valid     (window_valid),
@@ -384,7 +388,9 @@ module drs_core
   );
 
   // OUTPUT
-  drs_output u_output (
+  drs_output #(
+    .DEPTH (COLUMNS / 2)
+  ) u_output (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .frame_cycle (frame_cycle),
