@@ -422,6 +422,12 @@ Where requests meet
   if it was accepted; a write accepted before ``RUN`` rose is never refused.
 - ``bist_start`` while the datapath runs: the BIST takes every macro at once
   and halts the datapath, whatever it was doing.
+- An SPI write to ``MEM_ADDRESS`` or ``MEM_DATA*`` in the cycle in which a
+  command completes: the write wins, so the step or the read data is lost.
+  The host avoids it by polling ``MEM_BUSY`` first.
+- ``MEM_COMMAND`` values other than 1 and 2 do nothing and set no error. A
+  replica read clears ``MEM_DATA2`` and ``MEM_DATA3``; a bin-state read clears
+  ``MEM_DATA3``.
 
 Rate loop
 ---------

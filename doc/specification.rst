@@ -394,10 +394,12 @@ by ``rst_n`` and set once the core has seen ``spi_cs_n`` high (through a
 two-stage synchronizer) after the reset. Note that ``armed`` can rise close to
 that first edge. The frame-valid flag is first used at the eighth rising edge,
 so it has most of a microsecond to settle, and a frame is then either taken
-whole or ignored whole. The frame-valid flag is also cleared by ``core_rst_n``,
-and so are the request toggle with its held address and data and the core's
-synchronizer of that toggle. Both sides of the crossing thus start equal, and a
-frame that spans ``rst_n`` never reaches the registers.
+whole or ignored whole. The frame-valid flag and the request toggle with its
+held address and data are also cleared by ``core_rst_n``. While ``rst_n`` is
+low the core's copy of the toggle, and its acknowledge toggle, follow the SPI
+side's toggle instead of clearing, so both sides of the crossing leave reset
+equal whatever state they started in, and a frame that spans ``rst_n`` never
+reaches the registers.
 
 ``spi_cs_n`` must stay high for at least 100 ns between frames. That covers the
 asynchronous clear of the SPI flip-flops and, after ``rst_n``, the four

@@ -1,4 +1,4 @@
-// Shared sizes, register fields and bus types of the Istres-DRS core.
+// Common sizes, register fields and bus types of the Istres-DRS core.
 package drs_pkg;
 
   // FRAME SCHEDULE
