@@ -1,0 +1,156 @@
+include flow/config.mk
+include tools/tools.mk
+
+export RESULTS_DIR ?= build/$(DESIGN_NAME)
+export REPORTS_DIR ?= $(RESULTS_DIR)/reports
+export LOG_DIR     ?= $(RESULTS_DIR)/logs
+STAMPS := $(RESULTS_DIR)/stamps
+
+.PHONY: synth floorplan place cts route timing gds signoff ci-flow ci-checks check-floorplan check-floorplan-turned equivalence picture clean FORCE
+.DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Each
+# stamp holds a hash of the input files and of the stage's settings, and is
+# rewritten only when that hash changes.
+hash_files    = cat $(filter-out FORCE,$^) | sha256sum | cut -c1-64
+define update_stamp
+	@mkdir -p $(STAMPS) $(REPORTS_DIR) $(LOG_DIR)
+	@{ $(hash_files); echo '$(strip $(foreach name,$(1),$(name)=$($(name))))' | sha256sum | cut -c1-64; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+SYNTH_SETTINGS     = DESIGN_NAME VERILOG_FILES LIB_FILES DONT_USE_CELLS SYNTH_ONLY_DONT_USE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+FLOORPLAN_SETTINGS = CORE_UTILIZATION MACRO_ROW_WIDTH_MIN IO_WEST_PINS IO_EAST_PINS IO_NORTH_PINS IO_SOUTH_PINS \
+                     IO_LENGTH IO_BONDPAD_SIZE IO_SEALRING_OFFSET IO_CORE_MARGIN IO_FILLER_CELLS SCAN_FLOP_MAP
+MACRO_SETTINGS     = MACRO_PLACE_HALO MACRO_ROW_GAP MACRO_CHANNEL_SHARE MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_3 MACRO_ROW_4
+SCAN_SETTINGS      = SCAN_FLOP_MAP SCAN_CHAINS
+PDN_SETTINGS       = PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_FEED_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH PDN_RAIL_VIA_COLUMNS \
+                     PDN_FEED_PADS_EW PDN_FEED_PADS_NS PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
+PLACE_SETTINGS     = PLACE_DENSITY PLACE_REGION_DEPTH MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_4 MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_CHAINS
+CTS_SETTINGS       = CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                     CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+
+$(STAMPS)/synth.sha: $(VERILOG_FILES) tools/synth.tcl constraints/drs_chip_func.sdc $(SDC_FILE) FORCE
+	$(call update_stamp,$(SYNTH_SETTINGS))
+$(STAMPS)/floorplan.sha: $(RESULTS_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl FORCE
+	$(call update_stamp,$(FLOORPLAN_SETTINGS))
+$(STAMPS)/macros.sha: $(RESULTS_DIR)/floorplan.odb flow/macros.tcl FORCE
+	$(call update_stamp,$(MACRO_SETTINGS))
+$(STAMPS)/scan_swap.sha: $(RESULTS_DIR)/macros.odb flow/scan.tcl flow/scan_swap.tcl FORCE
+	$(call update_stamp,$(SCAN_SETTINGS))
+$(STAMPS)/pdn.sha: $(RESULTS_DIR)/scan_swap.odb flow/pdn.tcl FORCE
+	$(call update_stamp,$(PDN_SETTINGS))
+$(STAMPS)/place.sha: $(RESULTS_DIR)/pdn.odb flow/scan.tcl flow/place.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
+	$(call update_stamp,$(PLACE_SETTINGS))
+$(STAMPS)/cts.sha: $(RESULTS_DIR)/place.odb flow/cts.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
+	$(call update_stamp,$(CTS_SETTINGS))
+ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS FILL_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+$(STAMPS)/repair_modes.sha: $(RESULTS_DIR)/cts.odb flow/repair_mode.tcl $(SIGNOFF_SDC_FILES) FORCE
+	$(call update_stamp,HOLD_SLACK_MARGIN CTS_MODES)
+$(STAMPS)/route.sha: $(RESULTS_DIR)/repair_modes.odb flow/route.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
+	$(call update_stamp,$(ROUTE_SETTINGS))
+
+# SYNTHESIS
+$(RESULTS_DIR)/synth.v: $(STAMPS)/synth.sha
+	$(call run_synthesis,$@)
+
+# LAYOUT STAGES
+$(RESULTS_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_layout,flow/floorplan.tcl,$(RESULTS_DIR)/synth.v)
+$(RESULTS_DIR)/macros.odb: $(STAMPS)/macros.sha
+	$(call run_layout,flow/macros.tcl,$(RESULTS_DIR)/floorplan.odb)
+$(RESULTS_DIR)/scan_swap.odb: $(STAMPS)/scan_swap.sha
+	$(call run_layout,flow/scan_swap.tcl,$(RESULTS_DIR)/macros.odb)
+$(RESULTS_DIR)/pdn.odb: $(STAMPS)/pdn.sha
+	$(call run_layout,flow/pdn.tcl,$(RESULTS_DIR)/scan_swap.odb)
+$(RESULTS_DIR)/place.odb: $(STAMPS)/place.sha
+	$(call run_layout,flow/place.tcl,$(RESULTS_DIR)/pdn.odb)
+$(RESULTS_DIR)/cts.odb: $(STAMPS)/cts.sha
+	$(call run_layout,flow/cts.tcl,$(RESULTS_DIR)/place.odb)
+# Hold repair after the tree, a mode and a corner at a time, each run on the
+# database of the one before
+REPAIR_STEPS = $(foreach mode,func $(CTS_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+$(RESULTS_DIR)/repair_modes.odb: $(STAMPS)/repair_modes.sha
+	cp $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/repair_work.odb
+	$(foreach step,$(REPAIR_STEPS),TIMING_MODE=$(firstword $(subst _, ,$(step))) TIMING_CORNER=$(lastword $(subst _, ,$(step))) \
+	  STAGE_OUTPUT=$(RESULTS_DIR)/repair_work.odb $(call run_layout,flow/repair_mode.tcl,$(RESULTS_DIR)/repair_work.odb) && mv $(LOG_DIR)/repair_mode.log $(LOG_DIR)/repair_$(step).log;)
+	mv $(RESULTS_DIR)/repair_work.odb $@
+$(RESULTS_DIR)/route.odb: $(STAMPS)/route.sha
+	$(call run_layout,flow/route.tcl,$(RESULTS_DIR)/repair_modes.odb)
+
+synth: $(RESULTS_DIR)/synth.v
+floorplan: $(RESULTS_DIR)/pdn.odb
+place: $(RESULTS_DIR)/place.odb
+cts: $(RESULTS_DIR)/cts.odb
+route: $(RESULTS_DIR)/route.odb
+
+# GDS
+# The routed layout is streamed with the cells' own GDS, inside the kit's seal
+# ring, then filled
+GDS_DIR = $(RESULTS_DIR)/gds
+gds: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def
+
+$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/route.odb
+	cp $(RESULTS_DIR)/route.def $@
+
+$(GDS_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	@mkdir -p $(GDS_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(RESULTS_DIR) --map-files $(GDS_LAYER_MAP)
+
+$(GDS_DIR)/sealring.gds: $(RESULTS_DIR)/route.odb
+	@mkdir -p $(GDS_DIR)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT_DIR)/tech/scripts/sealring.py \
+	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(RESULTS_DIR)/route.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(RESULTS_DIR)/route.def) -rd output=$@ > $(LOG_DIR)/sealring.log 2>&1
+
+$(GDS_DIR)/$(DESIGN_NAME)_merged.gds: $(RESULTS_DIR)/route.odb $(GDS_DIR)/klayout.lyt $(GDS_DIR)/sealring.gds
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/route.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file=$(GDS_DIR)/sealring.gds -rd out_file=$@ -rd tech_file=$(GDS_DIR)/klayout.lyt \
+	  -rd layer_map=$(GDS_LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/merge.log 2>&1
+
+$(RESULTS_DIR)/final.gds: $(GDS_DIR)/$(DESIGN_NAME)_merged.gds
+	cd $(GDS_DIR) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT_DIR)/tech/scripts/filler.py \
+	  -rd output_file=$(abspath $@) $(FILL_ARGS) $(abspath $<) > $(abspath $(LOG_DIR))/fill.log 2>&1
+
+# SIGN-OFF
+signoff: gds timing
+	signoff run signoff/$(DESIGN_NAME).toml
+
+# Each sign-off mode at both corners on the routed database
+SIGNOFF_MODES = func shift bist capture
+timing: $(RESULTS_DIR)/route.odb
+	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,slow fast,TIMING_MODE=$(mode) TIMING_CORNER=$(corner) \
+	  $(call run_layout,flow/mode_timing.tcl,$(RESULTS_DIR)/route.odb) && mv $(LOG_DIR)/mode_timing.log $(LOG_DIR)/timing_$(mode)_$(corner).log;))
+	@grep -h -A3 '^mode' $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,slow fast,$(LOG_DIR)/timing_$(mode)_$(corner).log))
+
+# CONTINUOUS INTEGRATION
+# Synthesis through placement, held to the constraints, the macro and supply
+# rules and the floorplan targets, then proved equal to the RTL
+ci-flow: ci-checks check-floorplan check-floorplan-turned equivalence picture
+
+ci-checks: $(RESULTS_DIR)/place.odb
+	$(call check_constraint_names,$(LOG_DIR)/place.log)
+	$(call run_layout,flow/ci_checks.tcl,$(RESULTS_DIR)/place.odb)
+	@tail -1 $(LOG_DIR)/ci_checks.log
+
+LEF_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+check-floorplan: $(RESULTS_DIR)/place.odb
+	python3 scripts/check_floorplan.py $(RESULTS_DIR)/place.def --lef $(LEF_FILES)
+
+# The check must refuse a layout with one history SRAM turned
+check-floorplan-turned: $(RESULTS_DIR)/place.odb
+	sed -e '/u_history_sram0.u_macro RM_/s/ FS ;/ N ;/' $(RESULTS_DIR)/place.def > $(RESULTS_DIR)/place_turned.def
+	! python3 scripts/check_floorplan.py $(RESULTS_DIR)/place_turned.def --lef $(LEF_FILES)
+
+equivalence: $(RESULTS_DIR)/place.odb
+	$(call run_equivalence,$(RESULTS_DIR)/place.v,$(realpath $(RESULTS_DIR))/equivalence)
+
+picture: $(RESULTS_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(RESULTS_DIR)/place.def \
+	  -rd png=$(RESULTS_DIR)/$(DESIGN_NAME)_place.png -rd size=1200 -rd lefs="$(LEF_FILES)"
+
+clean:
+	rm -rf $(RESULTS_DIR)
