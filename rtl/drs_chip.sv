@@ -1,6 +1,6 @@
 // Istres-DRS chip top: the pad ring around the core.
 module drs_chip #(
-  parameter int COLUMNS = 4
+  parameter int COLUMNS = 2
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -28,7 +28,12 @@ module drs_clock_reset (
     sync_stage <= {sync_stage[0], core_rst_n};
   end
 
-  assign sync_rst_n = test_mode ? rst_n : sync_stage[1];
+  sg13g2_mux2_1 u_sync_bypass_mux (
+    .A0 (sync_stage[1]),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
   // SPI CLOCK
   // An instantiated mux cell keeps the clock selection a single known cell

@@ -18,7 +18,14 @@ module drs_reset_synchronizer #(
     end
   end
 
-  // Scan test drives every reset straight from the pad
-  assign sync_rst_n = test_mode ? rst_n : stage[STAGES-1];
+  // Scan test drives every reset straight from the pad. The bypass is one
+  // instantiated mux cell, so that case analysis on test_mode cuts the pad's
+  // path to the reset pins; as gates, synthesis let it reach them in function.
+  sg13g2_mux2_1 u_bypass_mux (
+    .A0 (stage[STAGES-1]),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule

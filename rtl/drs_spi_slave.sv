@@ -22,9 +22,26 @@ module drs_spi_slave (
   // across a reset can never reach the core.
   logic frame_rst_n;
   logic frame_valid_rst_n;
+  logic cs_rst_n;
+  logic cs_core_rst_n;
 
-  assign frame_rst_n       = test_mode ? core_rst_n : ~spi_cs_n;
-  assign frame_valid_rst_n = test_mode ? core_rst_n : ~spi_cs_n & core_rst_n;
+  assign cs_rst_n      = ~spi_cs_n;
+  assign cs_core_rst_n = ~spi_cs_n & core_rst_n;
+
+  // Instantiated mux cells keep the test-mode reset selection one cell each
+  sg13g2_mux2_1 u_frame_reset_mux (
+    .A0 (cs_rst_n),
+    .A1 (core_rst_n),
+    .S  (test_mode),
+    .X  (frame_rst_n)
+  );
+
+  sg13g2_mux2_1 u_frame_valid_reset_mux (
+    .A0 (cs_core_rst_n),
+    .A1 (core_rst_n),
+    .S  (test_mode),
+    .X  (frame_valid_rst_n)
+  );
 
   // BIT COUNTER AND SHIFT REGISTER
   logic [5:0]  bit_count;       // rising edges seen in this frame, up to 32
