@@ -60,3 +60,6 @@ define run_equivalence
 endef
 comma := ,
 space := $(subst ,, )
+
+# Four-state simulation for the reset check and the scan shift check
+FOUR_STATE_SIM = $(SIMULATOR) sim -nospecify --seed 1 --threads 4 --build-threads 4
