@@ -89,10 +89,15 @@ route: $(RESULTS_DIR)/route.odb
 # The routed layout is streamed with the cells' own GDS, inside the kit's seal
 # ring, then filled
 GDS_DIR = $(RESULTS_DIR)/gds
-gds: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def
+gds: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.odb
 
 $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/route.odb
 	cp $(RESULTS_DIR)/route.def $@
+
+# Sign-off reads an OpenROAD database, which the open OpenROAD writes from the
+# routed DEF, because it cannot read the layout tool's own database.
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.def flow/export_odb.tcl
+	openroad -exit -no_init flow/export_odb.tcl > $(LOG_DIR)/export_odb.log 2>&1 || { tail -20 $(LOG_DIR)/export_odb.log; exit 1; }
 
 $(GDS_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 	@mkdir -p $(GDS_DIR)
@@ -154,3 +159,25 @@ picture: $(RESULTS_DIR)/place.odb
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow through placement with its own checks and the
+# equivalence proof, sign-off's early checks on the placed layout, and the
+# four-state reset check on the RTL and the synthesized netlist.
+CI_DIR = build/ci
+.PHONY: ci ci-model ci-function ci-early ci-reset
+
+ci: ci-model ci-function ci-flow ci-early ci-reset
+	@echo "ci: model, function, flow, early and reset steps passed"
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci-function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out $(CI_DIR)/function
+
+ci-early: $(RESULTS_DIR)/place.odb
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/place.def --out $(CI_DIR)/early
+
+ci-reset: $(RESULTS_DIR)/synth.v
+	python3 scripts/four_state_reset.py --simulator "$(FOUR_STATE_SIM)" --netlist $(RESULTS_DIR)/synth.v

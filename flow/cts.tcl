@@ -54,14 +54,14 @@ set trunk_nets [list $source_net]
 set index 0
 foreach point $points {
     lassign $point x y
-    set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_$index"]
+    set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_buffer_$index"]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input_net
     if {$index == [llength $points] - 1} {
         set output_net $root_net
     } else {
-        set output_net [odb::dbNet_create $block "clk_trunk_$index"]
+        set output_net [odb::dbNet_create $block "clk_trunk_net_$index"]
         lappend trunk_nets $output_net
     }
     [$buffer findITerm X] connect $output_net
@@ -71,7 +71,7 @@ foreach point $points {
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match clk_trunk_* [$inst getName]]} {
+    if {[string match clk_trunk_buffer_* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }

@@ -77,7 +77,8 @@ def main():
     # workload: every channel tracks one echo at +200 ppm
     workload = m.chirp_echo(1000, 13.3, 2e-4, 3000, noise=30, seed=11)
     write_scenario(folder, "workload", workload,
-                   {"loop_gain": 1, "lock_tolerance": 0x0100, "lock_count": 4}, replica, table)
+                   {"loop_gain": 1, "lock_tolerance": 0x0100, "lock_count": 4,
+                    "drift_scale": 0x07FF}, replica, table)
 
     # still: loop off at 1 + 2^-10, lag 0, with full-scale samples on channel 5 to saturate
     rng = np.random.default_rng(12)
