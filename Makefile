@@ -174,7 +174,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out $(CI_DIR)/function
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-early: $(RESULTS_DIR)/place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/place.def --out $(CI_DIR)/early

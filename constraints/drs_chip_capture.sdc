@@ -16,7 +16,7 @@ set_timing_derate -late -net_delay 1.05
 # MODE
 # Scan test: every register on clk, resets from rst_n
 set_case_analysis 1 [get_ports test_mode]
-# Scan capture
+# Scan capture times the functional inputs
 set_case_analysis 0 [get_ports scan_en]
 
 # BOARD

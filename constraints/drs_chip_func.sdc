@@ -97,10 +97,16 @@ set_false_path -hold -from [get_ports spi_cs_n] -to [get_cells {u_core.u_registe
 # One scan chain runs from the SPI flops into the core's, and the timer keeps
 # the scan input's checks whatever scan_en holds. Outside scan test that input
 # is never selected; the scan modes time these paths on one clock.
+# They end at the scan data pins, and keep a bound of one core period.
 set scan_data_pins [get_pins -quiet */SCD]
 if {[llength $scan_data_pins]} {
-    set_false_path -from [get_clocks spi_sclk] -through $scan_data_pins -to [get_clocks clk]
-    set_false_path -from [get_clocks clk] -through $scan_data_pins -to [get_clocks spi_sclk]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to $scan_data_pins
+    set_false_path -hold -from [get_clocks spi_sclk] -to $scan_data_pins
+}
+set spi_scan_data_pins [get_pins -quiet u_core.u_spi_slave.*/SCD]
+if {[llength $spi_scan_data_pins]} {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $spi_scan_data_pins
+    set_false_path -hold -from [get_clocks clk] -to $spi_scan_data_pins
 }
 
 # CORE TO SPI

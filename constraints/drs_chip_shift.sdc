@@ -16,7 +16,7 @@ set_timing_derate -late -net_delay 1.05
 # MODE
 # Scan test: every register on clk, resets from rst_n
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift
+# Scan shift selects the chains
 set_case_analysis 1 [get_ports scan_en]
 
 # BOARD

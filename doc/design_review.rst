@@ -75,7 +75,7 @@ been reached.
        result for a zero divisor is specified.
      - model test_all_zero_input_holds_ratio,
        test_noise_only_holds_ratio and
-       test_tone_at_search_edge_gives_zero_residual; bench nosignal
+       test_tone_at_search_edge_gives_zero_residual; bench no_signal
        (pending)
    * - R6
      - If the lag follows the accumulator's integer part, at a ratio of 1 it
@@ -85,7 +85,7 @@ been reached.
        with ``c`` the accumulator's carry.
      - model test_lag_and_phase_stand_still_at_one and
        test_lag_and_phase_at_one_plus_2_to_minus_10; bench still (ratio 1
-       and 1 + 2^-10); bench slip; bench lagzero (bench runs pending)
+       and 1 + 2^-10); bench slip; bench lag_zero (bench runs pending)
    * - R7
      - Sign-off judges IR drop at the tracking workload by default, but the
        BIST draws about 61 mW of macro power against 14 mW, much of it at the
@@ -162,7 +162,7 @@ been reached.
        by shifting the replica index needs the chirp slope and is not built.
        It stays open as a known limitation.
      - model test_tone_at_search_edge_gives_zero_residual; bench
-       nosignal (pending)
+       no_signal (pending)
    * - R15
      - An asynchronous ``rst_n`` edge just before a ``clk`` edge could clear
        some upstream address bits of a replica write while the request still

@@ -93,6 +93,26 @@ foreach inst [$block getInsts] {
     }
 }
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]] $signal_and_supply_pads
+
+# Signal ports go on Metal5 of their bond pads, which carry every metal from
+# Metal2 up, so that no signal terminal lies above the top signal layer.
+# Supply ports stay on TopMetal2 with the grid.
+set top_signal_layer [[$block getTech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "TopMetal2"} {
+                continue
+            }
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $top_signal_layer {*}$rect
+        }
+    }
+}
 remove_io_rows
 
 write_db $::env(RESULTS_DIR)/floorplan.odb

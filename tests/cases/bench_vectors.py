@@ -12,7 +12,7 @@ sys.path.insert(0, str(FOLDER.parent.parent / "model"))
 import drs_model as m  # noqa: E402
 import make_vectors  # noqa: E402
 
-FRAMES = 300
+FRAMES = 304
 WORKLOAD_STOP = 600       # the workload run stops after this frame and reads the bin state
 
 # A flat replica (I = 0x7FFF, Q = 0) leaves the samples as they are, and the
@@ -31,13 +31,14 @@ def main():
     status = make_vectors.write_scenario(FOLDER, "bench_noise", noise, {"loop_gain": 1}, FLAT_REPLICA, table)
     report(status)
 
-    # tone on bin 2, the lower search edge, well above the threshold
-    t = np.arange(FRAMES)[:, None]
-    phase = rng.uniform(0, 2 * math.pi, m.CHANNELS)[None, :]
-    tone = 3000 * np.cos(2 * math.pi * 2.0 * t / m.WINDOW + phase) + rng.normal(0, 30, (FRAMES, m.CHANNELS))
-    tone = np.clip(np.floor(tone + 0.5), -32768, 32767).astype(np.int64)
-    status = make_vectors.write_scenario(FOLDER, "bench_edge", tone, {"loop_gain": 1}, FLAT_REPLICA, table)
-    report(status)
+    # tones on bins 2 and 29, the search edges, well above the threshold
+    for name, beat in (("bench_edge_low", 2.0), ("bench_edge_high", 29.0)):
+        t = np.arange(FRAMES)[:, None]
+        phase = rng.uniform(0, 2 * math.pi, m.CHANNELS)[None, :]
+        tone = 3000 * np.cos(2 * math.pi * beat * t / m.WINDOW + phase) + rng.normal(0, 30, (FRAMES, m.CHANNELS))
+        tone = np.clip(np.floor(tone + 0.5), -32768, 32767).astype(np.int64)
+        status = make_vectors.write_scenario(FOLDER, name, tone, {"loop_gain": 1}, FLAT_REPLICA, table)
+        report(status)
 
     write_workload_bins(table)
 

@@ -1,0 +1,123 @@
+// Checks of the forwarded clocks and the frame sync against the core clock.
+`timescale 1ns/1ps
+module drs_clock_checker
+  import drs_tb_pkg::*;
+(
+  input  logic clk,
+  input  logic judge,
+  input  logic adc_bclk,
+  input  logic adc_fsync,
+  input  logic out_clk
+);
+
+  // Each time below is written by one process only. Times from before the
+  // last rise of judge are stale and not used.
+  realtime judge_rise = 0;
+  realtime bclk_fall  = -1;
+  realtime bclk_rise  = -1;
+  realtime out_rise   = -1;
+  realtime fsync_rise = -1;
+  int      bits_since_fsync = -1;
+  int      out_phase = -1;           // out_clk rising edge offset to the frame start, modulo 4
+  int      idle_bclk = 0;
+  int      idle_out  = 0;
+
+  always @(posedge judge)
+    judge_rise = $realtime;
+
+  function automatic bit fresh(realtime time_ns);
+    return time_ns >= 0 && time_ns >= judge_rise;
+  endfunction
+
+  // BIT CLOCK
+  always @(negedge adc_bclk) begin
+    if (judge) begin
+      if (fresh(bclk_rise) && cycles_between(bclk_rise, $realtime) != 8)
+        tb_error($sformatf("adc_bclk high for %0d cycles", cycles_between(bclk_rise, $realtime)));
+      if (fresh(bclk_fall) && cycles_between(bclk_fall, $realtime) != 16)
+        tb_error($sformatf("adc_bclk period of %0d cycles", cycles_between(bclk_fall, $realtime)));
+    end
+    bclk_fall = $realtime;
+  end
+
+  // Frame sync sampled as the ADC does, in exactly one bit period of 75
+  always @(posedge adc_bclk) begin
+    if (!fresh(bclk_rise))
+      bits_since_fsync = -1;
+    if (judge) begin
+      if (fresh(bclk_fall) && cycles_between(bclk_fall, $realtime) != 8)
+        tb_error($sformatf("adc_bclk low for %0d cycles", cycles_between(bclk_fall, $realtime)));
+      if (adc_fsync === 1'b1) begin
+        if (bits_since_fsync >= 0 && bits_since_fsync != 75)
+          tb_error($sformatf("adc_fsync after %0d bit periods", bits_since_fsync));
+        bits_since_fsync = 1;
+      end else if (bits_since_fsync >= 0) begin
+        bits_since_fsync++;
+        if (bits_since_fsync == 76)
+          tb_error("adc_fsync missing");
+      end
+    end else begin
+      bits_since_fsync = -1;
+    end
+    bclk_rise = $realtime;
+  end
+
+  // The frame sync changes only while adc_bclk is low, and lasts one bit period
+  always begin
+    realtime changed;
+    @(adc_fsync);
+    changed = $realtime;
+    #(0.01);
+    if (judge && fresh(bclk_fall)) begin
+      if (adc_bclk !== 1'b0 || bclk_rise >= changed || changed - bclk_fall > 7.5 * clock_period_ns)
+        tb_error("adc_fsync changed while adc_bclk was high");
+      if (adc_fsync === 1'b0 && fresh(fsync_rise)) begin
+        if (cycles_between(fsync_rise, changed) != 16)
+          tb_error($sformatf("adc_fsync high for %0d cycles", cycles_between(fsync_rise, changed)));
+
+        // out_clk phase at the start of bit 0
+        if (fresh(out_rise)) begin
+          int offset;
+          offset = cycles_between(out_rise, changed) % 4;
+          if (out_phase < 0)
+            out_phase = offset;
+          else if (offset != out_phase)
+            tb_error($sformatf("out_clk phase moved from %0d to %0d in the frame", out_phase, offset));
+        end
+      end
+    end
+    if (!judge)
+      out_phase = -1;
+    if (adc_fsync === 1'b1)
+      fsync_rise = changed;
+  end
+
+  // FORWARDED OUTPUT CLOCK
+  always @(posedge out_clk) begin
+    if (judge && fresh(out_rise) && cycles_between(out_rise, $realtime) != 4)
+      tb_error($sformatf("out_clk period of %0d cycles", cycles_between(out_rise, $realtime)));
+    out_rise = $realtime;
+  end
+
+  // Both clocks run whenever the chip is out of reset
+  logic bclk_previous = 1'b0;
+  logic out_previous  = 1'b0;
+
+  always @(posedge clk) begin
+    if (!judge || adc_bclk !== bclk_previous)
+      idle_bclk = 0;
+    else
+      idle_bclk++;
+    if (!judge || out_clk !== out_previous)
+      idle_out = 0;
+    else
+      idle_out++;
+    bclk_previous = adc_bclk;
+    out_previous = out_clk;
+    if (idle_bclk == 20)
+      tb_error("adc_bclk stopped");
+    if (idle_out == 20)
+      tb_error("out_clk stopped");
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+// Receiver of the output bus: frames the words and checks the bus rules.
+`timescale 1ns/1ps
+module drs_output_monitor
+  import drs_tb_pkg::*;
+(
+  input  logic        judge,
+  input  logic        halted,         // the BIST may cut a frame short
+  input  logic        out_clk,
+  input  logic [15:0] out_data,
+  input  logic        out_valid,
+  input  logic        out_sync
+);
+
+  output_frame_t frames [$];          // complete frames, oldest first
+  int            frame_words = -1;    // words of the frame in progress, -1 outside a frame
+  output_frame_t current;
+  realtime       last_fall = -1;
+  realtime       last_word = 0;
+
+  always @(negedge out_clk)
+    last_fall = $realtime;
+
+  // BUS CHANGES
+  // The bus may change only at an out_clk falling edge or in the core cycle
+  // after it, so that it is stable around every rising edge. The rising edge
+  // checks the last change since the one before.
+  realtime last_change = -1;
+  realtime judge_rise = 0;
+  int      changes = 0;
+  int      changes_checked = 0;
+
+  always @(posedge judge)
+    judge_rise = $realtime;
+
+  always @(out_data or out_valid or out_sync) begin
+    last_change = $realtime;
+    changes++;
+  end
+
+  // SAMPLING AT THE RISING EDGE
+  always @(posedge out_clk) begin
+    logic [15:0] data;
+    logic        valid;
+    logic        sync;
+    data = out_data;
+    valid = out_valid;
+    sync = out_sync;
+    if (!judge) begin
+      frame_words = -1;
+    end else begin
+      if (changes != changes_checked && last_fall >= judge_rise && last_change >= judge_rise
+          && (last_change < last_fall || last_change - last_fall > 1.5 * clock_period_ns))
+        tb_error($sformatf("output bus changed at %0.2f ns, not after the out_clk falling edge at %0.2f ns",
+                           last_change, last_fall));
+      if ($isunknown({data, valid, sync}))
+        tb_error("unknown value on the output bus");
+
+      // A frame's slots come 256 cycles apart, so a longer pause cuts it short
+      if (frame_words > 0 && frame_words < 32 && $realtime - last_word > 400.0 * clock_period_ns) begin
+        if (!halted)
+          tb_error($sformatf("frame cut off after %0d words", frame_words));
+        frame_words = -1;
+      end
+      if (!valid) begin
+        if (data !== 16'h0000 || sync !== 1'b0)
+          tb_error($sformatf("out_valid low with out_data 0x%04x and out_sync %b", data, sync));
+      end else begin
+        if (sync === 1'b1) begin
+          if (frame_words >= 0 && frame_words < 32)
+            tb_error($sformatf("frame cut off after %0d words", frame_words));
+          frame_words = 0;
+        end else if (frame_words < 0 || frame_words >= 32) begin
+          tb_error($sformatf("word 0x%04x outside a frame", data));
+          frame_words = -1;
+        end
+        if (frame_words >= 0) begin
+          current.words[frame_words] = data;
+          current.times[frame_words] = $realtime;
+          last_word = $realtime;
+          frame_words++;
+          if (frame_words == 32)
+            frames.push_back(current);
+        end
+      end
+    end
+    changes_checked = changes;
+  end
+
+endmodule
