@@ -87,12 +87,14 @@ proc scan_stitch {} {
 
     # STRIPES AND ORDER
     set by_x [lsort -integer -index 1 $flops]
-    set length [expr {int(ceil(double($count) / $chains))}]
+    # The first count mod chains chains take one flop more than the rest
+    set length [expr {$count / $chains}]
+    set longer [expr {$count % $chains}]
     set lengths {}
     set start 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set lead [expr {$chain == 0 ? $spi : {}}]
-        set take [expr {$length - [llength $lead]}]
+        set take [expr {$length + ($chain < $longer ? 1 : 0) - [llength $lead]}]
         set stripe [lrange $by_x $start [expr {$start + $take - 1}]]
         incr start $take
         set half [expr {[llength $stripe] / 2}]
