@@ -48,3 +48,51 @@ reason = "the four scan chains are stitched after placement, so the RTL ties sca
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_adc_bclk/pad", "u_pad_adc_fsync/pad", "u_pad_spi_miso/pad", "u_pad_lock/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
 reason = "the board's 5 pF load is above the output pads' Liberty max_capacitance of 2.1 pF; the pad tables reach 15 pF, and the specification keeps 5 pF"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.u_core_reset.stage"]
+modes = ["func", "bist"]
+reason = "the reset pad, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["u_core.u_memory_bist.u_start_sync.stage"]
+reason = "an outside pin asynchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_registers.u_cs_n_sync.stage"]
+reason = "the SPI select pad, asynchronous to clk; the core sees it high to set the armed flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.spi_request", "u_core.u_registers.register_acknowledge"]
+reason = "the request and acknowledge toggles of the SPI register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.spi_address", "u_core.u_spi_slave.spi_write", "u_core.u_spi_slave.spi_write_data"]
+reason = "held by the SPI side from before the request toggle until the next frame; the core takes them only on a change of the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_registers.register_read_data"]
+to = ["u_core.u_spi_slave.shift_out"]
+reason = "held by the core from before the acknowledge toggle; the SPI side loads them only once the synchronized acknowledge has arrived"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_registers.spi_armed"]
+to = ["u_core.u_spi_slave.frame_valid"]
+reason = "the armed flag rises once after reset and is sampled once per frame, at its first spi_sclk rising edge; frame_valid is first used at the eighth edge, so a late sample has most of a microsecond to settle and the frame is taken or ignored whole"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_core_reset.stage"]
+to = ["u_core.u_spi_slave.frame_valid", "u_core.u_spi_slave.spi_address", "u_core.u_spi_slave.spi_request", "u_core.u_spi_slave.spi_write", "u_core.u_spi_slave.spi_write_data", "u_core.u_spi_slave.u_acknowledge_sync.stage"]
+reason = "the core reset clears the SPI side's request registers; they load only at the eighth and 32nd edges of a frame that frame_valid admits, and a frame running across the release is ignored, so a release near an spi_sclk edge leaves them at their reset value"
