@@ -51,6 +51,12 @@ set_output_delay -clock out_clk -max 4.3 [get_ports {out_data* out_valid out_syn
 set_output_delay -clock out_clk -min 0.0 [get_ports {out_data* out_valid out_sync}]
 set_output_delay -clock out_clk -max 4.8 [get_ports lock]
 set_output_delay -clock out_clk -min 0.0 [get_ports lock]
+# The bus and lock change with the edge that takes out_clk low, so they have
+# two core cycles to the next rising edge and hold for two after it. An
+# assertion in u_output checks that phase.
+set_multicycle_path -setup -start 2 -from [get_clocks clk] -to [get_ports {out_data* out_valid out_sync lock}]
+# Hold counts from the launch four core cycles on, the next change
+set_multicycle_path -hold -start 3 -from [get_clocks clk] -to [get_ports {out_data* out_valid out_sync lock}]
 
 # SPI PORT
 # Mode 0: the host drives after a falling edge and samples at a rising edge.

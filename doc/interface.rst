@@ -153,7 +153,10 @@ Output bus
 ``out_clk`` is ``clk``/4 and has a fixed phase relative to the frame. The chip
 changes ``out_data``, ``out_valid`` and ``out_sync`` after a falling edge of
 ``out_clk``; the receiver samples them at the rising edge. A word is valid for
-exactly one ``out_clk`` period, and at most one word is sent per period.
+exactly one ``out_clk`` period, and at most one word is sent per period. The
+bus changes at exactly the ``clk`` edge that takes ``out_clk`` low, so at the
+pins it changes two core cycles (17.36 ns), less the spread of the pads,
+before and after each rising edge of ``out_clk``.
 
 Each frame gives one word per channel, 32 in all, in arrival order: slot 0
 (channels 0, 4, ..., 28), then slot 1 (channels 1, 5, ..., 29), and so on.
@@ -437,15 +440,20 @@ channels. The units and use of ``LOOP_GAIN``, ``LOCK_TOLERANCE``,
 ``POWER_THRESHOLD``, ``DRIFT_SCALE``, ``RESIDUAL`` and ``PEAK`` are given in the
 datapath description, section Rate loop registers, with the rules for a valid
 block and for lock. The result of a block that ends with frame ``t`` appears in
-``RATIO_HIGH``, ``RATIO_LOW``, ``PEAK``, ``RESIDUAL`` and ``lock`` one cycle
-after the start of frame ``t + 2``.
+``RATIO_HIGH``, ``RATIO_LOW``, ``PEAK``, ``RESIDUAL`` and the ``LOCK`` bit one
+cycle after the start of frame ``t + 2``. The ``lock`` pin follows ``LOCK`` at
+the next falling edge of ``out_clk``, at most four core cycles later, so it
+changes in the same phase as the output bus.
 
 Memory BIST
 -----------
 
 A rising edge on ``bist_start`` (synchronized inside) runs March C- on all ten
 macros at once, both ports of the two-port macros, at the full clock. The run
-takes 5,120 core cycles plus a few. The datapath halts, ``RUN`` is ignored, and
+takes 5,120 cycles of March C- and a few of setup and drain: ``bist_done``
+rises with the ``clk`` edge 5,135 cycles after the first edge that samples
+``bist_start`` high, or 5,136 where the synchronizer takes one edge more. The
+datapath halts, ``RUN`` is ignored, and
 the memories are left with test patterns; only ``rst_n`` restarts the datapath.
 ``bist_done`` rises at the end and stays high until reset; ``bist_fail`` rises
 with it if any read differed. ``BIST_RESULT`` bits are: 0 to 3 history SRAMs

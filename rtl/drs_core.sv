@@ -159,8 +159,6 @@ module drs_core
     .bist_fail_map           (bist_fail_map)
   );
 
-  assign lock = locked;
-
   // MEMORY BIST
   drs_bist_request_t bist_request;
   logic [3:0]        history_bist_mismatch;
@@ -397,10 +395,12 @@ module drs_core
     .word_valid  (word_valid),
     .word_first  (word_first),
     .word_data   (word_data),
+    .locked      (locked),
     .out_data    (out_data),
     .out_clk     (out_clk),
     .out_valid   (out_valid),
-    .out_sync    (out_sync)
+    .out_sync    (out_sync),
+    .lock        (lock)
   );
 
 endmodule

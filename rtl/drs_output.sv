@@ -8,10 +8,12 @@ module drs_output #(
   input  logic        word_valid,
   input  logic        word_first,
   input  logic [15:0] word_data,
+  input  logic        locked,
   output logic [15:0] out_data,
   output logic        out_clk,
   output logic        out_valid,
-  output logic        out_sync
+  output logic        out_sync,
+  output logic        lock
 );
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
@@ -84,6 +86,24 @@ module drs_output #(
       end
     end
   end
+
+  // LOCK PIN
+  // lock moves with the bus, so that it is timed against out_clk alike
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock <= 1'b0;
+    end else if (launch) begin
+      lock <= locked;
+    end
+  end
+
+  // BUS PHASE
+  // The multicycle paths to out_clk are only valid if the bus and lock change
+  // with the edge that takes out_clk low, two cycles from either rising edge.
+  bus_phase : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !$stable({lock, out_sync, out_valid, out_data}) |-> $fell(out_clk)
+  );
 
   queue_overflow : assert property (
     @(posedge clk) disable iff (!rst_n)
