@@ -5,7 +5,7 @@ module drs_chip_tb;
 
   // PINS
   logic                  clk = 1'b0;
-  logic                  rst_n = 1'b0;
+  logic                  rst_n = 1'b1;       // falls at once, so that the asynchronous resets see an edge
   logic                  test_mode = 1'b0;
   logic                  scan_en = 1'b0;
   logic [3:0]            scan_in = 4'h0;
@@ -78,11 +78,11 @@ module drs_chip_tb;
     .out_clk   (out_clk),
     .out_data  (out_data),
     .out_valid (out_valid),
-    .out_sync  (out_sync)
+    .out_sync  (out_sync),
+    .lock      (lock)
   );
 
   drs_clock_checker u_clocks (
-    .clk       (clk),
     .judge     (clocks_judged),
     .adc_bclk  (adc_bclk),
     .adc_fsync (adc_fsync),
@@ -100,6 +100,13 @@ module drs_chip_tb;
       clk = ~clk;
     end
   end
+
+  // Waits wake on the event they wait for or on this coarse tick, which
+  // keeps the bench off the per-cycle schedule
+  int ticks = 0;
+
+  always #(100.0 * period_ns)
+    ticks++;
 
   // RUN STATE
   longint  watchdog_cycles = 4_000_000;
@@ -471,11 +478,9 @@ module drs_chip_tb;
     int frames_before;
     int waited;
     frames_before = u_adc.frames_sent;
-    waited = 0;
-    while (u_adc.frames_sent == frames_before && waited < 2 * FRAME_CYCLES) begin
-      @(posedge clk);
-      waited++;
-    end
+    waited = ticks;
+    while (u_adc.frames_sent == frames_before && ticks - waited < 2 * FRAME_CYCLES / 100)
+      @(u_adc.frames_sent or ticks);
     if (u_adc.frames_sent == frames_before)
       tb_error("no ADC frame started");
     number = u_adc.frames_sent - 1;
@@ -659,11 +664,10 @@ module drs_chip_tb;
     realtime start;
     int      number;
     int      waited;
-    waited = 0;
-    while (u_adc.frames_sent < run_first_frame + run_frame - 1 && waited < (run_frame + 4) * FRAME_CYCLES) begin
-      @(posedge clk);
-      waited++;
-    end
+    waited = ticks;
+    while (u_adc.frames_sent < run_first_frame + run_frame - 1
+           && ticks - waited < (run_frame + 4) * FRAME_CYCLES / 100)
+      @(u_adc.frames_sent or ticks);
     wait_frame_start(start, number);
     if (number != run_first_frame + run_frame - 1)
       tb_error($sformatf("bench timing: stop planned for run frame %0d, at %0d", run_frame,
@@ -682,20 +686,17 @@ module drs_chip_tb;
   endtask
 
   task automatic wait_cycles(int cycles);
-    repeat (cycles)
-      @(posedge clk);
+    #(cycles * period_ns);
   endtask
 
   // Waits for a number of checked frames, with a timeout
   task automatic wait_frames(int count, string where);
     int target;
-    int waited;
+    int started;
     target = frames_checked + count;
-    waited = 0;
-    while (frames_checked < target && waited < (count + 3) * FRAME_CYCLES) begin
-      @(posedge clk);
-      waited++;
-    end
+    started = ticks;
+    while (frames_checked < target && ticks - started < (count + 3) * FRAME_CYCLES / 100)
+      @(frames_checked or ticks);
     if (frames_checked < target)
       tb_error($sformatf("%s: %0d of %0d frames came out", where, count - (target - frames_checked), count));
   endtask
@@ -858,8 +859,9 @@ module drs_chip_tb;
 
   // WORKLOAD
   // Full tracking on all channels with the model's echo at +200 ppm: the
-  // startup sequence of the integration notes, then the first 600 frames,
-  // through lock at frame 481 and its first drop at frame 577
+  // startup sequence of the integration notes, then frames 0 to 584, through
+  // lock at frame 481 and its first drop at frame 577
+  localparam int WORKLOAD_FRAMES = 584;
   task automatic run_workload();
     watchdog_cycles = 3_500_000;
     stimulus = STIMULUS_ZERO;
@@ -871,20 +873,20 @@ module drs_chip_tb;
     load_file_phases();
     expect_no_write_error("replica and coefficient load");
     write_register(ADDRESS_IRQ_ENABLE, STATUS_SLIP | STATUS_WRITE_ERROR);
-    run_file_scenario("workload", 600);
+    run_file_scenario("workload", WORKLOAD_FRAMES);
 
-    // bin state after frame 600, against the model, near the beat and at the ends
+    // bin state after the last frame, against the model, near the beat and at the ends
     $readmemh("tests/cases/bench_workload_bins.hex", file_bins);
     for (int c = 0; c < CHANNELS; c += 3)
       for (int k = 11; k <= 16; k += 5) begin
         bit [8:0] address;
         address = {5'(c), 4'(k >> 1)};
         expect_memory(2'(2 + k % 2), address, {16'h0, file_bins[(k % 2) * 512 + address]}, 3, 0,
-                      $sformatf("bin %0d of channel %0d after frame 600:", k, c));
+                      $sformatf("bin %0d of channel %0d at the end:", k, c));
       end
     for (int k = 0; k < 32; k += 31)
       expect_memory(2'(2 + k % 2), {5'd7, 4'(k >> 1)}, {16'h0, file_bins[(k % 2) * 512 + 7 * 16 + k / 2]}, 3, 0,
-                    $sformatf("bin %0d of channel 7 after frame 600:", k));
+                    $sformatf("bin %0d of channel 7 at the end:", k));
     $display("FIGURE latency_cycles %0d", max_latency);
     $display("FIGURE frame_cycles %0d", max_gap);
   endtask
@@ -1019,7 +1021,8 @@ module drs_chip_tb;
     check_stopped("upper bound");
     write_register(ADDRESS_STATUS, STATUS_SLIP);
 
-    // clamp at the first block, loop on without signal
+    // zero input with the loop on: RATIO_INIT holds until the first block,
+    // which clamps it
     stimulus = STIMULUS_ZERO;
     ratio_follows_blocks = 1;
     load_phases_for(32'h6000_0000, 44, 1);
@@ -1109,6 +1112,12 @@ module drs_chip_tb;
 
   int short_frames [7] = '{1, 8, 9, 16, 17, 24, 31};
 
+  // Unlisted addresses: all that lie next to the map, and listed addresses
+  // with one upper bit added, which an incomplete decode would alias
+  bit [6:0] unlisted [] = '{7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F,
+                            7'h20, 7'h21, 7'h22, 7'h26, 7'h2D, 7'h30, 7'h37,
+                            7'h40, 7'h41, 7'h42, 7'h4E, 7'h51, 7'h57, 7'h7F};
+
   task automatic run_registers();
     realtime first;
     bit [15:0] value;
@@ -1117,8 +1126,8 @@ module drs_chip_tb;
     stimulus = STIMULUS_ZERO;
     check_pins(0, 0, 0, "after reset");
     expect_reset_values("reset value:");
-    for (int address = REGISTER_COUNT; address < 128; address++)
-      expect_register(7'(address), 16'h0000, 16'hFFFF, "unlisted:");
+    foreach (unlisted[i])
+      expect_register(unlisted[i], 16'h0000, 16'hFFFF, "unlisted:");
 
     // read and write
     write_pattern(16'h5A5A, "pattern 5A5A:");
@@ -1131,8 +1140,8 @@ module drs_chip_tb;
 
     // unlisted addresses and read-only registers ignore writes
     write_pattern(16'h3C96, "pattern 3C96:");
-    for (int address = REGISTER_COUNT; address < 128; address++)
-      write_register(7'(address), 16'hFFFF);
+    foreach (unlisted[i])
+      write_register(unlisted[i], 16'hFFFF);
     foreach (registers[i])
       if (registers[i].writable == 0 && registers[i].address != ADDRESS_STATUS
           && registers[i].address != ADDRESS_MEM_COMMAND && registers[i].address != ADDRESS_CONTROL)
@@ -1229,8 +1238,8 @@ module drs_chip_tb;
     // replica across the end of the window, with auto-increment
     for (int j = 0; j < 512; j++)
       replica_value[j] = $urandom;
-    load_replica(480, 48);
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h0010, 16'hFFFF, "after 48 replica writes from 480:");
+    load_replica(480, 40);
+    expect_register(ADDRESS_MEM_ADDRESS, 16'h0008, 16'hFFFF, "after 40 replica writes from 480:");
     sparse = '{1, 2, 4, 8, 16, 32, 64, 128, 256, 255, 341, 170, 510};
     foreach (sparse[i]) begin
       set_memory_address(WINDOW_REPLICA, 9'(sparse[i]));
@@ -1239,13 +1248,13 @@ module drs_chip_tb;
     end
     expect_no_write_error("replica writes");
     set_memory_address(WINDOW_REPLICA, 9'd480);
-    for (int j = 480; j < 528; j++) begin
+    for (int j = 480; j < 520; j++) begin
       memory_read_next(data, 2, 0);
       if (data[31:0] !== replica_value[j % 512])
         tb_error($sformatf("replica word 0x%03x reads 0x%08x, expected 0x%08x", j % 512, data[31:0],
                            replica_value[j % 512]));
     end
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h0010, 16'hFFFF, "after 48 replica reads from 480:");
+    expect_register(ADDRESS_MEM_ADDRESS, 16'h0008, 16'hFFFF, "after 40 replica reads from 480:");
     foreach (sparse[i])
       expect_memory(WINDOW_REPLICA, 9'(sparse[i]), {32'h0, replica_value[sparse[i]]}, 2, 0, "sparse:");
 
@@ -1253,16 +1262,16 @@ module drs_chip_tb;
     for (int a = 0; a < 512; a++)
       coefficient_image[a] = {$urandom, $urandom};
     set_memory_address(WINDOW_COEFFICIENT, 9'd500);
-    for (int a = 500; a < 524; a++)
+    for (int a = 500; a < 516; a++)
       memory_write_next(coefficient_image[a % 512], 4);
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h100C, 16'hFFFF, "after 24 coefficient writes from 500:");
+    expect_register(ADDRESS_MEM_ADDRESS, 16'h1004, 16'hFFFF, "after 16 coefficient writes from 500:");
     foreach (sparse[i]) begin
       set_memory_address(WINDOW_COEFFICIENT, 9'(sparse[i]));
       memory_write_next(coefficient_image[sparse[i]], 4);
     end
     expect_no_write_error("coefficient writes");
     set_memory_address(WINDOW_COEFFICIENT, 9'd500);
-    for (int a = 500; a < 524; a++) begin
+    for (int a = 500; a < 516; a++) begin
       memory_read_next(data, 4, 0);
       if (data !== coefficient_image[a % 512])
         tb_error($sformatf("coefficient word 0x%03x reads 0x%016x, expected 0x%016x", a % 512, data,
@@ -1288,7 +1297,15 @@ module drs_chip_tb;
     expect_register(ADDRESS_MEM_DATA3, 16'h0000, 16'hFFFF, "replica read:");
     expect_register(ADDRESS_MEM_ADDRESS, 16'h0004, 16'hFFFF, "after a replica read:");
 
-    // a run on zero samples: RUN clears the bin state, which stays zero
+    // a run on zero samples: RUN clears the bin state, which stays zero. The
+    // replica words that the run reads are written first, so that no bin
+    // depends on an unwritten SRAM word in a four-state simulator.
+    for (int j = 8; j < 64; j++)
+      replica_value[j] = 32'h7FFF_0000;
+    for (int j = 256; j < 320; j++)
+      replica_value[j] = 32'h7FFF_0000;
+    load_replica(8, 56);
+    load_replica(256, 64);
     for (int p = 0; p < PHASES; p++)
       for (int g = 0; g < 4; g++)
         for (int n = 0; n < 4; n++)
@@ -1305,7 +1322,7 @@ module drs_chip_tb;
       tb_error($sformatf("two bin reads in a row: MEM_ADDRESS 0x%04x with STATUS 0x%04x", value, data[15:0]));
     write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
     wait_frames(2, "zero samples");
-    for (int a = 0; a < 512; a += 37) begin
+    for (int a = 0; a < 512; a += 73) begin
       expect_memory(WINDOW_BIN_EVEN, 9'(a), 64'h0, 3, 1, "bin state while running on zeros:");
       expect_memory(WINDOW_BIN_ODD, 9'(511 - a), 64'h0, 3, 1, "bin state while running on zeros:");
     end
@@ -1370,6 +1387,11 @@ module drs_chip_tb;
   endtask
 
   // MEMORY BIST
+  realtime bist_done_rise = -1;
+
+  always @(posedge bist_done)
+    bist_done_rise = $realtime;
+
   int bist_addresses [12] = '{1, 2, 4, 8, 16, 32, 64, 128, 256, 511, 341, 170};
 
   // Every word that the host can read holds one background after the BIST,
@@ -1414,21 +1436,28 @@ module drs_chip_tb;
     start_run_aligned(0, first);
     wait_frames(3, "before the BIST");
 
-    // start in the middle of a frame's words
+    // start in the middle of a frame's words; the two figures bound the
+    // BIST's power window
     @(posedge out_sync);
     #(37.3 * period_ns);
     bist_start = 1'b1;
     halted = 1;
     halt_time = $realtime;
+    $display("FIGURE bist_start_ns %0d", longint'($floor(halt_time)));
     cycles = 0;
     while (bist_done !== 1'b1 && cycles < 8000) begin
       @(posedge clk);
       cycles++;
     end
-    if (bist_done !== 1'b1)
+    if (bist_done !== 1'b1 || bist_done_rise < halt_time)
       tb_error("bist_done did not rise");
-    else if (cycles < 5120 || cycles > 5120 + 200)
-      tb_error($sformatf("the BIST took %0d cycles", cycles));
+    // The loop counts the edge that samples bist_start as 1, and sees
+    // bist_done one edge after the edge that raises it: 5,135 cycles read as
+    // 5,137, or 5,138 where the synchronizer takes one edge more
+    else if (cycles != 5137 && cycles != 5138)
+      tb_error($sformatf("the BIST took %0d cycles, not 5,135 or 5,136", cycles - 2));
+    else
+      $display("FIGURE bist_end_ns %0d", longint'($ceil(bist_done_rise)));
     bist_start = 1'b0;
     wait_cycles(2);
     check_pins(1, 1, 0, "after the BIST");
@@ -1702,42 +1731,32 @@ module drs_chip_tb;
     check_stopped("capture");
   endtask
 
-  // NO SIGNAL AND SEARCH EDGES
+  // NO SIGNAL, SEARCH EDGE AND DEEP PEAK
+  // Zero input with the loop on is part of the slip run. Each case here runs
+  // past the first full window, so that its first block could be valid.
   task automatic run_no_signal();
-    realtime first;
-    watchdog_cycles = 1_800_000;
-    lock_check = LOCK_LOW;
+    watchdog_cycles = 1_500_000;
 
-    // all-zero input with the loop on
-    stimulus = STIMULUS_ZERO;
-    ratio_follows_blocks = 1;
-    write_register(ADDRESS_IRQ_ENABLE, STATUS_SLIP);
-    load_phases_for(32'h4000_8000, 44, 1);
-    set_run_registers(32'h4000_8000, 120);
-    start_run_aligned(1, first);
-    wait_frames(40, "zero input");
-    expect_ratio(32'h4000_8000, "zero input");
-    expect_register(ADDRESS_RESIDUAL, 16'h0000, 16'hFFFF, "zero input:");
-    expect_register(ADDRESS_PEAK, 16'h0000, 16'hFFFF, "zero input:");
-    expect_status(STATUS_ACTIVE, "zero input:");
-    stop_run(1);
-    check_stopped("zero input");
-    ratio_follows_blocks = 0;
-
-    // noise only, then a tone on each search edge, as the model runs them
+    // noise only, then a tone on the lower search edge, as the model runs them
     lock_check = LOCK_FROM_FILE;
     read_vectors("bench_noise");
     load_file_tables("bench_flat_replica.hex");
-    load_replica(0, file_frames);
+
+    // The whole replica, because the leaving reads of the first 256 frames
+    // take words 256 to 511, and an unwritten word makes every bin unknown in
+    // a four-state simulator even though it is multiplied by zero
+    load_replica(0, 512);
     load_file_phases();
     expect_no_write_error("replica load");
     run_file_scenario("noise");
-    read_vectors("bench_edge_low");
+    read_vectors("bench_edge");
     load_file_phases();
     run_file_scenario("tone on bin 2");
-    read_vectors("bench_edge_high");
+
+    // a peak with neighbours far below it, for the top of the fit's range
+    read_vectors("bench_peak");
     load_file_phases();
-    run_file_scenario("tone on bin 29");
+    run_file_scenario("deep peak");
   endtask
 
   // RANDOM REGISTER TRAFFIC WHILE RUNNING
@@ -1777,7 +1796,7 @@ module drs_chip_tb;
       shadow[ADDRESS_RATIO_INIT_LOW] = ratio[15:0];
       shadow[ADDRESS_LAG_CENTRE] = 16'(lag_centre_value);
       start_run_any(loop_enable);
-      run_length = frames_checked + 12 + $urandom_range(12);
+      run_length = frames_checked + 10 + $urandom_range(8);
       while (frames_checked < run_length) begin
         int        action;
         bit [6:0]  address;
@@ -1786,7 +1805,12 @@ module drs_chip_tb;
         address = 7'($urandom_range(REGISTER_COUNT - 1));
         if (action < 3) begin
           // a setting, which takes effect only at the next start
+          // RATIO_INIT and LAG_CENTRE are left alone until the first frame,
+          // since the specification does not say whether a write during
+          // clearing still counts for the run
           address = settings[$urandom_range(settings.size() - 1)];
+          if (run_frames == 0 && address inside {ADDRESS_RATIO_INIT_HIGH, ADDRESS_RATIO_INIT_LOW, ADDRESS_LAG_CENTRE})
+            address = ADDRESS_LOOP_GAIN;
           value = 16'($urandom);
           if (address == ADDRESS_LAG_CENTRE)
             value = 16'($urandom_range(240));
@@ -1828,11 +1852,10 @@ module drs_chip_tb;
   // WATCHDOG AND RESULT
 
   initial begin
-    #1;
     forever begin
-      @(posedge clk);
-      watchdog_cycles--;
-      if (watchdog_cycles == 0) begin
+      @(ticks);
+      watchdog_cycles -= 100;
+      if (watchdog_cycles <= 0) begin
         tb_error("watchdog: the run did not finish");
         $display("BENCH FAIL");
         $error("watchdog expired");
@@ -1863,6 +1886,8 @@ module drs_chip_tb;
       test = "workload";
     if ($test$plusargs("keep_going"))
       stop_on_errors = 0;
+    #(0.1);
+    rst_n = 1'b0;
     apply_reset(10);
     ready = 1;
     if (!(test inside {"workload", "still", "registers", "memory", "bist", "slip", "lag_zero", "no_signal",

@@ -3,7 +3,6 @@
 module drs_clock_checker
   import drs_tb_pkg::*;
 (
-  input  logic clk,
   input  logic judge,
   input  logic adc_bclk,
   input  logic adc_fsync,
@@ -19,8 +18,6 @@ module drs_clock_checker
   realtime fsync_rise = -1;
   int      bits_since_fsync = -1;
   int      out_phase = -1;           // out_clk rising edge offset to the frame start, modulo 4
-  int      idle_bclk = 0;
-  int      idle_out  = 0;
 
   always @(posedge judge)
     judge_rise = $realtime;
@@ -99,25 +96,32 @@ module drs_clock_checker
     out_rise = $realtime;
   end
 
-  // Both clocks run whenever the chip is out of reset
-  logic bclk_previous = 1'b0;
-  logic out_previous  = 1'b0;
+  // Both clocks run whenever the chip is out of reset, checked every 24
+  // cycles rather than in every cycle
+  int bclk_edges = 0;
+  int out_edges  = 0;
 
-  always @(posedge clk) begin
-    if (!judge || adc_bclk !== bclk_previous)
-      idle_bclk = 0;
-    else
-      idle_bclk++;
-    if (!judge || out_clk !== out_previous)
-      idle_out = 0;
-    else
-      idle_out++;
-    bclk_previous = adc_bclk;
-    out_previous = out_clk;
-    if (idle_bclk == 20)
-      tb_error("adc_bclk stopped");
-    if (idle_out == 20)
-      tb_error("out_clk stopped");
+  always @(adc_bclk)
+    bclk_edges++;
+
+  always @(out_clk)
+    out_edges++;
+
+  initial begin
+    int bclk_seen;
+    int out_seen;
+    bit judged;
+    judged = 0;
+    forever begin
+      bclk_seen = bclk_edges;
+      out_seen = out_edges;
+      #(24.0 * clock_period_ns);
+      if (judge && judged && bclk_edges == bclk_seen)
+        tb_error("adc_bclk stopped");
+      if (judge && judged && out_edges == out_seen)
+        tb_error("out_clk stopped");
+      judged = judge;
+    end
   end
 
 endmodule

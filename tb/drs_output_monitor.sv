@@ -8,7 +8,8 @@ module drs_output_monitor
   input  logic        out_clk,
   input  logic [15:0] out_data,
   input  logic        out_valid,
-  input  logic        out_sync
+  input  logic        out_sync,
+  input  logic        lock
 );
 
   output_frame_t frames [$];          // complete frames, oldest first
@@ -20,21 +21,26 @@ module drs_output_monitor
   always @(negedge out_clk)
     last_fall = $realtime;
 
-  // BUS CHANGES
-  // The bus may change only at an out_clk falling edge or in the core cycle
-  // after it, so that it is stable around every rising edge. The rising edge
-  // checks the last change since the one before.
-  realtime last_change = -1;
+  // BUS PHASE
+  // Every change of the bus and of lock must come with the core-clock edge
+  // that takes out_clk low, since they are timed as multicycle paths from it.
+  // Each change is judged 10 ps later, once out_clk has settled in a
+  // zero-delay netlist. Half a core cycle of tolerance still fails a bus
+  // launched one cycle late.
   realtime judge_rise = 0;
-  int      changes = 0;
-  int      changes_checked = 0;
 
   always @(posedge judge)
     judge_rise = $realtime;
 
-  always @(out_data or out_valid or out_sync) begin
-    last_change = $realtime;
-    changes++;
+  always @(out_data or out_valid or out_sync or lock) begin
+    realtime changed;
+    changed = $realtime;
+    #(0.01);
+    if (judge && changed > judge_rise
+        && (out_clk !== 1'b0 || last_fall < 0 || last_fall > changed
+            || changed - last_fall > 0.5 * clock_period_ns))
+      tb_error($sformatf("output bus changed at %0.3f ns with out_clk %b, %0.3f ns after its falling edge",
+                         changed, out_clk, changed - last_fall));
   end
 
   // SAMPLING AT THE RISING EDGE
@@ -48,10 +54,6 @@ module drs_output_monitor
     if (!judge) begin
       frame_words = -1;
     end else begin
-      if (changes != changes_checked && last_fall >= judge_rise && last_change >= judge_rise
-          && (last_change < last_fall || last_change - last_fall > 1.5 * clock_period_ns))
-        tb_error($sformatf("output bus changed at %0.2f ns, not after the out_clk falling edge at %0.2f ns",
-                           last_change, last_fall));
       if ($isunknown({data, valid, sync}))
         tb_error("unknown value on the output bus");
 
@@ -83,7 +85,6 @@ module drs_output_monitor
         end
       end
     end
-    changes_checked = changes;
   end
 
 endmodule

@@ -13,10 +13,14 @@ module drs_spi_host (
   int      frames    = 0;
   realtime last_rise = 0;       // time of the 32nd rising edge of the last full frame
 
+  // spi_cs_n rises once at the start, so that the SPI logic's asynchronous
+  // reset sees an edge from any start state
   initial begin
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
+    #(0.1);
+    spi_cs_n = 1'b1;
   end
 
   // One frame of up to 32 bits; fewer bits leave it unfinished

@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator and runs every bench run; RUNS="still memory" picks some.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BUILD:-build/tb}
 mkdir -p "$build"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 runs=${RUNS:-"workload still registers memory bist slip lag_zero no_signal resets capture random"}

@@ -12,8 +12,8 @@ sys.path.insert(0, str(FOLDER.parent.parent / "model"))
 import drs_model as m  # noqa: E402
 import make_vectors  # noqa: E402
 
-FRAMES = 304
-WORKLOAD_STOP = 600       # the workload run stops after this frame and reads the bin state
+FRAMES = 308
+WORKLOAD_STOP = 584       # the workload run stops after this frame and reads the bin state
 
 # A flat replica (I = 0x7FFF, Q = 0) leaves the samples as they are, and the
 # host loads it with one SPI frame per word because every word is the same.
@@ -31,14 +31,28 @@ def main():
     status = make_vectors.write_scenario(FOLDER, "bench_noise", noise, {"loop_gain": 1}, FLAT_REPLICA, table)
     report(status)
 
-    # tones on bins 2 and 29, the search edges, well above the threshold
-    for name, beat in (("bench_edge_low", 2.0), ("bench_edge_high", 29.0)):
-        t = np.arange(FRAMES)[:, None]
-        phase = rng.uniform(0, 2 * math.pi, m.CHANNELS)[None, :]
-        tone = 3000 * np.cos(2 * math.pi * beat * t / m.WINDOW + phase) + rng.normal(0, 30, (FRAMES, m.CHANNELS))
-        tone = np.clip(np.floor(tone + 0.5), -32768, 32767).astype(np.int64)
-        status = make_vectors.write_scenario(FOLDER, name, tone, {"loop_gain": 1}, FLAT_REPLICA, table)
-        report(status)
+    # tone on bin 2, the lower search edge, well above the threshold
+    t = np.arange(FRAMES)[:, None]
+    phase = rng.uniform(0, 2 * math.pi, m.CHANNELS)[None, :]
+    tone = 3000 * np.cos(2 * math.pi * 2.0 * t / m.WINDOW + phase) + rng.normal(0, 30, (FRAMES, m.CHANNELS))
+    tone = np.clip(np.floor(tone + 0.5), -32768, 32767).astype(np.int64)
+    status = make_vectors.write_scenario(FOLDER, "bench_edge", tone, {"loop_gain": 1}, FLAT_REPLICA, table)
+    report(status)
+
+    # A deep, narrow peak on bin 16. The tone's raised-cosine envelope repeats
+    # every 256 frames, so the window holds lines on bins 15 to 17 only, and
+    # near frame 270 they line up as a triangle whose Hann neighbours cancel.
+    # There the fit's divisor D rises above 2^22 and the log of the weak
+    # neighbours takes its low exponents.
+    rng = np.random.default_rng(1)
+    phase = rng.uniform(0, 2 * math.pi, m.CHANNELS)[None, :]
+    envelope = 1 + np.cos(2 * math.pi * (t - 15.5625) / m.WINDOW)
+    peak = 16000 * envelope * np.cos(2 * math.pi * 16.0 * t / m.WINDOW + phase)
+    peak = np.clip(np.floor(peak + 0.5), -32768, 32767).astype(np.int64)
+    status = make_vectors.write_scenario(FOLDER, "bench_peak", peak, {"loop_gain": 1}, FLAT_REPLICA, table)
+    report(status)
+    fit = status[270]["peak"]
+    print(f"  frame 270: D {fit['divisor']:#x}, offset {fit['offset']}")
 
     write_workload_bins(table)
 
