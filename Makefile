@@ -6,7 +6,7 @@ export REPORTS_DIR ?= $(RESULTS_DIR)/reports
 export LOG_DIR     ?= $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
 
-.PHONY: synth floorplan place cts route timing gds signoff ci-flow ci-checks check-floorplan check-floorplan-turned equivalence picture clean FORCE
+.PHONY: synth floorplan place cts route eco timing gds signoff ci-flow ci-checks check-floorplan check-floorplan-turned equivalence picture clean FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -29,7 +29,7 @@ PDN_SETTINGS       = PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_W
                      PDN_FEED_PADS_EW PDN_FEED_PADS_NS PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
 PLACE_SETTINGS     = PLACE_DENSITY PLACE_REGION_DEPTH MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_4 MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_CHAINS
 CTS_SETTINGS       = CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-                     CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+                     CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_FANOUT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 $(STAMPS)/synth.sha: $(VERILOG_FILES) tools/synth.tcl constraints/drs_chip_func.sdc $(SDC_FILE) FORCE
 	$(call update_stamp,$(SYNTH_SETTINGS))
@@ -43,13 +43,16 @@ $(STAMPS)/pdn.sha: $(RESULTS_DIR)/scan_swap.odb flow/pdn.tcl FORCE
 	$(call update_stamp,$(PDN_SETTINGS))
 $(STAMPS)/place.sha: $(RESULTS_DIR)/pdn.odb flow/scan.tcl flow/place.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(PLACE_SETTINGS))
-$(STAMPS)/cts.sha: $(RESULTS_DIR)/place.odb flow/cts.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
+$(STAMPS)/cts.sha: $(RESULTS_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(CTS_SETTINGS))
 ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS FILL_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 $(STAMPS)/repair_modes.sha: $(RESULTS_DIR)/cts.odb flow/repair_mode.tcl $(SIGNOFF_SDC_FILES) FORCE
 	$(call update_stamp,HOLD_SLACK_MARGIN CTS_MODES)
 $(STAMPS)/route.sha: $(RESULTS_DIR)/repair_modes.odb flow/route.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(ROUTE_SETTINGS))
+ECO_SETTINGS       = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN SRAM_OUTPUT_MAX_CAP ECO_SRAM_BUFFER ROUTING_LAYER_ADJUSTMENTS FILL_CELLS
+$(STAMPS)/eco.sha: $(RESULTS_DIR)/route.odb flow/eco.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
+	$(call update_stamp,$(ECO_SETTINGS))
 
 # SYNTHESIS
 $(RESULTS_DIR)/synth.v: $(STAMPS)/synth.sha
@@ -78,40 +81,50 @@ $(RESULTS_DIR)/repair_modes.odb: $(STAMPS)/repair_modes.sha
 	mv $(RESULTS_DIR)/repair_work.odb $@
 $(RESULTS_DIR)/route.odb: $(STAMPS)/route.sha
 	$(call run_layout,flow/route.tcl,$(RESULTS_DIR)/repair_modes.odb)
+# The last slew, capacitance and hold misses, mended on the routed database
+$(RESULTS_DIR)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_layout,flow/eco.tcl,$(RESULTS_DIR)/route.odb)
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/pdn.odb
 place: $(RESULTS_DIR)/place.odb
 cts: $(RESULTS_DIR)/cts.odb
 route: $(RESULTS_DIR)/route.odb
+eco: $(RESULTS_DIR)/eco.odb
 
 # GDS
 # The routed layout is streamed with the cells' own GDS, inside the kit's seal
 # ring, then filled
 GDS_DIR = $(RESULTS_DIR)/gds
-gds: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/route_start.odb
 
-$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/route.odb
-	cp $(RESULTS_DIR)/route.def $@
+$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/eco.odb
+	cp $(RESULTS_DIR)/eco.def $@
 
 # Sign-off reads an OpenROAD database, which the open OpenROAD writes from the
 # routed DEF, because it cannot read the layout tool's own database.
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.def flow/export_odb.tcl
-	openroad -exit -no_init flow/export_odb.tcl > $(LOG_DIR)/export_odb.log 2>&1 || { tail -20 $(LOG_DIR)/export_odb.log; exit 1; }
+	EXPORT_DEF=$< EXPORT_ODB=$@ openroad -exit -no_init flow/export_odb.tcl > $(LOG_DIR)/export_odb.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/export_odb.log; exit 1; }
+
+# The routed layout before the ECO, which sign-off's frozen check compares with
+$(RESULTS_DIR)/route_start.odb: $(RESULTS_DIR)/route.odb flow/export_odb.tcl
+	EXPORT_DEF=$(RESULTS_DIR)/route.def EXPORT_ODB=$@ openroad -exit -no_init flow/export_odb.tcl > $(LOG_DIR)/export_start.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/export_start.log; exit 1; }
 
 $(GDS_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 	@mkdir -p $(GDS_DIR)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(RESULTS_DIR) --map-files $(GDS_LAYER_MAP)
 
-$(GDS_DIR)/sealring.gds: $(RESULTS_DIR)/route.odb
+$(GDS_DIR)/sealring.gds: $(RESULTS_DIR)/eco.odb
 	@mkdir -p $(GDS_DIR)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT_DIR)/tech/scripts/sealring.py \
-	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(RESULTS_DIR)/route.def) \
-	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(RESULTS_DIR)/route.def) -rd output=$@ > $(LOG_DIR)/sealring.log 2>&1
+	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(RESULTS_DIR)/eco.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(RESULTS_DIR)/eco.def) -rd output=$@ > $(LOG_DIR)/sealring.log 2>&1
 
-$(GDS_DIR)/$(DESIGN_NAME)_merged.gds: $(RESULTS_DIR)/route.odb $(GDS_DIR)/klayout.lyt $(GDS_DIR)/sealring.gds
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/route.def -rd in_files="$(GDS_FILES)" \
+$(GDS_DIR)/$(DESIGN_NAME)_merged.gds: $(RESULTS_DIR)/eco.odb $(GDS_DIR)/klayout.lyt $(GDS_DIR)/sealring.gds
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/eco.def -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file=$(GDS_DIR)/sealring.gds -rd out_file=$@ -rd tech_file=$(GDS_DIR)/klayout.lyt \
 	  -rd layer_map=$(GDS_LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/merge.log 2>&1
 
@@ -125,10 +138,75 @@ signoff: gds timing
 
 # Each sign-off mode at both corners on the routed database
 SIGNOFF_MODES = func shift bist capture
-timing: $(RESULTS_DIR)/route.odb
+timing: $(RESULTS_DIR)/eco.odb
 	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,slow fast,TIMING_MODE=$(mode) TIMING_CORNER=$(corner) \
-	  $(call run_layout,flow/mode_timing.tcl,$(RESULTS_DIR)/route.odb) && mv $(LOG_DIR)/mode_timing.log $(LOG_DIR)/timing_$(mode)_$(corner).log;))
+	  $(call run_layout,flow/mode_timing.tcl,$(RESULTS_DIR)/eco.odb) && mv $(LOG_DIR)/mode_timing.log $(LOG_DIR)/timing_$(mode)_$(corner).log;))
 	@grep -h -A3 '^mode' $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,slow fast,$(LOG_DIR)/timing_$(mode)_$(corner).log))
+
+# LAYOUT CHECKS ON THE ROUTED DESIGN
+# CHECK_LAYOUT names the routed database (route, or eco after the ECO). The
+# current files come from the sign-off run in SIGNOFF_OUT, on that layout.
+CHECK_LAYOUT ?= eco
+SIGNOFF_OUT  ?= build/signoff
+CHECKS_DIR    = $(RESULTS_DIR)/checks/$(CHECK_LAYOUT)
+.PHONY: check-routed check-clock-tree check-scan-shift check-reset-routed check-current-density
+
+check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density
+
+# The clock tree is timed one corner per session on that corner's extracted
+# wires, because both corners in one session mix the forwarded clocks'
+# latencies. Both extractions run in one recipe, because each run writes the
+# same log.
+$(CHECKS_DIR)/func_slow.spef $(CHECKS_DIR)/func_fast.spef &: $(RESULTS_DIR)/$(CHECK_LAYOUT).odb
+	@mkdir -p $(LOG_DIR) $(CHECKS_DIR)/reports
+	$(foreach corner,slow fast,RESULTS_DIR=$(CHECKS_DIR) REPORTS_DIR=$(CHECKS_DIR)/reports TIMING_MODE=func TIMING_CORNER=$(corner) \
+	  $(call run_layout,flow/mode_timing.tcl,$<) && mv $(LOG_DIR)/mode_timing.log $(LOG_DIR)/check_timing_func_$(corner).log;)
+
+# Both corners run, and the target fails after them if either misses
+check-clock-tree: $(CHECKS_DIR)/func_slow.spef $(CHECKS_DIR)/func_fast.spef
+	@status=0; $(foreach corner,slow fast,( CLOCK_TREE_CORNER=$(corner) CLOCK_TREE_SPEF=$(CHECKS_DIR)/func_$(corner).spef \
+	  CLOCK_TREE_OUT=$(CHECKS_DIR)/clock_tree $(call run_layout,scripts/clock_tree.tcl,$(RESULTS_DIR)/$(CHECK_LAYOUT).odb) ) > /dev/null \
+	  || status=1; mv $(LOG_DIR)/clock_tree.log $(LOG_DIR)/clock_tree_$(corner).log;) \
+	grep -h '^clock_tree' $(LOG_DIR)/clock_tree_slow.log $(LOG_DIR)/clock_tree_fast.log; exit $$status
+
+check-scan-shift: $(RESULTS_DIR)/$(CHECK_LAYOUT).odb
+	python3 scripts/scan_shift.py $(RESULTS_DIR)/$(CHECK_LAYOUT).v --simulator "$(FOUR_STATE_SIM)" --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_DIR)/scan_shift
+
+check-reset-routed: $(RESULTS_DIR)/$(CHECK_LAYOUT).odb
+	python3 scripts/four_state_reset.py --simulator "$(FOUR_STATE_SIM)" --no-rtl --netlist $(RESULTS_DIR)/$(CHECK_LAYOUT).v \
+	  --out $(CHECKS_DIR)/four_state
+
+check-current-density: $(RESULTS_DIR)/$(CHECK_LAYOUT).odb
+	python3 scripts/current_density.py $(SIGNOFF_OUT)/ir --layout $(RESULTS_DIR)/$(CHECK_LAYOUT).def \
+	  $(foreach lef,$(LEF_FILES),--lef $(lef)) --tech-lef $(TECH_LEF) --openroad "$(LAYOUT)" --out $(CHECKS_DIR)/current_density
+
+# POWER OF BOTH WORKLOADS
+# The tracking workload and the BIST run, each through sign-off's power and
+# drop checks in a folder of its own. [power] in the sign-off configuration,
+# its last table, names the larger of the two.
+POWER_RUNS = tracking bist
+power_table_tracking = [power]\nworkload = "test=workload,seed=1"\nmode = "func"\n
+power_table_bist     = [power]\nworkload = "test=bist,seed=1"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\nmode = "bist"\n
+.PHONY: power-workloads
+power-workloads: $(RESULTS_DIR)/final.odb
+	sed '/^\[power\]/,$$d' signoff/$(DESIGN_NAME).toml > build/power_base.toml
+	$(foreach run,$(POWER_RUNS),printf '$(power_table_$(run))' | cat build/power_base.toml - > build/power_$(run).toml;)
+	pids=""; for run in $(POWER_RUNS); do \
+	  signoff run build/power_$$run.toml --only power,ir --out build/power_$$run > build/power_$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -e '^PASS' -e '^FAIL' -e '^ERROR' -e '^figures' $(foreach run,$(POWER_RUNS),build/power_$(run).log); exit $$status
+
+# VIEWS FOR INTEGRATION
+# LEF abstract, netlist, constraints, and Liberty and SPEF for each corner,
+# beside the filled GDS
+HANDOFF_DIR = $(RESULTS_DIR)/handoff
+.PHONY: handoff
+handoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/eco.odb flow/handoff.tcl
+	$(foreach corner,slow fast,TIMING_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(call run_layout,flow/handoff.tcl,$(RESULTS_DIR)/eco.odb) && mv $(LOG_DIR)/handoff.log $(LOG_DIR)/handoff_$(corner).log;)
+	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	ls -l $(HANDOFF_DIR)
 
 # CONTINUOUS INTEGRATION
 # Synthesis through placement, held to the constraints, the macro and supply
@@ -183,6 +261,12 @@ ci-reset: $(RESULTS_DIR)/synth.v
 	python3 scripts/four_state_reset.py --simulator "$(FOUR_STATE_SIM)" --netlist $(RESULTS_DIR)/synth.v
 
 # README PICTURE
-# The committed doc/images/drs_chip_layout.png is made by this target.
-doc-picture: picture
-	convert $(RESULTS_DIR)/$(DESIGN_NAME)_place.png -resize 480x480 -colors 64 -set comment "generated by make doc-picture" doc/images/$(DESIGN_NAME)_layout.png
+# The committed doc/images/drs_chip_layout.png is the routed layout, made by
+# this target.
+.PHONY: picture-routed
+picture-routed: $(RESULTS_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(RESULTS_DIR)/final.def \
+	  -rd png=$(RESULTS_DIR)/$(DESIGN_NAME)_routed.png -rd size=1200 -rd lefs="$(LEF_FILES)"
+
+doc-picture: picture-routed
+	convert $(RESULTS_DIR)/$(DESIGN_NAME)_routed.png -resize 480x480 -colors 64 -set comment "generated by make doc-picture" doc/images/$(DESIGN_NAME)_layout.png

@@ -132,6 +132,10 @@ export CTS_BUF_LIST      = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW      = 0.3
+# Each clock gate is copied to drive at most this many registers. Smaller
+# groups made the gates' clock pins earlier still, not later.
+export CLOCK_GATE_CELL   = sg13g2_slgcp_1
+export CLOCK_GATE_FANOUT = 8
 export CTS_MODES         = shift capture
 
 # ROUTING
@@ -139,6 +143,16 @@ export CTS_MODES         = shift capture
 # hops; crowding Metal2 slows the router most
 export ROUTING_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+# Margins on the Liberty limits cover sign-off's slow extraction, about 11%
+# above the router's. Hold is mended only where it is short.
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN  = 15
+export ECO_HOLD_MARGIN = 0.03
+# The SRAM views' limit on their outputs, in pF, and the buffer for a long one
+export SRAM_OUTPUT_MAX_CAP = 0.064
+export ECO_SRAM_BUFFER = sg13g2_buf_4
 
 # GDS
 export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \

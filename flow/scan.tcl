@@ -101,9 +101,16 @@ proc scan_stitch {} {
         set west [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
         set east [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
         set order [concat $lead [lmap flop [concat $west $east] {lindex $flop 0}]]
-        if {[lindex $order end] in $first_stage} {
-            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        # The chain ends on the nearest flop with an asynchronous reset that
+        # is no synchronizer stage, so that scan_out is known after reset
+        set index [expr {[llength $order] - 1}]
+        while {$index >= 0 && ![scan_can_end [lindex $order $index] $first_stage]} {
+            incr index -1
         }
+        if {$index < 0} {
+            error "scan stitch: chain $chain has no flop with a reset to end on"
+        }
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
         # CONNECTIONS
         set scan_in [[$block findInst u_pad_scan_in_$chain] findITerm p2c]
@@ -164,6 +171,19 @@ proc scan_driver {net} {
         set net [[$driver findITerm A] getNet]
     }
     return "NULL"
+}
+
+# A flop can end a chain if its reset pin is driven by logic, not a tie
+proc scan_can_end {inst first_stage} {
+    if {$inst in $first_stage || [string match {*.stage\\\[*} [$inst getName]]} {
+        return 0
+    }
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} {
+        return 0
+    }
+    set driver [scan_driver [$reset getNet]]
+    return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[$driver getMaster] getName]]}]
 }
 
 # A tie cell whose net has no load left goes with its net

@@ -12,8 +12,8 @@ proc need_file {path} {
     return $path
 }
 
-proc sink_insertion {pin clock corner} {
-    set problem [with_output_to_variable text [list report_arrival $pin -scene $corner -digits 5]]
+proc sink_insertion {pin clock} {
+    set problem [with_output_to_variable text [list report_arrival $pin -digits 5]]
     if {$problem ne ""} {
         error "report_arrival on [get_full_name $pin]: $problem"
     }
@@ -31,27 +31,28 @@ proc sink_insertion {pin clock corner} {
 }
 
 if {[catch {
+    # CORNER
+    # One corner per session, because a session with both corners mixes the
+    # forwarded clocks' latencies between them.
+    set corner [setting CLOCK_TREE_CORNER slow]
+    set libs [setting [string toupper $corner]_LIB_FILES ""]
+    if {$libs eq ""} {
+        error "[string toupper $corner]_LIB_FILES is not set"
+    }
+    define_corners $corner
+    foreach lib $libs {
+        read_liberty [need_file $lib]
+    }
+
     # DATABASE
-    if {[setting CLOCK_TREE_DB ""] ne ""} {
-        read_db [need_file $::env(CLOCK_TREE_DB)]
+    set database [setting CLOCK_TREE_DB [setting STAGE_INPUT ""]]
+    if {$database ne "" && [file extension $database] eq ".odb"} {
+        read_db [need_file $database]
     } else {
         foreach lef [concat [setting TECH_LEF ""] [setting SC_LEF ""] [setting ADDITIONAL_LEFS ""]] {
             read_lef [need_file $lef]
         }
         read_def [need_file [setting CLOCK_TREE_DEF build/drs_chip/final.def]]
-    }
-
-    # CORNERS
-    set corners {slow fast}
-    define_corners {*}$corners
-    foreach corner $corners {
-        set libs [setting [string toupper $corner]_LIB_FILES ""]
-        if {$libs eq ""} {
-            error "[string toupper $corner]_LIB_FILES is not set"
-        }
-        foreach lib $libs {
-            read_liberty -corner $corner [need_file $lib]
-        }
     }
 
     # CONSTRAINTS
@@ -71,17 +72,10 @@ if {[catch {
     file mkdir $out_dir
     set spef [setting CLOCK_TREE_SPEF ""]
     if {$spef ne ""} {
-        foreach corner $corners {
-            read_spef -corner $corner [need_file [setting CLOCK_TREE_SPEF_[string toupper $corner] $spef]]
-        }
+        read_spef [need_file $spef]
         set parasitics "SPEF $spef"
-    } elseif {[setting RCX_RULES ""] ne "" && [[ord::get_db_block] designIsRouted 0]} {
-        extract_parasitics -ext_model_file [need_file $::env(RCX_RULES)]
-        write_spef $out_dir/extracted.spef
-        foreach corner $corners {
-            read_spef -corner $corner $out_dir/extracted.spef
-        }
-        set parasitics "extracted from the routing"
+    } elseif {[[ord::get_db_block] designIsRouted 0]} {
+        error "the layout is routed, but no SPEF of corner $corner is given (CLOCK_TREE_SPEF)"
     } else {
         source [need_file [setting SETRC_FILE ""]]
         estimate_parasitics -placement
@@ -125,58 +119,94 @@ if {[catch {
     set sinks {}
     foreach pattern {*/CLK */A_CLK */B_CLK */A_BIST_CLK */B_BIST_CLK} {
         foreach pin [get_pins -quiet -hierarchical $pattern] {
-            if {[get_property $pin direction] eq "input"} {
-                lappend sinks $pin
+            if {[get_property $pin direction] ne "input"} {
+                continue
             }
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {![string match */CLK [get_full_name $pin]]} {
+                set kind "SRAM clock pins"
+            } elseif {[get_pins -quiet $cell/GCLK] ne ""} {
+                set kind "clock gates"
+            } else {
+                set kind "flip-flops"
+            }
+            lappend sinks [list $pin $kind]
         }
     }
     if {[llength $sinks] == 0} {
         error "no clock pins found"
     }
 
+    # PAD
+    # Insertion counts from the input of the clock pad. The port's net holds
+    # the bond pad, which the board model's driving cell charges, and that
+    # delay is not part of the tree.
+    set pads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $clock]]] {
+        if {[get_property $pin direction] eq "input"
+            && [get_property [get_cells -of_objects $pin] liberty_cell] ne "NULL"} {
+            lappend pads $pin
+        }
+    }
+    if {[llength $pads] != 1} {
+        error "the port $clock reaches [llength $pads] timed pad pins, not one"
+    }
+    set pad [get_full_name [lindex $pads 0]]
+    set pad_arrival [sink_insertion [lindex $pads 0] $clock]
+    if {$pad_arrival eq ""} {
+        error "no arrival of $clock at $pad"
+    }
+
     # INSERTION AND SKEW
     set max_insertion [setting CLOCK_TREE_MAX_INSERTION_NS 3.5]
     set max_skew [setting CLOCK_TREE_MAX_SKEW_NS 0.6]
-    set failed 0
-    puts "clock_tree: $clock from its port, parasitics $parasitics"
-    foreach corner $corners {
-        set table [open $out_dir/sinks_$corner.txt w]
-        set measured {}
-        set other 0
-        foreach pin $sinks {
-            set insertion [sink_insertion $pin $clock $corner]
-            if {$insertion eq ""} {
-                incr other
-                continue
-            }
-            lappend measured [list $insertion [get_full_name $pin]]
-            puts $table [format "%.4f %s" $insertion [get_full_name $pin]]
+    puts [format "clock_tree: %s from the pad input %s (%.3f ns after the port) at corner %s, parasitics %s" \
+              $clock $pad $pad_arrival $corner $parasitics]
+    set table [open $out_dir/sinks_$corner.txt w]
+    set measured {}
+    set other 0
+    foreach sink $sinks {
+        lassign $sink pin kind
+        set arrival [sink_insertion $pin $clock]
+        if {$arrival eq ""} {
+            incr other
+            continue
         }
-        close $table
-        if {[llength $measured] == 0} {
-            error "no sink of $clock has an arrival at $corner"
-        }
-
-        set measured [lsort -real -index 0 $measured]
-        lassign [lindex $measured 0] earliest earliest_pin
-        lassign [lindex $measured end] latest latest_pin
-        set skew [expr {$latest - $earliest}]
-        set count [llength $measured]
-
-        set verdict [expr {$latest <= $max_insertion ? "PASS" : "FAIL"}]
-        if {$verdict eq "FAIL"} {
-            incr failed
-        }
-        puts [format "clock_tree %s insertion: %.3f ns at %s over %d sinks (%d clock pins on other clocks), limit %.3f ns: %s" \
-                  $corner $latest $latest_pin $count $other $max_insertion $verdict]
-
-        set verdict [expr {$skew <= $max_skew ? "PASS" : "FAIL"}]
-        if {$verdict eq "FAIL"} {
-            incr failed
-        }
-        puts [format "clock_tree %s skew: %.3f ns (%.3f ns at %s to %.3f ns), limit %.3f ns: %s" \
-                  $corner $skew $earliest $earliest_pin $latest $max_skew $verdict]
+        set insertion [expr {$arrival - $pad_arrival}]
+        lappend measured [list $insertion [get_full_name $pin] $kind]
+        puts $table [format "%.4f %s" $insertion [get_full_name $pin]]
     }
+    close $table
+    if {[llength $measured] == 0} {
+        error "no sink of $clock has an arrival at $corner"
+    }
+
+    set measured [lsort -real -index 0 $measured]
+    foreach kind {"flip-flops" "clock gates" "SRAM clock pins"} {
+        set group [lsearch -all -inline -exact -index 2 $measured $kind]
+        if {[llength $group] > 0} {
+            puts [format "clock_tree %s %s: %d, %.3f to %.3f ns" $corner $kind [llength $group] \
+                      [lindex $group 0 0] [lindex $group end 0]]
+        }
+    }
+    lassign [lindex $measured 0] earliest earliest_pin
+    lassign [lindex $measured end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    set failed 0
+
+    set verdict [expr {$latest <= $max_insertion ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr failed
+    }
+    puts [format "clock_tree %s insertion: %.3f to %.3f ns over %d sinks (%d clock pins on other clocks), latest at %s, limit %.3f ns: %s" \
+              $corner $earliest $latest [llength $measured] $other $latest_pin $max_insertion $verdict]
+
+    set verdict [expr {$skew <= $max_skew ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr failed
+    }
+    puts [format "clock_tree %s skew: %.3f ns, earliest at %s, limit %.3f ns: %s" \
+              $corner $skew $earliest_pin $max_skew $verdict]
     if {$failed} {
         exit 1
     }

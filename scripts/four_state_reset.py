@@ -85,13 +85,13 @@ def without_cells(netlist, patterns, folder):
     return copy
 
 
-def run_case(name, design, simulator, cycles, timeout, drop_cells):
+def run_case(name, design, simulator, cycles, timeout, drop_cells, out):
     sources = kit_models() + design + [BENCH]
     missing = [str(path) for path in sources if isinstance(path, Path) and not path.is_file()]
     if missing:
         raise CheckError("missing input " + ", ".join(missing))
 
-    folder = ROOT / "build" / "scripts" / "four_state" / name
+    folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
     if name != "rtl":
         sources = kit_models() + [without_cells(design[0], drop_cells, folder), BENCH]
@@ -143,6 +143,7 @@ def main():
     parser.add_argument("--drop-cells", action="append", default=None,
                         help="cell pattern left out of a netlist (default bondpad_*)")
     parser.add_argument("--cycles", type=int, default=200)
+    parser.add_argument("--out", default=str(ROOT / "build" / "scripts" / "four_state"))
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each simulation")
     options = parser.parse_args()
     if options.drop_cells is None:
@@ -162,7 +163,7 @@ def main():
     for name, label, design in cases:
         try:
             unknown = run_case(name, design(), options.simulator, options.cycles, options.timeout,
-                               options.drop_cells)
+                               options.drop_cells, Path(options.out).resolve())
         except CheckError as error:
             print(f"four_state_reset {label}: ERROR {error}")
             failed += 1

@@ -7,6 +7,11 @@ synth = "build/drs_chip/synth.v"
 odb = "build/drs_chip/final.odb"
 gds = "build/drs_chip/final.gds"
 
+# ECO ON THE ROUTED LAYOUT
+[frozen]
+start = "build/drs_chip/route_start.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
+
 # PAD LIBRARIES
 [[corner]]
 name = "slow_1p08V_125C"

@@ -1,0 +1,142 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# EXTRACTED WIRES
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_before.spef
+read_spef $::env(RESULTS_DIR)/eco_before.spef
+puts "before the ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/eco_before_electrical.rpt
+
+# CELLS BEFORE
+# Every cell keeps its place, and only new or resized cells may move
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+
+# spi_cs_n resets the SPI logic, and the router's noise estimate finds its
+# long wire from the pad open to its neighbours: a strong buffer at the pad
+# drives it, on wires at twice the spacing
+set select_pin [[$block findInst u_pad_spi_cs_n] findITerm p2c]
+lassign [$select_pin getAvgXY] found select_x select_y
+set micron [$block getDbUnitsPerMicron]
+insert_buffer -net [[$select_pin getNet] getName] -buffer_cell sg13g2_buf_8 \
+    -buffer_name spi_cs_n_pad_buffer -net_name spi_cs_n_core \
+    -location [list [expr {double($select_x) / $micron}] [expr {double($select_y) / $micron}]]
+create_ndr -name reset_spacing -spacing {Metal2 *2 Metal3 *2 Metal4 *2 Metal5 *2}
+foreach iterm [[$select_pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        assign_ndr -ndr reset_spacing -net [[[[$iterm getInst] findITerm X] getNet] getName]
+    }
+}
+assign_ndr -ndr reset_spacing -net [[$select_pin getNet] getName]
+# SRAM OUTPUTS
+# Repair cannot size a macro. An SRAM output whose load comes within the
+# margin of its limit drives a buffer at its pin instead, because sign-off's
+# slow extraction reads 12% more wire than this one.
+set cap_limit [expr {$::env(SRAM_OUTPUT_MAX_CAP) * (1.0 - $::env(ECO_CAP_MARGIN) / 100.0)}]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set problem [with_output_to_variable report [list report_net -digits 5 [$net getName]]]
+        if {$problem ne "" || ![regexp {Total capacitance: (\S+)} $report -> range]} {
+            error "eco: no load for [$net getName]: $problem$report"
+        }
+        set load [lindex [split $range -] end]
+        if {$load > $cap_limit} {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            insert_buffer -net [$net getName] -buffer_cell $::env(ECO_SRAM_BUFFER) -buffer_name sram_output_buffer \
+                -location [list [expr {double($pin_x) / $micron}] [expr {double($pin_y) / $micron}]]
+            incr sram_buffers
+        }
+    }
+}
+puts "eco: $sram_buffers SRAM outputs buffered at their pins"
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# WIRES OF CHANGED CELLS
+set changed_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed new, resized or moved cells, [dict size $changed_nets] nets rerouted"
+global_route -end_incremental
+
+# FILLERS AND ROUTE
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64
+check_placement -verbose
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+read_spef $::env(RESULTS_DIR)/eco.spef
+puts "after the ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/eco_electrical.rpt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/eco.odb
+write_def $::env(RESULTS_DIR)/eco.def
+write_verilog $::env(RESULTS_DIR)/eco.v
