@@ -45,6 +45,12 @@ set_multicycle_path -hold 1 -from [get_clocks adc_bclk] -to [get_cells u_core.u_
 # given the output bus budget.
 set_output_delay -clock adc_bclk -max 4.3 [get_ports adc_fsync]
 set_output_delay -clock adc_bclk -min 0.0 [get_ports adc_fsync]
+# adc_fsync changes with the edge that takes adc_bclk low, so it has eight
+# core cycles to the next rising edge and holds for eight after it. An
+# assertion in u_timebase checks that phase.
+set_multicycle_path -setup -start 8 -from [get_clocks clk] -to [get_ports adc_fsync]
+# Hold counts from the launch sixteen core cycles on, the next falling edge
+set_multicycle_path -hold -start 15 -from [get_clocks clk] -to [get_ports adc_fsync]
 
 # OUTPUT BUS
 set_output_delay -clock out_clk -max 4.3 [get_ports {out_data* out_valid out_sync}]

@@ -544,6 +544,33 @@ The die adds about 0.36 mm on each side for the core ring, the 180 µm pad
 cells, the bond pads and the seal ring (estimate). The final core and die
 figures are set from the first synthesis and frozen with the RTL.
 
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The frozen RTL gives 0.811 mm² of standard cells on the scan-inserted netlist
+and 1.308 mm² of macros, so 53% starting utilization sets this outline (flow
+run 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, scan-inserted
+     - 811,403 µm²
+   * - macros
+     - 1,308,495 µm²
+   * - core
+     - 2,000.16 x 2,003.40 µm, 4.007 mm²
+   * - die
+     - 2,730.72 x 2,736.72 µm, 7.473 mm²
+   * - utilization at the floorplan
+     - 52.9%
+
+The clock tree, hold and repair buffers take utilization to 57% after
+routing. The core is wider than the estimate above because the north macro
+row needs 1,860 µm.
+
 Macro rows
 ^^^^^^^^^^
 
@@ -766,6 +793,14 @@ also covers the board's flight time. Hold is checked at the launching edge and
 is met by the pads' delay. The input budget is 0 to 3.5 ns against
 ``adc_bclk`` at its pad.
 
+``adc_fsync`` is registered with ``adc_bclk`` and changes only at the edge that
+takes ``adc_bclk`` low, eight core cycles from either rising edge at which the
+ADC samples it. Taken as a single-cycle path, its hold against the
+``adc_bclk`` edge made by the same ``clk`` edge came out 0.36 ns short at slow
+in sign-off timing of flow run 8. The constraints state the real phase, a
+multicycle of 8 for setup and 15 for hold from ``clk`` to ``adc_fsync``, and
+an assertion in ``u_timebase`` and the bench's clock checker check it.
+
 Output bus and lock
 ^^^^^^^^^^^^^^^^^^^
 
@@ -776,12 +811,20 @@ same pad type, so the pad delay (3.25 to 3.6 ns at 5 pF) cancels except for
 its spread. The budgets that the core clock alone could not meet, with up to
 3.5 ns of tree, are therefore referenced to the forwarded clock.
 
-The single-cycle check from ``clk`` to ``out_clk`` is kept without exceptions.
-Over one ``clk`` period it leaves about 3 ns for the bus and 2.5 ns for lock
-(estimate). Because the timer takes every ``clk`` edge as a possible launch, it
-also checks hold against the ``out_clk`` rising edge made by the same edge.
-Data and clock then take matching paths, and that check comes out near
--0.5 ns at the fast corner. We repair it with delay cells on the data side.
+The bus registers load only at the ``clk`` edge that takes ``out_clk`` low,
+so each word has two core cycles (17.36 ns) to the rising edge that samples it
+and holds for two cycles after that edge. The timer cannot see that phase and
+takes every ``clk`` edge as a launch, which leaves one cycle for setup and a
+hold check against the ``out_clk`` edge made by the same ``clk`` edge. Data and
+clock then take matching paths, and sign-off run 3 read that hold at -1.11 ns
+at slow, while the setup check left 0.56 ns, so no delay on the data side fits
+both. The constraints therefore state the real phase: a multicycle of 2 for
+setup (launch moved back one core cycle) and 3 for hold (the bus's next change
+four core cycles on) from ``clk`` to the bus ports. ``lock`` is registered
+in ``u_output`` at the same edge and takes the same exceptions, since sign-off
+timing of the flow run 7 layout found its single-cycle hold 1.82 ns short at
+slow. An assertion in ``u_output`` checks that the bus and ``lock`` never
+change at any other edge, and the bench checks the same at the pins.
 
 SPI
 ^^^

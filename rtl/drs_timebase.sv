@@ -55,6 +55,14 @@ module drs_timebase
     end
   end
 
+  // FRAME SYNC PHASE
+  // The multicycle paths to adc_bclk are only valid if adc_fsync changes
+  // with the edge that takes adc_bclk low, eight cycles from either rise.
+  fsync_phase : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !$stable(adc_fsync) |-> $fell(adc_bclk)
+  );
+
   // RUN, CLEAR AND ACTIVE
   assign start_next = run && cleared && !clearing && !halted && !halt;
 

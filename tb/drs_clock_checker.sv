@@ -59,15 +59,16 @@ module drs_clock_checker
     bclk_rise = $realtime;
   end
 
-  // The frame sync changes only while adc_bclk is low, and lasts one bit period
+  // The frame sync changes only with the edge that takes adc_bclk low, since
+  // it is timed as a multicycle path from that edge, and lasts one bit period
   always begin
     realtime changed;
     @(adc_fsync);
     changed = $realtime;
     #(0.01);
     if (judge && fresh(bclk_fall)) begin
-      if (adc_bclk !== 1'b0 || bclk_rise >= changed || changed - bclk_fall > 7.5 * clock_period_ns)
-        tb_error("adc_fsync changed while adc_bclk was high");
+      if (adc_bclk !== 1'b0 || bclk_rise >= changed || changed - bclk_fall > 0.5 * clock_period_ns)
+        tb_error($sformatf("adc_fsync changed %0.3f ns after the adc_bclk falling edge", changed - bclk_fall));
       if (adc_fsync === 1'b0 && fresh(fsync_rise)) begin
         if (cycles_between(fsync_rise, changed) != 16)
           tb_error($sformatf("adc_fsync high for %0d cycles", cycles_between(fsync_rise, changed)));
