@@ -128,9 +128,16 @@ $(GDS_DIR)/$(DESIGN_NAME)_merged.gds: $(RESULTS_DIR)/eco.odb $(GDS_DIR)/klayout.
 	  -rd seal_file=$(GDS_DIR)/sealring.gds -rd out_file=$@ -rd tech_file=$(GDS_DIR)/klayout.lyt \
 	  -rd layer_map=$(GDS_LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/merge.log 2>&1
 
-$(RESULTS_DIR)/final.gds: $(GDS_DIR)/$(DESIGN_NAME)_merged.gds
+# The kit's filler fills TopMetal1 and TopMetal2; the project's own tiled fill
+# then fills Activ, GatPoly and Metal1 to Metal5
+$(GDS_DIR)/$(DESIGN_NAME)_top_fill.gds: $(GDS_DIR)/$(DESIGN_NAME)_merged.gds
 	cd $(GDS_DIR) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT_DIR)/tech/scripts/filler.py \
-	  -rd output_file=$(abspath $@) $(FILL_ARGS) $(abspath $<) > $(abspath $(LOG_DIR))/fill.log 2>&1
+	  -rd output_file=$(abspath $@) $(FILL_ARGS) $(abspath $<) > $(abspath $(LOG_DIR))/top_fill.log 2>&1
+
+$(RESULTS_DIR)/final.gds: $(GDS_DIR)/$(DESIGN_NAME)_top_fill.gds flow/fill.py
+	klayout -zz -r flow/fill.py -rd in=$< -rd out=$@ -rd threads=$(FILL_THREADS) -rd tile=$(FILL_TILE) \
+	  > $(LOG_DIR)/fill.log 2>&1 || { tail -20 $(LOG_DIR)/fill.log; exit 1; }
+	tail -1 $(LOG_DIR)/fill.log
 
 # SIGN-OFF
 signoff: gds timing
@@ -147,7 +154,7 @@ timing: $(RESULTS_DIR)/eco.odb
 # CHECK_LAYOUT names the routed database (route, or eco after the ECO). The
 # current files come from the sign-off run in SIGNOFF_OUT, on that layout.
 CHECK_LAYOUT ?= eco
-SIGNOFF_OUT  ?= build/signoff
+SIGNOFF_OUT  ?= build/signoff/$(DESIGN_NAME)
 CHECKS_DIR    = $(RESULTS_DIR)/checks/$(CHECK_LAYOUT)
 .PHONY: check-routed check-clock-tree check-scan-shift check-reset-routed check-current-density
 

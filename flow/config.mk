@@ -164,7 +164,11 @@ export KIT_KLAYOUT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 # The kit's SRAM views name placeholder cells that have no layout
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 # The kit's fill of Activ and poly had not ended after half an hour on a die
-# of this size, so metal fill alone runs here
-export FILL_ARGS = -rd no_activ
+# of this size, and its metal fill left the windows over the macro rows under
+# 25%, so it fills the top metals alone. flow/fill.py fills the rest in tiles
+# of FILL_TILE um.
+export FILL_ARGS    = -rd no_activ -rd no_metal
+export FILL_THREADS = 4
+export FILL_TILE    = 200
 
 export NUM_CORES ?= 8

@@ -21,7 +21,7 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/eco_before_electrical.rpt
 
 # CELLS BEFORE
-# Every cell keeps its place, and only new or resized cells may move
+# Every cell keeps its place, resized ones too, and only new cells move
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -80,11 +80,18 @@ puts "eco: $sram_buffers SRAM outputs buffered at their pins"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# The resizer keeps a resized cell's centre, which moves its origin, so every
+# cell that was there before goes back to its own place
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    if {[dict exists $before $name]} {
+        set location [lindex [dict get $before $name] 1]
+        if {[$inst getLocation] ne $location} {
+            $inst setLocation {*}$location
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
 detailed_placement
