@@ -117,11 +117,14 @@ $(GDS_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(RESULTS_DIR) --map-files $(GDS_LAYER_MAP)
 
+# The kit's seal-ring cell lays its width along y, so the die's height goes
+# in as the width; the ring's extent is checked against the die
 $(GDS_DIR)/sealring.gds: $(RESULTS_DIR)/eco.odb
 	@mkdir -p $(GDS_DIR)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT_DIR)/tech/scripts/sealring.py \
-	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(RESULTS_DIR)/eco.def) \
-	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(RESULTS_DIR)/eco.def) -rd output=$@ > $(LOG_DIR)/sealring.log 2>&1
+	  -rd width=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(RESULTS_DIR)/eco.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(RESULTS_DIR)/eco.def) -rd output=$@ > $(LOG_DIR)/sealring.log 2>&1
+	python3 scripts/check_seal_ring.py $@ $(RESULTS_DIR)/eco.def
 
 $(GDS_DIR)/$(DESIGN_NAME)_merged.gds: $(RESULTS_DIR)/eco.odb $(GDS_DIR)/klayout.lyt $(GDS_DIR)/sealring.gds
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/eco.def -rd in_files="$(GDS_FILES)" \

@@ -26,7 +26,8 @@ METAL_LAYERS = {1: 8, 2: 10, 3: 30, 4: 50, 5: 67}
 VERTICAL = {1: False, 2: True, 3: False, 4: True, 5: False}
 FEOL_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (13, 0), (14, 0), (26, 0), (28, 0),
                (31, 0), (32, 0), (32, 21), (44, 0), (46, 0), (46, 21), (128, 0)]
-# Pad openings: the layout rules advise against anything under a bond pad
+# Bond pads get no Activ or GatPoly fill, as the layout rules advise keeping
+# devices from under pads
 PAD_LAYERS = [(9, 0), (41, 0)]
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
@@ -34,6 +35,7 @@ INDUCTOR = (27, 0)
 NO_METAL_FILL = (160, 0)
 SRAM_MARKER = (25, 0)
 FILL_DATATYPE = 22
+MANUFACTURING_GRID = 0.005
 
 # Activ and GatPoly fill unit, 5 um square. The Activ square and the two
 # GatPoly bars that cross it sit inside the unit, so that abutting units keep
@@ -41,8 +43,8 @@ FILL_DATATYPE = 22
 FEOL_PITCH = 5.0
 FEOL_ACTIV = (0.8, 0.8, 4.2, 4.2)
 FEOL_POLY = [(0.45, 1.0, 4.55, 1.95), (0.45, 2.85, 4.55, 3.8)]
-# Covers the largest distance that a fill rule asks to any device layer, from
-# the unit's edge, so outlines of cells need no shape-by-shape check.
+# Cell outlines are kept off by the largest space that a fill rule asks of a
+# device layer (PWell:block, 1.5 um), so no shape inside a cell needs a check.
 FEOL_KEEP_OUT = 1.5
 SEAL_KEEP_OUT = 5.0
 
@@ -74,13 +76,11 @@ def dbu_of(value):
     return int(round(value / dbu))
 
 
-def layer_index(spec):
-    index = layout.find_layer(*spec)
-    return index
+grid = dbu_of(MANUFACTURING_GRID)
 
 
 def top_region(spec):
-    index = layer_index(spec)
+    index = layout.find_layer(*spec)
     if index is None:
         return db.Region()
     return db.Region(top.begin_shapes_rec(index))
@@ -96,13 +96,13 @@ inside_seal = seal.holes().merged()
 if inside_seal.is_empty():
     raise RuntimeError('no EdgeSeal ring found, so the fill area is unknown')
 seal_cell_indexes = set()
-edge_seal_index = layer_index(EDGE_SEAL)
+edge_seal_index = layout.find_layer(*EDGE_SEAL)
 for instance in top.each_inst():
     if not layout.cell(instance.cell_index).bbox(edge_seal_index).empty():
         seal_cell_indexes.add(instance.cell_index)
 
-feol_indexes = [index for index in (layer_index(spec) for spec in FEOL_LAYERS + PAD_LAYERS) if index is not None]
-sram_index = layer_index(SRAM_MARKER)
+feol_indexes = [index for index in (layout.find_layer(*spec) for spec in FEOL_LAYERS + PAD_LAYERS) if index is not None]
+sram_index = layout.find_layer(*SRAM_MARKER)
 
 # Outlines of every placed cell that holds devices or pads, and of the memory macros
 feol_cells = set()
@@ -129,10 +129,11 @@ top_devices = db.Region()
 for index in feol_indexes:
     top_devices.insert(top.shapes(index))
 feol_blocked = device_outlines + top_devices
-for spec in [(1, 23), (5, 23), INDUCTOR]:
+# Fill already in the input is kept clear of, as are the no-fill markers
+for spec in [(1, FILL_DATATYPE), (5, FILL_DATATYPE), (1, 23), (5, 23), INDUCTOR]:
     feol_blocked += top_region(spec)
 feol_area = (inside_seal.sized(-dbu_of(SEAL_KEEP_OUT)) - feol_blocked.sized(dbu_of(FEOL_KEEP_OUT)))
-feol_area = feol_area.snapped(5, 5)
+feol_area = feol_area.snapped(grid, grid)
 log(f'Activ and GatPoly fill area {feol_area.area() * dbu * dbu / 1e6:.3f} mm2')
 
 # Keep-outs of metal fill that are not Metal(n) itself
@@ -178,13 +179,20 @@ def fill_region(scratch_top, region, cell, footprint):
                                   db.Vector(), None, db.Box())
 
 
+# The per-polygon origin can fall off the 5 nm manufacturing grid beside
+# 45-degree edges, so every placement is rounded to it. The 30 nm kept above
+# each spacing rule covers that shift.
+def on_grid(value):
+    return grid * int(round(value / grid))
+
+
 def collect(scratch, scratch_top, placements):
     for instance in scratch_top.each_inst():
         name = scratch.cell(instance.cell_index).name
         points = placements.setdefault(name, array('q'))
         for transformation in instance.cell_inst.each_trans():
-            points.append(transformation.disp.x)
-            points.append(transformation.disp.y)
+            points.append(on_grid(transformation.disp.x))
+            points.append(on_grid(transformation.disp.y))
     scratch_top.clear_insts()
 
 
@@ -203,7 +211,7 @@ def fill_tile(box, scratch, scratch_top, cells, placements):
     open_area = (inside_seal & tile) - (metal_blocked & db.Region(halo))
     for number, layer in METAL_LAYERS.items():
         metal = db.Region()
-        for datatype in (0, 2, 23, 24):
+        for datatype in (0, 2, FILL_DATATYPE, 23, 24):
             index = layout.find_layer(layer, datatype)
             if index is not None:
                 metal.insert(top.begin_shapes_rec_overlapping(index, halo))
@@ -212,7 +220,7 @@ def fill_tile(box, scratch, scratch_top, cells, placements):
         # characterized without fill, so they get none below Metal5.
         if number < 5:
             allowed -= sram_outlines & db.Region(halo)
-        allowed = allowed.snapped(5, 5)
+        allowed = allowed.snapped(grid, grid)
         remaining = allowed
         occupied = db.Region()
         fill_index = scratch.layer(layer, FILL_DATATYPE)
@@ -224,7 +232,7 @@ def fill_tile(box, scratch, scratch_top, cells, placements):
             # space left between squares
             occupied += db.Region(scratch_top.begin_shapes_rec(fill_index)).sized(-footprint.left)
             collect(scratch, scratch_top, placements)
-            remaining = (allowed - occupied).snapped(5, 5)
+            remaining = (allowed - occupied).snapped(grid, grid)
 
 
 def work(worker, tiles, folder):
