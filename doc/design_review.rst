@@ -14,7 +14,7 @@ to keep the specification as it stands.
 Bench runs are named as they are selected on the bench's command line, and
 model tests as they stand in the reference model's tests. A cover marked
 pending has not been run yet, and the row says why. Every bench run and model
-test named here passed in sign-off run 3 (runs/).
+test named here passed in sign-off run 4 (runs/).
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,8 @@ test named here passed in sign-off run 3 (runs/).
      - The lane registers sample in the second cycle after that edge, with a
        multicycle of 2 for setup and 1 for hold from ``adc_bclk`` and an
        assertion on the enable phase. Latency grows by one cycle.
-     - timing mode func at slow and fast (met, sign-off run 3); bench
-       capture, with the assertion in ``u_capture`` (passes, sign-off run 3)
+     - timing mode func at slow and fast (met, sign-off run 4); bench
+       capture, with the assertion in ``u_capture`` (passes, sign-off run 4)
    * - R2
      - With damping in the bins but a plain leaving term, a tone on a bin
        centre decays. At ``rho`` = 1 - 2^-14 on bin 5, ``|S|`` falls from 254
@@ -44,7 +44,7 @@ test named here passed in sign-off run 3 (runs/).
      - The leaving term is scaled by ``rho^256``, with ``rho`` folded into the
        twiddles.
      - model test_steady_tone_keeps_bin_power (100,000 frames); bench
-       workload, bit for bit against the model (passes, sign-off run 3)
+       workload, bit for bit against the model (passes, sign-off run 4)
    * - R3
      - A replica word written while the datapath runs leaves a residue in all
        32 bins of all 32 channels. A reload in flight gave a residue of 218
@@ -55,7 +55,7 @@ test named here passed in sign-off run 3 (runs/).
        refused while it runs, with a sticky ``WRITE_ERROR``. Setting it clears
        history and bin state and starts capture at the next frame.
      - bench memory (refused write, flag, unchanged outputs, restart with a
-       new sweep) (passes, sign-off run 3)
+       new sweep) (passes, sign-off run 4)
    * - R4
      - A parabola on plain bin power reads a tone at bin ``k`` + 0.1 as 0.001
        bin off. The drift gain runs from 0.03 at 0.1 bin offset to 8.8 at
@@ -64,7 +64,7 @@ test named here passed in sign-off run 3 (runs/).
      - Hann-weighted bins, a parabola on ``log2`` of the summed power, and a
        peak search over bins 2 to 29.
      - model test_drift_gain (offsets 0, 0.25, 0.5 within about 0.8 to 1.1);
-       bench workload (passes, sign-off run 3)
+       bench workload (passes, sign-off run 4)
    * - R5
      - With noise only, the block drift has about 13 bins rms and the loop
        walks the ratio to its clamp. An all-zero input gives a zero divisor.
@@ -75,7 +75,7 @@ test named here passed in sign-off run 3 (runs/).
      - model test_all_zero_input_holds_ratio,
        test_noise_only_holds_ratio and
        test_tone_at_search_edge_gives_zero_residual; bench no_signal
-       (passes, sign-off run 3)
+       (passes, sign-off run 4)
    * - R6
      - If the lag follows the accumulator's integer part, at a ratio of 1 it
        runs from 120 to 241 in 121 frames and the bank slips every 1.26 ms.
@@ -84,7 +84,7 @@ test named here passed in sign-off run 3 (runs/).
        with ``c`` the accumulator's carry.
      - model test_lag_and_phase_stand_still_at_one and
        test_lag_and_phase_at_one_plus_2_to_minus_10; bench still (ratio 1
-       and 1 + 2^-10); bench slip; bench lag_zero (pass, sign-off run 3)
+       and 1 + 2^-10); bench slip; bench lag_zero (pass, sign-off run 4)
    * - R7
      - Sign-off judges IR drop at the tracking workload by default, but the
        BIST draws about 61 mW of macro power against 14 mW, much of it at the
@@ -93,9 +93,10 @@ test named here passed in sign-off run 3 (runs/).
      - The IR check uses the larger of the tracking and BIST runs, in its own
        mode, at 1.6%. Current density is read from that run scaled by 1.25,
        and power is reported for both runs.
-     - full sign-off run and runs/ record with both power figures (pending:
-       sign-off run 3 measured only the tracking workload, 44.7 mW and 0.14%
-       drop; the BIST run is not yet given to the power check)
+     - full sign-off run and runs/ record with both power figures (sign-off
+       run 4 takes the BIST run as the peak, 93.2 mW and 0.21% drop; the
+       tracking workload gave 50.2 mW and 0.14% on the same layout; current
+       density at 1.25 times the BIST currents reaches 22.3% of the limit)
    * - R8
      - SRAM inputs miss hold by about 0.72 ns at slow and 0.26 ns at fast
        with equal clocks, on about 1,060 driven inputs.
@@ -105,7 +106,7 @@ test named here passed in sign-off run 3 (runs/).
        constants.
      - hold in modes func and bist at slow and fast after the tree and after
        routing, with the hold cell count in runs/ (register and SRAM input
-       hold met in sign-off run 3; 2,236 hold cells in flow run 1)
+       hold met in sign-off run 4, 2,164 hold cells in flow run 10)
    * - R9
      - An asynchronous clear can change an SRAM input inside its sampling
        window. A reset 0.8 ns after the clock edge of an SPI write can write
@@ -115,7 +116,7 @@ test named here passed in sign-off run 3 (runs/).
        clock edge, and ``BIST_EN`` at least one cycle after ``BIST_MEN``. The
        minimum reset length covers the sequence.
      - bench resets (``rst_n`` at each cycle offset of a replica write, then
-       every word read back) (passes, sign-off run 3)
+       every word read back) (passes, sign-off run 4)
    * - R10
      - ``rst_n`` released while ``spi_cs_n`` is low frees the SPI logic at any
        point of the ``spi_sclk`` period, so the bit counter can start
@@ -124,7 +125,7 @@ test named here passed in sign-off run 3 (runs/).
      - The SPI logic is gated by ``spi_cs_n`` high and by the core-domain
        ``armed`` flag, set once ``spi_cs_n`` has been seen high after reset.
        R16 completes this fix.
-     - bench resets (release at every bit of a frame) (passes, sign-off run 3)
+     - bench resets (release at every bit of a frame) (passes, sign-off run 4)
    * - R11
      - A 5 pF load exceeds the 2.1 pF max_capacitance of the 16 mA output
        pad, so the electrical check fails on all outputs.
@@ -132,9 +133,8 @@ test named here passed in sign-off run 3 (runs/).
      - None. 5 pF is the board's load. Each output pad's outside pin is held
        to the range of its delay tables (15 pF) instead, and budgets use the
        slow-corner pad delays.
-     - electrical check of the full sign-off run (the 30 pad pins pass in
-       sign-off run 3; one repair buffer misses its capacitance limit and is
-       listed as pending)
+     - electrical check of the full sign-off run (passes in sign-off run 4,
+       the 30 pad pins included)
    * - R12
      - The sign-off size limit of 60,000 cells passes up to 90,000, three
        times the 30,000-cell estimate.
@@ -153,7 +153,7 @@ test named here passed in sign-off run 3 (runs/).
      - The integrator and the lock test take ``e = m - (R - 1)``, and ``e`` is
        0 for an invalid block.
      - model test_loop_settles_to_the_time_scale; bench workload (lock and
-       ratio per block) (passes, sign-off run 3)
+       ratio per block) (passes, sign-off run 4)
    * - R14
      - A steady time scale moves the beat peak to the search edge (0.01 bin
        per block takes bin 16 to 29 in 1,300 blocks, 0.43 s). Each later block
@@ -164,7 +164,7 @@ test named here passed in sign-off run 3 (runs/).
        by shifting the replica index needs the chirp slope and is not built.
        It stays open as a known limitation.
      - model test_tone_at_search_edge_gives_zero_residual; bench
-       no_signal (passes, sign-off run 3)
+       no_signal (passes, sign-off run 4)
    * - R15
      - An asynchronous ``rst_n`` edge just before a ``clk`` edge could clear
        some upstream address bits of a replica write while the request still
@@ -174,8 +174,8 @@ test named here passed in sign-off run 3 (runs/).
      - Registers that drive SRAM request inputs reset synchronously from
        ``sync_rst_n``, whose assertion is synchronous too.
      - bench resets (reset at each cycle offset of a replica write, then every
-       word read back) (passes, sign-off run 3); the synchronous reset paths are timed in
-       all modes (met, sign-off run 3)
+       word read back) (passes, sign-off run 4); the synchronous reset paths are timed in
+       all modes (met, sign-off run 4)
    * - R16
      - ``armed`` could rise 17.4 ns after ``spi_cs_n`` fell, after the first
        ``spi_sclk`` rising edge (10 ns later at 10 MHz), so the frame was taken
@@ -183,7 +183,7 @@ test named here passed in sign-off run 3 (runs/).
      - moderate
      - ``armed`` is sampled at the frame's first rising edge into a
        frame-valid flag, and the bit counter is reset by ``spi_cs_n`` alone.
-     - bench resets (release at every bit of a frame) (passes, sign-off run 3)
+     - bench resets (release at every bit of a frame) (passes, sign-off run 4)
    * - R17
      - No timing mode covered scan capture, where SPI and core flip-flops
        share ``clk`` through the test mux, so a direct SPI-to-synchronizer
@@ -191,7 +191,7 @@ test named here passed in sign-off run 3 (runs/).
      - moderate
      - A fourth timing mode, capture (``test_mode`` 1, ``scan_en`` 0,
        ``clk`` 40 ns), times the SPI-to-core paths as ordinary paths.
-     - timing mode capture at slow and fast (met, sign-off run 3; the
+     - timing mode capture at slow and fast (met, sign-off run 4; the
        locked limits give no 40 ns period for capture, which is listed)
 
 The first pass found these parts of the specification sound:

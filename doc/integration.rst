@@ -10,29 +10,44 @@ and keep.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout with the installed tools.
+``make handoff`` builds these views from a clean checkout with the installed
+tools, in ``build/drs_chip/handoff``. The timing views are written one corner
+a session, because with several corners loaded a model takes the slow
+corner's clock latency.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
    * - GDS
-     - the whole chip with pad ring, seal ring and metal fill
+     - ``drs_chip.gds``
+     - the whole chip with pad ring, seal ring and fill
    * - LEF
-     - the chip's outline and pad pins
+     - ``drs_chip.lef``
+     - the chip's outline, pad pins and blockages
    * - Liberty
-     - the chip at each sign-off corner
+     - ``drs_chip_slow.lib``, ``drs_chip_fast.lib``
+     - the chip as one cell, its arcs counted from the pads, at the slow and
+       fast corners
    * - netlist
-     - the routed Verilog netlist with scan chains and pad cells
+     - ``drs_chip.v``
+     - the routed Verilog netlist with scan chains, clock-gate copies and pad
+       cells
    * - SPEF
-     - parasitics for each sign-off corner (max RC at slow, min RC at fast)
+     - ``drs_chip_slow.spef``, ``drs_chip_fast.spef``
+     - parasitics of the routed layout; the extraction rules are nominal, and
+       sign-off scales capacitance by 1.12 at slow and 0.88 at fast
    * - SDC
-     - one file for each mode: func, shift, capture and bist
+     - ``drs_chip_func.sdc``, and ``constraints/`` for every mode
+     - the operating mode as the timer read it; the source constraints of
+       func, shift, capture and bist
    * - pad order
      - the interface specification, section Pads
+     -
 
-The IR and electromigration results at the peak workload, the timing of each
+The IR drop and current density at the peak workload, the timing of each
 mode at both corners and a BIST simulation on the final netlist come with the
 views, in the run records.
 
@@ -71,8 +86,11 @@ The port budgets are counted at the chip's pins:
 - ``adc_sdata`` may arrive 0 to 3.5 ns after ``adc_bclk`` at its pad. The
   capture has about 8 ns beyond that (estimate), which covers the board's
   flight time both ways.
-- ``out_data``, ``out_valid`` and ``out_sync`` are valid 0 to 4.3 ns after
-  ``out_clk`` at its pad, and ``lock`` 0 to 4.8 ns.
+- ``out_data``, ``out_valid`` and ``out_sync`` are budgeted 0 to 4.3 ns
+  against ``out_clk`` at its pad, and ``lock`` 0 to 4.8 ns. All of them
+  change at the falling edge of ``out_clk``, two core cycles (17.36 ns) from
+  each rising edge, less the spread of the pads, so a receiver that needs
+  4.3 ns of setup and no hold keeps more than 12 ns on each side.
 - The SPI host may use 40% of the ``spi_sclk`` period on each side, in SPI mode
   0.
 

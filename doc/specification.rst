@@ -547,9 +547,10 @@ figures are set from the first synthesis and frozen with the RTL.
 Outline at RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^
 
-The frozen RTL gives 0.811 mm² of standard cells on the scan-inserted netlist
-and 1.308 mm² of macros, so 53% starting utilization sets this outline (flow
-run 6):
+The RTL is frozen at the commit named in the README. It gives 0.810 mm² of
+standard cells on the scan-inserted netlist and 1.308 mm² of macros, so 53%
+starting utilization sets this outline (flow run 10, whose layout sign-off
+run 4 judged):
 
 .. list-table::
    :header-rows: 1
@@ -557,19 +558,19 @@ run 6):
    * - quantity
      - value
    * - standard cells, scan-inserted
-     - 811,403 µm²
+     - 810,375 µm²
    * - macros
      - 1,308,495 µm²
    * - core
-     - 2,000.16 x 2,003.40 µm, 4.007 mm²
+     - 1,999.68 x 1,999.62 µm, 3.999 mm²
    * - die
-     - 2,730.72 x 2,736.72 µm, 7.473 mm²
+     - 2,730.24 x 2,732.94 µm, 7.462 mm²
    * - utilization at the floorplan
-     - 52.9%
+     - 53.0%
 
-The clock tree, hold and repair buffers take utilization to 57% after
-routing. The core is wider than the estimate above because the north macro
-row needs 1,860 µm.
+The clock tree, the clock-gate copies, hold and repair buffers take
+utilization to 57% after routing. The core is wider than the estimate above
+because the north macro row needs 1,860 µm.
 
 Macro rows
 ^^^^^^^^^^

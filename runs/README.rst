@@ -3,6 +3,9 @@ Runs
 
 One row for each run that decided something. Slacks are at the slow corner
 in ns unless marked; hold is the worst register hold over both corners.
+``signoff.csv`` is written by the sign-off command (``signoff run
+signoff/drs_chip.toml --record``) and holds the main figures of sign-off run
+4, which later runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +64,75 @@ in ns unless marked; hold is the worst register hold over both corners.
      - not re-run
      - as flow 3
      - 03_signoff_runs.rst
+   * - flow 5
+     - stopped at the GDS merge once the bus cause was found
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - as flow 4
+     - 04_phase_and_eco.rst
+   * - flow 6 and partial sign-off f6
+     - filled GDS with bus multicycles, reset-ended chains and the ECO stage
+     - +0.389
+     - 0
+     - +0.031
+     - 0
+     - not run
+     - 57% after routing
+     - 04_phase_and_eco.rst
+   * - flow 7 and f7
+     - filled GDS with leaf clock gates
+     - +0.458
+     - 0
+     - lock -1.821
+     - 0
+     - not run
+     - 57.3%
+     - 04_phase_and_eco.rst
+   * - power p7
+     - sign-off power and drop, BIST window, on flow 7
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 92.7 mW, 0.21% drop
+     - 04_phase_and_eco.rst
+   * - flow 8 and f8
+     - filled GDS with lock registered at the bus edge
+     - met
+     - 0
+     - adc_fsync -0.364
+     - 0
+     - not run
+     - 57%
+     - 04_phase_and_eco.rst
+   * - flow 9 and f9
+     - filled GDS with the adc_fsync multicycle
+     - met (84 of 84 slack items)
+     - 0
+     - met
+     - 0
+     - not run
+     - 57%
+     - 04_phase_and_eco.rst
+   * - flow 10
+     - flow 9 with cells kept in place in the ECO and the tiled fill
+     - see sign-off 4
+     - not timed
+     - not timed
+     - 0
+     - see sign-off 4
+     - core 53.0% at the start, 57% after routing
+     - 04_phase_and_eco.rst
+   * - sign-off 4
+     - whole run on flow 10, SIGNOFF OPEN
+     - +0.658
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 17,104 Offgrid markers on fill, LVS clean
+     - 37,246 logic cells, 57.4% after routing
+     - 05_signoff_run_4.rst
