@@ -159,9 +159,12 @@ timing: $(RESULTS_DIR)/eco.odb
 CHECK_LAYOUT ?= eco
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN_NAME)
 CHECKS_DIR    = $(RESULTS_DIR)/checks/$(CHECK_LAYOUT)
-.PHONY: check-routed check-clock-tree check-scan-shift check-reset-routed check-current-density
+.PHONY: check-routed check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed
 
-check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density
+check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed
+
+check-floorplan-routed: $(RESULTS_DIR)/final.def
+	python3 scripts/check_floorplan.py $(RESULTS_DIR)/final.def --lef $(LEF_FILES)
 
 # The clock tree is timed one corner per session on that corner's extracted
 # wires, because both corners in one session mix the forwarded clocks'

@@ -166,6 +166,15 @@ Own checks on the routed layout
    scan_shift unchained scan flops: 0 of 8222: PASS
    four_state_reset netlist build/flow10/eco.v: 0 of 12 control outputs unknown over 200 cycles after reset: PASS
 
+The floorplan and scan rule check on the routed DEF (``make
+check-floorplan-routed``):
+
+.. code-block:: text
+
+   core 1999.7 x 1999.6 um, cells 986174 um2, macros 1308495 um2, utilization 57.4%
+   scan chains: [2056, 2056, 2055, 2055] flops, 8222 scan flops in all
+   check_floorplan: PASS
+
 The clock-tree skew at slow is the one own check that fails, and it is
 listed as pending.
 
