@@ -182,9 +182,12 @@ What was not checked
 --------------------
 
 - DRC of the fixed fill and seal ring: the fill now rounds every placement to
-  the grid and the seal ring is checked against the die, but the new GDS has
-  not been through sign-off's DRC. On the flow run 3 GDS the kit's offgrid
-  table finds nothing on the fill layers.
+  the grid and the seal ring is checked against the die. A DRC and LVS run of
+  sign-off on the rebuilt GDS (``--only drc,lvs``) passed LVS (27 of 27), and
+  its front-end, back-end and wells decks and five of the six extra decks
+  found no marker beside the 777 Pad.fR markers that sign-off does not count.
+  Its density deck and the last extra deck, which runs on one core for well
+  over an hour, had not finished, so DRC has no verdict on that GDS yet.
 - Noise: the router's estimate names ``spi_cs_n`` as open to its neighbours,
   and no noise analysis runs.
 - Fill coupling: timing and power use parasitics extracted before fill.
