@@ -75,6 +75,10 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # CORE-CLOCK PORTS
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
+# With both corners in one session the slow corner's mean bounds the wires
+if {[catch {mean_clock_arrival clk} core_latency]} {
+    set core_latency [mean_clock_arrival clk slow]
+}
 set_output_delay {*}$core_clock -max 2.0 [get_ports {irq bist_done bist_fail scan_out*}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {irq bist_done bist_fail scan_out*}]
 # The forwarded clocks' own pads are bounded against the core clock alike
@@ -82,15 +86,17 @@ set_output_delay {*}$core_clock -max 2.0 [get_ports {adc_bclk out_clk}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {adc_bclk out_clk}]
 
 # TEST PORTS
-set_input_delay -clock clk -max 2.0 [get_ports {test_mode scan_en scan_in*}]
-set_input_delay -clock clk -min 0.0 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core_clock -max 2.0 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en scan_in*}]
 
 # ASYNCHRONOUS INPUTS
-set_input_delay -clock clk 0.0 [get_ports {rst_n bist_start}]
+set_input_delay {*}$core_clock -max 2.0 [get_ports {rst_n bist_start}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {rst_n bist_start}]
 # rst_n and bist_start are asynchronous: rst_n clears the reset synchronizer,
 # which releases the core, and bist_start enters its own synchronizer. Their
-# wires are bounded and hold has no meaning.
-set_max_delay 8.6806 -ignore_clock_latency -from [get_ports {rst_n bist_start}]
+# wires are bounded to one period and hold has no meaning. The input delay
+# counts from the mean clock arrival, so the bound does too.
+set_max_delay [expr {8.6806 + $core_latency}] -ignore_clock_latency -from [get_ports {rst_n bist_start}]
 set_false_path -hold -from [get_ports {rst_n bist_start}]
 
 # SPI TO CORE
@@ -119,6 +125,8 @@ set spi_scan_data_pins [get_pins -quiet u_core.u_spi_slave.*/SCD]
 if {[llength $spi_scan_data_pins]} {
     set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $spi_scan_data_pins
     set_false_path -hold -from [get_clocks clk] -to $spi_scan_data_pins
+    # The chain's scan input counts from the mean clock arrival, as its budget
+    set_max_delay [expr {8.0 + $core_latency}] -ignore_clock_latency -from [get_ports scan_in*] -to $spi_scan_data_pins
 }
 
 # CORE TO SPI

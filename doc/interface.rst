@@ -507,3 +507,80 @@ With ``test_mode`` high, the core resets follow ``rst_n`` directly and the SPI
 logic is clocked by ``clk``, so every flip-flop is on one scan clock. The four
 chains run from ``scan_in[i]`` to ``scan_out[i]``. Scan patterns leave the
 chip in an unknown state: apply ``rst_n`` with ``test_mode`` low afterwards.
+
+Port timing
+-----------
+
+These are the port budgets of the specification, which the constraints of
+each mode state. Every port is timed with the board load of 5 pF and with its
+input driven as by ``sg13g2_buf_4``. An input budget is the time after the
+reference edge at which the outside world changes the input (earliest and
+latest), and an output budget is the setup (latest) and hold (earliest) that
+the receiver needs around the next reference edge. The core clock's ports are
+counted from the mean arrival of ``clk`` at the registers, and ports of a
+forwarded clock from that clock at its own pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - reference
+     - input
+     - output
+   * - ``adc_sdata[7:0]``
+     - func, bist
+     - ``adc_bclk`` falling, at its pad
+     - 0 to 3.5 ns
+     -
+   * - ``adc_fsync``
+     - func, bist
+     - ``adc_bclk`` rising, at its pad
+     -
+     - setup 4.3 ns, hold 0
+   * - ``out_data[15:0]``, ``out_valid``, ``out_sync``
+     - func, bist
+     - ``out_clk`` rising, at its pad
+     -
+     - setup 4.3 ns, hold 0
+   * - ``lock``
+     - func, bist
+     - ``out_clk`` rising, at its pad
+     -
+     - setup 4.8 ns, hold 0
+   * - ``spi_mosi``, ``spi_cs_n``
+     - func, bist
+     - ``spi_sclk`` falling
+     - 0 to 40% of the period
+     -
+   * - ``spi_miso``
+     - func, bist
+     - ``spi_sclk`` rising
+     -
+     - setup 40% of the period, hold 0
+   * - ``rst_n``, ``bist_start``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``
+     - func, bist
+     - ``clk`` at the registers
+     - 0 to 2.0 ns
+     -
+   * - ``irq``, ``bist_done``, ``bist_fail``, ``scan_out[3:0]``, ``adc_bclk``,
+       ``out_clk``
+     - func, bist
+     - ``clk`` at the registers
+     -
+     - setup 2.0 ns, hold 0
+   * - every input
+     - shift, capture
+     - ``clk`` rising, at its pad
+     - 5 to 10 ns
+     -
+   * - every output
+     - shift, capture
+     - ``clk`` rising, at its pad
+     -
+     - setup 5 ns, hold 0
+
+``rst_n`` and ``bist_start`` are asynchronous. Their budget bounds only the
+wire to their synchronizers, which must settle within one core period. In
+shift and capture ``clk`` runs at 40 ns (25 MHz), and the tester's budgets are
+12.5% and 25% of that period for the inputs and 12.5% for the outputs.

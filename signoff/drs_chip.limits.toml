@@ -52,25 +52,25 @@ uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = "spi_sclk"
-modes = ["func"]
+modes = ["func", "bist"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = "adc_bclk"
-modes = ["func"]
+modes = ["func", "bist"]
 period_ns = 138.89
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = "out_clk"
-modes = ["func"]
+modes = ["func", "bist"]
 period_ns = 34.723
 uncertainty_ns = [0.05, 0.26]
 
@@ -81,52 +81,68 @@ uncertainty_ns = [0.05, 0.26]
 # ADC LANES
 [[timing.port]]
 name = "adc_sdata*"
-modes = ["func"]
+modes = ["func", "bist"]
 input_ns = [0.0, 3.5]
 against = "pin"
 
 # OUTPUT BUS AND LOCK
 [[timing.port]]
 name = "out_data*"
-modes = ["func"]
+modes = ["func", "bist"]
 output_ns = [0.0, 4.3]
 against = "pin"
 
 [[timing.port]]
 name = "out_valid"
-modes = ["func"]
+modes = ["func", "bist"]
 output_ns = [0.0, 4.3]
 against = "pin"
 
 [[timing.port]]
 name = "out_sync"
-modes = ["func"]
+modes = ["func", "bist"]
 output_ns = [0.0, 4.3]
 against = "pin"
 
 [[timing.port]]
 name = "lock"
-modes = ["func"]
+modes = ["func", "bist"]
 output_ns = [0.0, 4.8]
 against = "pin"
 
 # SPI
 [[timing.port]]
 name = "spi_mosi"
-modes = ["func"]
+modes = ["func", "bist"]
 input_pct = [0.0, 40.0]
 against = "pin"
 
 [[timing.port]]
 name = "spi_cs_n"
-modes = ["func"]
+modes = ["func", "bist"]
 input_pct = [0.0, 40.0]
 against = "pin"
 
 [[timing.port]]
 name = "spi_miso"
-modes = ["func"]
+modes = ["func", "bist"]
 output_pct = [0.0, 40.0]
+against = "pin"
+
+# STATUS AND TEST PORTS ON THE CORE CLOCK
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+against = "mean"
+
+# TESTER
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [12.5, 25.0]
+output_pct = [0.0, 12.5]
 against = "pin"
 
 # BOARD
@@ -143,3 +159,8 @@ max = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1200
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 7461600
