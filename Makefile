@@ -27,9 +27,11 @@ MACRO_SETTINGS     = MACRO_PLACE_HALO MACRO_ROW_GAP MACRO_CHANNEL_SHARE MACRO_RO
 SCAN_SETTINGS      = SCAN_FLOP_MAP SCAN_CHAINS
 PDN_SETTINGS       = PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_FEED_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH PDN_RAIL_VIA_COLUMNS \
                      PDN_FEED_PADS_EW PDN_FEED_PADS_NS PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
-PLACE_SETTINGS     = PLACE_DENSITY PLACE_REGION_DEPTH MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_4 MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_CHAINS
+PLACE_SETTINGS     = PLACE_DENSITY PLACE_REGION_DEPTH PLACE_SPI_DEPTH MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_4 MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_CHAINS
 CTS_SETTINGS       = CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-                     CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_FANOUT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+                     CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_FANOUT CLOCK_GATE_SPAN \
+                     CLOCK_BALANCE_CELL CLOCK_BALANCE_STEP CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_WINDOW \
+                     CLOCK_BALANCE_DIRECT CLOCK_BALANCE_LEAF_CELL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 $(STAMPS)/synth.sha: $(VERILOG_FILES) tools/synth.tcl constraints/drs_chip_func.sdc $(SDC_FILE) FORCE
 	$(call update_stamp,$(SYNTH_SETTINGS))
@@ -43,7 +45,7 @@ $(STAMPS)/pdn.sha: $(RESULTS_DIR)/scan_swap.odb flow/pdn.tcl FORCE
 	$(call update_stamp,$(PDN_SETTINGS))
 $(STAMPS)/place.sha: $(RESULTS_DIR)/pdn.odb flow/scan.tcl flow/place.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(PLACE_SETTINGS))
-$(STAMPS)/cts.sha: $(RESULTS_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
+$(STAMPS)/cts.sha: $(RESULTS_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(CTS_SETTINGS))
 ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS FILL_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 $(STAMPS)/repair_modes.sha: $(RESULTS_DIR)/cts.odb flow/repair_mode.tcl $(SIGNOFF_SDC_FILES) FORCE
@@ -272,6 +274,11 @@ ci-early: $(RESULTS_DIR)/place.odb
 
 ci-reset: $(RESULTS_DIR)/synth.v
 	python3 scripts/four_state_reset.py --simulator "$(FOUR_STATE_SIM)" --netlist $(RESULTS_DIR)/synth.v
+
+# SIZE BY UNIT
+.PHONY: unit-sizes
+unit-sizes: $(RESULTS_DIR)/synth.v
+	python3 scripts/unit_sizes.py $<
 
 # README PICTURE
 # The committed doc/images/drs_chip_layout.png is the routed layout, made by

@@ -480,40 +480,59 @@ Each mode is timed at the slow and the fast corner.
 Sizes
 -----
 
+The first estimate planned about 30,000 logic cells. The scan-inserted netlist
+at RTL freeze (flow run 10, two columns) has 37,246, counted without buffers,
+ties, pads and macros, and that count is the planned size from then on. We
+split it by unit with ``make unit-sizes``, which gives each gate the unit of
+the nearest register that it feeds.
+
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells (estimate)
+     - first estimate
+     - flow run 10
    * - capture, timebase, output
      - 2,000
+     - 587
    * - history control and window buffers
      - 2,500
+     - 2,608
    * - dechirp
      - 3,000
+     - 3,665
    * - sliding-DFT lane
      - 9,000
+     - 11,496
    * - rate loop
      - 6,000
-   * - polyphase bank, four columns
+     - 10,780
+   * - polyphase bank (four columns estimated, two built)
      - 6,500
-   * - SPI, registers, BIST, wrappers, resets
+     - 6,395
+   * - SPI, registers, BIST, resets
      - 4,000
+     - 1,715
    * - total
      - about 33,000
+     - 37,246
 
-Each MAC column is about 1,500 cells. ``COLUMNS`` (2, 4 or 8, default 4) is
-set after the first synthesis to the value whose scan-inserted netlist comes
-nearest 30,000 logic cells, counted without buffers and ties. The choice and
-the count are recorded in the run records. The estimates above point to 2
-columns, which cost 4 cycles of latency (see Latency) and still send at most
-one word per ``out_clk`` period.
+The two units over their estimate hold wide state that the estimate left out.
+The rate loop has 2,504 flip-flops, of which its 30 summed powers of 41 bits
+alone take 1,230, each with the adder that updates it. The sliding-DFT lane has
+1,746 flip-flops, among them an eight-entry queue of 41-bit entries, and three
+products of 49 to 50 bits for its complex rotation. No function was added or
+cut to reach either count.
+
+Each MAC column is about 1,500 cells. ``COLUMNS`` (2, 4 or 8, default 4) was
+set after the first synthesis to the value whose scan-inserted netlist came
+nearest the first estimate, which was 2. Two columns cost 4 cycles of latency
+(see Latency) and still send at most one word per ``out_clk`` period.
 
 Hold repair at the SRAM inputs adds 1,000 to 2,000 delay cells after that,
 which the core area allows for. The size limit in the sign-off configuration,
-60,000 cells, is a ceiling at twice the estimate, because synthesis settings
-alone move the count by half. The planned size is our own count against
-30,000.
+60,000 cells, is a ceiling well above the planned size, because synthesis
+settings alone move the count by half.
 
 Floorplan
 ---------
@@ -618,6 +637,12 @@ Row widths are the macro widths plus the 40 µm gaps: 2 x 784.48 + 40 =
 row 4. Row 4 sets the core's minimum width and fits the 1.88 mm core without
 end halos. Rows 1 and 2 leave strips of about 140 µm at the west and east ends
 for capture, output and the clock trunk.
+
+The ``spi_cs_n`` pad stands over row 4, which no wire crosses from north to
+south, so its wire enters through the channel west of the row. A large buffer
+at the top of that channel drives the SPI logic and the select synchronizer,
+which are placed in a region 160 µm tall at the channel's foot, and both of
+its wires run on Metal4 and Metal5 at double spacing.
 
 Rows 2 and 3 stand back to back, so the macro rows take 822 µm of height and
 the two channels share about 1,020 µm. Rows 2 and 3 move as one block, and

@@ -1,32 +1,40 @@
 # LEAF CLOCK GATES
-# A clock gate that drives more registers than a leaf cluster holds is copied,
-# each copy taking a cluster of its registers by place. The copies then sit at
-# the leaves of the tree like registers, instead of a subtree's delay ahead of
+# A clock gate that drives more registers than a leaf cluster holds, or
+# registers further apart than a leaf cluster spans, is copied, each copy
+# taking a cluster of its registers by place. The copies then sit at the
+# leaves of the tree like registers, instead of a subtree's delay ahead of
 # them, which counts as skew between the gates' clock pins and the registers.
-proc clock_gate_clusters {sinks size} {
+# A gate whose registers span more than a cluster gets two levels of tree
+# below it, and leads them by about 0.5 ns at the slow corner.
+proc clock_gate_clusters {sinks size span} {
     set entries {}
     foreach iterm $sinks {
         lassign [[$iterm getInst] getLocation] x y
         lappend entries [list $iterm $x $y]
     }
-    return [clock_gate_bisect $entries $size]
+    return [clock_gate_bisect $entries $size $span]
 }
 
-# Halves along the longer side until each part holds at most size sinks,
-# each cut on a multiple of size
-proc clock_gate_bisect {entries size} {
+# Halves along the longer side until each part holds at most size sinks
+# within span on either side, each cut on a multiple of size where the count
+# decides it
+proc clock_gate_bisect {entries size span} {
     set count [llength $entries]
-    if {$count <= $size} {
-        return [list $entries]
-    }
     set xs [lmap entry $entries {lindex $entry 1}]
     set ys [lmap entry $entries {lindex $entry 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 || ($count <= $size && max($width, $height) <= $span)} {
+        return [list $entries]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
-    set cut [expr {(($count + $size - 1) / $size + 1) / 2 * $size}]
-    return [concat [clock_gate_bisect [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-                [clock_gate_bisect [lrange $sorted $cut end] $size]]
+    if {$count > $size} {
+        set cut [expr {(($count + $size - 1) / $size + 1) / 2 * $size}]
+    } else {
+        set cut [expr {$count / 2}]
+    }
+    return [concat [clock_gate_bisect [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                [clock_gate_bisect [lrange $sorted $cut end] $size $span]]
 }
 
 proc clock_gate_move {inst cluster} {
@@ -41,6 +49,7 @@ proc clock_gate_move {inst cluster} {
 }
 
 set size $::env(CLOCK_GATE_FANOUT)
+set span [expr {round($::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 set copies 0
 foreach gate [$block getInsts] {
     if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
@@ -53,10 +62,10 @@ foreach gate [$block getInsts] {
             lappend sinks $iterm
         }
     }
-    if {[llength $sinks] <= $size} {
+    set clusters [clock_gate_clusters $sinks $size $span]
+    if {[llength $clusters] == 1} {
         continue
     }
-    set clusters [clock_gate_clusters $sinks $size]
     clock_gate_move $gate [lindex $clusters 0]
     set index 0
     foreach cluster [lrange $clusters 1 end] {

@@ -116,6 +116,9 @@ export SCAN_FLOP_MAP    = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g
 export PLACE_DENSITY    = 0.62
 # Side of the regions that keep capture, output and SPI near their pads
 export PLACE_REGION_DEPTH = 320
+# Height of the SPI region under the north row, whose west channel brings
+# the spi_cs_n wire in
+export PLACE_SPI_DEPTH = 160
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 # Setup slack kept in hand before routing, for what extraction takes
@@ -136,6 +139,19 @@ export CTS_MAX_SKEW      = 0.3
 # groups made the gates' clock pins earlier still, not later.
 export CLOCK_GATE_CELL   = sg13g2_slgcp_1
 export CLOCK_GATE_FANOUT = 8
+# A copy's registers lie within this span in x and in y (um), so that one
+# leaf buffer of the tree drives them all
+export CLOCK_GATE_SPAN ?= 40
+# The buffers below each gate move above it, added a round at a time while
+# the gate's registers come early by more than half a step (ns)
+export CLOCK_BALANCE_CELL   = sg13g2_buf_1
+export CLOCK_BALANCE_STEP   ?= 0.08
+export CLOCK_BALANCE_ROUNDS ?= 8
+export CLOCK_BALANCE_WINDOW ?= 0.1
+# A gate drives at most this many registers itself, and more through one
+# leaf buffer
+export CLOCK_BALANCE_DIRECT ?= 2
+export CLOCK_BALANCE_LEAF_CELL = sg13g2_buf_4
 export CTS_MODES         = shift capture
 
 # ROUTING

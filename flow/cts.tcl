@@ -102,6 +102,7 @@ detailed_placement
 # the clocks are propagated.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

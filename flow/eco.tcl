@@ -31,28 +31,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# spi_cs_n resets the SPI logic, and the router's noise estimate finds its
-# long wire from the pad open to its neighbours: a strong buffer at the pad
-# drives it, on wires at twice the spacing
-set select_pin [[$block findInst u_pad_spi_cs_n] findITerm p2c]
-lassign [$select_pin getAvgXY] found select_x select_y
-set micron [$block getDbUnitsPerMicron]
-insert_buffer -net [[$select_pin getNet] getName] -buffer_cell sg13g2_buf_8 \
-    -buffer_name spi_cs_n_pad_buffer -net_name spi_cs_n_core \
-    -location [list [expr {double($select_x) / $micron}] [expr {double($select_y) / $micron}]]
-create_ndr -name reset_spacing -spacing {Metal2 *2 Metal3 *2 Metal4 *2 Metal5 *2}
-foreach iterm [[$select_pin getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-        assign_ndr -ndr reset_spacing -net [[[[$iterm getInst] findITerm X] getNet] getName]
-    }
-}
-assign_ndr -ndr reset_spacing -net [[$select_pin getNet] getName]
 # SRAM OUTPUTS
 # Repair cannot size a macro. An SRAM output whose load comes within the
 # margin of its limit drives a buffer at its pin instead, because sign-off's
 # slow extraction reads 12% more wire than this one.
 set cap_limit [expr {$::env(SRAM_OUTPUT_MAX_CAP) * (1.0 - $::env(ECO_CAP_MARGIN) / 100.0)}]
 set sram_buffers 0
+set micron [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue

@@ -10,6 +10,18 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# SPI CHIP SELECT
+# The long wires of spi_cs_n, from the pad to its buffer at the top of the
+# west channel and on to the SPI logic, keep a free track on each side
+create_ndr -name select_spacing -spacing {Metal2 *2 Metal3 *2 Metal4 *2 Metal5 *2}
+set select_net [[[$block findInst u_pad_spi_cs_n] findITerm p2c] getNet]
+assign_ndr -ndr select_spacing -net [$select_net getName]
+foreach iterm [$select_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        assign_ndr -ndr select_spacing -net [[[[$iterm getInst] findITerm X] getNet] getName]
+    }
+}
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
