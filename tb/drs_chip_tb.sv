@@ -28,7 +28,13 @@ module drs_chip_tb;
   wire                   bist_fail;
 
   // DESIGN AND MODELS
-  drs_chip dut (
+  // DRS_COLUMNS is defined only for a study of the column count; the bench
+  // of record keeps the design's own
+  drs_chip
+`ifdef DRS_COLUMNS
+    #(.COLUMNS (`DRS_COLUMNS))
+`endif
+  dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
@@ -56,7 +62,6 @@ module drs_chip_tb;
   logic [31:0][15:0] next_samples = '0;
   bit                judge = 0;          // outputs are judged only once reset has acted
   bit                halted = 0;         // a BIST has started and halted the datapath
-  bit                clocks_judged;
 
   drs_adc_model u_adc (
     .adc_bclk     (adc_bclk),
@@ -66,6 +71,7 @@ module drs_chip_tb;
   );
 
   drs_spi_host u_spi (
+    .judge    (judge),
     .spi_sclk (spi_sclk),
     .spi_cs_n (spi_cs_n),
     .spi_mosi (spi_mosi),
@@ -83,7 +89,8 @@ module drs_chip_tb;
   );
 
   drs_clock_checker u_clocks (
-    .judge     (clocks_judged),
+    .judge     (judge),
+    .halted    (halted),
     .adc_bclk  (adc_bclk),
     .adc_fsync (adc_fsync),
     .out_clk   (out_clk)
@@ -101,16 +108,12 @@ module drs_chip_tb;
     end
   end
 
-  // Waits wake on the event they wait for or on this coarse tick, which
-  // keeps the bench off the per-cycle schedule
-  int ticks = 0;
-
+  // Coarse tick of the waits in drs_tb_pkg
   always #(100.0 * period_ns)
     ticks++;
 
   // RUN STATE
   longint  watchdog_cycles = 4_000_000;
-  bit [15:0] irq_enable_value = 16'h0000;  // as last written, so that irq can be predicted
   int      channel_count = CHANNELS;   // a variable bound keeps the channel loops rolled
   output_reference reference = new();
   bit      run_on = 0;                 // RUN set and not yet cleared
@@ -119,7 +122,6 @@ module drs_chip_tb;
   realtime stop_write_time = -1;
   int      stop_frame = -1;            // ADC frame in progress when RUN was cleared
   int      run_frames = 0;             // frames of this run checked so far
-  int      frames_checked = 0;
   int      last_frame_number = -1;
   realtime last_frame_done = 0;
   realtime halt_time = 0;
@@ -143,41 +145,6 @@ module drs_chip_tb;
     if (value > ratio_max)
       return ratio_max;
     return value;
-  endfunction
-
-  // VECTORS
-  // Written by the reference model: samples, words and register values of a
-  // run from its first frame
-  localparam int FILE_FRAMES = 1024;
-  logic [31:0] file_replica [512];
-  logic [63:0] file_coefficients [512];
-  logic [23:0] file_registers [16];
-  logic [15:0] file_input [FILE_FRAMES * CHANNELS];
-  logic [15:0] file_output [FILE_FRAMES * CHANNELS];
-  logic [95:0] file_status [FILE_FRAMES];
-  logic [47:0] file_bins [1024];          // bin state, index {k[0], channel, k[4:1]}
-  int          file_frames = 0;
-
-  task automatic read_vectors(string name);
-    string folder;
-    folder = "tests/cases/";
-    for (int i = 0; i < FILE_FRAMES; i++)
-      file_status[i] = '1;
-    for (int i = 0; i < 16; i++)
-      file_registers[i] = '1;
-    $readmemh({folder, name, "_registers.hex"}, file_registers);
-    $readmemh({folder, name, "_input.hex"}, file_input);
-    $readmemh({folder, name, "_output.hex"}, file_output);
-    $readmemh({folder, name, "_status.hex"}, file_status);
-    file_frames = 0;
-    while (file_frames < FILE_FRAMES && file_status[file_frames] !== '1)
-      file_frames++;
-    if (file_frames == 0)
-      tb_error($sformatf("no vectors read for %s", name));
-  endtask
-
-  function automatic bit [31:0] file_ratio(int t);
-    return file_status[t][95:64];
   endfunction
 
   // STIMULUS
@@ -224,7 +191,7 @@ module drs_chip_tb;
 
   function automatic void set_frame_ratio(int t);
     if (stimulus == STIMULUS_VECTOR && t < file_frames)
-      reference.ratio = file_ratio(t);
+      reference.ratio = vectors::ratio(t);
     else if (ratio_follows_blocks && t >= 33)
       reference.ratio = clamp_ratio(reference.ratio);
   endfunction
@@ -323,1531 +290,1330 @@ module drs_chip_tb;
     last_frame_done = frame.times[31];
   endtask
 
+  // The checker waits for frame_ready, since a wait on the queue's size woke
+  // in every time step
   initial begin
     output_frame_t frame;
     forever begin
-      wait (u_monitor.frames.size() > 0);
+      while (u_monitor.frames.size() == 0)
+        @(u_monitor.frame_ready);
       frame = u_monitor.frames.pop_front();
       check_frame(frame);
     end
   end
 
-  // RESET
-  realtime reset_release_time = 0;
-
-  task automatic apply_reset(int cycles = 8);
-    judge = 0;
-    #($urandom_range(999) * period_ns / 1000.0);
-    rst_n = 1'b0;
-    clear_run_state();
-    #(cycles * period_ns + 0.1);
-    rst_n = 1'b1;
-    reset_release_time = $realtime;
-    irq_enable_value = 0;
-    forget_memory_data();
-    repeat (3)
-      @(posedge clk);
-    #(1);
-    judge = 1;
-  endtask
-
-  function automatic void clear_run_state();
-    run_on = 0;
-    run_first_frame = -1;
-    stop_write_time = -1;
-    run_frames = 0;
-    halted = 0;
-    lag_log.delete();
-  endfunction
-
-  assign clocks_judged = judge && !halted;
-
   // irq stays low while every IRQ_ENABLE bit is 0, bist_done stays low
   // outside a BIST, and bist_fail never rises on fault-free macros
+  bit stuck_bit = 0;                   // a macro has a stuck data-out bit
   always @(posedge irq or posedge bist_done or posedge bist_fail or posedge judge) begin
     if (judge && irq === 1'b1 && irq_enable_value == 16'h0000)
       tb_error("irq high with IRQ_ENABLE 0");
     if (judge && !halted && bist_done === 1'b1)
       tb_error("bist_done high without a BIST");
-    if (judge && bist_fail === 1'b1)
+    if (judge && !stuck_bit && bist_fail === 1'b1)
       tb_error("bist_fail high");
   end
 
-  // STATIC OUTPUTS
-  task automatic check_pins(bit expect_irq, bit expect_done, bit expect_fail, string where);
-    if (irq !== expect_irq)
-      tb_error($sformatf("%s: irq %b, expected %b", where, irq, expect_irq));
-    if (bist_done !== expect_done)
-      tb_error($sformatf("%s: bist_done %b, expected %b", where, bist_done, expect_done));
-    if (bist_fail !== expect_fail)
-      tb_error($sformatf("%s: bist_fail %b, expected %b", where, bist_fail, expect_fail));
-  endtask
-
-  // SPI ACCESS
-  bit [15:0] memory_data_written [4] = '{16'h0, 16'h0, 16'h0, 16'h0};
-  bit        memory_data_known [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
-
-  // Register accesses are served by one process, so that each call in the
-  // runs stays a few statements long for the simulator's compiler
-  bit        access_pending = 0;
-  bit        access_read;
-  bit        access_compare;
-  bit [6:0]  access_address;
-  bit [15:0] access_data;                // write data, or the value read
-  bit [15:0] access_expected;
-  bit [15:0] access_mask;
-  string     access_where;
-
-  initial forever begin
-    logic [31:0] response;
-    wait (access_pending);
-    if (judge && spi_miso !== 1'b0)
-      tb_error("spi_miso not low between frames");
-    if (access_read) begin
-      u_spi.transfer({1'b1, access_address, 8'($urandom), 16'($urandom)}, response);
-      if (response[31:16] !== 16'h0)
-        tb_error($sformatf("read of register 0x%02x: spi_miso gave 0x%04x before the data", access_address,
-                           response[31:16]));
-      if ($isunknown(response))
-        tb_error($sformatf("read of register 0x%02x: unknown bits", access_address));
-      access_data = response[15:0];
-      if (access_compare && (access_data & access_mask) !== (access_expected & access_mask))
-        tb_error($sformatf("%s register 0x%02x reads 0x%04x, expected 0x%04x (mask 0x%04x)", access_where,
-                           access_address, access_data, access_expected, access_mask));
-    end else begin
-      if (access_address == ADDRESS_IRQ_ENABLE)
-        irq_enable_value |= access_data & 16'h000E;
-      u_spi.transfer({1'b0, access_address, 8'($urandom), access_data}, response);
-      if (response !== 32'h0)
-        tb_error($sformatf("write of register 0x%02x: spi_miso gave 0x%08x, expected 0", access_address,
-                           response));
-      if (access_address == ADDRESS_IRQ_ENABLE)
-        irq_enable_value = access_data & 16'h000E;
-      if (access_address >= ADDRESS_MEM_DATA0 && access_address <= ADDRESS_MEM_DATA3) begin
-        memory_data_written[access_address - ADDRESS_MEM_DATA0] = access_data;
-        memory_data_known[access_address - ADDRESS_MEM_DATA0] = 1;
-      end
-      if (access_address == ADDRESS_MEM_COMMAND && access_data == COMMAND_READ)
-        for (int i = 0; i < 4; i++)
-          memory_data_known[i] = 0;
-    end
-    access_pending = 0;
-  end
-
-  task automatic write_register(bit [6:0] address, bit [15:0] data);
-    access_read = 0;
-    access_address = address;
-    access_data = data;
-    access_pending = 1;
-    wait (!access_pending);
-  endtask
-
-  task automatic read_register(bit [6:0] address, output bit [15:0] data);
-    access_read = 1;
-    access_compare = 0;
-    access_address = address;
-    access_pending = 1;
-    wait (!access_pending);
-    data = access_data;
-  endtask
-
-  task automatic expect_register(bit [6:0] address, bit [15:0] expected, bit [15:0] mask = 16'hFFFF,
-                                 string where = "");
-    access_read = 1;
-    access_compare = 1;
-    access_address = address;
-    access_expected = expected;
-    access_mask = mask;
-    access_where = where;
-    access_pending = 1;
-    wait (!access_pending);
-  endtask
-
-  // Waits so that the next SPI frame's 32nd rising edge falls at a time
-  task automatic spi_edge_at(realtime edge_time);
-    realtime lead;
-    lead = u_spi.period_ns * 31.5;
-    if (edge_time - lead < $realtime)
-      tb_error("bench timing: SPI frame asked for in the past");
-    else
-      #(edge_time - lead - $realtime);
-  endtask
-
-  // Start of the next ADC frame, as the chip's frame sync announces it
-  task automatic wait_frame_start(output realtime start, output int number);
-    int frames_before;
-    int waited;
-    frames_before = u_adc.frames_sent;
-    waited = ticks;
-    while (u_adc.frames_sent == frames_before && ticks - waited < 2 * FRAME_CYCLES / 100)
-      @(u_adc.frames_sent or ticks);
-    if (u_adc.frames_sent == frames_before)
-      tb_error("no ADC frame started");
-    number = u_adc.frames_sent - 1;
-    start = u_adc.record_start[number % 8];
-  endtask
-
-  // MEMORY WINDOWS
-
-  task automatic set_memory_address(bit [1:0] window, bit [8:0] address);
-    write_register(ADDRESS_MEM_ADDRESS, {2'b00, window, 3'b000, address});
-  endtask
-
-  // Writes the MEM_DATA registers that differ from what they hold
-  task automatic set_memory_data(bit [63:0] data, int halves);
-    for (int i = 0; i < halves; i++) begin
-      if (!memory_data_known[i] || data[16 * i +: 16] != memory_data_written[i])
-        write_register(7'(ADDRESS_MEM_DATA0 + i), data[16 * i +: 16]);
-    end
-  endtask
-
-  task automatic memory_write_next(bit [63:0] data, int halves);
-    set_memory_data(data, halves);
-    write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
-  endtask
-
-  // Waits until MEM_BUSY clears, within the specification's 1,200 cycles
-  task automatic wait_memory_idle(string where);
-    bit [15:0] value;
-    realtime   issued;
-    issued = u_spi.last_rise;
-    forever begin
-      read_register(ADDRESS_MEM_COMMAND, value);
-      if (value[0] == 1'b0)
-        break;
-      if (cycles_between(issued, $realtime) > FRAME_CYCLES + 400) begin
-        tb_error($sformatf("%s: MEM_BUSY still set %0d cycles after the command", where,
-                           cycles_between(issued, $realtime)));
-        break;
-      end
-    end
-  endtask
-
-  task automatic memory_read_next(output bit [63:0] data, input int halves, input bit poll);
-    bit [15:0] value;
-    write_register(ADDRESS_MEM_COMMAND, COMMAND_READ);
-    if (poll)
-      wait_memory_idle("memory read");
-    data = '0;
-    for (int i = 0; i < halves; i++) begin
-      read_register(7'(ADDRESS_MEM_DATA0 + i), value);
-      data[16 * i +: 16] = value;
-    end
-  endtask
-
-  // After a reset the MEM_DATA registers hold 0 again
-  function automatic void forget_memory_data();
-    for (int i = 0; i < 4; i++) begin
-      memory_data_written[i] = 16'h0;
-      memory_data_known[i] = 1;
-    end
-  endfunction
-
-  // COEFFICIENTS AND REPLICA
-  bit [31:0] replica_value [512];
-  bit        replica_known [512];
-
-  function automatic bit [63:0] coefficient_word(int p, int g);
-    return {reference.coefficient[p][4 * g], reference.coefficient[p][4 * g + 1],
-            reference.coefficient[p][4 * g + 2], reference.coefficient[p][4 * g + 3]};
-  endfunction
-
-  // Random taps, with a few phases scaled down to keep some words off the rails
-  function automatic void make_coefficients(int first, int count);
-    for (int p = first; p < first + count; p++) begin
-      int shift;
-      shift = (p % 3 == 1) ? 4 : 0;
-      for (int n = 0; n < TAPS; n++)
-        reference.set_coefficient(p, n, shortint'($signed(16'($urandom)) >>> shift));
-      reference.coefficient_known[p] = 0;
-    end
-  endfunction
-
-  task automatic load_coefficients(int first, int count);
-    set_memory_address(WINDOW_COEFFICIENT, 9'(first * 4));
-    for (int p = first; p < first + count; p++) begin
-      for (int g = 0; g < 4; g++)
-        memory_write_next(coefficient_word(p, g), 4);
-      reference.coefficient_known[p] = 1;
-    end
-  endtask
-
-  // Loads one fixed set of taps into the phases that a run on zero samples
-  // will use and the bench has not loaded, so that no word depends on an
-  // unwritten SRAM word. Equal words need one SPI frame each.
-  task automatic load_phases_for(bit [31:0] ratio, int frames, bit clamp_at_block);
-    bit [29:0] phase;
-    bit [31:0] sum;
-    phase = 0;
-    for (int t = 0; t < frames; t++) begin
-      int p;
-      p = int'(phase[29:23]);
-      if (!reference.coefficient_known[p]) begin
-        for (int n = 0; n < TAPS; n++)
-          reference.set_coefficient(p, n, 16'sh1357);
-        load_coefficients(p, 1);
-      end
-      if (clamp_at_block && t >= 33)
-        ratio = clamp_ratio(ratio);
-      sum = {2'b00, phase} + ratio;
-      phase = sum[29:0];
-    end
-  endtask
-
-  task automatic load_replica(int first, int count);
-    set_memory_address(WINDOW_REPLICA, 9'(first));
-    for (int j = first; j < first + count; j++) begin
-      memory_write_next({32'h0, replica_value[j % 512]}, 2);
-      replica_known[j % 512] = 1;
-    end
-  endtask
-
-  task automatic expect_no_write_error(string where);
-    bit [15:0] status;
-    read_register(ADDRESS_STATUS, status);
-    if (status & STATUS_WRITE_ERROR)
-      tb_error($sformatf("%s: STATUS.WRITE_ERROR set (0x%04x)", where, status));
-  endtask
-
-  // RUN CONTROL
-  bit [31:0] ratio_init_value = RATIO_ONE;
-  int        lag_centre_value = 120;
-
-  task automatic set_run_registers(bit [31:0] ratio_init, int lag_centre);
-    write_register(ADDRESS_RATIO_INIT_HIGH, ratio_init[31:16]);
-    write_register(ADDRESS_RATIO_INIT_LOW, ratio_init[15:0]);
-    write_register(ADDRESS_LAG_CENTRE, 16'(lag_centre));
-    ratio_init_value = ratio_init;
-    lag_centre_value = lag_centre;
-  endtask
-
-  // Sets RUN so that its write lands 100 cycles into a frame; that frame is
-  // still cleared and the next one is the first of the run
-  task automatic start_run_aligned(bit loop_enable, output realtime run_frame_start);
-    realtime start;
-    int      number;
-    wait_frame_start(start, number);
-    spi_edge_at(start + (FRAME_CYCLES + 100) * period_ns);
-    prepare_run(number + 2);
-    write_register(ADDRESS_CONTROL, CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0));
-    run_write_time = u_spi.last_rise;
-    run_frame_start = start + 2 * FRAME_CYCLES * period_ns;
-  endtask
-
-  // Sets RUN at no particular time; the first output frame becomes t = 0
-  task automatic start_run_any(bit loop_enable);
-    prepare_run(-1);
-    write_register(ADDRESS_CONTROL, CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0));
-    run_write_time = u_spi.last_rise;
-  endtask
-
-  function automatic void prepare_run(int first_frame);
-    reference.start_run(ratio_init_value, lag_centre_value);
-    lag_log.delete();
-    run_first_frame = first_frame;
-    run_frames = 0;
-    stop_write_time = -1;
-    run_on = 1;
-  endfunction
-
-  // Clears RUN; the frame in progress must still come out whole
-  task automatic stop_run(bit loop_enable = 0);
-    write_register(ADDRESS_CONTROL, loop_enable ? CONTROL_LOOP_ENABLE : 16'h0);
-    stop_write_time = u_spi.last_rise;
-    stop_frame = u_adc.frame_started(stop_write_time);
-    run_on = 0;
-  endtask
-
-  // Clears RUN 100 cycles into the ADC frame of a run frame, so that the run
-  // ends with exactly that frame
-  task automatic stop_run_after(int run_frame, bit loop_enable = 0);
-    realtime start;
-    int      number;
-    int      waited;
-    waited = ticks;
-    while (u_adc.frames_sent < run_first_frame + run_frame - 1
-           && ticks - waited < (run_frame + 4) * FRAME_CYCLES / 100)
-      @(u_adc.frames_sent or ticks);
-    wait_frame_start(start, number);
-    if (number != run_first_frame + run_frame - 1)
-      tb_error($sformatf("bench timing: stop planned for run frame %0d, at %0d", run_frame,
-                         number + 1 - run_first_frame));
-    spi_edge_at(start + (FRAME_CYCLES + 100) * period_ns);
-    stop_run(loop_enable);
-  endtask
-
-  // After a stop: the last frame came out and nothing follows
-  task automatic check_stopped(string where);
-    wait_cycles(2 * FRAME_CYCLES + 100);
-    if (run_frames > 0 && stop_frame >= run_first_frame && last_frame_number < stop_frame)
-      tb_error($sformatf("%s: frame %0d, in progress when RUN was cleared, did not come out", where, stop_frame));
-    if (out_valid !== 1'b0)
-      tb_error($sformatf("%s: out_valid high after the stop", where));
-  endtask
-
-  task automatic wait_cycles(int cycles);
-    #(cycles * period_ns);
-  endtask
-
-  // Waits for a number of checked frames, with a timeout
-  task automatic wait_frames(int count, string where);
-    int target;
-    int started;
-    target = frames_checked + count;
-    started = ticks;
-    while (frames_checked < target && ticks - started < (count + 3) * FRAME_CYCLES / 100)
-      @(frames_checked or ticks);
-    if (frames_checked < target)
-      tb_error($sformatf("%s: %0d of %0d frames came out", where, count - (target - frames_checked), count));
-  endtask
-
-  // LAG read back against the frames around the read
-  task automatic check_lag_register(string where);
-    bit [15:0] value;
-    int        first;
-    int        last;
-    bit        found;
-    first = run_frames - 1;
-    read_register(ADDRESS_LAG, value);
-    last = run_frames;
-    found = 0;
-    for (int t = first; t <= last; t++)
-      if (lag_log.exists(t) && lag_log[t] == value)
-        found = 1;
-    for (int ahead = 0; ahead <= 1; ahead++)
-      if (reference.lag_register_ahead(ahead) == value)
-        found = 1;
-    if (!found)
-      tb_error($sformatf("%s: LAG reads L %0d p %0d, expected L %0d p %0d", where, value[7:0], value[14:8],
-                         reference.lag, reference.phase_index()));
-  endtask
-
-  task automatic expect_ratio(bit [31:0] expected, string where);
-    bit [15:0] high;
-    bit [15:0] low;
-    read_register(ADDRESS_RATIO_HIGH, high);
-    read_register(ADDRESS_RATIO_LOW, low);
-    if ({high, low} !== expected)
-      tb_error($sformatf("%s: ratio reads 0x%04x_%04x, expected 0x%08x", where, high, low, expected));
-  endtask
-
-  task automatic expect_status(bit [15:0] expected, string where);
-    expect_register(ADDRESS_STATUS, expected, 16'hFFFF, where);
-  endtask
-
-  // MODEL TABLES
-  task automatic load_file_tables(string replica_file = "replica.hex");
-    $readmemh({"tests/cases/", replica_file}, file_replica);
-    $readmemh("tests/cases/coefficients.hex", file_coefficients);
-    for (int j = 0; j < 512; j++)
-      replica_value[j] = file_replica[j];
-    for (int a = 0; a < 512; a++) begin
-      for (int n = 0; n < 4; n++)
-        reference.set_coefficient(a / 4, 4 * (a % 4) + n, shortint'(file_coefficients[a][63 - 16 * n -: 16]));
-      reference.coefficient_known[a / 4] = 0;
-    end
-  endtask
-
-  // Phases that the model's run passes through
-  task automatic load_file_phases();
-    bit used [PHASES];
-    for (int p = 0; p < PHASES; p++)
-      used[p] = 0;
-    for (int t = 0; t < file_frames; t++)
-      used[file_status[t][30:24]] = 1;
-    for (int p = 0; p < PHASES; p++)
-      if (used[p])
-        load_coefficients(p, 1);
-  endtask
-
-  // Register settings of the model's run, all but CONTROL
-  task automatic apply_file_registers(output bit loop_enable);
-    bit [31:0] ratio_init;
-    int        lag_centre;
-    ratio_init = RATIO_ONE;
-    lag_centre = 120;
-    loop_enable = 0;
-    for (int i = 0; i < 16; i++) begin
-      bit [6:0]  address;
-      bit [15:0] value;
-      if (file_registers[i] === '1)
-        break;
-      address = file_registers[i][22:16];
-      value = file_registers[i][15:0];
-      case (address)
-        ADDRESS_CONTROL:         loop_enable = value[1];
-        ADDRESS_RATIO_INIT_HIGH: ratio_init[31:16] = value;
-        ADDRESS_RATIO_INIT_LOW:  ratio_init[15:0] = value;
-        ADDRESS_LAG_CENTRE:      lag_centre = int'(value[7:0]);
-        default:                 ;
-      endcase
-      if (address != ADDRESS_CONTROL)
-        write_register(address, value);
-    end
-    ratio_init_value = ratio_init;
-    lag_centre_value = lag_centre;
-  endtask
-
-  // Loop registers against the model's values for the frames around the reads
-  function automatic bit file_field_near(int first, int last, int low_bit, int width, bit [31:0] value);
-    for (int t = first; t <= last; t++)
-      if (t >= 0 && t < file_frames && ((file_status[t] >> low_bit) & ((96'd1 << width) - 1)) == 96'(value))
-        return 1;
-    return 0;
-  endfunction
-
-  task automatic check_loop_registers(string where);
-    bit [15:0] high;
-    bit [15:0] low;
-    bit [15:0] peak;
-    bit [15:0] residual;
-    bit [15:0] lag_value;
-    bit [15:0] status;
-    int        first;
-    int        last;
-    first = run_frames - 1;
-    read_register(ADDRESS_RATIO_HIGH, high);
-    read_register(ADDRESS_RATIO_LOW, low);
-    read_register(ADDRESS_PEAK, peak);
-    read_register(ADDRESS_RESIDUAL, residual);
-    read_register(ADDRESS_LAG, lag_value);
-    read_register(ADDRESS_STATUS, status);
-    last = run_frames + 1;
-    if (!file_field_near(first, last, 64, 32, {high, low}))
-      tb_error($sformatf("%s frame %0d: ratio reads 0x%04x_%04x, the model has 0x%08x", where, first + 1, high,
-                         low, file_status[first + 1][95:64]));
-    if (!file_field_near(first, last, 32, 16, peak))
-      tb_error($sformatf("%s frame %0d: PEAK reads 0x%04x, the model has 0x%04x", where, first + 1, peak,
-                         file_status[first + 1][47:32]));
-    if (!file_field_near(first, last, 48, 16, residual))
-      tb_error($sformatf("%s frame %0d: RESIDUAL reads 0x%04x, the model has 0x%04x", where, first + 1, residual,
-                         file_status[first + 1][63:48]));
-    if (!file_field_near(first, last, 16, 16, lag_value))
-      tb_error($sformatf("%s frame %0d: LAG reads 0x%04x, the model has 0x%04x", where, first + 1, lag_value,
-                         file_status[first + 1][31:16]));
-    if (!file_field_near(first, last, 0, 16, {8'h0, status[7:0] & 8'hBF}) || !status[6] || status[15:8] != 0)
-      tb_error($sformatf("%s frame %0d: STATUS reads 0x%04x, the model has LOCK and SLIP 0x%01x", where,
-                         first + 1, status, file_status[first + 1][1:0]));
-    if (irq !== ((status[1] && irq_enable_value[1]) || (status[2] && irq_enable_value[2])))
-      tb_error($sformatf("%s: irq %b with STATUS 0x%04x and IRQ_ENABLE 0x%04x", where, irq, status,
-                         irq_enable_value));
-  endtask
-
-  // Runs the model's scenario from its register settings to its last frames,
-  // or to a number of frames. The loop registers are read early in every
-  // block, two frames after the previous block's result has been applied.
-  task automatic run_file_scenario(string name, int frame_limit = FILE_FRAMES);
-    bit      loop_enable;
-    realtime first;
-    int      last;
-    int      next_check;
-    last = (frame_limit < file_frames - 8) ? frame_limit : file_frames - 8;
-    apply_file_registers(loop_enable);
-    stimulus = STIMULUS_VECTOR;
-    start_run_aligned(loop_enable, first);
-    for (next_check = 4; next_check <= last - 5; next_check += 32) begin
-      wait_frames(next_check - run_frames, name);
-      check_loop_registers(name);
-    end
-    stop_run_after(last, loop_enable);
-    check_stopped(name);
-    if (last_frame_number != run_first_frame + last)
-      tb_error($sformatf("%s: the run ended with frame %0d, expected %0d", name, last_frame_number - run_first_frame,
-                         last));
-    stimulus = STIMULUS_ZERO;
-  endtask
-
-  // WORKLOAD
-  // Full tracking on all channels with the model's echo at +200 ppm: the
-  // startup sequence of the integration notes, then frames 0 to 584, through
-  // lock at frame 481 and its first drop at frame 577
-  localparam int WORKLOAD_FRAMES = 584;
-  task automatic run_workload();
-    watchdog_cycles = 3_500_000;
-    stimulus = STIMULUS_ZERO;
-    lock_check = LOCK_FROM_FILE;
-    expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "workload");
-    read_vectors("workload");
-    load_file_tables();
-    load_replica(0, 512);
-    load_file_phases();
-    expect_no_write_error("replica and coefficient load");
-    write_register(ADDRESS_IRQ_ENABLE, STATUS_SLIP | STATUS_WRITE_ERROR);
-    run_file_scenario("workload", WORKLOAD_FRAMES);
-
-    // bin state after the last frame, against the model, near the beat and at the ends
-    $readmemh("tests/cases/bench_workload_bins.hex", file_bins);
-    for (int c = 0; c < CHANNELS; c += 3)
-      for (int k = 11; k <= 16; k += 5) begin
-        bit [8:0] address;
-        address = {5'(c), 4'(k >> 1)};
-        expect_memory(2'(2 + k % 2), address, {16'h0, file_bins[(k % 2) * 512 + address]}, 3, 0,
-                      $sformatf("bin %0d of channel %0d at the end:", k, c));
-      end
-    for (int k = 0; k < 32; k += 31)
-      expect_memory(2'(2 + k % 2), {5'd7, 4'(k >> 1)}, {16'h0, file_bins[(k % 2) * 512 + 7 * 16 + k / 2]}, 3, 0,
-                    $sformatf("bin %0d of channel 7 at the end:", k));
-    $display("FIGURE latency_cycles %0d", max_latency);
-    $display("FIGURE frame_cycles %0d", max_gap);
-  endtask
-
-  // STILL
-  // Loop off: the bench's own taps and samples at 1 + 2^-10 and at 1.0, then
-  // the model's case at lag 0 with one channel at full scale
-  task automatic run_still();
-    realtime first;
-    watchdog_cycles = 600_000;
-    lock_check = LOCK_LOW;
-    stimulus = STIMULUS_RANDOM;
-    make_coefficients(0, 8);
-    load_coefficients(0, 8);
-    expect_no_write_error("coefficient load");
-
-    set_run_registers(32'h4010_0000, 20);
-    expect_register(ADDRESS_LAG, 16'h0078, 16'hFFFF, "LAG_CENTRE is read only at the start:");
-    expect_ratio(RATIO_ONE, "RATIO_INIT is read only at the start");
-    start_run_aligned(0, first);
-    expect_status(STATUS_CLEARING, "while clearing:");
-    wait_frames(18, "ratio 1 + 2^-10");
-    expect_status(STATUS_ACTIVE, "running:");
-    check_lag_register("ratio 1 + 2^-10");
-    expect_ratio(32'h4010_0000, "ratio 1 + 2^-10");
-    wait_frames(20, "ratio 1 + 2^-10");
-    check_lag_register("ratio 1 + 2^-10");
-    stop_run();
-    check_stopped("ratio 1 + 2^-10");
-    expect_status(16'h0000, "stopped:");
-
-    set_run_registers(RATIO_ONE, 37);
-    start_run_aligned(0, first);
-    wait_frames(6, "ratio 1");
-    expect_register(ADDRESS_LAG, 16'h0025, 16'hFFFF, "ratio 1:");
-    wait_frames(6, "ratio 1");
-    expect_register(ADDRESS_LAG, 16'h0025, 16'hFFFF, "ratio 1:");
-    expect_ratio(RATIO_ONE, "ratio 1");
-    stop_run();
-    check_stopped("ratio 1");
-
-    read_vectors("still");
-    load_file_tables();
-    load_file_phases();
-    expect_no_write_error("model coefficients");
-    run_file_scenario("still");
-  endtask
-
-  // LAG ZERO
-  // The newest tap is the sample captured in the same frame
-  task automatic run_lag_zero();
-    realtime first;
-    watchdog_cycles = 200_000;
-    lock_check = LOCK_LOW;
-    stimulus = STIMULUS_RANDOM;
-    make_coefficients(0, 1);
-    reference.set_coefficient(0, 0, 16'sh7FFF);
-    load_coefficients(0, 1);
-
-    set_run_registers(RATIO_ONE, 0);
-    start_run_aligned(0, first);
-    wait_frames(6, "lag 0");
-    expect_register(ADDRESS_LAG, 16'h0000, 16'hFFFF, "lag 0:");
-    wait_frames(4, "lag 0");
-    stop_run();
-    check_stopped("lag 0");
-
-    set_run_registers(RATIO_ONE, 1);
-    start_run_aligned(0, first);
-    wait_frames(6, "lag 1");
-    expect_register(ADDRESS_LAG, 16'h0001, 16'hFFFF, "lag 1:");
-    stop_run();
-    check_stopped("lag 1");
-  endtask
-
-  // SLIP AND CLAMP
-  // Ratios of 1.5 and 0.5 move L by one every other frame, with the phase
-  // index alternating between 0 and 64, so that L reaches each bound quickly
-  task automatic wait_for_slip(string where);
-    int slips;
-    slips = reference.slips;
-    for (int i = 0; i < 40 && reference.slips == slips; i++)
-      wait_frames(1, where);
-    if (reference.slips == slips)
-      tb_error($sformatf("%s: the bench saw no slip", where));
-    wait_frames(1, where);
-  endtask
-
-  task automatic run_slip();
-    realtime first;
-    watchdog_cycles = 700_000;
-    lock_check = LOCK_LOW;
-    stimulus = STIMULUS_RANDOM;
-    make_coefficients(0, 1);
-    make_coefficients(64, 1);
-    load_coefficients(0, 1);
-    load_coefficients(64, 1);
-    write_register(ADDRESS_IRQ_ENABLE, STATUS_SLIP);
-
-    // lower bound
-    set_run_registers(32'h6000_0000, 6);
-    start_run_aligned(0, first);
-    wait_frames(4, "lower bound");
-    expect_status(STATUS_ACTIVE, "before the slip:");
-    check_pins(0, 0, 0, "before the slip");
-    wait_for_slip("lower bound");
-    expect_status(STATUS_ACTIVE | STATUS_SLIP, "after the slip:");
-    check_pins(1, 0, 0, "after the slip");
-    write_register(ADDRESS_STATUS, 16'hFFFD);
-    expect_status(STATUS_ACTIVE | STATUS_SLIP, "SLIP after writing 0 to it:");
-    write_register(ADDRESS_STATUS, STATUS_SLIP);
-    expect_status(STATUS_ACTIVE, "SLIP after writing 1 to it:");
-    check_pins(0, 0, 0, "SLIP cleared");
-    check_lag_register("lower bound");
-    wait_for_slip("lower bound, second slip");
-    expect_status(STATUS_ACTIVE | STATUS_SLIP, "after the second slip:");
-    stop_run();
-    check_stopped("lower bound");
-    write_register(ADDRESS_STATUS, STATUS_SLIP);
-    check_pins(0, 0, 0, "SLIP cleared");
-
-    // upper bound
-    set_run_registers(32'h2000_0000, 234);
-    start_run_aligned(0, first);
-    wait_for_slip("upper bound");
-    expect_status(STATUS_ACTIVE | STATUS_SLIP, "after the slip:");
-    check_pins(1, 0, 0, "after the slip");
-    check_lag_register("upper bound");
-    write_register(ADDRESS_IRQ_ENABLE, 16'h0000);
-    check_pins(0, 0, 0, "IRQ_ENABLE cleared");
-    stop_run();
-    check_stopped("upper bound");
-    write_register(ADDRESS_STATUS, STATUS_SLIP);
-
-    // zero input with the loop on: RATIO_INIT holds until the first block,
-    // which clamps it
-    stimulus = STIMULUS_ZERO;
-    ratio_follows_blocks = 1;
-    load_phases_for(32'h6000_0000, 44, 1);
-    load_phases_for(32'h2000_0000, 44, 1);
-    set_run_registers(32'h6000_0000, 120);
-    start_run_aligned(1, first);
-    wait_frames(8, "clamp high");
-    expect_ratio(32'h6000_0000, "before the first block");
-    wait_frames(30, "clamp high");
-    expect_ratio(ratio_max, "after the first block");
-    check_lag_register("clamp high");
-    expect_register(ADDRESS_RESIDUAL, 16'h0000, 16'hFFFF, "no signal:");
-    expect_register(ADDRESS_PEAK, 16'h0000, 16'hFFFF, "no signal:");
-    expect_status(STATUS_ACTIVE, "no signal:");
-    stop_run(1);
-    check_stopped("clamp high");
-
-    set_run_registers(32'h2000_0000, 120);
-    start_run_aligned(1, first);
-    wait_frames(38, "clamp low");
-    expect_ratio(ratio_min, "after the first block");
-    check_lag_register("clamp low");
-    stop_run(1);
-    check_stopped("clamp low");
-    ratio_follows_blocks = 0;
-  endtask
-
-  // REGISTERS
-  typedef struct {
-    bit [6:0]  address;
-    bit [15:0] reset_value;
-    bit [15:0] writable;       // bits that read back as written
-  } register_t;
-
-  register_t registers [$];
-
-  function automatic void make_register_table();
-    registers = '{
-      '{ADDRESS_ID,              16'hD5A1, 16'h0000},
-      '{ADDRESS_CONTROL,         16'h0000, 16'h0002},
-      '{ADDRESS_STATUS,          16'h0000, 16'h0000},
-      '{ADDRESS_IRQ_ENABLE,      16'h0000, 16'h000E},
-      '{ADDRESS_RATIO_INIT_HIGH, 16'h4000, 16'hFFFF},
-      '{ADDRESS_RATIO_INIT_LOW,  16'h0000, 16'hFFFF},
-      '{ADDRESS_RATIO_HIGH,      16'h4000, 16'h0000},
-      '{ADDRESS_RATIO_LOW,       16'h0000, 16'h0000},
-      '{ADDRESS_LOOP_GAIN,       16'h0003, 16'h000F},
-      '{ADDRESS_LOCK_TOLERANCE,  LOCK_TOLERANCE_RESET, LOCK_TOLERANCE_BITS},
-      '{ADDRESS_LOCK_COUNT,      16'h0004, 16'h00FF},
-      '{ADDRESS_POWER_THRESHOLD, POWER_THRESHOLD_RESET, POWER_THRESHOLD_BITS},
-      '{ADDRESS_DRIFT_SCALE,     DRIFT_SCALE_RESET, DRIFT_SCALE_BITS},
-      '{ADDRESS_LAG_CENTRE,      16'h0078, 16'h00FF},
-      '{ADDRESS_LAG,             16'h0078, 16'h0000},
-      '{ADDRESS_PEAK,            16'h0000, 16'h0000},
-      '{ADDRESS_MEM_ADDRESS,     16'h0000, 16'h31FF},
-      '{ADDRESS_MEM_COMMAND,     16'h0000, 16'h0000},
-      '{ADDRESS_MEM_DATA0,       16'h0000, 16'hFFFF},
-      '{ADDRESS_MEM_DATA1,       16'h0000, 16'hFFFF},
-      '{ADDRESS_MEM_DATA2,       16'h0000, 16'hFFFF},
-      '{ADDRESS_MEM_DATA3,       16'h0000, 16'hFFFF},
-      '{ADDRESS_BIST_RESULT,     16'h0000, 16'h0000},
-      '{ADDRESS_RESIDUAL,        16'h0000, 16'h0000}
-    };
-  endfunction
-
-  task automatic expect_reset_values(string where);
-    for (int i = 0; i < registers.size(); i++)
-      expect_register(registers[i].address, registers[i].reset_value, 16'hFFFF, where);
-  endtask
-
-  // Writes every writable register with a pattern and reads all back. LAG_CENTRE
-  // takes the pattern's low byte limited to 240, its largest allowed value.
-  task automatic write_pattern(bit [15:0] pattern, string where);
-    bit [15:0] value [REGISTER_COUNT];
-    for (int i = 0; i < registers.size(); i++) begin
-      value[i] = registers[i].reset_value;
-      if (registers[i].writable != 0 && registers[i].address != ADDRESS_CONTROL) begin
-        value[i] = pattern & registers[i].writable;
-        if (registers[i].address == ADDRESS_LAG_CENTRE && value[i] > 240)
-          value[i] = 240;
-        write_register(registers[i].address, (registers[i].address == ADDRESS_LAG_CENTRE) ? value[i] : pattern);
-      end
-    end
-    for (int i = 0; i < registers.size(); i++)
-      expect_register(registers[i].address, value[i], 16'hFFFF, where);
-  endtask
-
-  int short_frames [7] = '{1, 8, 9, 16, 17, 24, 31};
-
-  // Unlisted addresses: all that lie next to the map, and listed addresses
-  // with one upper bit added, which an incomplete decode would alias
-  bit [6:0] unlisted [] = '{7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F,
-                            7'h20, 7'h21, 7'h22, 7'h26, 7'h2D, 7'h30, 7'h37,
-                            7'h40, 7'h41, 7'h42, 7'h4E, 7'h51, 7'h57, 7'h7F};
-
-  task automatic run_registers();
-    realtime first;
-    bit [15:0] value;
-    watchdog_cycles = 400_000;
-    make_register_table();
-    stimulus = STIMULUS_ZERO;
-    check_pins(0, 0, 0, "after reset");
-    expect_reset_values("reset value:");
-    foreach (unlisted[i])
-      expect_register(unlisted[i], 16'h0000, 16'hFFFF, "unlisted:");
-
-    // read and write
-    write_pattern(16'h5A5A, "pattern 5A5A:");
-    write_pattern(16'hA5A5, "pattern A5A5:");
-    write_pattern(16'hFFFF, "pattern FFFF:");
-    write_register(ADDRESS_CONTROL, 16'hFFFE);
-    expect_register(ADDRESS_CONTROL, CONTROL_LOOP_ENABLE, 16'hFFFF, "CONTROL without RUN:");
-    write_register(ADDRESS_CONTROL, 16'h0000);
-    write_pattern(16'h0000, "pattern 0000:");
-
-    // unlisted addresses and read-only registers ignore writes
-    write_pattern(16'h3C96, "pattern 3C96:");
-    foreach (unlisted[i])
-      write_register(unlisted[i], 16'hFFFF);
-    foreach (registers[i])
-      if (registers[i].writable == 0 && registers[i].address != ADDRESS_STATUS
-          && registers[i].address != ADDRESS_MEM_COMMAND && registers[i].address != ADDRESS_CONTROL)
-        write_register(registers[i].address, ~registers[i].reset_value);
-    for (int i = 0; i < registers.size(); i++) begin
-      bit [15:0] expected;
-      expected = registers[i].reset_value;
-      if (registers[i].writable != 0 && registers[i].address != ADDRESS_CONTROL)
-        expected = 16'h3C96 & registers[i].writable;
-      expect_register(registers[i].address, expected, 16'hFFFF, "after writes elsewhere:");
-    end
-
-    // frames with fewer than 32 rising edges
-    write_register(ADDRESS_LAG_CENTRE, 16'h0011);
-    foreach (short_frames[i]) begin
-      logic [31:0] response;
-      int          bits [7];
-      bits = short_frames;
-      u_spi.transfer({1'b0, ADDRESS_LAG_CENTRE, 8'h00, 16'h00E0}, response, bits[i]);
-      expect_register(ADDRESS_LAG_CENTRE, 16'h0011, 16'hFFFF, $sformatf("after a %0d-bit frame:", bits[i]));
-      u_spi.transfer({1'b1, ADDRESS_ID, 8'h00, 16'h0000}, response, bits[i]);
-      if (response[31:16] !== 16'h0)
-        tb_error($sformatf("%0d-bit read: spi_miso not low before the data", bits[i]));
-    end
-    expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "after short frames:");
-
-    // STATUS: a refused write sets WRITE_ERROR, only a 1 in bit 2 clears it
-    write_register(ADDRESS_IRQ_ENABLE, 16'h0000);
-    set_memory_address(WINDOW_BIN_EVEN, 9'h000);
-    write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
-    expect_status(STATUS_WRITE_ERROR, "after a write to the bin state:");
-    check_pins(0, 0, 0, "WRITE_ERROR without IRQ_ENABLE");
-    write_register(ADDRESS_IRQ_ENABLE, 16'h000A);
-    check_pins(0, 0, 0, "WRITE_ERROR with other IRQ_ENABLE bits");
-    write_register(ADDRESS_IRQ_ENABLE, STATUS_WRITE_ERROR);
-    check_pins(1, 0, 0, "WRITE_ERROR with IRQ_ENABLE");
-    write_register(ADDRESS_STATUS, 16'hFFFB);
-    expect_status(STATUS_WRITE_ERROR, "after writing 0 to WRITE_ERROR:");
-    check_pins(1, 0, 0, "WRITE_ERROR kept");
-    write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
-    expect_status(16'h0000, "after writing 1 to WRITE_ERROR:");
-    check_pins(0, 0, 0, "WRITE_ERROR cleared");
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h2000, 16'hFFFF, "MEM_ADDRESS after a refused write:");
-
-    // RATIO_LOW holds what the last read of RATIO_HIGH copied
-    load_phases_for(32'h3FF8_A5A5, 8, 0);
-    set_run_registers(32'h3FF8_A5A5, 120);
-    expect_register(ADDRESS_RATIO_HIGH, 16'h4000, 16'hFFFF, "before the run:");
-    start_run_aligned(0, first);
-    wait_frames(2, "ratio copy");
-    expect_register(ADDRESS_RATIO_LOW, 16'h0000, 16'hFFFF, "RATIO_LOW before RATIO_HIGH is read:");
-    begin
-      logic [31:0] response;
-      u_spi.transfer({1'b1, ADDRESS_RATIO_HIGH, 8'h00, 16'h0000}, response, 7);
-      expect_register(ADDRESS_RATIO_LOW, 16'h0000, 16'hFFFF, "after a RATIO_HIGH read cut at 7 bits:");
-      u_spi.transfer({1'b1, ADDRESS_RATIO_HIGH, 8'h00, 16'h0000}, response, 12);
-      expect_register(ADDRESS_RATIO_LOW, 16'hA5A5, 16'hFFFF, "after a RATIO_HIGH read cut at 12 bits:");
-    end
-    expect_register(ADDRESS_RATIO_HIGH, 16'h3FF8, 16'hFFFF, "running:");
-    expect_register(ADDRESS_RATIO_LOW, 16'hA5A5, 16'hFFFF, "RATIO_LOW after RATIO_HIGH is read:");
-    expect_register(ADDRESS_RATIO_LOW, 16'hA5A5, 16'hFFFF, "RATIO_LOW read twice:");
-    expect_register(ADDRESS_CONTROL, CONTROL_RUN, 16'hFFFF, "running:");
-    stop_run();
-    check_stopped("ratio copy");
-    expect_register(ADDRESS_CONTROL, 16'h0000, 16'hFFFF, "stopped:");
-  endtask
-
-  // MEMORY WINDOWS
-  bit [63:0] coefficient_image [512];
-  bit [15:0] other_commands [4] = '{16'h0000, 16'h0003, 16'h8001, 16'hFFFF};
-
-  task automatic expect_memory(bit [1:0] window, bit [8:0] address, bit [63:0] expected, int halves,
-                               bit poll, string where);
-    bit [63:0] data;
-    bit [63:0] mask;
-    set_memory_address(window, address);
-    memory_read_next(data, halves, poll);
-    mask = (halves == 4) ? '1 : 64'hFFFF_FFFF;
-    if ((data & mask) !== (expected & mask))
-      tb_error($sformatf("%s window %0d word 0x%03x reads 0x%016x, expected 0x%016x", where, window, address,
-                         data & mask, expected & mask));
-  endtask
-
-  task automatic run_memory();
-    realtime   first;
-    bit [63:0] data;
-    bit [63:0] old_word;
-    bit [15:0] value;
-    int        sparse [$];
-    watchdog_cycles = 1_200_000;
-    stimulus = STIMULUS_ZERO;
-    lock_check = LOCK_LOW;
-
-    // replica across the end of the window, with auto-increment
-    for (int j = 0; j < 512; j++)
-      replica_value[j] = $urandom;
-    load_replica(480, 40);
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h0008, 16'hFFFF, "after 40 replica writes from 480:");
-    sparse = '{1, 2, 4, 8, 16, 32, 64, 128, 256, 255, 341, 170, 510};
-    foreach (sparse[i]) begin
-      set_memory_address(WINDOW_REPLICA, 9'(sparse[i]));
-      memory_write_next({32'h0, replica_value[sparse[i]]}, 2);
-      replica_known[sparse[i]] = 1;
-    end
-    expect_no_write_error("replica writes");
-    set_memory_address(WINDOW_REPLICA, 9'd480);
-    for (int j = 480; j < 520; j++) begin
-      memory_read_next(data, 2, 0);
-      if (data[31:0] !== replica_value[j % 512])
-        tb_error($sformatf("replica word 0x%03x reads 0x%08x, expected 0x%08x", j % 512, data[31:0],
-                           replica_value[j % 512]));
-    end
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h0008, 16'hFFFF, "after 40 replica reads from 480:");
-    foreach (sparse[i])
-      expect_memory(WINDOW_REPLICA, 9'(sparse[i]), {32'h0, replica_value[sparse[i]]}, 2, 0, "sparse:");
-
-    // coefficients across the end of the window
-    for (int a = 0; a < 512; a++)
-      coefficient_image[a] = {$urandom, $urandom};
-    set_memory_address(WINDOW_COEFFICIENT, 9'd500);
-    for (int a = 500; a < 516; a++)
-      memory_write_next(coefficient_image[a % 512], 4);
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h1004, 16'hFFFF, "after 16 coefficient writes from 500:");
-    foreach (sparse[i]) begin
-      set_memory_address(WINDOW_COEFFICIENT, 9'(sparse[i]));
-      memory_write_next(coefficient_image[sparse[i]], 4);
-    end
-    expect_no_write_error("coefficient writes");
-    set_memory_address(WINDOW_COEFFICIENT, 9'd500);
-    for (int a = 500; a < 516; a++) begin
-      memory_read_next(data, 4, 0);
-      if (data !== coefficient_image[a % 512])
-        tb_error($sformatf("coefficient word 0x%03x reads 0x%016x, expected 0x%016x", a % 512, data,
-                           coefficient_image[a % 512]));
-    end
-    foreach (sparse[i])
-      expect_memory(WINDOW_COEFFICIENT, 9'(sparse[i]), coefficient_image[sparse[i]], 4, 0, "sparse:");
-    expect_register(ADDRESS_MEM_COMMAND, 16'h0000, 16'hFFFF, "MEM_BUSY when idle:");
-
-    // other command values do nothing; a replica read clears MEM_DATA2 and 3
-    set_memory_address(WINDOW_REPLICA, 9'd3);
-    set_memory_data(64'hFEDC_BA98_7654_3210, 4);
-    foreach (other_commands[i])
-      write_register(ADDRESS_MEM_COMMAND, other_commands[i]);
-    expect_status(16'h0000, "after other command values:");
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h0003, 16'hFFFF, "after other command values:");
-    expect_register(ADDRESS_MEM_DATA3, 16'hFEDC, 16'hFFFF, "after other command values:");
-    expect_register(ADDRESS_MEM_DATA0, 16'h3210, 16'hFFFF, "after other command values:");
-    write_register(ADDRESS_MEM_COMMAND, COMMAND_READ);
-    expect_register(ADDRESS_MEM_DATA0, replica_value[3][15:0], 16'hFFFF, "replica read:");
-    expect_register(ADDRESS_MEM_DATA1, replica_value[3][31:16], 16'hFFFF, "replica read:");
-    expect_register(ADDRESS_MEM_DATA2, 16'h0000, 16'hFFFF, "replica read:");
-    expect_register(ADDRESS_MEM_DATA3, 16'h0000, 16'hFFFF, "replica read:");
-    expect_register(ADDRESS_MEM_ADDRESS, 16'h0004, 16'hFFFF, "after a replica read:");
-
-    // a run on zero samples: RUN clears the bin state, which stays zero. The
-    // replica words that the run reads are written first, so that no bin
-    // depends on an unwritten SRAM word in a four-state simulator.
-    for (int j = 8; j < 64; j++)
-      replica_value[j] = 32'h7FFF_0000;
-    for (int j = 256; j < 320; j++)
-      replica_value[j] = 32'h7FFF_0000;
-    load_replica(8, 56);
-    load_replica(256, 64);
-    for (int p = 0; p < PHASES; p++)
-      for (int g = 0; g < 4; g++)
-        for (int n = 0; n < 4; n++)
-          reference.set_coefficient(p, 4 * g + n, shortint'(coefficient_image[4 * p + g][63 - 16 * n -: 16]));
-    reference.coefficient_known[0] = 1;
-    set_run_registers(RATIO_ONE, 120);
-    set_memory_address(WINDOW_BIN_EVEN, 9'h000);
-    start_run_aligned(0, first);
-    write_register(ADDRESS_MEM_COMMAND, COMMAND_READ);
-    write_register(ADDRESS_MEM_COMMAND, COMMAND_READ);
-    read_register(ADDRESS_MEM_ADDRESS, value);
-    read_register(ADDRESS_STATUS, data[15:0]);
-    if (!((value == 16'h2002 && !data[2]) || (value == 16'h2001 && data[2])))
-      tb_error($sformatf("two bin reads in a row: MEM_ADDRESS 0x%04x with STATUS 0x%04x", value, data[15:0]));
-    write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
-    wait_frames(2, "zero samples");
-    for (int a = 0; a < 512; a += 73) begin
-      expect_memory(WINDOW_BIN_EVEN, 9'(a), 64'h0, 3, 1, "bin state while running on zeros:");
-      expect_memory(WINDOW_BIN_ODD, 9'(511 - a), 64'h0, 3, 1, "bin state while running on zeros:");
-    end
-
-    // a bin-state read clears MEM_DATA3
-    write_register(ADDRESS_MEM_DATA3, 16'hA5A5);
-    expect_memory(WINDOW_BIN_EVEN, 9'h1FF, 64'h0, 4, 1, "bin-state read with MEM_DATA3:");
-
-    // the bin state takes no writes
-    set_memory_address(WINDOW_BIN_ODD, 9'h0A5);
-    memory_write_next(64'h0000_5555_AAAA_5555, 3);
-    expect_status(STATUS_ACTIVE | STATUS_WRITE_ERROR, "after a bin-state write:");
-    expect_memory(WINDOW_BIN_ODD, 9'h0A5, 64'h0, 3, 1, "refused bin-state write:");
-    write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
-
-    // writes refused while running, and the words unchanged
-    stimulus = STIMULUS_RANDOM;
-    wait_frames(1, "random samples");
-    set_memory_address(WINDOW_COEFFICIENT, 9'd0);
-    memory_write_next(~coefficient_image[0], 4);
-    expect_status(STATUS_ACTIVE | STATUS_WRITE_ERROR, "coefficient write while running:");
-    write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
-    set_memory_address(WINDOW_REPLICA, 9'd7);
-    memory_write_next(~{32'h0, replica_value[7]}, 2);
-    expect_status(STATUS_ACTIVE | STATUS_WRITE_ERROR, "replica write while running:");
-    write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
-    expect_memory(WINDOW_COEFFICIENT, 9'd1, coefficient_image[1], 4, 1, "read while running:");
-    expect_memory(WINDOW_REPLICA, 9'd255, {32'h0, replica_value[255]}, 2, 1, "read while running:");
-    wait_frames(3, "after refused writes");
-
-    // RUN cleared: still refused until the frame in progress has ended
-    set_memory_address(WINDOW_COEFFICIENT, 9'd2);
-    set_memory_data(~coefficient_image[2], 4);
-    begin
-      realtime start;
-      int      number;
-      wait_frame_start(start, number);
-      spi_edge_at(start + (FRAME_CYCLES + 100) * period_ns);
-      stop_run();
-      write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
-      expect_status(STATUS_ACTIVE | STATUS_WRITE_ERROR, "coefficient write before the last frame ended:");
-      write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
-    end
-    check_stopped("refused writes");
-    expect_memory(WINDOW_COEFFICIENT, 9'd0, coefficient_image[0], 4, 0, "refused while running:");
-    expect_memory(WINDOW_COEFFICIENT, 9'd2, coefficient_image[2], 4, 0, "refused after RUN was cleared:");
-    expect_memory(WINDOW_REPLICA, 9'd7, {32'h0, replica_value[7]}, 2, 0, "refused while running:");
-
-    // a new sweep and filter, then a second run
-    for (int j = 0; j < 4; j++)
-      replica_value[j] = $urandom;
-    load_replica(0, 4);
-    make_coefficients(0, 1);
-    load_coefficients(0, 1);
-    expect_no_write_error("reload after the run");
-    expect_memory(WINDOW_REPLICA, 9'd3, {32'h0, replica_value[3]}, 2, 0, "new sweep:");
-    set_run_registers(RATIO_ONE, 3);
-    start_run_aligned(0, first);
-    wait_frames(6, "new filter");
-    stop_run();
-    check_stopped("new filter");
-  endtask
-
-  // MEMORY BIST
+  // BIST EDGES
   realtime bist_done_rise = -1;
+  realtime bist_fail_rise = -1;
 
   always @(posedge bist_done)
     bist_done_rise = $realtime;
 
-  int bist_addresses [12] = '{1, 2, 4, 8, 16, 32, 64, 128, 256, 511, 341, 170};
+  always @(posedge bist_fail)
+    bist_fail_rise = $realtime;
 
-  // Every word that the host can read holds one background after the BIST,
-  // all zeros or all ones, whatever it held before
-  task automatic expect_bist_background(bit [1:0] window, bit [8:0] address, int halves, inout bit [63:0] seen,
-                                        inout bit first);
-    bit [63:0] data;
-    bit [63:0] mask;
-    mask = (64'd1 << (16 * halves)) - 1;
-    set_memory_address(window, address);
-    memory_read_next(data, halves, 0);
-    if (data !== 64'h0 && data !== mask)
-      tb_error($sformatf("after the BIST, window %0d word 0x%03x holds 0x%016x, not a background", window,
-                         address, data));
-    else if (!first && data !== (seen & mask))
-      tb_error($sformatf("after the BIST, window %0d word 0x%03x holds 0x%016x, other words 0x%016x", window,
-                         address, data, seen & mask));
-    if (first)
-      seen = (data == 0) ? 64'h0 : '1;
-    first = 0;
-  endtask
+  // RUNS AND THEIR STEPS
+  // Static tasks of a class are compiled once and called, where a module's
+  // task is copied into every caller
+  class runs;
 
-  task automatic run_bist();
-    realtime   first;
-    int        cycles;
-    bit [63:0] background;
-    bit        first_word;
-    watchdog_cycles = 400_000;
-    lock_check = LOCK_LOW;
-    stimulus = STIMULUS_RANDOM;
-    make_coefficients(0, 1);
-    load_coefficients(0, 1);
-    foreach (bist_addresses[i]) begin
-      set_memory_address(WINDOW_REPLICA, 9'(bist_addresses[i]));
-      memory_write_next({32'h0, 32'h5A5A_A5A5 ^ 32'(bist_addresses[i])}, 2);
-      set_memory_address(WINDOW_COEFFICIENT, 9'(bist_addresses[i]));
-      memory_write_next({32'h3C3C_C3C3, 32'(bist_addresses[i])}, 4);
-    end
-    set_run_registers(RATIO_ONE, 10);
-    write_register(ADDRESS_IRQ_ENABLE, STATUS_BIST_DONE);
-    check_pins(0, 0, 0, "before the BIST");
-    start_run_aligned(0, first);
-    wait_frames(3, "before the BIST");
+    // RESET
+    static realtime reset_release_time = 0;
 
-    // start in the middle of a frame's words; the two figures bound the
-    // BIST's power window
-    @(posedge out_sync);
-    #(37.3 * period_ns);
-    bist_start = 1'b1;
-    halted = 1;
-    halt_time = $realtime;
-    $display("FIGURE bist_start_ns %0d", longint'($floor(halt_time)));
-    cycles = 0;
-    while (bist_done !== 1'b1 && cycles < 8000) begin
-      @(posedge clk);
-      cycles++;
-    end
-    if (bist_done !== 1'b1 || bist_done_rise < halt_time)
-      tb_error("bist_done did not rise");
-    // The loop counts the edge that samples bist_start as 1, and sees
-    // bist_done one edge after the edge that raises it: 5,135 cycles read as
-    // 5,137, or 5,138 where the synchronizer takes one edge more
-    else if (cycles != 5137 && cycles != 5138)
-      tb_error($sformatf("the BIST took %0d cycles, not 5,135 or 5,136", cycles - 2));
-    else
-      $display("FIGURE bist_end_ns %0d", longint'($ceil(bist_done_rise)));
-    bist_start = 1'b0;
-    wait_cycles(2);
-    check_pins(1, 1, 0, "after the BIST");
-    expect_status(STATUS_BIST_DONE, "after the BIST:");
-    expect_register(ADDRESS_BIST_RESULT, 16'h0000, 16'hFFFF, "after the BIST:");
-    write_register(ADDRESS_STATUS, 16'hFFFF);
-    expect_status(STATUS_BIST_DONE, "BIST_DONE after writing 1s:");
-    check_pins(1, 1, 0, "BIST_DONE kept");
-    write_register(ADDRESS_IRQ_ENABLE, 16'h0000);
-    check_pins(0, 1, 0, "IRQ_ENABLE cleared");
+    static task apply_reset(int cycles = 8);
+      judge = 0;
+      #($urandom_range(999) * period_ns / 1000.0);
+      rst_n = 1'b0;
+      clear_run_state();
+      #(cycles * period_ns + 0.1);
+      rst_n = 1'b1;
+      reset_release_time = $realtime;
+      irq_enable_value = 0;
+      host::forget_memory_data();
+      repeat (3)
+        @(posedge clk);
+      #(1);
+      judge = 1;
+    endtask
 
-    // RUN is ignored until reset, and the datapath stays halted
-    write_register(ADDRESS_CONTROL, CONTROL_RUN);
-    wait_cycles(3 * FRAME_CYCLES);
-    expect_register(ADDRESS_STATUS, STATUS_BIST_DONE, ~STATUS_LOCK & ~STATUS_SLIP, "RUN after the BIST:");
-    if (out_valid !== 1'b0)
-      tb_error("out_valid high after the BIST");
-    bist_start = 1'b1;
-    wait_cycles(20);
-    bist_start = 1'b0;
-    wait_cycles(2 * FRAME_CYCLES);
-    check_pins(0, 1, 0, "second bist_start");
+    static function void clear_run_state();
+      run_on = 0;
+      run_first_frame = -1;
+      stop_write_time = -1;
+      run_frames = 0;
+      halted = 0;
+      lag_log.delete();
+    endfunction
 
-    // reset clears the BIST; the macros keep the BIST's background
-    apply_reset(8);
-    check_pins(0, 0, 0, "after reset");
-    expect_status(16'h0000, "after reset:");
-    expect_register(ADDRESS_BIST_RESULT, 16'h0000, 16'hFFFF, "after reset:");
-    first_word = 1;
-    background = 0;
-    foreach (bist_addresses[i]) begin
-      expect_bist_background(WINDOW_REPLICA, 9'(bist_addresses[i]), 2, background, first_word);
-      expect_bist_background(WINDOW_COEFFICIENT, 9'(bist_addresses[i]), 4, background, first_word);
-    end
-    for (int i = 0; i < 12; i += 3) begin
-      expect_bist_background(WINDOW_BIN_EVEN, 9'(bist_addresses[i]), 3, background, first_word);
-      expect_bist_background(WINDOW_BIN_ODD, 9'(bist_addresses[i + 1]), 3, background, first_word);
-    end
+    // STATIC OUTPUTS
+    static task check_pins(bit expect_irq, bit expect_done, bit expect_fail, string where);
+      bench_log::pin("irq", irq, expect_irq, where);
+      bench_log::pin("bist_done", bist_done, expect_done, where);
+      bench_log::pin("bist_fail", bist_fail, expect_fail, where);
+    endtask
 
-    // then reload and run
-    for (int j = 0; j < 8; j++)
-      replica_value[j] = $urandom;
-    load_replica(0, 8);
-    make_coefficients(0, 1);
-    load_coefficients(0, 1);
-    expect_no_write_error("reload after the BIST");
-    for (int j = 0; j < 8; j += 3)
-      expect_memory(WINDOW_REPLICA, 9'(j), {32'h0, replica_value[j]}, 2, 0, "after the BIST:");
-    set_run_registers(RATIO_ONE, 4);
-    start_run_aligned(0, first);
-    wait_frames(4, "after the BIST");
-    stop_run();
-    check_stopped("after the BIST");
+    // FRAME TIMING
+    // Start of the next ADC frame, as the chip's frame sync announces it
+    static task wait_frame_start(output realtime start, output int number);
+      int frames_before;
+      int waited;
+      frames_before = u_adc.frames_sent;
+      waited = ticks;
+      while (u_adc.frames_sent == frames_before && ticks - waited < 2 * FRAME_CYCLES / 100)
+        @(u_adc.frames_sent or ticks);
+      if (u_adc.frames_sent == frames_before)
+        tb_error("no ADC frame started");
+      number = u_adc.frames_sent - 1;
+      start = u_adc.record_start[number % 8];
+    endtask
 
-    // the earliest start, 8 cycles after reset
-    apply_reset(8);
-    halted = 1;
-    halt_time = $realtime;
-    #(reset_release_time + 8 * period_ns + 0.1 - $realtime);
-    bist_start = 1'b1;
-    cycles = 0;
-    while (bist_done !== 1'b1 && cycles < 8000) begin
-      @(posedge clk);
-      cycles++;
-    end
-    if (bist_done !== 1'b1 || cycles < 5120 || cycles > 5120 + 200)
-      tb_error($sformatf("BIST 8 cycles after reset: bist_done %b after %0d cycles", bist_done, cycles));
-    bist_start = 1'b0;
-    expect_register(ADDRESS_BIST_RESULT, 16'h0000, 16'hFFFF, "BIST 8 cycles after reset:");
-    apply_reset(8);
-    check_pins(0, 0, 0, "after the second reset");
-  endtask
+    // COEFFICIENTS AND REPLICA
+    static bit [31:0] replica_value [512];
+    static bit        replica_known [512];
 
-  // RESETS
-  // Asserts rst_n at a time, holds it for the minimum length and releases it
-  task automatic reset_at(realtime when, int cycles = 8);
-    if (when > $realtime)
-      #(when - $realtime);
-    judge = 0;
-    rst_n = 1'b0;
-    clear_run_state();
-    #(cycles * period_ns + 0.1);
-    rst_n = 1'b1;
-    reset_release_time = $realtime;
-    irq_enable_value = 0;
-    forget_memory_data();
-    repeat (3)
-      @(posedge clk);
-    #(1);
-    judge = 1;
-  endtask
+    static function bit [63:0] coefficient_word(int p, int g);
+      return {reference.coefficient[p][4 * g], reference.coefficient[p][4 * g + 1],
+              reference.coefficient[p][4 * g + 2], reference.coefficient[p][4 * g + 3]};
+    endfunction
 
-  // First SPI frame after reset, as early as allowed
-  task automatic wait_first_access();
-    if (reset_release_time + 100.0 > $realtime)
-      #(reset_release_time + 100.0 - $realtime);
-  endtask
+    // Random taps, with a few phases scaled down to keep some words off the rails
+    static function void make_coefficients(int first, int count);
+      for (int p = first; p < first + count; p++) begin
+        int shift;
+        shift = (p % 3 == 1) ? 4 : 0;
+        for (int n = 0; n < TAPS; n++)
+          reference.set_coefficient(p, n, shortint'($signed(16'($urandom)) >>> shift));
+        reference.coefficient_known[p] = 0;
+      end
+    endfunction
 
-  task automatic run_resets();
-    realtime   first;
-    bit [15:0] value;
-    bit [31:0] pattern;
-    bit [31:0] written [int];
-    logic [31:0] response;
-    watchdog_cycles = 1_600_000;
-    lock_check = LOCK_LOW;
-    make_register_table();
+    static task load_coefficients(int first, int count);
+      host::set_memory_address(WINDOW_COEFFICIENT, 9'(first * 4));
+      for (int p = first; p < first + count; p++) begin
+        for (int g = 0; g < 4; g++)
+          host::memory_write_next(coefficient_word(p, g), 4);
+        reference.coefficient_known[p] = 1;
+      end
+    endtask
 
-    // alone, with the first access at once
-    write_register(ADDRESS_IRQ_ENABLE, 16'h000E);
-    write_register(ADDRESS_LAG_CENTRE, 16'h0042);
-    write_register(ADDRESS_MEM_DATA2, 16'h1234);
-    write_register(ADDRESS_LOOP_GAIN, 16'h0007);
-    reset_at($realtime + 3.3);
-    wait_first_access();
-    expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "first access after reset:");
-    expect_reset_values("after a reset alone:");
-    reset_at($realtime + 5.1);
-    wait_first_access();
-    write_register(ADDRESS_LAG_CENTRE, 16'h0033);
-    expect_register(ADDRESS_LAG_CENTRE, 16'h0033, 16'hFFFF, "write as the first access:");
+    // Loads one fixed set of taps into the phases that a run on zero samples
+    // will use and the bench has not loaded, so that no word depends on an
+    // unwritten SRAM word. Equal words need one SPI frame each.
+    static task load_phases_for(bit [31:0] ratio, int frames, bit clamp_at_block);
+      bit [29:0] phase;
+      bit [31:0] sum;
+      phase = 0;
+      for (int t = 0; t < frames; t++) begin
+        int p;
+        p = int'(phase[29:23]);
+        if (!reference.coefficient_known[p]) begin
+          for (int n = 0; n < TAPS; n++)
+            reference.set_coefficient(p, n, 16'sh1357);
+          load_coefficients(p, 1);
+        end
+        if (clamp_at_block && t >= 33)
+          ratio = clamp_ratio(ratio);
+        sum = {2'b00, phase} + ratio;
+        phase = sum[29:0];
+      end
+    endtask
 
-    // in mid-traffic; the coefficients survive it
-    stimulus = STIMULUS_RANDOM;
-    make_coefficients(0, 1);
-    load_coefficients(0, 1);
-    set_run_registers(RATIO_ONE, 3);
-    write_register(ADDRESS_IRQ_ENABLE, STATUS_WRITE_ERROR);
-    start_run_aligned(0, first);
-    wait_frames(3, "before the reset");
-    @(posedge out_sync);
-    reset_at($realtime + 41.7 * period_ns);
-    wait_first_access();
-    check_pins(0, 0, 0, "reset in mid-traffic");
-    expect_status(16'h0000, "reset in mid-traffic:");
-    expect_register(ADDRESS_CONTROL, 16'h0000, 16'hFFFF, "reset in mid-traffic:");
-    expect_register(ADDRESS_LAG, 16'h0078, 16'hFFFF, "reset in mid-traffic:");
-    expect_ratio(RATIO_ONE, "reset in mid-traffic");
-    wait_cycles(2 * FRAME_CYCLES);
-    set_run_registers(RATIO_ONE, 5);
-    start_run_aligned(0, first);
-    wait_frames(3, "after the reset");
-    stop_run();
-    check_stopped("after the reset");
+    static task load_replica(int first, int count);
+      host::set_memory_address(WINDOW_REPLICA, 9'(first));
+      for (int j = first; j < first + count; j++) begin
+        host::memory_write_next({32'h0, replica_value[j % 512]}, 2);
+        replica_known[j % 512] = 1;
+      end
+    endtask
 
-    // reset at each cycle offset around a replica write: the write happens
-    // whole or not at all, and no other word changes. A BIST fills the
-    // replica with one background first, far faster than 512 SPI writes.
-    stimulus = STIMULUS_ZERO;
-    bist_start = 1'b1;
-    halted = 1;
-    halt_time = $realtime;
-    wait_cycles(5120 + 200);
-    if (bist_done !== 1'b1)
-      tb_error("the BIST that fills the replica did not finish");
-    bist_start = 1'b0;
-    apply_reset(8);
-    begin
+    // RUN CONTROL
+    static bit [31:0] ratio_init_value = RATIO_ONE;
+    static int        lag_centre_value = 120;
+
+    static task set_run_registers(bit [31:0] ratio_init, int lag_centre);
+      host::write_register(ADDRESS_RATIO_INIT_HIGH, ratio_init[31:16]);
+      host::write_register(ADDRESS_RATIO_INIT_LOW, ratio_init[15:0]);
+      host::write_register(ADDRESS_LAG_CENTRE, 16'(lag_centre));
+      ratio_init_value = ratio_init;
+      lag_centre_value = lag_centre;
+    endtask
+
+    // Sets RUN so that its write lands 100 cycles into a frame; that frame is
+    // still cleared and the next one is the first of the run
+    static task start_run_aligned(bit loop_enable, output realtime run_frame_start);
+      realtime start;
+      int      number;
+      wait_frame_start(start, number);
+      waits::spi_edge_at(start + (FRAME_CYCLES + 100) * period_ns);
+      prepare_run(number + 2);
+      host::write_register(ADDRESS_CONTROL, CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0));
+      run_write_time = spi_last_rise;
+      run_frame_start = start + 2 * FRAME_CYCLES * period_ns;
+    endtask
+
+    // Sets RUN at no particular time; the first output frame becomes t = 0
+    static task start_run_any(bit loop_enable);
+      prepare_run(-1);
+      host::write_register(ADDRESS_CONTROL, CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0));
+      run_write_time = spi_last_rise;
+    endtask
+
+    static function void prepare_run(int first_frame);
+      reference.start_run(ratio_init_value, lag_centre_value);
+      lag_log.delete();
+      run_first_frame = first_frame;
+      run_frames = 0;
+      stop_write_time = -1;
+      run_on = 1;
+    endfunction
+
+    // Clears RUN; the frame in progress must still come out whole
+    static task stop_run(bit loop_enable = 0);
+      host::write_register(ADDRESS_CONTROL, loop_enable ? CONTROL_LOOP_ENABLE : 16'h0);
+      stop_write_time = spi_last_rise;
+      stop_frame = u_adc.frame_started(stop_write_time);
+      run_on = 0;
+    endtask
+
+    // Clears RUN 100 cycles into the ADC frame of a run frame, so that the run
+    // ends with exactly that frame
+    static task stop_run_after(int run_frame, bit loop_enable = 0);
+      realtime start;
+      int      number;
+      int      waited;
+      waited = ticks;
+      while (u_adc.frames_sent < run_first_frame + run_frame - 1
+             && ticks - waited < (run_frame + 4) * FRAME_CYCLES / 100)
+        @(u_adc.frames_sent or ticks);
+      wait_frame_start(start, number);
+      if (number != run_first_frame + run_frame - 1)
+        tb_error($sformatf("bench timing: stop planned for run frame %0d, at %0d", run_frame,
+                           number + 1 - run_first_frame));
+      waits::spi_edge_at(start + (FRAME_CYCLES + 100) * period_ns);
+      stop_run(loop_enable);
+    endtask
+
+    // After a stop: the last frame came out and nothing follows
+    static task check_stopped(string where);
+      waits::cycles(2 * FRAME_CYCLES + 100);
+      if (run_frames > 0 && stop_frame >= run_first_frame && last_frame_number < stop_frame)
+        tb_error($sformatf("%s: frame %0d, in progress when RUN was cleared, did not come out", where, stop_frame));
+      if (out_valid !== 1'b0)
+        tb_error($sformatf("%s: out_valid high after the stop", where));
+    endtask
+
+    // LAG read back against the frames around the read
+    static task check_lag_register(string where);
+      bit [15:0] value;
+      int        first;
+      int        last;
+      bit        found;
+      first = run_frames - 1;
+      host::read_register(ADDRESS_LAG, value);
+      last = run_frames;
+      found = 0;
+      for (int t = first; t <= last; t++)
+        if (lag_log.exists(t) && lag_log[t] == value)
+          found = 1;
+      for (int ahead = 0; ahead <= 1; ahead++)
+        if (reference.lag_register_ahead(ahead) == value)
+          found = 1;
+      if (!found)
+        tb_error($sformatf("%s: LAG reads L %0d p %0d, expected L %0d p %0d", where, value[7:0], value[14:8],
+                           reference.lag, reference.phase_index()));
+    endtask
+
+    // MODEL TABLES
+    static task load_file_tables(string replica_file = "replica.hex");
+      $readmemh({"tests/cases/", replica_file}, file_replica);
+      $readmemh("tests/cases/coefficients.hex", file_coefficients);
+      for (int j = 0; j < 512; j++)
+        replica_value[j] = file_replica[j];
+      for (int a = 0; a < 512; a++) begin
+        for (int n = 0; n < 4; n++)
+          reference.set_coefficient(a / 4, 4 * (a % 4) + n, shortint'(file_coefficients[a][63 - 16 * n -: 16]));
+        reference.coefficient_known[a / 4] = 0;
+      end
+    endtask
+
+    // Phases that the model's run passes through
+    static task load_file_phases();
+      bit used [PHASES];
+      for (int p = 0; p < PHASES; p++)
+        used[p] = 0;
+      for (int t = 0; t < file_frames; t++)
+        used[file_status[t][30:24]] = 1;
+      for (int p = 0; p < PHASES; p++)
+        if (used[p])
+          load_coefficients(p, 1);
+    endtask
+
+    // Loop registers against the model's values for the frames around the reads
+    static task check_loop_registers(string where);
+      bit [15:0] values [6];
+      int        first;
+      first = run_frames - 1;
+      foreach (values[i])
+        host::read_register(LOOP_REGISTERS[i], values[i]);
+      vectors::check_loop_registers(where, first, run_frames + 1, values);
+      if (irq !== ((values[5][1] && irq_enable_value[1]) || (values[5][2] && irq_enable_value[2])))
+        tb_error($sformatf("%s: irq %b with STATUS 0x%04x and IRQ_ENABLE 0x%04x", where, irq, values[5],
+                           irq_enable_value));
+    endtask
+
+    // Runs the model's scenario from its register settings to its last frames,
+    // or to a number of frames. The loop registers are read early in every
+    // block, two frames after the previous block's result has been applied.
+    static task run_file_scenario(string name, int frame_limit = FILE_FRAMES);
+      bit      loop_enable;
+      realtime first;
+      int      last;
+      int      next_check;
+      last = (frame_limit < file_frames - 8) ? frame_limit : file_frames - 8;
+      vectors::apply_registers(loop_enable, ratio_init_value, lag_centre_value);
+      stimulus = STIMULUS_VECTOR;
+      start_run_aligned(loop_enable, first);
+      for (next_check = 4; next_check <= last - 5; next_check += 32) begin
+        waits::frames(next_check - run_frames, name);
+        check_loop_registers(name);
+      end
+      stop_run_after(last, loop_enable);
+      check_stopped(name);
+      if (last_frame_number != run_first_frame + last)
+        tb_error($sformatf("%s: the run ended with frame %0d, expected %0d", name, last_frame_number - run_first_frame,
+                           last));
+      stimulus = STIMULUS_ZERO;
+    endtask
+
+    // WORKLOAD
+    // Full tracking on all channels with the model's echo at +200 ppm: the
+    // startup sequence of the integration notes, then frames 0 to 584, through
+    // lock at frame 481 and its first drop at frame 577
+    localparam int WORKLOAD_FRAMES = 584;
+    static task run_workload();
+      watchdog_cycles = 3_500_000;
+      stimulus = STIMULUS_ZERO;
+      lock_check = LOCK_FROM_FILE;
+      host::expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "workload");
+      vectors::read("workload");
+      load_file_tables();
+      load_replica(0, 512);
+      load_file_phases();
+      host::expect_no_write_error("replica and coefficient load");
+      host::write_register(ADDRESS_IRQ_ENABLE, STATUS_SLIP | STATUS_WRITE_ERROR);
+      run_file_scenario("workload", WORKLOAD_FRAMES);
+
+      // bin state after the last frame, against the model, near the beat and at the ends
+      $readmemh("tests/cases/bench_workload_bins.hex", file_bins);
+      for (int c = 0; c < CHANNELS; c += 3)
+        for (int k = 11; k <= 16; k += 5) begin
+          bit [8:0] address;
+          address = {5'(c), 4'(k >> 1)};
+          host::expect_memory(2'(2 + k % 2), address, {16'h0, file_bins[(k % 2) * 512 + address]}, 3, 0,
+                        $sformatf("bin %0d of channel %0d at the end:", k, c));
+        end
+      for (int k = 0; k < 32; k += 31)
+        host::expect_memory(2'(2 + k % 2), {5'd7, 4'(k >> 1)}, {16'h0, file_bins[(k % 2) * 512 + 7 * 16 + k / 2]}, 3, 0,
+                      $sformatf("bin %0d of channel 7 at the end:", k));
+      $display("FIGURE latency_cycles %0d", max_latency);
+      $display("FIGURE frame_cycles %0d", max_gap);
+    endtask
+
+    // STILL
+    // Loop off: the bench's own taps and samples at 1 + 2^-10 and at 1.0, then
+    // the model's case at lag 0 with one channel at full scale
+    static task run_still();
+      realtime first;
+      watchdog_cycles = 600_000;
+      lock_check = LOCK_LOW;
+      stimulus = STIMULUS_RANDOM;
+      make_coefficients(0, 8);
+      load_coefficients(0, 8);
+      host::expect_no_write_error("coefficient load");
+
+      set_run_registers(32'h4010_0000, 20);
+      host::expect_register(ADDRESS_LAG, 16'h0078, 16'hFFFF, "LAG_CENTRE is read only at the start:");
+      host::expect_ratio(RATIO_ONE, "RATIO_INIT is read only at the start");
+      start_run_aligned(0, first);
+      host::expect_status(STATUS_CLEARING, "while clearing:");
+      waits::frames(18, "ratio 1 + 2^-10");
+      host::expect_status(STATUS_ACTIVE, "running:");
+      check_lag_register("ratio 1 + 2^-10");
+      host::expect_ratio(32'h4010_0000, "ratio 1 + 2^-10");
+      waits::frames(20, "ratio 1 + 2^-10");
+      check_lag_register("ratio 1 + 2^-10");
+      stop_run();
+      check_stopped("ratio 1 + 2^-10");
+      host::expect_status(16'h0000, "stopped:");
+
+      set_run_registers(RATIO_ONE, 37);
+      start_run_aligned(0, first);
+      waits::frames(6, "ratio 1");
+      host::expect_register(ADDRESS_LAG, 16'h0025, 16'hFFFF, "ratio 1:");
+      waits::frames(6, "ratio 1");
+      host::expect_register(ADDRESS_LAG, 16'h0025, 16'hFFFF, "ratio 1:");
+      host::expect_ratio(RATIO_ONE, "ratio 1");
+      stop_run();
+      check_stopped("ratio 1");
+
+      vectors::read("still");
+      load_file_tables();
+      load_file_phases();
+      host::expect_no_write_error("model coefficients");
+      run_file_scenario("still");
+    endtask
+
+    // LAG ZERO
+    // The newest tap is the sample captured in the same frame
+    static task run_lag_zero();
+      realtime first;
+      watchdog_cycles = 200_000;
+      lock_check = LOCK_LOW;
+      stimulus = STIMULUS_RANDOM;
+      make_coefficients(0, 1);
+      reference.set_coefficient(0, 0, 16'sh7FFF);
+      load_coefficients(0, 1);
+
+      set_run_registers(RATIO_ONE, 0);
+      start_run_aligned(0, first);
+      waits::frames(6, "lag 0");
+      host::expect_register(ADDRESS_LAG, 16'h0000, 16'hFFFF, "lag 0:");
+      waits::frames(4, "lag 0");
+      stop_run();
+      check_stopped("lag 0");
+
+      set_run_registers(RATIO_ONE, 1);
+      start_run_aligned(0, first);
+      waits::frames(6, "lag 1");
+      host::expect_register(ADDRESS_LAG, 16'h0001, 16'hFFFF, "lag 1:");
+      stop_run();
+      check_stopped("lag 1");
+    endtask
+
+    // SLIP AND CLAMP
+    // Ratios of 1.5 and 0.5 move L by one every other frame, with the phase
+    // index alternating between 0 and 64, so that L reaches each bound quickly
+    static task wait_for_slip(string where);
+      int slips;
+      slips = reference.slips;
+      for (int i = 0; i < 40 && reference.slips == slips; i++)
+        waits::frames(1, where);
+      if (reference.slips == slips)
+        tb_error($sformatf("%s: the bench saw no slip", where));
+      waits::frames(1, where);
+    endtask
+
+    static task run_slip();
+      realtime first;
+      watchdog_cycles = 700_000;
+      lock_check = LOCK_LOW;
+      stimulus = STIMULUS_RANDOM;
+      make_coefficients(0, 1);
+      make_coefficients(64, 1);
+      load_coefficients(0, 1);
+      load_coefficients(64, 1);
+      host::write_register(ADDRESS_IRQ_ENABLE, STATUS_SLIP);
+
+      // lower bound
+      set_run_registers(32'h6000_0000, 6);
+      start_run_aligned(0, first);
+      waits::frames(4, "lower bound");
+      host::expect_status(STATUS_ACTIVE, "before the slip:");
+      check_pins(0, 0, 0, "before the slip");
+      wait_for_slip("lower bound");
+      host::expect_status(STATUS_ACTIVE | STATUS_SLIP, "after the slip:");
+      check_pins(1, 0, 0, "after the slip");
+      host::write_register(ADDRESS_STATUS, 16'hFFFD);
+      host::expect_status(STATUS_ACTIVE | STATUS_SLIP, "SLIP after writing 0 to it:");
+      host::write_register(ADDRESS_STATUS, STATUS_SLIP);
+      host::expect_status(STATUS_ACTIVE, "SLIP after writing 1 to it:");
+      check_pins(0, 0, 0, "SLIP cleared");
+      check_lag_register("lower bound");
+      wait_for_slip("lower bound, second slip");
+      host::expect_status(STATUS_ACTIVE | STATUS_SLIP, "after the second slip:");
+      stop_run();
+      check_stopped("lower bound");
+      host::write_register(ADDRESS_STATUS, STATUS_SLIP);
+      check_pins(0, 0, 0, "SLIP cleared");
+
+      // upper bound
+      set_run_registers(32'h2000_0000, 234);
+      start_run_aligned(0, first);
+      wait_for_slip("upper bound");
+      host::expect_status(STATUS_ACTIVE | STATUS_SLIP, "after the slip:");
+      check_pins(1, 0, 0, "after the slip");
+      check_lag_register("upper bound");
+      host::write_register(ADDRESS_IRQ_ENABLE, 16'h0000);
+      check_pins(0, 0, 0, "IRQ_ENABLE cleared");
+      stop_run();
+      check_stopped("upper bound");
+      host::write_register(ADDRESS_STATUS, STATUS_SLIP);
+
+      // zero input with the loop on: RATIO_INIT holds until the first block,
+      // which clamps it
+      stimulus = STIMULUS_ZERO;
+      ratio_follows_blocks = 1;
+      load_phases_for(32'h6000_0000, 44, 1);
+      load_phases_for(32'h2000_0000, 44, 1);
+      set_run_registers(32'h6000_0000, 120);
+      start_run_aligned(1, first);
+      waits::frames(8, "clamp high");
+      host::expect_ratio(32'h6000_0000, "before the first block");
+      waits::frames(30, "clamp high");
+      host::expect_ratio(ratio_max, "after the first block");
+      check_lag_register("clamp high");
+      host::expect_register(ADDRESS_RESIDUAL, 16'h0000, 16'hFFFF, "no signal:");
+      host::expect_register(ADDRESS_PEAK, 16'h0000, 16'hFFFF, "no signal:");
+      host::expect_status(STATUS_ACTIVE, "no signal:");
+      stop_run(1);
+      check_stopped("clamp high");
+
+      set_run_registers(32'h2000_0000, 120);
+      start_run_aligned(1, first);
+      waits::frames(38, "clamp low");
+      host::expect_ratio(ratio_min, "after the first block");
+      check_lag_register("clamp low");
+      stop_run(1);
+      check_stopped("clamp low");
+      ratio_follows_blocks = 0;
+    endtask
+
+    // REGISTERS
+    typedef struct {
+      bit [6:0]  address;
+      bit [15:0] reset_value;
+      bit [15:0] writable;       // bits that read back as written
+    } register_t;
+
+    static register_t registers [$];
+
+    static function void make_register_table();
+      registers = '{
+        '{ADDRESS_ID,              16'hD5A1, 16'h0000},
+        '{ADDRESS_CONTROL,         16'h0000, 16'h0002},
+        '{ADDRESS_STATUS,          16'h0000, 16'h0000},
+        '{ADDRESS_IRQ_ENABLE,      16'h0000, 16'h000E},
+        '{ADDRESS_RATIO_INIT_HIGH, 16'h4000, 16'hFFFF},
+        '{ADDRESS_RATIO_INIT_LOW,  16'h0000, 16'hFFFF},
+        '{ADDRESS_RATIO_HIGH,      16'h4000, 16'h0000},
+        '{ADDRESS_RATIO_LOW,       16'h0000, 16'h0000},
+        '{ADDRESS_LOOP_GAIN,       16'h0003, 16'h000F},
+        '{ADDRESS_LOCK_TOLERANCE,  LOCK_TOLERANCE_RESET, LOCK_TOLERANCE_BITS},
+        '{ADDRESS_LOCK_COUNT,      16'h0004, 16'h00FF},
+        '{ADDRESS_POWER_THRESHOLD, POWER_THRESHOLD_RESET, POWER_THRESHOLD_BITS},
+        '{ADDRESS_DRIFT_SCALE,     DRIFT_SCALE_RESET, DRIFT_SCALE_BITS},
+        '{ADDRESS_LAG_CENTRE,      16'h0078, 16'h00FF},
+        '{ADDRESS_LAG,             16'h0078, 16'h0000},
+        '{ADDRESS_PEAK,            16'h0000, 16'h0000},
+        '{ADDRESS_MEM_ADDRESS,     16'h0000, 16'h31FF},
+        '{ADDRESS_MEM_COMMAND,     16'h0000, 16'h0000},
+        '{ADDRESS_MEM_DATA0,       16'h0000, 16'hFFFF},
+        '{ADDRESS_MEM_DATA1,       16'h0000, 16'hFFFF},
+        '{ADDRESS_MEM_DATA2,       16'h0000, 16'hFFFF},
+        '{ADDRESS_MEM_DATA3,       16'h0000, 16'hFFFF},
+        '{ADDRESS_BIST_RESULT,     16'h0000, 16'h0000},
+        '{ADDRESS_RESIDUAL,        16'h0000, 16'h0000}
+      };
+    endfunction
+
+    static task expect_reset_values(string where);
+      for (int i = 0; i < registers.size(); i++)
+        host::expect_register(registers[i].address, registers[i].reset_value, 16'hFFFF, where);
+    endtask
+
+    // Writes every writable register with a pattern and reads all back. LAG_CENTRE
+    // takes the pattern's low byte limited to 240, its largest allowed value.
+    static task write_pattern(bit [15:0] pattern, string where);
+      bit [15:0] value [REGISTER_COUNT];
+      for (int i = 0; i < registers.size(); i++) begin
+        value[i] = registers[i].reset_value;
+        if (registers[i].writable != 0 && registers[i].address != ADDRESS_CONTROL) begin
+          value[i] = pattern & registers[i].writable;
+          if (registers[i].address == ADDRESS_LAG_CENTRE && value[i] > 240)
+            value[i] = 240;
+          host::write_register(registers[i].address, (registers[i].address == ADDRESS_LAG_CENTRE) ? value[i] : pattern);
+        end
+      end
+      for (int i = 0; i < registers.size(); i++)
+        host::expect_register(registers[i].address, value[i], 16'hFFFF, where);
+    endtask
+
+    static int short_frames [7] = '{1, 8, 9, 16, 17, 24, 31};
+
+    // Unlisted addresses: all that lie next to the map, and listed addresses
+    // with one upper bit added, which an incomplete decode would alias
+    static bit [6:0] unlisted [] = '{7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F,
+                              7'h20, 7'h21, 7'h22, 7'h26, 7'h2D, 7'h30, 7'h37,
+                              7'h40, 7'h41, 7'h42, 7'h4E, 7'h51, 7'h57, 7'h7F};
+
+    static task run_registers();
+      realtime first;
+      bit [15:0] value;
+      watchdog_cycles = 400_000;
+      make_register_table();
+      stimulus = STIMULUS_ZERO;
+      check_pins(0, 0, 0, "after reset");
+      expect_reset_values("reset value:");
+      foreach (unlisted[i])
+        host::expect_register(unlisted[i], 16'h0000, 16'hFFFF, "unlisted:");
+
+      // read and write
+      write_pattern(16'h5A5A, "pattern 5A5A:");
+      write_pattern(16'hA5A5, "pattern A5A5:");
+      write_pattern(16'hFFFF, "pattern FFFF:");
+      host::write_register(ADDRESS_CONTROL, 16'hFFFE);
+      host::expect_register(ADDRESS_CONTROL, CONTROL_LOOP_ENABLE, 16'hFFFF, "CONTROL without RUN:");
+      host::write_register(ADDRESS_CONTROL, 16'h0000);
+      write_pattern(16'h0000, "pattern 0000:");
+
+      // unlisted addresses and read-only registers ignore writes
+      write_pattern(16'h3C96, "pattern 3C96:");
+      foreach (unlisted[i])
+        host::write_register(unlisted[i], 16'hFFFF);
+      foreach (registers[i])
+        if (registers[i].writable == 0 && registers[i].address != ADDRESS_STATUS
+            && registers[i].address != ADDRESS_MEM_COMMAND && registers[i].address != ADDRESS_CONTROL)
+          host::write_register(registers[i].address, ~registers[i].reset_value);
+      for (int i = 0; i < registers.size(); i++) begin
+        bit [15:0] expected;
+        expected = registers[i].reset_value;
+        if (registers[i].writable != 0 && registers[i].address != ADDRESS_CONTROL)
+          expected = 16'h3C96 & registers[i].writable;
+        host::expect_register(registers[i].address, expected, 16'hFFFF, "after writes elsewhere:");
+      end
+
+      // frames with fewer than 32 rising edges
+      host::write_register(ADDRESS_LAG_CENTRE, 16'h0011);
+      foreach (short_frames[i]) begin
+        logic [31:0] response;
+        int          bits [7];
+        bits = short_frames;
+        host::frame({1'b0, ADDRESS_LAG_CENTRE, 8'h00, 16'h00E0}, response, bits[i]);
+        host::expect_register(ADDRESS_LAG_CENTRE, 16'h0011, 16'hFFFF, $sformatf("after a %0d-bit frame:", bits[i]));
+        host::frame({1'b1, ADDRESS_ID, 8'h00, 16'h0000}, response, bits[i]);
+        if (response[31:16] !== 16'h0)
+          tb_error($sformatf("%0d-bit read: spi_miso not low before the data", bits[i]));
+      end
+      host::expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "after short frames:");
+
+      // STATUS: a refused write sets WRITE_ERROR, only a 1 in bit 2 clears it
+      host::write_register(ADDRESS_IRQ_ENABLE, 16'h0000);
+      host::set_memory_address(WINDOW_BIN_EVEN, 9'h000);
+      host::write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
+      host::expect_status(STATUS_WRITE_ERROR, "after a write to the bin state:");
+      check_pins(0, 0, 0, "WRITE_ERROR without IRQ_ENABLE");
+      host::write_register(ADDRESS_IRQ_ENABLE, 16'h000A);
+      check_pins(0, 0, 0, "WRITE_ERROR with other IRQ_ENABLE bits");
+      host::write_register(ADDRESS_IRQ_ENABLE, STATUS_WRITE_ERROR);
+      check_pins(1, 0, 0, "WRITE_ERROR with IRQ_ENABLE");
+      host::write_register(ADDRESS_STATUS, 16'hFFFB);
+      host::expect_status(STATUS_WRITE_ERROR, "after writing 0 to WRITE_ERROR:");
+      check_pins(1, 0, 0, "WRITE_ERROR kept");
+      host::write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
+      host::expect_status(16'h0000, "after writing 1 to WRITE_ERROR:");
+      check_pins(0, 0, 0, "WRITE_ERROR cleared");
+      host::expect_register(ADDRESS_MEM_ADDRESS, 16'h2000, 16'hFFFF, "MEM_ADDRESS after a refused write:");
+
+      // RATIO_LOW holds what the last read of RATIO_HIGH copied
+      load_phases_for(32'h3FF8_A5A5, 8, 0);
+      set_run_registers(32'h3FF8_A5A5, 120);
+      host::expect_register(ADDRESS_RATIO_HIGH, 16'h4000, 16'hFFFF, "before the run:");
+      start_run_aligned(0, first);
+      waits::frames(2, "ratio copy");
+      host::expect_register(ADDRESS_RATIO_LOW, 16'h0000, 16'hFFFF, "RATIO_LOW before RATIO_HIGH is read:");
+      begin
+        logic [31:0] response;
+        host::frame({1'b1, ADDRESS_RATIO_HIGH, 8'h00, 16'h0000}, response, 7);
+        host::expect_register(ADDRESS_RATIO_LOW, 16'h0000, 16'hFFFF, "after a RATIO_HIGH read cut at 7 bits:");
+        host::frame({1'b1, ADDRESS_RATIO_HIGH, 8'h00, 16'h0000}, response, 12);
+        host::expect_register(ADDRESS_RATIO_LOW, 16'hA5A5, 16'hFFFF, "after a RATIO_HIGH read cut at 12 bits:");
+      end
+      host::expect_register(ADDRESS_RATIO_HIGH, 16'h3FF8, 16'hFFFF, "running:");
+      host::expect_register(ADDRESS_RATIO_LOW, 16'hA5A5, 16'hFFFF, "RATIO_LOW after RATIO_HIGH is read:");
+      host::expect_register(ADDRESS_RATIO_LOW, 16'hA5A5, 16'hFFFF, "RATIO_LOW read twice:");
+      host::expect_register(ADDRESS_CONTROL, CONTROL_RUN, 16'hFFFF, "running:");
+      stop_run();
+      check_stopped("ratio copy");
+      host::expect_register(ADDRESS_CONTROL, 16'h0000, 16'hFFFF, "stopped:");
+    endtask
+
+    // MEMORY WINDOWS
+    static bit [63:0] coefficient_image [512];
+    static bit [15:0] other_commands [4] = '{16'h0000, 16'h0003, 16'h8001, 16'hFFFF};
+
+    static task run_memory();
+      realtime   first;
       bit [63:0] data;
-      set_memory_address(WINDOW_REPLICA, 9'd0);
-      memory_read_next(data, 2, 0);
-      pattern = data[31:0];
-      if (pattern !== 32'h0 && pattern !== 32'hFFFF_FFFF)
-        tb_error($sformatf("replica word 0 holds 0x%08x after the BIST", pattern));
-    end
-    for (int offset = -3; offset <= 14; offset++) begin
-      int        address;
-      bit [31:0] data;
-      realtime   frame_start;
-      address = 7 + 29 * (offset + 3);
-      data = {16'(address), 16'(~address)};
-      written[address] = data;
-      set_memory_address(WINDOW_REPLICA, 9'(address));
-      write_register(ADDRESS_MEM_DATA0, data[15:0]);
-      write_register(ADDRESS_MEM_DATA1, data[31:16]);
-      frame_start = $realtime;
+      bit [63:0] old_word;
+      bit [15:0] value;
+      int        sparse [$];
+      watchdog_cycles = 1_200_000;
+      stimulus = STIMULUS_ZERO;
+      lock_check = LOCK_LOW;
+
+      // replica across the end of the window, with auto-increment
+      for (int j = 0; j < 512; j++)
+        replica_value[j] = $urandom;
+      load_replica(480, 40);
+      host::expect_register(ADDRESS_MEM_ADDRESS, 16'h0008, 16'hFFFF, "after 40 replica writes from 480:");
+      sparse = '{1, 2, 4, 8, 16, 32, 64, 128, 256, 255, 341, 170, 510};
+      foreach (sparse[i]) begin
+        host::set_memory_address(WINDOW_REPLICA, 9'(sparse[i]));
+        host::memory_write_next({32'h0, replica_value[sparse[i]]}, 2);
+        replica_known[sparse[i]] = 1;
+      end
+      host::expect_no_write_error("replica writes");
+      host::set_memory_address(WINDOW_REPLICA, 9'd480);
+      for (int j = 480; j < 520; j++) begin
+        host::memory_read_next(data, 2, 0);
+        if (data[31:0] !== replica_value[j % 512])
+          tb_error($sformatf("replica word 0x%03x reads 0x%08x, expected 0x%08x", j % 512, data[31:0],
+                             replica_value[j % 512]));
+      end
+      host::expect_register(ADDRESS_MEM_ADDRESS, 16'h0008, 16'hFFFF, "after 40 replica reads from 480:");
+      foreach (sparse[i])
+        host::expect_memory(WINDOW_REPLICA, 9'(sparse[i]), {32'h0, replica_value[sparse[i]]}, 2, 0, "sparse:");
+
+      // coefficients across the end of the window
+      for (int a = 0; a < 512; a++)
+        coefficient_image[a] = {$urandom, $urandom};
+      host::set_memory_address(WINDOW_COEFFICIENT, 9'd500);
+      for (int a = 500; a < 516; a++)
+        host::memory_write_next(coefficient_image[a % 512], 4);
+      host::expect_register(ADDRESS_MEM_ADDRESS, 16'h1004, 16'hFFFF, "after 16 coefficient writes from 500:");
+      foreach (sparse[i]) begin
+        host::set_memory_address(WINDOW_COEFFICIENT, 9'(sparse[i]));
+        host::memory_write_next(coefficient_image[sparse[i]], 4);
+      end
+      host::expect_no_write_error("coefficient writes");
+      host::set_memory_address(WINDOW_COEFFICIENT, 9'd500);
+      for (int a = 500; a < 516; a++) begin
+        host::memory_read_next(data, 4, 0);
+        if (data !== coefficient_image[a % 512])
+          tb_error($sformatf("coefficient word 0x%03x reads 0x%016x, expected 0x%016x", a % 512, data,
+                             coefficient_image[a % 512]));
+      end
+      foreach (sparse[i])
+        host::expect_memory(WINDOW_COEFFICIENT, 9'(sparse[i]), coefficient_image[sparse[i]], 4, 0, "sparse:");
+      host::expect_register(ADDRESS_MEM_COMMAND, 16'h0000, 16'hFFFF, "MEM_BUSY when idle:");
+
+      // other command values do nothing; a replica read clears MEM_DATA2 and 3
+      host::set_memory_address(WINDOW_REPLICA, 9'd3);
+      host::set_memory_data(64'hFEDC_BA98_7654_3210, 4);
+      foreach (other_commands[i])
+        host::write_register(ADDRESS_MEM_COMMAND, other_commands[i]);
+      host::expect_status(16'h0000, "after other command values:");
+      host::expect_register(ADDRESS_MEM_ADDRESS, 16'h0003, 16'hFFFF, "after other command values:");
+      host::expect_register(ADDRESS_MEM_DATA3, 16'hFEDC, 16'hFFFF, "after other command values:");
+      host::expect_register(ADDRESS_MEM_DATA0, 16'h3210, 16'hFFFF, "after other command values:");
+      host::write_register(ADDRESS_MEM_COMMAND, COMMAND_READ);
+      host::expect_register(ADDRESS_MEM_DATA0, replica_value[3][15:0], 16'hFFFF, "replica read:");
+      host::expect_register(ADDRESS_MEM_DATA1, replica_value[3][31:16], 16'hFFFF, "replica read:");
+      host::expect_register(ADDRESS_MEM_DATA2, 16'h0000, 16'hFFFF, "replica read:");
+      host::expect_register(ADDRESS_MEM_DATA3, 16'h0000, 16'hFFFF, "replica read:");
+      host::expect_register(ADDRESS_MEM_ADDRESS, 16'h0004, 16'hFFFF, "after a replica read:");
+
+      // a run on zero samples: RUN clears the bin state, which stays zero. The
+      // replica words that the run reads are written first, so that no bin
+      // depends on an unwritten SRAM word in a four-state simulator.
+      for (int j = 8; j < 64; j++)
+        replica_value[j] = 32'h7FFF_0000;
+      for (int j = 256; j < 320; j++)
+        replica_value[j] = 32'h7FFF_0000;
+      load_replica(8, 56);
+      load_replica(256, 64);
+      for (int p = 0; p < PHASES; p++)
+        for (int g = 0; g < 4; g++)
+          for (int n = 0; n < 4; n++)
+            reference.set_coefficient(p, 4 * g + n, shortint'(coefficient_image[4 * p + g][63 - 16 * n -: 16]));
+      reference.coefficient_known[0] = 1;
+      set_run_registers(RATIO_ONE, 120);
+      host::set_memory_address(WINDOW_BIN_EVEN, 9'h000);
+      start_run_aligned(0, first);
+      host::write_register(ADDRESS_MEM_COMMAND, COMMAND_READ);
+      host::write_register(ADDRESS_MEM_COMMAND, COMMAND_READ);
+      host::read_register(ADDRESS_MEM_ADDRESS, value);
+      host::read_register(ADDRESS_STATUS, data[15:0]);
+      if (!((value == 16'h2002 && !data[2]) || (value == 16'h2001 && data[2])))
+        tb_error($sformatf("two bin reads in a row: MEM_ADDRESS 0x%04x with STATUS 0x%04x", value, data[15:0]));
+      host::write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
+      waits::frames(2, "zero samples");
+      for (int a = 0; a < 512; a += 73) begin
+        host::expect_memory(WINDOW_BIN_EVEN, 9'(a), 64'h0, 3, 1, "bin state while running on zeros:");
+        host::expect_memory(WINDOW_BIN_ODD, 9'(511 - a), 64'h0, 3, 1, "bin state while running on zeros:");
+      end
+
+      // a bin-state read clears MEM_DATA3
+      host::write_register(ADDRESS_MEM_DATA3, 16'hA5A5);
+      host::expect_memory(WINDOW_BIN_EVEN, 9'h1FF, 64'h0, 4, 1, "bin-state read with MEM_DATA3:");
+
+      // the bin state takes no writes
+      host::set_memory_address(WINDOW_BIN_ODD, 9'h0A5);
+      host::memory_write_next(64'h0000_5555_AAAA_5555, 3);
+      host::expect_status(STATUS_ACTIVE | STATUS_WRITE_ERROR, "after a bin-state write:");
+      host::expect_memory(WINDOW_BIN_ODD, 9'h0A5, 64'h0, 3, 1, "refused bin-state write:");
+      host::write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
+
+      // writes refused while running, and the words unchanged
+      stimulus = STIMULUS_RANDOM;
+      waits::frames(1, "random samples");
+      host::set_memory_address(WINDOW_COEFFICIENT, 9'd0);
+      host::memory_write_next(~coefficient_image[0], 4);
+      host::expect_status(STATUS_ACTIVE | STATUS_WRITE_ERROR, "coefficient write while running:");
+      host::write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
+      host::set_memory_address(WINDOW_REPLICA, 9'd7);
+      host::memory_write_next(~{32'h0, replica_value[7]}, 2);
+      host::expect_status(STATUS_ACTIVE | STATUS_WRITE_ERROR, "replica write while running:");
+      host::write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
+      host::expect_memory(WINDOW_COEFFICIENT, 9'd1, coefficient_image[1], 4, 1, "read while running:");
+      host::expect_memory(WINDOW_REPLICA, 9'd255, {32'h0, replica_value[255]}, 2, 1, "read while running:");
+      waits::frames(3, "after refused writes");
+
+      // RUN cleared: still refused until the frame in progress has ended
+      host::set_memory_address(WINDOW_COEFFICIENT, 9'd2);
+      host::set_memory_data(~coefficient_image[2], 4);
+      begin
+        realtime start;
+        int      number;
+        wait_frame_start(start, number);
+        waits::spi_edge_at(start + (FRAME_CYCLES + 100) * period_ns);
+        stop_run();
+        host::write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
+        host::expect_status(STATUS_ACTIVE | STATUS_WRITE_ERROR, "coefficient write before the last frame ended:");
+        host::write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
+      end
+      check_stopped("refused writes");
+      host::expect_memory(WINDOW_COEFFICIENT, 9'd0, coefficient_image[0], 4, 0, "refused while running:");
+      host::expect_memory(WINDOW_COEFFICIENT, 9'd2, coefficient_image[2], 4, 0, "refused after RUN was cleared:");
+      host::expect_memory(WINDOW_REPLICA, 9'd7, {32'h0, replica_value[7]}, 2, 0, "refused while running:");
+
+      // a new sweep and filter, then a second run
+      for (int j = 0; j < 4; j++)
+        replica_value[j] = $urandom;
+      load_replica(0, 4);
+      make_coefficients(0, 1);
+      load_coefficients(0, 1);
+      host::expect_no_write_error("reload after the run");
+      host::expect_memory(WINDOW_REPLICA, 9'd3, {32'h0, replica_value[3]}, 2, 0, "new sweep:");
+      set_run_registers(RATIO_ONE, 3);
+      start_run_aligned(0, first);
+      waits::frames(6, "new filter");
+      stop_run();
+      check_stopped("new filter");
+    endtask
+
+    // MEMORY BIST
+    static int bist_addresses [12] = '{1, 2, 4, 8, 16, 32, 64, 128, 256, 511, 341, 170};
+
+    // Every word that the host can read holds one background after the BIST,
+    // all zeros or all ones, whatever it held before
+    static task expect_bist_background(bit [1:0] window, bit [8:0] address, int halves, inout bit [63:0] seen,
+                                          inout bit first);
+      bit [63:0] data;
+      bit [63:0] mask;
+      mask = (64'd1 << (16 * halves)) - 1;
+      host::set_memory_address(window, address);
+      host::memory_read_next(data, halves, 0);
+      if (data !== 64'h0 && data !== mask)
+        tb_error($sformatf("after the BIST, window %0d word 0x%03x holds 0x%016x, not a background", window,
+                           address, data));
+      else if (!first && data !== (seen & mask))
+        tb_error($sformatf("after the BIST, window %0d word 0x%03x holds 0x%016x, other words 0x%016x", window,
+                           address, data, seen & mask));
+      if (first)
+        seen = (data == 0) ? 64'h0 : '1;
+      first = 0;
+    endtask
+
+    static task run_bist();
+      realtime   first;
+      int        cycles;
+      bit [63:0] background;
+      bit        first_word;
+      watchdog_cycles = 400_000;
+      lock_check = LOCK_LOW;
+      stimulus = STIMULUS_RANDOM;
+      make_coefficients(0, 1);
+      load_coefficients(0, 1);
+      foreach (bist_addresses[i]) begin
+        host::set_memory_address(WINDOW_REPLICA, 9'(bist_addresses[i]));
+        host::memory_write_next({32'h0, 32'h5A5A_A5A5 ^ 32'(bist_addresses[i])}, 2);
+        host::set_memory_address(WINDOW_COEFFICIENT, 9'(bist_addresses[i]));
+        host::memory_write_next({32'h3C3C_C3C3, 32'(bist_addresses[i])}, 4);
+      end
+      set_run_registers(RATIO_ONE, 10);
+      host::write_register(ADDRESS_IRQ_ENABLE, STATUS_BIST_DONE);
+      check_pins(0, 0, 0, "before the BIST");
+      start_run_aligned(0, first);
+      waits::frames(3, "before the BIST");
+
+      // start in the middle of a frame's words; the two figures bound the
+      // BIST's power window
+      @(posedge out_sync);
+      #(37.3 * period_ns);
+      bist_start = 1'b1;
+      halted = 1;
+      halt_time = $realtime;
+      $display("FIGURE bist_start_ns %0d", longint'($floor(halt_time)));
+      cycles = 0;
+      while (bist_done !== 1'b1 && cycles < 8000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (bist_done !== 1'b1 || bist_done_rise < halt_time)
+        tb_error("bist_done did not rise");
+      // The loop counts the edge that samples bist_start as 1, and sees
+      // bist_done one edge after the edge that raises it: 5,135 cycles read as
+      // 5,137, or 5,138 where the synchronizer takes one edge more
+      else if (cycles != 5137 && cycles != 5138)
+        tb_error($sformatf("the BIST took %0d cycles, not 5,135 or 5,136", cycles - 2));
+      else
+        $display("FIGURE bist_end_ns %0d", longint'($ceil(bist_done_rise)));
+      bist_start = 1'b0;
+      waits::cycles(2);
+      check_pins(1, 1, 0, "after the BIST");
+      host::expect_status(STATUS_BIST_DONE, "after the BIST:");
+      host::expect_register(ADDRESS_BIST_RESULT, 16'h0000, 16'hFFFF, "after the BIST:");
+      host::write_register(ADDRESS_STATUS, 16'hFFFF);
+      host::expect_status(STATUS_BIST_DONE, "BIST_DONE after writing 1s:");
+      check_pins(1, 1, 0, "BIST_DONE kept");
+      host::write_register(ADDRESS_IRQ_ENABLE, 16'h0000);
+      check_pins(0, 1, 0, "IRQ_ENABLE cleared");
+
+      // RUN is ignored until reset, and the datapath stays halted
+      host::write_register(ADDRESS_CONTROL, CONTROL_RUN);
+      waits::cycles(3 * FRAME_CYCLES);
+      host::expect_register(ADDRESS_STATUS, STATUS_BIST_DONE, ~STATUS_LOCK & ~STATUS_SLIP, "RUN after the BIST:");
+      if (out_valid !== 1'b0)
+        tb_error("out_valid high after the BIST");
+      bist_start = 1'b1;
+      waits::cycles(20);
+      bist_start = 1'b0;
+      waits::cycles(2 * FRAME_CYCLES);
+      check_pins(0, 1, 0, "second bist_start");
+
+      // reset clears the BIST; the macros keep the BIST's background
+      apply_reset(8);
+      check_pins(0, 0, 0, "after reset");
+      host::expect_status(16'h0000, "after reset:");
+      host::expect_register(ADDRESS_BIST_RESULT, 16'h0000, 16'hFFFF, "after reset:");
+      first_word = 1;
+      background = 0;
+      foreach (bist_addresses[i]) begin
+        expect_bist_background(WINDOW_REPLICA, 9'(bist_addresses[i]), 2, background, first_word);
+        expect_bist_background(WINDOW_COEFFICIENT, 9'(bist_addresses[i]), 4, background, first_word);
+      end
+      for (int i = 0; i < 12; i += 3) begin
+        expect_bist_background(WINDOW_BIN_EVEN, 9'(bist_addresses[i]), 3, background, first_word);
+        expect_bist_background(WINDOW_BIN_ODD, 9'(bist_addresses[i + 1]), 3, background, first_word);
+      end
+
+      // then reload and run
+      for (int j = 0; j < 8; j++)
+        replica_value[j] = $urandom;
+      load_replica(0, 8);
+      make_coefficients(0, 1);
+      load_coefficients(0, 1);
+      host::expect_no_write_error("reload after the BIST");
+      for (int j = 0; j < 8; j += 3)
+        host::expect_memory(WINDOW_REPLICA, 9'(j), {32'h0, replica_value[j]}, 2, 0, "after the BIST:");
+      set_run_registers(RATIO_ONE, 4);
+      start_run_aligned(0, first);
+      waits::frames(4, "after the BIST");
+      stop_run();
+      check_stopped("after the BIST");
+
+      // the earliest start, 8 cycles after reset
+      apply_reset(8);
+      halted = 1;
+      halt_time = $realtime;
+      #(reset_release_time + 8 * period_ns + 0.1 - $realtime);
+      bist_start = 1'b1;
+      cycles = 0;
+      while (bist_done !== 1'b1 && cycles < 8000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (bist_done !== 1'b1 || cycles < 5120 || cycles > 5120 + 200)
+        tb_error($sformatf("BIST 8 cycles after reset: bist_done %b after %0d cycles", bist_done, cycles));
+      bist_start = 1'b0;
+      host::expect_register(ADDRESS_BIST_RESULT, 16'h0000, 16'hFFFF, "BIST 8 cycles after reset:");
+      apply_reset(8);
+      check_pins(0, 0, 0, "after the second reset");
+    endtask
+
+    // BIST WITH A STUCK BIT
+    // Run inside drs_stuck_bit_tb, which holds one data-out bit of the macro
+    // that +stuck_macro names (a BIST_RESULT bit). The BIST must fail, with
+    // bist_fail rising together with bist_done, and report exactly that macro.
+    static task run_bist_stuck();
+      int        macro;
+      int        cycles;
+      bit [15:0] result;
+      watchdog_cycles = 40_000;
+      if (!$value$plusargs("stuck_macro=%d", macro))
+        macro = 2;
+      stuck_bit = 1;
+      check_pins(0, 0, 0, "before the BIST");
+      bist_start = 1'b1;
+      halted = 1;
+      halt_time = $realtime;
+      cycles = 0;
+      while (bist_done !== 1'b1 && cycles < 8000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (bist_done !== 1'b1 || (cycles != 5137 && cycles != 5138))
+        tb_error($sformatf("BIST with a stuck bit: bist_done %b after %0d cycles", bist_done, cycles - 2));
+      bist_start = 1'b0;
+      waits::cycles(2);
+      check_pins(0, 1, 1, "after the BIST with a stuck bit");
+      if (bist_fail_rise != bist_done_rise)
+        tb_error($sformatf("bist_fail rose at %0.1f ns, bist_done at %0.1f ns", bist_fail_rise, bist_done_rise));
+      host::expect_status(STATUS_BIST_DONE | STATUS_BIST_FAIL, "after the BIST with a stuck bit:");
+      host::read_register(ADDRESS_BIST_RESULT, result);
+      $display("BIST_RESULT reads 0x%04x with macro %0d stuck", result, macro);
+      if (result !== 16'(1 << macro))
+        tb_error($sformatf("BIST_RESULT reads 0x%04x, expected 0x%04x", result, 16'(1 << macro)));
+
+      // reset clears the result
+      apply_reset(8);
+      check_pins(0, 0, 0, "after reset");
+      host::expect_status(16'h0000, "after reset:");
+      host::expect_register(ADDRESS_BIST_RESULT, 16'h0000, 16'hFFFF, "after reset:");
+    endtask
+
+    // RESETS
+    // Asserts rst_n at a time, holds it for the minimum length and releases it
+    static task reset_at(realtime when, int cycles = 8);
+      if (when > $realtime)
+        #(when - $realtime);
+      judge = 0;
+      rst_n = 1'b0;
+      clear_run_state();
+      #(cycles * period_ns + 0.1);
+      rst_n = 1'b1;
+      reset_release_time = $realtime;
+      irq_enable_value = 0;
+      host::forget_memory_data();
+      repeat (3)
+        @(posedge clk);
+      #(1);
+      judge = 1;
+    endtask
+
+    // First SPI frame after reset, as early as allowed
+    static task wait_first_access();
+      if (reset_release_time + 100.0 > $realtime)
+        #(reset_release_time + 100.0 - $realtime);
+    endtask
+
+    static task run_resets();
+      realtime   first;
+      bit [15:0] value;
+      bit [31:0] pattern;
+      bit [31:0] written [int];
+      logic [31:0] response;
+      watchdog_cycles = 1_600_000;
+      lock_check = LOCK_LOW;
+      make_register_table();
+
+      // alone, with the first access at once
+      host::write_register(ADDRESS_IRQ_ENABLE, 16'h000E);
+      host::write_register(ADDRESS_LAG_CENTRE, 16'h0042);
+      host::write_register(ADDRESS_MEM_DATA2, 16'h1234);
+      host::write_register(ADDRESS_LOOP_GAIN, 16'h0007);
+      reset_at($realtime + 3.3);
+      wait_first_access();
+      host::expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "first access after reset:");
+      expect_reset_values("after a reset alone:");
+      reset_at($realtime + 5.1);
+      wait_first_access();
+      host::write_register(ADDRESS_LAG_CENTRE, 16'h0033);
+      host::expect_register(ADDRESS_LAG_CENTRE, 16'h0033, 16'hFFFF, "write as the first access:");
+
+      // in mid-traffic; the coefficients survive it
+      stimulus = STIMULUS_RANDOM;
+      make_coefficients(0, 1);
+      load_coefficients(0, 1);
+      set_run_registers(RATIO_ONE, 3);
+      host::write_register(ADDRESS_IRQ_ENABLE, STATUS_WRITE_ERROR);
+      start_run_aligned(0, first);
+      waits::frames(3, "before the reset");
+      @(posedge out_sync);
+      reset_at($realtime + 41.7 * period_ns);
+      wait_first_access();
+      check_pins(0, 0, 0, "reset in mid-traffic");
+      host::expect_status(16'h0000, "reset in mid-traffic:");
+      host::expect_register(ADDRESS_CONTROL, 16'h0000, 16'hFFFF, "reset in mid-traffic:");
+      host::expect_register(ADDRESS_LAG, 16'h0078, 16'hFFFF, "reset in mid-traffic:");
+      host::expect_ratio(RATIO_ONE, "reset in mid-traffic");
+      waits::cycles(2 * FRAME_CYCLES);
+      set_run_registers(RATIO_ONE, 5);
+      start_run_aligned(0, first);
+      waits::frames(3, "after the reset");
+      stop_run();
+      check_stopped("after the reset");
+
+      // reset at each cycle offset around a replica write: the write happens
+      // whole or not at all, and no other word changes. A BIST fills the
+      // replica with one background first, far faster than 512 SPI writes.
+      stimulus = STIMULUS_ZERO;
+      bist_start = 1'b1;
+      halted = 1;
+      halt_time = $realtime;
+      waits::cycles(5120 + 200);
+      if (bist_done !== 1'b1)
+        tb_error("the BIST that fills the replica did not finish");
+      bist_start = 1'b0;
+      apply_reset(8);
+      begin
+        bit [63:0] data;
+        host::set_memory_address(WINDOW_REPLICA, 9'd0);
+        host::memory_read_next(data, 2, 0);
+        pattern = data[31:0];
+        if (pattern !== 32'h0 && pattern !== 32'hFFFF_FFFF)
+          tb_error($sformatf("replica word 0 holds 0x%08x after the BIST", pattern));
+      end
+      for (int offset = -3; offset <= 14; offset++) begin
+        int        address;
+        bit [31:0] data;
+        realtime   frame_start;
+        address = 7 + 29 * (offset + 3);
+        data = {16'(address), 16'(~address)};
+        written[address] = data;
+        host::set_memory_address(WINDOW_REPLICA, 9'(address));
+        host::write_register(ADDRESS_MEM_DATA0, data[15:0]);
+        host::write_register(ADDRESS_MEM_DATA1, data[31:16]);
+        frame_start = $realtime;
+        fork
+          host::write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
+          reset_at(frame_start + spi_period_ns * 31.5 + (offset + 0.1 * ((offset + 3) % 10)) * period_ns);
+        join
+        wait_first_access();
+      end
+      host::set_memory_address(WINDOW_REPLICA, 9'd0);
+      for (int j = 0; j < 512; j++) begin
+        bit [63:0] data;
+        if (written.exists(j)) begin
+          host::memory_read_next(data, 2, 0);
+          if (data[31:0] !== pattern && data[31:0] !== written[j])
+            tb_error($sformatf("replica word 0x%03x written across a reset reads 0x%08x (old 0x%08x, new 0x%08x)",
+                               j, data[31:0], pattern, written[j]));
+        end else begin
+          host::memory_read_next(data, 1, 0);
+          if (data[15:0] !== pattern[15:0])
+            tb_error($sformatf("replica word 0x%03x reads 0x%04x in bits 15:0, expected 0x%04x", j, data[15:0],
+                               pattern[15:0]));
+        end
+      end
+
+      // reset released at each bit of a frame: that frame is ignored whole
+      for (int b = 0; b <= 31; b++) begin
+        realtime frame_start;
+        rst_n = 1'b0;
+        judge = 0;
+        clear_run_state();
+        waits::cycles(9);
+        frame_start = $realtime;
+        fork
+          begin
+            if (b % 4 == 3)
+              host::frame({1'b1, ADDRESS_ID, 8'h00, 16'h0000}, response);
+            else
+              host::frame({1'b0, ADDRESS_LAG_CENTRE, 8'h00, 16'(b + 1)}, response);
+          end
+          begin
+            #(spi_period_ns * (b + 0.2));
+            rst_n = 1'b1;
+            reset_release_time = $realtime;
+            irq_enable_value = 0;
+            waits::cycles(3);
+            judge = 1;
+          end
+        join
+        if (response !== 32'h0)
+          tb_error($sformatf("frame across the reset release at bit %0d: spi_miso gave 0x%08x", b, response));
+        host::expect_register(ADDRESS_LAG_CENTRE, 16'h0078, 16'hFFFF,
+                        $sformatf("frame across the reset release at bit %0d:", b));
+        host::write_register(ADDRESS_LAG_CENTRE, 16'(b + 100));
+        host::expect_register(ADDRESS_LAG_CENTRE, 16'(b + 100), 16'hFFFF, "the next frame:");
+      end
+      host::forget_memory_data();
+
+      // spi_cs_n raised in the middle of a frame, alone and with rst_n
+      for (int bits = 1; bits < 32; bits += 5) begin
+        host::frame({1'b0, ADDRESS_LAG_CENTRE, 8'h00, 16'h00EE}, response, bits);
+        host::expect_register(ADDRESS_LAG_CENTRE, 16'd131, 16'hFFFF, $sformatf("after a %0d-bit frame:", bits));
+      end
       fork
-        write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
-        reset_at(frame_start + u_spi.period_ns * 31.5 + (offset + 0.1 * ((offset + 3) % 10)) * period_ns);
+        host::frame({1'b0, ADDRESS_LAG_CENTRE, 8'h00, 16'h00EE}, response, 20);
+        reset_at($realtime + spi_period_ns * 20.0);
       join
       wait_first_access();
-    end
-    set_memory_address(WINDOW_REPLICA, 9'd0);
-    for (int j = 0; j < 512; j++) begin
-      bit [63:0] data;
-      if (written.exists(j)) begin
-        memory_read_next(data, 2, 0);
-        if (data[31:0] !== pattern && data[31:0] !== written[j])
-          tb_error($sformatf("replica word 0x%03x written across a reset reads 0x%08x (old 0x%08x, new 0x%08x)",
-                             j, data[31:0], pattern, written[j]));
-      end else begin
-        memory_read_next(data, 1, 0);
-        if (data[15:0] !== pattern[15:0])
-          tb_error($sformatf("replica word 0x%03x reads 0x%04x in bits 15:0, expected 0x%04x", j, data[15:0],
-                             pattern[15:0]));
+      host::expect_register(ADDRESS_LAG_CENTRE, 16'h0078, 16'hFFFF, "frame cut by spi_cs_n and rst_n:");
+      host::write_register(ADDRESS_LAG_CENTRE, 16'h0021);
+      host::expect_register(ADDRESS_LAG_CENTRE, 16'h0021, 16'hFFFF, "the next frame:");
+    endtask
+
+    // CAPTURE TIMING
+    static task run_capture();
+      realtime first;
+      watchdog_cycles = 200_000;
+      lock_check = LOCK_LOW;
+      stimulus = STIMULUS_RANDOM;
+      make_coefficients(0, 1);
+      reference.set_coefficient(0, 0, 16'sh7FFF);
+      load_coefficients(0, 1);
+      set_run_registers(RATIO_ONE, 0);
+
+      // latest: random bits until 3.5 ns less up to 0.4 ns of jitter
+      u_adc.invalid_window = 1;
+      u_adc.drive_delay_ns = 3.5;
+      u_adc.jitter_ns = 0.4;
+      start_run_aligned(0, first);
+      waits::frames(8, "latest lane timing");
+
+      // earliest: each bit right at the falling edge
+      u_adc.invalid_window = 0;
+      u_adc.drive_delay_ns = 0.0;
+      u_adc.jitter_ns = 0.0;
+      waits::frames(8, "earliest lane timing");
+      stop_run();
+      check_stopped("capture");
+    endtask
+
+    // NO SIGNAL, SEARCH EDGE AND DEEP PEAK
+    // Zero input with the loop on is part of the slip run. Each case here runs
+    // past the first full window, so that its first block could be valid.
+    static task run_no_signal();
+      watchdog_cycles = 1_500_000;
+
+      // noise only, then a tone on the lower search edge, as the model runs them
+      lock_check = LOCK_FROM_FILE;
+      vectors::read("bench_noise");
+      load_file_tables("bench_flat_replica.hex");
+
+      // The whole replica, because the leaving reads of the first 256 frames
+      // take words 256 to 511, and an unwritten word makes every bin unknown in
+      // a four-state simulator even though it is multiplied by zero
+      load_replica(0, 512);
+      load_file_phases();
+      host::expect_no_write_error("replica load");
+      run_file_scenario("noise");
+      vectors::read("bench_edge");
+      load_file_phases();
+      run_file_scenario("tone on bin 2");
+
+      // a peak with neighbours far below it, for the top of the fit's range
+      vectors::read("bench_peak");
+      load_file_phases();
+      run_file_scenario("deep peak");
+    endtask
+
+    // RANDOM REGISTER TRAFFIC WHILE RUNNING
+    static bit [6:0] settings [$] = '{ADDRESS_IRQ_ENABLE, ADDRESS_RATIO_INIT_HIGH, ADDRESS_RATIO_INIT_LOW, ADDRESS_LOOP_GAIN,
+                               ADDRESS_LOCK_TOLERANCE, ADDRESS_LOCK_COUNT, ADDRESS_POWER_THRESHOLD,
+                               ADDRESS_DRIFT_SCALE, ADDRESS_LAG_CENTRE};
+
+    static task run_random();
+      int        seed;
+      realtime   first;
+      bit [15:0] shadow [REGISTER_COUNT];
+      bit        loop_enable;
+      int        run_length;
+      watchdog_cycles = 900_000;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      void'($urandom(seed));
+      make_register_table();
+      lock_check = LOCK_LOW;
+      stimulus = STIMULUS_RANDOM;
+      spi_period_ns = 100.0 + $urandom_range(80);
+      spi_gap_ns = 100.0 + $urandom_range(200);
+      make_coefficients(0, 6);
+      make_coefficients(122, 6);
+      load_coefficients(0, 6);
+      load_coefficients(122, 6);
+      for (int i = 0; i < REGISTER_COUNT; i++)
+        shadow[i] = registers[i].reset_value;
+
+      for (int segment = 0; segment < 3; segment++) begin
+        bit [31:0] ratio;
+        ratio = RATIO_ONE + 32'($signed($urandom_range(256)) - 128) * 32'd4096;
+        loop_enable = $urandom_range(1);
+        ratio_follows_blocks = loop_enable;
+        set_run_registers(ratio, $urandom_range(30));
+        shadow[ADDRESS_RATIO_INIT_HIGH] = ratio[31:16];
+        shadow[ADDRESS_RATIO_INIT_LOW] = ratio[15:0];
+        shadow[ADDRESS_LAG_CENTRE] = 16'(lag_centre_value);
+        start_run_any(loop_enable);
+        run_length = frames_checked + 10 + $urandom_range(8);
+        while (frames_checked < run_length) begin
+          int        action;
+          bit [6:0]  address;
+          bit [15:0] value;
+          action = $urandom_range(9);
+          address = 7'($urandom_range(REGISTER_COUNT - 1));
+          if (action < 3) begin
+            // a setting, which takes effect only at the next start
+            // RATIO_INIT and LAG_CENTRE are left alone until the first frame,
+            // since the specification does not say whether a write during
+            // clearing still counts for the run
+            address = settings[$urandom_range(settings.size() - 1)];
+            if (run_frames == 0 && address inside {ADDRESS_RATIO_INIT_HIGH, ADDRESS_RATIO_INIT_LOW, ADDRESS_LAG_CENTRE})
+              address = ADDRESS_LOOP_GAIN;
+            value = 16'($urandom);
+            if (address == ADDRESS_LAG_CENTRE)
+              value = 16'($urandom_range(240));
+            host::write_register(address, value);
+            shadow[address] = value & registers[address].writable;
+          end else if (action < 6) begin
+            host::read_register(address, value);
+            if (address inside {settings} && value != shadow[address])
+              tb_error($sformatf("register 0x%02x reads 0x%04x, written 0x%04x", address, value, shadow[address]));
+            if (address == ADDRESS_ID && value != 16'hD5A1)
+              tb_error($sformatf("ID reads 0x%04x", value));
+            if (address == ADDRESS_BIST_RESULT && value != 16'h0000)
+              tb_error($sformatf("BIST_RESULT reads 0x%04x", value));
+            if (address == ADDRESS_CONTROL && value != (CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0)))
+              tb_error($sformatf("CONTROL reads 0x%04x while running", value));
+          end else if (action == 6) begin
+            int a;
+            a = 4 * ($urandom_range(1) ? $urandom_range(5) : 122 + $urandom_range(5)) + $urandom_range(3);
+            host::expect_memory(WINDOW_COEFFICIENT, 9'(a), coefficient_word(a / 4, a % 4), 4, 1, "while running:");
+          end else if (action == 7) begin
+            host::expect_ratio(reference.ratio, "while running");
+            check_lag_register("while running");
+          end else if (action == 8) begin
+            host::set_memory_address(WINDOW_COEFFICIENT, 9'($urandom_range(23)));
+            host::memory_write_next({$urandom, $urandom}, 4);
+            host::expect_register(ADDRESS_STATUS, STATUS_ACTIVE | STATUS_WRITE_ERROR, 16'hFFFF, "refused write:");
+            host::write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
+          end else begin
+            host::expect_register(7'(REGISTER_COUNT + $urandom_range(127 - REGISTER_COUNT)), 16'h0000, 16'hFFFF,
+                            "unlisted:");
+          end
+        end
+        stop_run(loop_enable);
+        check_stopped("random traffic");
       end
-    end
+      ratio_follows_blocks = 0;
+    endtask
 
-    // reset released at each bit of a frame: that frame is ignored whole
-    for (int b = 0; b <= 31; b++) begin
-      realtime frame_start;
-      rst_n = 1'b0;
-      judge = 0;
-      clear_run_state();
-      wait_cycles(9);
-      frame_start = $realtime;
-      fork
-        begin
-          if (b % 4 == 3)
-            u_spi.transfer({1'b1, ADDRESS_ID, 8'h00, 16'h0000}, response);
-          else
-            u_spi.transfer({1'b0, ADDRESS_LAG_CENTRE, 8'h00, 16'(b + 1)}, response);
-        end
-        begin
-          #(u_spi.period_ns * (b + 0.2));
-          rst_n = 1'b1;
-          reset_release_time = $realtime;
-          irq_enable_value = 0;
-          wait_cycles(3);
-          judge = 1;
-        end
-      join
-      if (response !== 32'h0)
-        tb_error($sformatf("frame across the reset release at bit %0d: spi_miso gave 0x%08x", b, response));
-      expect_register(ADDRESS_LAG_CENTRE, 16'h0078, 16'hFFFF,
-                      $sformatf("frame across the reset release at bit %0d:", b));
-      write_register(ADDRESS_LAG_CENTRE, 16'(b + 100));
-      expect_register(ADDRESS_LAG_CENTRE, 16'(b + 100), 16'hFFFF, "the next frame:");
-    end
-    forget_memory_data();
-
-    // spi_cs_n raised in the middle of a frame, alone and with rst_n
-    for (int bits = 1; bits < 32; bits += 5) begin
-      u_spi.transfer({1'b0, ADDRESS_LAG_CENTRE, 8'h00, 16'h00EE}, response, bits);
-      expect_register(ADDRESS_LAG_CENTRE, 16'd131, 16'hFFFF, $sformatf("after a %0d-bit frame:", bits));
-    end
-    fork
-      u_spi.transfer({1'b0, ADDRESS_LAG_CENTRE, 8'h00, 16'h00EE}, response, 20);
-      reset_at($realtime + u_spi.period_ns * 20.0);
-    join
-    wait_first_access();
-    expect_register(ADDRESS_LAG_CENTRE, 16'h0078, 16'hFFFF, "frame cut by spi_cs_n and rst_n:");
-    write_register(ADDRESS_LAG_CENTRE, 16'h0021);
-    expect_register(ADDRESS_LAG_CENTRE, 16'h0021, 16'hFFFF, "the next frame:");
-  endtask
-
-  // CAPTURE TIMING
-  task automatic run_capture();
-    realtime first;
-    watchdog_cycles = 200_000;
-    lock_check = LOCK_LOW;
-    stimulus = STIMULUS_RANDOM;
-    make_coefficients(0, 1);
-    reference.set_coefficient(0, 0, 16'sh7FFF);
-    load_coefficients(0, 1);
-    set_run_registers(RATIO_ONE, 0);
-
-    // latest: random bits until 3.5 ns less up to 0.4 ns of jitter
-    u_adc.invalid_window = 1;
-    u_adc.drive_delay_ns = 3.5;
-    u_adc.jitter_ns = 0.4;
-    start_run_aligned(0, first);
-    wait_frames(8, "latest lane timing");
-
-    // earliest: each bit right at the falling edge
-    u_adc.invalid_window = 0;
-    u_adc.drive_delay_ns = 0.0;
-    u_adc.jitter_ns = 0.0;
-    wait_frames(8, "earliest lane timing");
-    stop_run();
-    check_stopped("capture");
-  endtask
-
-  // NO SIGNAL, SEARCH EDGE AND DEEP PEAK
-  // Zero input with the loop on is part of the slip run. Each case here runs
-  // past the first full window, so that its first block could be valid.
-  task automatic run_no_signal();
-    watchdog_cycles = 1_500_000;
-
-    // noise only, then a tone on the lower search edge, as the model runs them
-    lock_check = LOCK_FROM_FILE;
-    read_vectors("bench_noise");
-    load_file_tables("bench_flat_replica.hex");
-
-    // The whole replica, because the leaving reads of the first 256 frames
-    // take words 256 to 511, and an unwritten word makes every bin unknown in
-    // a four-state simulator even though it is multiplied by zero
-    load_replica(0, 512);
-    load_file_phases();
-    expect_no_write_error("replica load");
-    run_file_scenario("noise");
-    read_vectors("bench_edge");
-    load_file_phases();
-    run_file_scenario("tone on bin 2");
-
-    // a peak with neighbours far below it, for the top of the fit's range
-    read_vectors("bench_peak");
-    load_file_phases();
-    run_file_scenario("deep peak");
-  endtask
-
-  // RANDOM REGISTER TRAFFIC WHILE RUNNING
-  bit [6:0] settings [$] = '{ADDRESS_IRQ_ENABLE, ADDRESS_RATIO_INIT_HIGH, ADDRESS_RATIO_INIT_LOW, ADDRESS_LOOP_GAIN,
-                             ADDRESS_LOCK_TOLERANCE, ADDRESS_LOCK_COUNT, ADDRESS_POWER_THRESHOLD,
-                             ADDRESS_DRIFT_SCALE, ADDRESS_LAG_CENTRE};
-
-  task automatic run_random();
-    int        seed;
-    realtime   first;
-    bit [15:0] shadow [REGISTER_COUNT];
-    bit        loop_enable;
-    int        run_length;
-    watchdog_cycles = 900_000;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    make_register_table();
-    lock_check = LOCK_LOW;
-    stimulus = STIMULUS_RANDOM;
-    u_spi.period_ns = 100.0 + $urandom_range(80);
-    u_spi.gap_ns = 100.0 + $urandom_range(200);
-    make_coefficients(0, 6);
-    make_coefficients(122, 6);
-    load_coefficients(0, 6);
-    load_coefficients(122, 6);
-    for (int i = 0; i < REGISTER_COUNT; i++)
-      shadow[i] = registers[i].reset_value;
-
-    for (int segment = 0; segment < 3; segment++) begin
-      bit [31:0] ratio;
-      ratio = RATIO_ONE + 32'($signed($urandom_range(256)) - 128) * 32'd4096;
-      loop_enable = $urandom_range(1);
-      ratio_follows_blocks = loop_enable;
-      set_run_registers(ratio, $urandom_range(30));
-      shadow[ADDRESS_RATIO_INIT_HIGH] = ratio[31:16];
-      shadow[ADDRESS_RATIO_INIT_LOW] = ratio[15:0];
-      shadow[ADDRESS_LAG_CENTRE] = 16'(lag_centre_value);
-      start_run_any(loop_enable);
-      run_length = frames_checked + 10 + $urandom_range(8);
-      while (frames_checked < run_length) begin
-        int        action;
-        bit [6:0]  address;
-        bit [15:0] value;
-        action = $urandom_range(9);
-        address = 7'($urandom_range(REGISTER_COUNT - 1));
-        if (action < 3) begin
-          // a setting, which takes effect only at the next start
-          // RATIO_INIT and LAG_CENTRE are left alone until the first frame,
-          // since the specification does not say whether a write during
-          // clearing still counts for the run
-          address = settings[$urandom_range(settings.size() - 1)];
-          if (run_frames == 0 && address inside {ADDRESS_RATIO_INIT_HIGH, ADDRESS_RATIO_INIT_LOW, ADDRESS_LAG_CENTRE})
-            address = ADDRESS_LOOP_GAIN;
-          value = 16'($urandom);
-          if (address == ADDRESS_LAG_CENTRE)
-            value = 16'($urandom_range(240));
-          write_register(address, value);
-          shadow[address] = value & registers[address].writable;
-        end else if (action < 6) begin
-          read_register(address, value);
-          if (address inside {settings} && value != shadow[address])
-            tb_error($sformatf("register 0x%02x reads 0x%04x, written 0x%04x", address, value, shadow[address]));
-          if (address == ADDRESS_ID && value != 16'hD5A1)
-            tb_error($sformatf("ID reads 0x%04x", value));
-          if (address == ADDRESS_BIST_RESULT && value != 16'h0000)
-            tb_error($sformatf("BIST_RESULT reads 0x%04x", value));
-          if (address == ADDRESS_CONTROL && value != (CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0)))
-            tb_error($sformatf("CONTROL reads 0x%04x while running", value));
-        end else if (action == 6) begin
-          int a;
-          a = 4 * ($urandom_range(1) ? $urandom_range(5) : 122 + $urandom_range(5)) + $urandom_range(3);
-          expect_memory(WINDOW_COEFFICIENT, 9'(a), coefficient_word(a / 4, a % 4), 4, 1, "while running:");
-        end else if (action == 7) begin
-          expect_ratio(reference.ratio, "while running");
-          check_lag_register("while running");
-        end else if (action == 8) begin
-          set_memory_address(WINDOW_COEFFICIENT, 9'($urandom_range(23)));
-          memory_write_next({$urandom, $urandom}, 4);
-          expect_register(ADDRESS_STATUS, STATUS_ACTIVE | STATUS_WRITE_ERROR, 16'hFFFF, "refused write:");
-          write_register(ADDRESS_STATUS, STATUS_WRITE_ERROR);
-        end else begin
-          expect_register(7'(REGISTER_COUNT + $urandom_range(127 - REGISTER_COUNT)), 16'h0000, 16'hFFFF,
-                          "unlisted:");
-        end
-      end
-      stop_run(loop_enable);
-      check_stopped("random traffic");
-    end
-    ratio_follows_blocks = 0;
-  endtask
+  endclass
 
   // WATCHDOG AND RESULT
 
@@ -1876,8 +1642,7 @@ module drs_chip_tb;
   endtask
 
   // RUN SELECTION
-  // Each run is a process of its own, which keeps the compiled code of each
-  // one separate
+  // Each run is a process of its own
   string test = "";
   bit    ready = 0;
 
@@ -1888,25 +1653,26 @@ module drs_chip_tb;
       stop_on_errors = 0;
     #(0.1);
     rst_n = 1'b0;
-    apply_reset(10);
+    runs::apply_reset(10);
     ready = 1;
     if (!(test inside {"workload", "still", "registers", "memory", "bist", "slip", "lag_zero", "no_signal",
-                       "resets", "capture", "random"})) begin
+                       "resets", "capture", "random", "bist_stuck"})) begin
       tb_error($sformatf("unknown test %s", test));
       finish_run(test);
     end
   end
 
-  initial begin wait (ready); if (test == "workload") begin run_workload(); finish_run(test); end end
-  initial begin wait (ready); if (test == "still") begin run_still(); finish_run(test); end end
-  initial begin wait (ready); if (test == "registers") begin run_registers(); finish_run(test); end end
-  initial begin wait (ready); if (test == "memory") begin run_memory(); finish_run(test); end end
-  initial begin wait (ready); if (test == "bist") begin run_bist(); finish_run(test); end end
-  initial begin wait (ready); if (test == "slip") begin run_slip(); finish_run(test); end end
-  initial begin wait (ready); if (test == "lag_zero") begin run_lag_zero(); finish_run(test); end end
-  initial begin wait (ready); if (test == "no_signal") begin run_no_signal(); finish_run(test); end end
-  initial begin wait (ready); if (test == "resets") begin run_resets(); finish_run(test); end end
-  initial begin wait (ready); if (test == "capture") begin run_capture(); finish_run(test); end end
-  initial begin wait (ready); if (test == "random") begin run_random(); finish_run(test); end end
+  initial begin wait (ready); if (test == "workload") begin runs::run_workload(); finish_run(test); end end
+  initial begin wait (ready); if (test == "still") begin runs::run_still(); finish_run(test); end end
+  initial begin wait (ready); if (test == "registers") begin runs::run_registers(); finish_run(test); end end
+  initial begin wait (ready); if (test == "memory") begin runs::run_memory(); finish_run(test); end end
+  initial begin wait (ready); if (test == "bist") begin runs::run_bist(); finish_run(test); end end
+  initial begin wait (ready); if (test == "slip") begin runs::run_slip(); finish_run(test); end end
+  initial begin wait (ready); if (test == "lag_zero") begin runs::run_lag_zero(); finish_run(test); end end
+  initial begin wait (ready); if (test == "no_signal") begin runs::run_no_signal(); finish_run(test); end end
+  initial begin wait (ready); if (test == "resets") begin runs::run_resets(); finish_run(test); end end
+  initial begin wait (ready); if (test == "capture") begin runs::run_capture(); finish_run(test); end end
+  initial begin wait (ready); if (test == "random") begin runs::run_random(); finish_run(test); end end
+  initial begin wait (ready); if (test == "bist_stuck") begin runs::run_bist_stuck(); finish_run(test); end end
 
 endmodule

@@ -4,13 +4,21 @@ module drs_clock_checker
   import drs_tb_pkg::*;
 (
   input  logic judge,
+  input  logic halted,              // a BIST has stopped the datapath
   input  logic adc_bclk,
   input  logic adc_fsync,
   input  logic out_clk
 );
 
+  // The clocks are judged while judge is high and halted is low. Both come
+  // straight from the bench's variables, because a continuous assignment
+  // between them lags the reset edge that stops the clocks.
+  function automatic bit judged();
+    return judge && !halted;
+  endfunction
+
   // Each time below is written by one process only. Times from before the
-  // last rise of judge are stale and not used.
+  // last start of judging are stale and not used.
   realtime judge_rise = 0;
   realtime bclk_fall  = -1;
   realtime bclk_rise  = -1;
@@ -19,8 +27,9 @@ module drs_clock_checker
   int      bits_since_fsync = -1;
   int      out_phase = -1;           // out_clk rising edge offset to the frame start, modulo 4
 
-  always @(posedge judge)
-    judge_rise = $realtime;
+  always @(posedge judge or negedge halted)
+    if (judged())
+      judge_rise = $realtime;
 
   function automatic bit fresh(realtime time_ns);
     return time_ns >= 0 && time_ns >= judge_rise;
@@ -28,7 +37,7 @@ module drs_clock_checker
 
   // BIT CLOCK
   always @(negedge adc_bclk) begin
-    if (judge) begin
+    if (judged()) begin
       if (fresh(bclk_rise) && cycles_between(bclk_rise, $realtime) != 8)
         tb_error($sformatf("adc_bclk high for %0d cycles", cycles_between(bclk_rise, $realtime)));
       if (fresh(bclk_fall) && cycles_between(bclk_fall, $realtime) != 16)
@@ -41,7 +50,7 @@ module drs_clock_checker
   always @(posedge adc_bclk) begin
     if (!fresh(bclk_rise))
       bits_since_fsync = -1;
-    if (judge) begin
+    if (judged()) begin
       if (fresh(bclk_fall) && cycles_between(bclk_fall, $realtime) != 8)
         tb_error($sformatf("adc_bclk low for %0d cycles", cycles_between(bclk_fall, $realtime)));
       if (adc_fsync === 1'b1) begin
@@ -66,7 +75,7 @@ module drs_clock_checker
     @(adc_fsync);
     changed = $realtime;
     #(0.01);
-    if (judge && fresh(bclk_fall)) begin
+    if (judged() && fresh(bclk_fall)) begin
       if (adc_bclk !== 1'b0 || bclk_rise >= changed || changed - bclk_fall > 0.5 * clock_period_ns)
         tb_error($sformatf("adc_fsync changed %0.3f ns after the adc_bclk falling edge", changed - bclk_fall));
       if (adc_fsync === 1'b0 && fresh(fsync_rise)) begin
@@ -84,7 +93,7 @@ module drs_clock_checker
         end
       end
     end
-    if (!judge)
+    if (!judged())
       out_phase = -1;
     if (adc_fsync === 1'b1)
       fsync_rise = changed;
@@ -92,7 +101,7 @@ module drs_clock_checker
 
   // FORWARDED OUTPUT CLOCK
   always @(posedge out_clk) begin
-    if (judge && fresh(out_rise) && cycles_between(out_rise, $realtime) != 4)
+    if (judged() && fresh(out_rise) && cycles_between(out_rise, $realtime) != 4)
       tb_error($sformatf("out_clk period of %0d cycles", cycles_between(out_rise, $realtime)));
     out_rise = $realtime;
   end
@@ -111,17 +120,17 @@ module drs_clock_checker
   initial begin
     int bclk_seen;
     int out_seen;
-    bit judged;
-    judged = 0;
+    bit was_judged;
+    was_judged = 0;
     forever begin
       bclk_seen = bclk_edges;
       out_seen = out_edges;
       #(24.0 * clock_period_ns);
-      if (judge && judged && bclk_edges == bclk_seen)
+      if (judged() && was_judged && bclk_edges == bclk_seen)
         tb_error("adc_bclk stopped");
-      if (judge && judged && out_edges == out_seen)
+      if (judged() && was_judged && out_edges == out_seen)
         tb_error("out_clk stopped");
-      judged = judge;
+      was_judged = judged();
     end
   end
 

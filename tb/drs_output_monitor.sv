@@ -13,6 +13,7 @@ module drs_output_monitor
 );
 
   output_frame_t frames [$];          // complete frames, oldest first
+  event          frame_ready;         // a frame has joined the queue
   int            frame_words = -1;    // words of the frame in progress, -1 outside a frame
   output_frame_t current;
   realtime       last_fall = -1;
@@ -80,8 +81,10 @@ module drs_output_monitor
           current.times[frame_words] = $realtime;
           last_word = $realtime;
           frame_words++;
-          if (frame_words == 32)
+          if (frame_words == 32) begin
             frames.push_back(current);
+            -> frame_ready;
+          end
         end
       end
     end

@@ -1,4 +1,5 @@
 // Register map and output-word reference of the Istres-DRS testbench.
+`timescale 1ns/1ps
 package drs_tb_pkg;
 
   // REGISTER ADDRESSES
@@ -83,11 +84,61 @@ package drs_tb_pkg;
         $finish;
       end
     endfunction
+
+    // A static output pin against its expected level
+    static function void pin(string name, logic value, bit expected, string where);
+      if (value !== expected)
+        error($sformatf("%s: %s %b, expected %b", where, name, value, expected));
+    endfunction
   endclass
 
   function automatic void tb_error(string message);
     bench_log::error(message);
   endfunction
+
+  // MODEL VECTORS
+  // Written by the reference model: samples, words and register values of a
+  // run from its first frame
+  localparam int FILE_FRAMES = 1024;
+  logic [31:0] file_replica [512];
+  logic [63:0] file_coefficients [512];
+  logic [23:0] file_registers [16];
+  logic [15:0] file_input [FILE_FRAMES * CHANNELS];
+  logic [15:0] file_output [FILE_FRAMES * CHANNELS];
+  logic [95:0] file_status [FILE_FRAMES];
+  logic [47:0] file_bins [1024];          // bin state, index {k[0], channel, k[4:1]}
+  int          file_frames = 0;
+
+  // Loop registers read in every block, in the order of their checks
+  localparam bit [6:0] LOOP_REGISTERS [6] = '{ADDRESS_RATIO_HIGH, ADDRESS_RATIO_LOW, ADDRESS_PEAK,
+                                              ADDRESS_RESIDUAL, ADDRESS_LAG, ADDRESS_STATUS};
+
+  // BENCH PROGRESS
+  // Waits wake on the event they wait for or on the coarse tick, which keeps
+  // the bench off the per-cycle schedule
+  int ticks          = 0;                 // every 100 core cycles
+  int frames_checked = 0;                 // output frames checked in the whole run
+
+  // SPI FRAME REQUEST
+  // Every SPI frame of the bench is driven by the one process in
+  // drs_spi_host, which serves this request. Both sides wait for the events,
+  // because a wait on frame_pending itself woke in almost every time step.
+  real         spi_period_ns  = 100.0;   // 10 MHz, the fastest the port allows
+  real         spi_gap_ns     = 100.0;   // spi_cs_n high between frames
+  real         spi_skew_ns    = 0.0;     // spi_mosi changes this long after a falling edge
+  realtime     spi_last_rise  = 0;       // time of the 32nd rising edge of the last full frame
+  bit          frame_pending  = 0;
+  event        frame_requested;
+  event        frame_served;
+  logic [31:0] frame_command;
+  logic [31:0] frame_response;
+  int          frame_bits;
+  bit          frame_idle_check;         // spi_miso must be low before the frame
+
+  // HOST STATE
+  bit [15:0] irq_enable_value = 16'h0000;  // as last written, so that irq can be predicted
+  bit [15:0] memory_data_written [4] = '{16'h0, 16'h0, 16'h0, 16'h0};
+  bit        memory_data_known [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
   // Whole core cycles between two pad times
   function automatic int cycles_between(realtime earlier, realtime later);
@@ -221,6 +272,261 @@ package drs_tb_pkg;
       slips = saved_slips;
       return value;
     endfunction
+  endclass
+
+  // REGISTER AND MEMORY ACCESS
+  // Static tasks of a class are compiled once and called, where a module's
+  // task is copied into every caller, which made the bench slow to build.
+  class host;
+
+    // One frame of up to 32 bits; fewer bits leave it unfinished
+    static task frame(logic [31:0] command, output logic [31:0] response, input int bits = 32,
+                      input bit idle_check = 0);
+      frame_command = command;
+      frame_bits = bits;
+      frame_idle_check = idle_check;
+      frame_pending = 1;
+      -> frame_requested;
+      while (frame_pending)
+        @(frame_served);
+      response = frame_response;
+    endtask
+
+    static task write_register(bit [6:0] address, bit [15:0] data);
+      logic [31:0] response;
+      if (address == ADDRESS_IRQ_ENABLE)
+        irq_enable_value |= data & 16'h000E;
+      frame({1'b0, address, 8'($urandom), data}, response, 32, 1);
+      if (response !== 32'h0)
+        tb_error($sformatf("write of register 0x%02x: spi_miso gave 0x%08x, expected 0", address, response));
+      if (address == ADDRESS_IRQ_ENABLE)
+        irq_enable_value = data & 16'h000E;
+      if (address >= ADDRESS_MEM_DATA0 && address <= ADDRESS_MEM_DATA3) begin
+        memory_data_written[address - ADDRESS_MEM_DATA0] = data;
+        memory_data_known[address - ADDRESS_MEM_DATA0] = 1;
+      end
+      if (address == ADDRESS_MEM_COMMAND && data == COMMAND_READ)
+        for (int i = 0; i < 4; i++)
+          memory_data_known[i] = 0;
+    endtask
+
+    static task read_register(bit [6:0] address, output bit [15:0] data);
+      logic [31:0] response;
+      frame({1'b1, address, 8'($urandom), 16'($urandom)}, response, 32, 1);
+      if (response[31:16] !== 16'h0)
+        tb_error($sformatf("read of register 0x%02x: spi_miso gave 0x%04x before the data", address,
+                           response[31:16]));
+      if ($isunknown(response))
+        tb_error($sformatf("read of register 0x%02x: unknown bits", address));
+      data = response[15:0];
+    endtask
+
+    static task expect_register(bit [6:0] address, bit [15:0] expected, bit [15:0] mask = 16'hFFFF,
+                                string where = "");
+      bit [15:0] data;
+      read_register(address, data);
+      if ((data & mask) !== (expected & mask))
+        tb_error($sformatf("%s register 0x%02x reads 0x%04x, expected 0x%04x (mask 0x%04x)", where, address,
+                           data, expected, mask));
+    endtask
+
+    static task expect_status(bit [15:0] expected, string where);
+      expect_register(ADDRESS_STATUS, expected, 16'hFFFF, where);
+    endtask
+
+    static task expect_no_write_error(string where);
+      bit [15:0] status;
+      read_register(ADDRESS_STATUS, status);
+      if (status & STATUS_WRITE_ERROR)
+        tb_error($sformatf("%s: STATUS.WRITE_ERROR set (0x%04x)", where, status));
+    endtask
+
+    static task expect_ratio(bit [31:0] expected, string where);
+      bit [15:0] high;
+      bit [15:0] low;
+      read_register(ADDRESS_RATIO_HIGH, high);
+      read_register(ADDRESS_RATIO_LOW, low);
+      if ({high, low} !== expected)
+        tb_error($sformatf("%s: ratio reads 0x%04x_%04x, expected 0x%08x", where, high, low, expected));
+    endtask
+
+    // MEMORY WINDOWS
+    static task set_memory_address(bit [1:0] window, bit [8:0] address);
+      write_register(ADDRESS_MEM_ADDRESS, {2'b00, window, 3'b000, address});
+    endtask
+
+    // Writes the MEM_DATA registers that differ from what they hold
+    static task set_memory_data(bit [63:0] data, int halves);
+      for (int i = 0; i < halves; i++) begin
+        if (!memory_data_known[i] || data[16 * i +: 16] != memory_data_written[i])
+          write_register(7'(ADDRESS_MEM_DATA0 + i), data[16 * i +: 16]);
+      end
+    endtask
+
+    static task memory_write_next(bit [63:0] data, int halves);
+      set_memory_data(data, halves);
+      write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
+    endtask
+
+    // Waits until MEM_BUSY clears, within the specification's 1,200 cycles
+    static task wait_memory_idle(string where);
+      bit [15:0] value;
+      realtime   issued;
+      issued = spi_last_rise;
+      forever begin
+        read_register(ADDRESS_MEM_COMMAND, value);
+        if (value[0] == 1'b0)
+          break;
+        if (cycles_between(issued, $realtime) > FRAME_CYCLES + 400) begin
+          tb_error($sformatf("%s: MEM_BUSY still set %0d cycles after the command", where,
+                             cycles_between(issued, $realtime)));
+          break;
+        end
+      end
+    endtask
+
+    static task memory_read_next(output bit [63:0] data, input int halves, input bit poll);
+      bit [15:0] value;
+      write_register(ADDRESS_MEM_COMMAND, COMMAND_READ);
+      if (poll)
+        wait_memory_idle("memory read");
+      data = '0;
+      for (int i = 0; i < halves; i++) begin
+        read_register(7'(ADDRESS_MEM_DATA0 + i), value);
+        data[16 * i +: 16] = value;
+      end
+    endtask
+
+    static task expect_memory(bit [1:0] window, bit [8:0] address, bit [63:0] expected, int halves, bit poll,
+                              string where);
+      bit [63:0] data;
+      bit [63:0] mask;
+      set_memory_address(window, address);
+      memory_read_next(data, halves, poll);
+      mask = (halves == 4) ? '1 : 64'hFFFF_FFFF;
+      if ((data & mask) !== (expected & mask))
+        tb_error($sformatf("%s window %0d word 0x%03x reads 0x%016x, expected 0x%016x", where, window, address,
+                           data & mask, expected & mask));
+    endtask
+
+    // After a reset the MEM_DATA registers hold 0 again
+    static function void forget_memory_data();
+      for (int i = 0; i < 4; i++) begin
+        memory_data_written[i] = 16'h0;
+        memory_data_known[i] = 1;
+      end
+    endfunction
+
+  endclass
+
+  // MODEL VECTOR ACCESS
+  class vectors;
+
+    static function void read(string name);
+      string folder;
+      folder = "tests/cases/";
+      for (int i = 0; i < FILE_FRAMES; i++)
+        file_status[i] = '1;
+      for (int i = 0; i < 16; i++)
+        file_registers[i] = '1;
+      $readmemh({folder, name, "_registers.hex"}, file_registers);
+      $readmemh({folder, name, "_input.hex"}, file_input);
+      $readmemh({folder, name, "_output.hex"}, file_output);
+      $readmemh({folder, name, "_status.hex"}, file_status);
+      file_frames = 0;
+      while (file_frames < FILE_FRAMES && file_status[file_frames] !== '1)
+        file_frames++;
+      if (file_frames == 0)
+        tb_error($sformatf("no vectors read for %s", name));
+    endfunction
+
+    static function bit [31:0] ratio(int t);
+      return file_status[t][95:64];
+    endfunction
+
+    // Register settings of the model's run, all but CONTROL
+    static task apply_registers(output bit loop_enable, output bit [31:0] ratio_init, output int lag_centre);
+      ratio_init = RATIO_ONE;
+      lag_centre = 120;
+      loop_enable = 0;
+      for (int i = 0; i < 16; i++) begin
+        bit [6:0]  address;
+        bit [15:0] value;
+        if (file_registers[i] === '1)
+          break;
+        address = file_registers[i][22:16];
+        value = file_registers[i][15:0];
+        case (address)
+          ADDRESS_CONTROL:         loop_enable = value[1];
+          ADDRESS_RATIO_INIT_HIGH: ratio_init[31:16] = value;
+          ADDRESS_RATIO_INIT_LOW:  ratio_init[15:0] = value;
+          ADDRESS_LAG_CENTRE:      lag_centre = int'(value[7:0]);
+          default:                 ;
+        endcase
+        if (address != ADDRESS_CONTROL)
+          host::write_register(address, value);
+      end
+    endtask
+
+    static function bit field_near(int first, int last, int low_bit, int width, bit [31:0] value);
+      for (int t = first; t <= last; t++)
+        if (t >= 0 && t < file_frames && ((file_status[t] >> low_bit) & ((96'd1 << width) - 1)) == 96'(value))
+          return 1;
+      return 0;
+    endfunction
+
+    // The values of LOOP_REGISTERS against the model's frames first to last
+    static function void check_loop_registers(string where, int first, int last, bit [15:0] values [6]);
+      bit [15:0] status;
+      status = values[5];
+      if (!field_near(first, last, 64, 32, {values[0], values[1]}))
+        tb_error($sformatf("%s frame %0d: ratio reads 0x%04x_%04x, the model has 0x%08x", where, first + 1,
+                           values[0], values[1], file_status[first + 1][95:64]));
+      if (!field_near(first, last, 32, 16, values[2]))
+        tb_error($sformatf("%s frame %0d: PEAK reads 0x%04x, the model has 0x%04x", where, first + 1, values[2],
+                           file_status[first + 1][47:32]));
+      if (!field_near(first, last, 48, 16, values[3]))
+        tb_error($sformatf("%s frame %0d: RESIDUAL reads 0x%04x, the model has 0x%04x", where, first + 1,
+                           values[3], file_status[first + 1][63:48]));
+      if (!field_near(first, last, 16, 16, values[4]))
+        tb_error($sformatf("%s frame %0d: LAG reads 0x%04x, the model has 0x%04x", where, first + 1, values[4],
+                           file_status[first + 1][31:16]));
+      if (!field_near(first, last, 0, 16, {8'h0, status[7:0] & 8'hBF}) || !status[6] || status[15:8] != 0)
+        tb_error($sformatf("%s frame %0d: STATUS reads 0x%04x, the model has LOCK and SLIP 0x%01x", where,
+                           first + 1, status, file_status[first + 1][1:0]));
+    endfunction
+
+  endclass
+
+  // WAITS
+  class waits;
+
+    static task cycles(int count);
+      #(count * clock_period_ns);
+    endtask
+
+    // Waits for a number of checked frames, with a timeout
+    static task frames(int count, string where);
+      int target;
+      int started;
+      target = frames_checked + count;
+      started = ticks;
+      while (frames_checked < target && ticks - started < (count + 3) * FRAME_CYCLES / 100)
+        @(frames_checked or ticks);
+      if (frames_checked < target)
+        tb_error($sformatf("%s: %0d of %0d frames came out", where, count - (target - frames_checked), count));
+    endtask
+
+    // Waits so that the next SPI frame's 32nd rising edge falls at a time
+    static task spi_edge_at(realtime edge_time);
+      realtime lead;
+      lead = spi_period_ns * 31.5;
+      if (edge_time - lead < $realtime)
+        tb_error("bench timing: SPI frame asked for in the past");
+      else
+        #(edge_time - lead - $realtime);
+    endtask
+
   endclass
 
 endpackage
