@@ -298,3 +298,15 @@ LATENCY_BUILD ?= build/latency_four_columns
 .PHONY: latency-four-columns
 latency-four-columns:
 	BUILD=$(LATENCY_BUILD) RUNS=workload DEFINES=-DDRS_COLUMNS=4 tb/run.sh
+
+# FILL COUPLING
+# Worst slack of every mode with and without the GDS's metal fill, both
+# extracted with the sign-off rules, and setup with the fill's lateral worst
+# case on the worst paths. The inputs are checked by the script, so that the
+# target never rebuilds the layout.
+FILL_COUPLING_OUT     ?= $(RESULTS_DIR)/fill_coupling
+FILL_COUPLING_THREADS ?= 3
+.PHONY: fill-coupling
+fill-coupling:
+	python3 scripts/fill_coupling.py --results $(RESULTS_DIR) --out $(FILL_COUPLING_OUT) --design $(DESIGN_NAME) \
+	  --threads $(FILL_COUPLING_THREADS)
