@@ -145,8 +145,10 @@ $(RESULTS_DIR)/final.gds: $(GDS_DIR)/$(DESIGN_NAME)_top_fill.gds flow/fill.py
 	tail -1 $(LOG_DIR)/fill.log
 
 # SIGN-OFF
+# The own checks run whatever sign-off's verdict, and any miss fails the target
 signoff: gds timing
-	signoff run signoff/$(DESIGN_NAME).toml
+	status=0; signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	  $(MAKE) check-routed || status=1; exit $$status
 
 # Each sign-off mode at both corners on the routed database
 SIGNOFF_MODES = func shift bist capture
@@ -213,15 +215,61 @@ power-workloads: $(RESULTS_DIR)/final.odb
 	grep -h -e '^PASS' -e '^FAIL' -e '^ERROR' -e '^figures' $(foreach run,$(POWER_RUNS),build/power_$(run).log); exit $$status
 
 # VIEWS FOR INTEGRATION
-# LEF abstract, netlist, constraints, and Liberty and SPEF for each corner,
-# beside the filled GDS
-HANDOFF_DIR = $(RESULTS_DIR)/handoff
-.PHONY: handoff
-handoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/eco.odb flow/handoff.tcl
-	$(foreach corner,slow fast,TIMING_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(call run_layout,flow/handoff.tcl,$(RESULTS_DIR)/eco.odb) && mv $(LOG_DIR)/handoff.log $(LOG_DIR)/handoff_$(corner).log;)
+# The filled GDS, LEF abstract, netlists, the constraints of each mode, and
+# Liberty and SPEF at slow, typical and fast. OpenROAD extracts the
+# parasitics once, on the database that sign-off reads. The layout tool
+# writes the other views, one corner and mode a session.
+HANDOFF_DIR      = $(RESULTS_DIR)/handoff
+HANDOFF_SESSIONS = func_slow func_typ func_fast shift_slow capture_slow bist_slow
+HANDOFF_SPEF     = $(foreach corner,slow typ fast,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+.PHONY: handoff handoff-check
+
+$(HANDOFF_SPEF) &: $(RESULTS_DIR)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_STEP=parasitics TIMING_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) STAGE_INPUT=$< \
+	  openroad -exit -no_init flow/handoff.tcl > $(LOG_DIR)/handoff_parasitics.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/handoff_parasitics.log; exit 1; }
+
+# The typical corner's libraries serve only the hand-off
+handoff: export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                                $(foreach macro,$(SRAM_MACROS),$(call sram_view,$(macro),lib,_typ_1p20V_25C.lib))
+handoff: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/eco.odb $(HANDOFF_SPEF) flow/handoff.tcl
+	$(foreach session,$(HANDOFF_SESSIONS),HANDOFF_STEP=views TIMING_MODE=$(firstword $(subst _, ,$(session))) \
+	  TIMING_CORNER=$(lastword $(subst _, ,$(session))) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(call run_layout,flow/handoff.tcl,$(RESULTS_DIR)/eco.odb) && mv $(LOG_DIR)/handoff.log $(LOG_DIR)/handoff_$(session).log;)
 	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	ls -l $(HANDOFF_DIR)
+
+# Each view read back once in the tool that takes it: GDS and LEF in KLayout
+# against the routed DEF's die, the netlist and SPEF in OpenROAD against
+# the sign-off run's slack of mode func at slow, and the three timing models
+# in the timer on a board netlist of one chip
+HANDOFF_CHECK_SDC       ?= constraints/$(DESIGN_NAME)_func.sdc
+HANDOFF_SLACK_TOLERANCE ?= 0.005
+HANDOFF_PADS             = $(words $(IO_WEST_PINS) $(IO_EAST_PINS) $(IO_NORTH_PINS) $(IO_SOUTH_PINS))
+handoff-check:
+	@mkdir -p $(LOG_DIR) $(HANDOFF_DIR)/check
+	python3 scripts/handoff_layout.py --gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  --def $(RESULTS_DIR)/final.def --top $(DESIGN_NAME) --pads $(HANDOFF_PADS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_SDC=$(HANDOFF_CHECK_SDC) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	  HANDOFF_SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) openroad -no_splash -no_init -exit scripts/handoff_timing.tcl \
+	  > $(LOG_DIR)/handoff_timing.log 2>&1; status=$$?; grep '^handoff_timing' $(LOG_DIR)/handoff_timing.log; \
+	  [ $$status -eq 0 ] && grep -q '^handoff_timing: PASS$$' $(LOG_DIR)/handoff_timing.log
+	rm -f $(HANDOFF_DIR)/check/model_figures.tsv
+	for corner in slow typ fast; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_DIR)/check MODEL_CORNER=$$corner sta -no_splash -exit scripts/handoff_model.tcl \
+	    > $(LOG_DIR)/handoff_model_$$corner.log 2>&1; status=$$?; grep '^handoff_model' $(LOG_DIR)/handoff_model_$$corner.log; \
+	  [ $$status -eq 0 ] && grep -q '^handoff_model: PASS$$' $(LOG_DIR)/handoff_model_$$corner.log || exit 1; \
+	done
+
+# PAD ORDER
+# The routed layout's pads, edge by edge, held against the interface
+# specification. doc/pad_order.rst is the generated table that the
+# integration notes include.
+.PHONY: pad-order
+pad-order: $(RESULTS_DIR)/final.def scripts/pad_order.py
+	python3 scripts/pad_order.py $< --lef $(LEF_FILES) --interface doc/interface.rst --pads $(HANDOFF_PADS) \
+	  --out doc/pad_order.rst
 
 # CONTINUOUS INTEGRATION
 # Synthesis through placement, held to the constraints, the macro and supply

@@ -2,100 +2,42 @@ Istres-DRS integration notes
 ============================
 
 The Istres-DRS is delivered as one flat chip, ``drs_chip``, with its pad ring,
-seal ring and fill. The pads, ports and registers are specified in the
-interface specification, and the design and its budgets in the specification.
-These notes collect what the board and the system around the chip must provide
-and keep.
+seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. The pads, ports and
+registers are specified in the interface specification, and the design and
+its budgets in the specification. These notes collect what the board and the
+test floor must provide and keep, and the views that we hand over.
 
-Hand-off views
---------------
-
-``make handoff`` builds these views from a clean checkout with the installed
-tools, in ``build/drs_chip/handoff``. The timing views are written one corner
-a session, because with several corners loaded a model takes the slow
-corner's clock latency.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - content
-   * - GDS
-     - ``drs_chip.gds``
-     - the whole chip with pad ring, seal ring and fill
-   * - LEF
-     - ``drs_chip.lef``
-     - the chip's outline, pad pins and blockages
-   * - Liberty
-     - ``drs_chip_slow.lib``, ``drs_chip_fast.lib``
-     - the chip as one cell, its arcs counted from the pads, at the slow and
-       fast corners
-   * - netlist
-     - ``drs_chip.v``
-     - the routed Verilog netlist with scan chains, clock-gate copies and pad
-       cells
-   * - SPEF
-     - ``drs_chip_slow.spef``, ``drs_chip_fast.spef``
-     - parasitics of the routed layout; the extraction rules are nominal, and
-       sign-off scales capacitance by 1.12 at slow and 0.88 at fast
-   * - SDC
-     - ``drs_chip_func.sdc``, and ``constraints/`` for every mode
-     - the operating mode as the timer read it; the source constraints of
-       func, shift, capture and bist
-   * - pad order
-     - the interface specification, section Pads
-     -
-
-The IR drop and current density at the peak workload, the timing of each
-mode at both corners and a BIST simulation on the final netlist come with the
-views, in the run records.
-
-Supplies
---------
+Supplies and power-up
+---------------------
 
 .. list-table::
    :header-rows: 1
 
    * - supply
-     - voltage
+     - nominal
+     - timing views (slow, typical, fast)
      - pads
    * - VDD, VSS (core)
      - 1.2 V
+     - 1.08 V at 125 C, 1.20 V at 25 C, 1.32 V at -40 C
      - five pairs, one on each edge and a second on the north edge
    * - IOVDD, IOVSS (pad ring)
      - 3.3 V
+     - 3.0 V, 3.3 V, 3.6 V
      - two pairs, on the west and east edges
 
-The five core pairs are the only feed points of the core grid, and the IR
-analysis assumes all of them bonded and at the same potential. We expect the
-core power to peak during the memory BIST, when all ten macros run at once, and
-the run records give the measured figures.
+The five core pairs are the only feed points of the core grid. The IR
+analysis assumes all of them bonded and at the same potential, so every pair
+must be bonded.
 
-Board
------
+The chip has no power-on reset. We hold ``rst_n`` low while the supplies come
+up, with ``spi_cs_n`` high, and release it once both supplies are stable and
+``clk`` has run for at least the reset's minimum length below. The
+specification sets no order between the two supplies. ``test_mode`` and
+``scan_en`` are tied low on an operating board.
 
-Every port is timed with a 5 pF load and with inputs driven as by the kit's
-``sg13g2_buf_4``. Outputs use 16 mA pads (``sg13g2_IOPadOut16mA``). A 5 pF load
-is above those pads' Liberty limit of 2.1 pF but inside their delay tables,
-which reach 15 pF, and the pad delay at 5 pF is 3.25 to 3.6 ns at the slow
-corner. A heavier load slows the outputs and eats into the budgets below.
-
-The port budgets are counted at the chip's pins:
-
-- ``adc_sdata`` may arrive 0 to 3.5 ns after ``adc_bclk`` at its pad. The
-  capture has about 8 ns beyond that (estimate), which covers the board's
-  flight time both ways.
-- ``out_data``, ``out_valid`` and ``out_sync`` are budgeted 0 to 4.3 ns
-  against ``out_clk`` at its pad, and ``lock`` 0 to 4.8 ns. All of them
-  change at the falling edge of ``out_clk``, two core cycles (17.36 ns) from
-  each rising edge, less the spread of the pads, so a receiver that needs
-  4.3 ns of setup and no hold keeps more than 12 ns on each side.
-- The SPI host may use 40% of the ``spi_sclk`` period on each side, in SPI mode
-  0.
-
-Clocks and reset
-----------------
+Clock and reset
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -103,24 +45,70 @@ Clocks and reset
    * - signal
      - requirement
    * - ``clk``
-     - 115.2 MHz (8.6806 ns) in operation and BIST, at most 25 MHz in scan,
-       timed with 0.26 ns of setup uncertainty for jitter
-   * - ``spi_sclk``
-     - at most 10 MHz, asynchronous to ``clk``, low while ``spi_cs_n`` changes
-   * - ``spi_cs_n``
-     - high for at least 100 ns between frames
+     - 115.2 MHz (8.6806 ns) in operation and BIST, at most 25 MHz in scan
+       shift and capture, timed with 0.26 ns of setup uncertainty for jitter
    * - ``rst_n``
-     - low for at least 8 ``clk`` cycles with ``clk`` running
+     - low for at least 8 ``clk`` cycles with ``clk`` running, asserted
+       asynchronously and released two ``clk`` edges after its rising edge
    * - first SPI frame
      - ``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises
    * - ``bist_start``
-     - low during reset, and rising no earlier than 8 cycles after ``rst_n``
+     - low during reset, rising no earlier than 8 cycles after ``rst_n``
        rises
-   * - ``test_mode``, ``scan_en``
-     - tied low in operation
+
+The clock enters at the south-west corner pad. The mean arrival of ``clk`` at
+the registers is 2.97 ns after the port at slow, 1.89 ns at typical and
+1.28 ns at fast (sign-off run 4). The core-clock ports are budgeted from that
+mean arrival. The specification, section Resets, derives the reset's minimum
+length from the clearing of the SRAM enables.
 
 ``adc_bclk`` and ``adc_fsync`` run from the end of reset whether or not the
 datapath runs. ``out_clk`` runs at ``clk``/4 in a fixed phase to the frame.
+
+Board and port budgets
+----------------------
+
+The board load and input driver with which every port is timed, and every
+port budget in each mode, are given in the interface specification, section
+Port timing. We add the following for the board:
+
+- Outputs use 16 mA pads (``sg13g2_IOPadOut16mA``). Their delay at the board
+  load is 3.25 to 3.6 ns at the slow corner. The board load is above these
+  pads' Liberty limit of 2.1 pF but inside their delay tables, which reach
+  15 pF. A heavier load slows the outputs and comes out of the budgets.
+- ``out_data``, ``out_valid``, ``out_sync`` and ``lock`` are budgeted against
+  ``out_clk`` at the chip's own pad, not against ``clk``. The receiver samples
+  them with ``out_clk``, and the board traces of the bus and of ``out_clk``
+  must be matched, because any skew between them comes out of the receiver's
+  margin.
+- The ADC lanes are captured two core cycles after the edge that drives
+  ``adc_bclk`` low, which leaves about 8 ns beyond the ADC's budget for the
+  board's flight time both ways (estimate, specification section Timing
+  budgets).
+
+SPI port
+--------
+
+The SPI port is a slave in mode 0 with 32-bit frames, MSB first. The host
+budgets are those of the interface specification, section Port timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+   * - ``spi_sclk``
+     - at most 10 MHz, asynchronous to ``clk``, low while ``spi_cs_n`` falls
+       and rises
+   * - ``spi_cs_n``
+     - high for at least 100 ns between frames
+   * - write
+     - takes effect after the 32nd rising edge, and a shorter frame is
+       ignored
+   * - read data
+     - driven from the 16th falling edge of ``spi_sclk``, bit 15 first
+   * - ``spi_miso``
+     - driven low outside read data
 
 Start-up
 --------
@@ -140,52 +128,338 @@ A normal start takes these steps:
    ``LOCK_COUNT``, ``POWER_THRESHOLD``, ``DRIFT_SCALE`` and ``IRQ_ENABLE``.
 5. Write ``CONTROL`` with ``RUN`` and ``LOOP_ENABLE`` set. The chip clears the
    history and bin state (512 cycles) and starts capture at the next frame.
-   Words then come out in each frame.
 6. Watch ``lock`` or ``STATUS.LOCK``, and ``irq`` for a slip or a refused write.
 
 A new sweep or filter is loaded by clearing ``RUN``, waiting one frame (about
 10.4 µs) for ``STATUS.ACTIVE`` to drop, loading, and setting ``RUN`` again.
-Writes to the replica or coefficients while the datapath runs are refused and
-set ``WRITE_ERROR``.
 
 Memory BIST
 -----------
 
-A rising edge on ``bist_start`` runs March C- on all ten macros at once at the
-full clock rate, in 5,120 core cycles plus a few (about 45 µs). ``bist_done``
-rises at the end and ``bist_fail`` with it if any macro failed. ``BIST_RESULT``
-names the failing macros. Both pins hold until reset.
+The BIST runs March C- on all ten macros at once at the full clock.
 
-The BIST halts the datapath and leaves the memories with test patterns. After
-it, apply ``rst_n`` and load the replica and coefficients again before setting
-``RUN``.
+1. Keep ``test_mode`` and ``scan_en`` low and ``clk`` at 115.2 MHz.
+2. Release ``rst_n`` and wait at least 8 cycles.
+3. Raise ``bist_start``. It is synchronized inside, so it needs no timing
+   against ``clk``.
+4. ``bist_done`` rises 5,135 ``clk`` cycles after the first edge that samples
+   ``bist_start`` high, or 5,136 where the synchronizer takes one edge more
+   (about 44.6 µs). ``bist_fail`` rises with it if any read differed.
+5. Read ``BIST_RESULT`` for the failing macros. Both pins hold until reset.
+6. Apply ``rst_n`` and load the replica and coefficients again before setting
+   ``RUN``, because the BIST leaves the memories with test patterns.
 
-Scan
-----
+Sign-off's gate-level simulation of the routed netlist ran the BIST from
+471,374 to 515,953 ns of its run (sign-off run 4).
 
-The chip has full scan on four chains, from ``scan_in[i]`` to ``scan_out[i]``,
-with the SRAM macros covered by the BIST instead. For scan test:
+Scan test
+---------
 
-- Change ``test_mode`` only while ``rst_n`` is low and ``spi_cs_n`` is high,
-  because it switches the SPI clock between ``spi_sclk`` and ``clk`` through a
-  plain mux.
-- Shift with ``test_mode`` and ``scan_en`` high and ``clk`` at 25 MHz or less.
-- Capture with ``scan_en`` low, on the same ``clk``.
-- In test mode the core resets follow ``rst_n`` directly, and the SPI logic
-  runs on ``clk``.
-- Afterwards, clear ``test_mode`` and apply ``rst_n`` for its minimum length,
-  because scan leaves the chip in an unknown state.
+The chip has full scan on four chains, with the SRAM macros covered by the
+BIST instead. The mode pins are the interface specification's, section Test
+modes. The tester's budgets in shift and capture are given in its section
+Port timing.
 
-What the integrator must keep
------------------------------
+1. With ``rst_n`` low and ``spi_cs_n`` high, set ``test_mode``. It switches
+   the SPI clock between ``spi_sclk`` and ``clk`` through a plain mux, so it
+   changes only then.
+2. Release ``rst_n``, set ``scan_en`` and shift at 25 MHz or less on
+   ``clk``. In test mode the core resets follow ``rst_n`` directly, so
+   ``rst_n`` stays high while shifting and capturing.
+3. Clear ``scan_en`` and capture on ``clk``.
+4. Set ``scan_en`` and shift the response out while the next pattern goes in.
+5. Afterwards clear ``test_mode`` with ``rst_n`` low and hold ``rst_n`` for
+   its minimum length, because scan leaves the chip in an unknown state.
 
-- The pad order, which is inherited from the previous part and fixed by the
-  board.
-- The output bus timing against the forwarded clock. ``out_data``,
-  ``out_valid``, ``out_sync`` and ``lock`` are budgeted against ``out_clk`` at
-  the chip's own pad, not against ``clk``. The receiver must sample them with
-  ``out_clk``, and the board traces of the bus and of ``out_clk`` must be
-  matched, because any skew between them comes out of the receiver's margin.
-- The downstream processor combines several receivers without time stamps, so
-  it relies on the fixed latency (at most 20 core cycles) and on ``out_sync``
-  marking channel 0 in every frame.
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flip-flops
+     - shift cycles from input to output
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 2,056, of which 16 on the falling edge of ``clk``
+     - 2,055
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 2,056
+     - 2,056
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2,055
+     - 2,055
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 2,055
+     - 2,055
+
+The chain lengths and shift counts come from the scan-shift simulation of the
+routed netlist (flow run 10, ``make check-routed``). A full load takes 2,056
+cycles, 82.2 µs at 25 MHz.
+
+Pad order
+---------
+
+The pad order is inherited from the previous part and fixed by the board. It
+is the interface specification's, section Pads. ``make pad-order`` writes the
+table below from the routed DEF and the pad libraries, and fails if any edge
+differs from the interface specification. The order runs west to east on the
+north and south edges and south to north on the west and east edges. The
+offset is the bond-pad centre's distance from the south or west end of its
+edge, and the bond pads are 70 x 70 µm. The table is of flow run 10.
+
+.. include:: pad_order.rst
+
+Hand-off views
+--------------
+
+``make handoff`` builds these views from the routed database in
+``build/drs_chip/handoff``, with the installed tools and nothing committed.
+OpenROAD extracts the parasitics with sign-off's rules and command, on the
+database that sign-off reads. The layout tool writes the other views, one
+corner and mode a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner or mode
+     - use
+   * - GDS
+     - ``drs_chip.gds``
+     -
+     - the whole chip with pad ring, seal ring and fill, for the mask shop
+       and the package
+   * - LEF
+     - ``drs_chip.lef``
+     -
+     - outline, the 64 bond pads as pins (signals on Metal5, supplies on
+       TopMetal2) and obstructions on every layer, for package and board
+       placement
+   * - Liberty
+     - ``drs_chip_slow.lib``, ``drs_chip_typ.lib``, ``drs_chip_fast.lib``
+     - slow, typical and fast, mode func
+     - the chip as one cell, its arcs counted from the pads, for timing at
+       board level
+   * - netlist
+     - ``drs_chip.v``
+     -
+     - the routed netlist without fill, decap, antenna, I/O filler, corner and
+       bond-pad cells, for simulation and timing
+   * - physical netlist
+     - ``drs_chip_physical.v``
+     -
+     - every instance with its supply connections, for LVS and power
+   * - SPEF
+     - ``drs_chip_slow.spef``, ``drs_chip_typ.spef``, ``drs_chip_fast.spef``
+     - max RC at slow, nominal at typical, min RC at fast
+     - the extracted wires, for timing and power with the netlist
+   * - SDC
+     - ``drs_chip_func.sdc``, ``drs_chip_bist.sdc``, ``drs_chip_shift.sdc``,
+       ``drs_chip_capture.sdc``
+     - one each
+     - the constraints of each mode as the timer reads them, with the
+       clock-arrival reference pins resolved (the sources are in
+       ``constraints/``)
+   * - pad order
+     - ``doc/pad_order.rst`` (``make pad-order``)
+     -
+     - the table in section Pad order
+
+The extraction rules hold one nominal model. The slow and fast SPEF are that
+model with capacitance scaled by 1.12 and 0.88 in their capacitance unit,
+which is how sign-off forms max and min RC. The three SPEF of flow run 10
+equal sign-off run 4's own parasitics files but for the date. The 50 pad nets
+carry no parasitics, as in sign-off's own SPEF, since they are special nets
+of the pad ring. The timing models leave out path exceptions with ``-through`` or
+``-to``, so they can be tighter than the chip.
+
+The layout tool's own extraction of the same layout and rules differs. It
+gave each pad net 1.6 pF of bond-pad metal and the other nets 3% more
+capacitance, and its SPEF read 0.34 ns less setup slack than sign-off, so
+OpenROAD extracts the hand-off SPEF. Written with several corners loaded,
+the fast model took the slow corner's least clock period (8.02 ns for
+3.40 ns), so each corner has a session of its own.
+
+Read-back
+^^^^^^^^^
+
+``make handoff-check`` reads each view once in the tool that takes it. The
+GDS and LEF are read in KLayout and held to the routed DEF's die. The netlist
+and the slow SPEF are read in OpenROAD's timer with the func constraints, and
+its worst setup and hold slack of mode func at slow are held to the sign-off
+run's figures, within 5 ps. Each timing model is read in the timer on a board
+netlist of one chip, with a propagated clock and the board load, and each
+figure must fall from slow to typical to fast. The figures below are the
+views of flow run 10 against sign-off run 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read by
+     - result
+   * - GDS
+     - KLayout
+     - one top cell ``drs_chip``, outline 2,730.24 x 2,732.94 µm equal to
+       the die, 64 bond pads
+   * - LEF
+     - KLayout
+     - macro ``drs_chip`` of the die's size, 64 bond-pad pins with 54
+       names, each on a bond pad of the GDS
+   * - netlist and slow SPEF
+     - OpenROAD, func constraints of sign-off run 4
+     - setup +0.6575 ns (history SRAM 3 to its read register) and hold
+       +0.2101 ns, both equal to sign-off run 4's
+   * - Liberty, slow
+     - OpenSTA
+     - ``clk`` to ``out_clk`` 7.433 ns, to ``out_data[0]`` 6.688 ns, least
+       ``clk`` period 8.024 ns, 50 signal pins as in the LEF
+   * - Liberty, typical
+     - OpenSTA
+     - 4.575 ns, 4.130 ns, least period 5.064 ns
+   * - Liberty, fast
+     - OpenSTA
+     - 3.125 ns, 2.859 ns, least period 3.395 ns
+   * - SDC of func
+     - OpenROAD, in place of the source
+     - setup within 0.5 ps of the source constraints, from a reference pin
+       that the layout tool chose
+   * - SDC of bist, shift and capture, typical and fast SPEF, physical
+       netlist
+     - not read back
+     -
+
+The check was seen to fail on bad views: with the typical SPEF in place of
+the slow one (setup +0.7141 ns, 56.5 ps off), with a fast model written with
+both corners loaded (least period 8.024 ns, as at slow), and with a LEF that
+lacked the pin ``adc_bclk`` (63 bond-pad pins).
+
+``HANDOFF_CHECK_SDC`` names the constraints that the sign-off run in
+``SIGNOFF_OUT`` read, where they have changed since. With the func
+constraints that now count the scan and test inputs from the mean clock
+arrival, the check reads +0.4621 ns on ``scan_in[1]`` into a scan data pin,
+against sign-off run 4's +0.6575 ns on the constraints of its own time.
+
+Timing by mode
+--------------
+
+Worst slack of each mode and corner over every path group, in ns, from
+sign-off run 4. The final sign-off run replaces this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.658
+     - +3.339
+     - +4.317
+     - +0.210
+     - +0.125
+     - +0.078
+   * - bist
+     - +0.658
+     - +3.339
+     - +4.317
+     - +0.210
+     - +0.125
+     - +0.078
+   * - shift
+     - +6.782
+     - +8.198
+     - +8.730
+     - +0.210
+     - +0.125
+     - +0.078
+   * - capture
+     - +6.782
+     - +8.198
+     - +8.730
+     - +0.210
+     - +0.125
+     - +0.078
+
+IR drop and power
+-----------------
+
+Static drop per rail at the typical corner, with all five core pairs as feed
+points. The limit at the peak workload is the specification's 1.6%. The final
+sign-off run replaces this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power
+     - VDD drop
+     - VSS drop
+     - run
+   * - BIST of all ten macros, mode bist (the peak)
+     - 93.2 mW, of which 50.8 mW in the macros
+     - 0.209% (2.50 mV)
+     - 0.207% (2.49 mV)
+     - sign-off run 4, ``make power-workloads`` on flow run 10
+   * - tracking on all channels, mode func
+     - 50.2 mW
+     - 0.138% (1.66 mV)
+     - 0.130% (1.56 mV)
+     - ``make power-workloads`` on flow run 10
+
+Current density at 1.25 times the BIST currents reaches at most 22.3% of the
+specification's limit of 70% of the technology LEF's DC limits, on Metal1
+(own check, flow run 10).
+
+Known limitations
+-----------------
+
+- The peak of the beat spectrum is not re-centred at the edge of the search.
+  A steady time scale keeps the peak moving across the bins, and at a net
+  0.01 bin per block a peak that starts at bin 16 reaches bin 29 after about
+  0.43 s. From then on every block is invalid, ``lock`` drops and the ratio
+  holds at its last value. Re-centring would need the chirp slope and is not
+  built.
+- The chip is built with two MAC columns, and its latency is 19 core cycles
+  against the limit of 20 (sign-off run 4, bench workload).
+- The replica and coefficients cannot be written while the datapath runs.
+- Scan leaves the chip in an unknown state, and the BIST leaves the memories
+  with test patterns, so both end with a reset and a reload.
+- The timing models leave out exceptions with ``-through`` or ``-to``, and
+  the pad nets carry no extracted parasitics in any view.
+- The SPEF holds no metal fill, which is added to the GDS only.
+
+Open items
+----------
+
+These are the items that sign-off run 4 and flow run 10 left open, with
+their figures. The final sign-off run replaces this list.
+
+- DRC: sign-off run 4 found 17,104 Offgrid markers on the metal fill, and
+  the seal ring lay turned on the die. Both are fixed in the flow and the GDS
+  is rebuilt.
+- Constraints: 10 of the 39 items of sign-off's constraint check were open in
+  run 4, since the locked port budgets and clock periods covered the
+  operating mode only. The limits and constraints have since been restated.
+- Clock skew over every sink was 0.656 ns at slow against 0.6 ns, over the
+  clock gates' own pins (own check, flow run 10).
+- Size: 37,246 logic cells against the planned 30,000 (sign-off run 4).
+- Noise on ``spi_cs_n``: the router's estimate names the net, and no noise
+  analysis runs.
+- Fill coupling: no sign-off slack holds the metal fill. The run record Fill
+  coupling on flow run 10 measured at most 0.137 ns less setup slack with it.
+- The hand-off views of the final layout, read back against the final
+  sign-off run.
