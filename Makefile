@@ -214,6 +214,15 @@ power-workloads: $(RESULTS_DIR)/final.odb
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h -e '^PASS' -e '^FAIL' -e '^ERROR' -e '^figures' $(foreach run,$(POWER_RUNS),build/power_$(run).log); exit $$status
 
+# DROP MAP
+# The static drop of both rails from a sign-off run's drop analysis; the
+# committed picture is of the BIST run, the peak workload
+DROP_MAP_RUN ?= $(SIGNOFF_OUT)
+.PHONY: drop-map
+drop-map:
+	python3 scripts/drop_map.py VDD:$(DROP_MAP_RUN)/ir/VDD.voltage.csv VSS:$(DROP_MAP_RUN)/ir/VSS.voltage.csv \
+	  --out doc/images/$(DESIGN_NAME)_drop_bist.png
+
 # VIEWS FOR INTEGRATION
 # The filled GDS, LEF abstract, netlists, the constraints of each mode, and
 # Liberty and SPEF at slow, typical and fast. OpenROAD extracts the
