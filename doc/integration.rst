@@ -58,7 +58,7 @@ Clock and reset
 
 The clock enters at the south-west corner pad. The mean arrival of ``clk`` at
 the registers is 2.97 ns after the port at slow, 1.89 ns at typical and
-1.28 ns at fast (sign-off run 4). The core-clock ports are budgeted from that
+1.28 ns at fast (sign-off run 4, flow run 10). The core-clock ports are budgeted from that
 mean arrival. The specification, section Resets, derives the reset's minimum
 length from the clearing of the SRAM enables.
 
@@ -150,7 +150,7 @@ The BIST runs March C- on all ten macros at once at the full clock.
    ``RUN``, because the BIST leaves the memories with test patterns.
 
 Sign-off's gate-level simulation of the routed netlist ran the BIST from
-471,374 to 515,953 ns of its run (sign-off run 4).
+471,374 to 515,953 ns of its run (sign-off run 5).
 
 Scan test
 ---------
@@ -201,7 +201,7 @@ Port timing.
      - 2,055
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (flow run 10, ``make check-routed``). A full load takes 2,056
+routed netlist (flow run 12, ``make check-routed``). A full load takes 2,056
 cycles, 82.2 µs at 25 MHz.
 
 Pad order
@@ -213,7 +213,7 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of flow run 10.
+edge, and the bond pads are 70 x 70 µm. The table is of flow run 12.
 
 .. include:: pad_order.rst
 
@@ -277,7 +277,7 @@ corner and mode a session.
 The extraction rules hold one nominal model. The slow and fast SPEF are that
 model with capacitance scaled by 1.12 and 0.88 in their capacitance unit,
 which is how sign-off forms max and min RC. The three SPEF of flow run 10
-equal sign-off run 4's own parasitics files but for the date. The 50 pad nets
+equalled sign-off run 4's own parasitics files but for the date. The 50 pad nets
 carry no parasitics, as in sign-off's own SPEF, since they are special nets
 of the pad ring. The timing models leave out path exceptions with ``-through`` or
 ``-to``, so they can be tighter than the chip.
@@ -299,7 +299,7 @@ its worst setup and hold slack of mode func at slow are held to the sign-off
 run's figures, within 5 ps. Each timing model is read in the timer on a board
 netlist of one chip, with a propagated clock and the board load, and each
 figure must fall from slow to typical to fast. The figures below are the
-views of flow run 10 against sign-off run 4.
+views of flow run 12 against sign-off run 5.
 
 .. list-table::
    :header-rows: 1
@@ -309,26 +309,26 @@ views of flow run 10 against sign-off run 4.
      - result
    * - GDS
      - KLayout
-     - one top cell ``drs_chip``, outline 2,730.24 x 2,732.94 µm equal to
-       the die, 64 bond pads
+     - one top cell ``drs_chip``, outline 2,729.76 x 2,732.94 µm within the
+       die, 64 bond pads
    * - LEF
      - KLayout
      - macro ``drs_chip`` of the die's size, 64 bond-pad pins with 54
        names, each on a bond pad of the GDS
    * - netlist and slow SPEF
-     - OpenROAD, func constraints of sign-off run 4
-     - setup +0.6575 ns (history SRAM 3 to its read register) and hold
-       +0.2101 ns, both equal to sign-off run 4's
+     - OpenROAD, func constraints
+     - setup +0.4589 ns (the rate loop's squarer) and hold +0.1775 ns, both
+       equal to sign-off run 5's
    * - Liberty, slow
      - OpenSTA
-     - ``clk`` to ``out_clk`` 7.433 ns, to ``out_data[0]`` 6.688 ns, least
-       ``clk`` period 8.024 ns, 50 signal pins as in the LEF
+     - ``clk`` to ``out_clk`` 7.362 ns, to ``out_data[0]`` 6.454 ns, least
+       ``clk`` period 8.222 ns, 50 signal pins as in the LEF
    * - Liberty, typical
      - OpenSTA
-     - 4.575 ns, 4.130 ns, least period 5.064 ns
+     - 4.507 ns, 3.981 ns, least period 5.183 ns
    * - Liberty, fast
      - OpenSTA
-     - 3.125 ns, 2.859 ns, least period 3.395 ns
+     - 3.062 ns, 2.757 ns, least period 3.430 ns
    * - SDC of func
      - OpenROAD, in place of the source
      - setup within 0.5 ps of the source constraints, from a reference pin
@@ -338,22 +338,20 @@ views of flow run 10 against sign-off run 4.
      - not read back
      -
 
-The check was seen to fail on bad views: with the typical SPEF in place of
+The check was seen to fail on bad views of flow run 10: with the typical SPEF in place of
 the slow one (setup +0.7141 ns, 56.5 ps off), with a fast model written with
 both corners loaded (least period 8.024 ns, as at slow), and with a LEF that
 lacked the pin ``adc_bclk`` (63 bond-pad pins).
 
 ``HANDOFF_CHECK_SDC`` names the constraints that the sign-off run in
-``SIGNOFF_OUT`` read, where they have changed since. With the func
-constraints that now count the scan and test inputs from the mean clock
-arrival, the check reads +0.4621 ns on ``scan_in[1]`` into a scan data pin,
-against sign-off run 4's +0.6575 ns on the constraints of its own time.
+``SIGNOFF_OUT`` read, where they have changed since.
 
 Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 4. The final sign-off run replaces this table.
+sign-off run 5 on flow run 12. func and bist time the same paths, as do
+shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -365,41 +363,32 @@ sign-off run 4. The final sign-off run replaces this table.
      - hold slow
      - hold typical
      - hold fast
-   * - func
-     - +0.658
-     - +3.339
-     - +4.317
-     - +0.210
-     - +0.125
-     - +0.078
-   * - bist
-     - +0.658
-     - +3.339
-     - +4.317
-     - +0.210
-     - +0.125
-     - +0.078
-   * - shift
-     - +6.782
-     - +8.198
-     - +8.730
-     - +0.210
-     - +0.125
-     - +0.078
-   * - capture
-     - +6.782
-     - +8.198
-     - +8.730
-     - +0.210
-     - +0.125
-     - +0.078
+   * - func, bist
+     - +0.459
+     - +3.495
+     - +4.407
+     - +0.177
+     - +0.117
+     - +0.069
+   * - shift, capture
+     - +5.479
+     - +7.213
+     - +8.101
+     - +0.177
+     - +0.117
+     - +0.069
+
+The worst setup path in func and bist runs inside the rate loop's squarer,
+from ``u_square_q.partial_low[9]`` to ``u_square_q.product[35]``. The worst
+hold path at fast is the write mask of history SRAM 3 into the macro. With
+the metal fill extracted, func setup is +0.166 ns and hold at fast +0.077 ns
+(``make fill-coupling`` on flow run 12).
 
 IR drop and power
 -----------------
 
 Static drop per rail at the typical corner, with all five core pairs as feed
-points. The limit at the peak workload is the specification's 1.6%. The final
-sign-off run replaces this table.
+points. The limit at the peak workload is the specification's 1.6%.
 
 .. list-table::
    :header-rows: 1
@@ -410,19 +399,27 @@ sign-off run replaces this table.
      - VSS drop
      - run
    * - BIST of all ten macros, mode bist (the peak)
-     - 93.2 mW, of which 50.8 mW in the macros
-     - 0.209% (2.50 mV)
-     - 0.207% (2.49 mV)
-     - sign-off run 4, ``make power-workloads`` on flow run 10
+     - 97.4 mW, of which 50.8 mW in the macros
+     - 0.210% (2.52 mV)
+     - 0.219% (2.63 mV)
+     - sign-off run 5 on flow run 12
    * - tracking on all channels, mode func
-     - 50.2 mW
-     - 0.138% (1.66 mV)
-     - 0.130% (1.56 mV)
-     - ``make power-workloads`` on flow run 10
+     - 53.9 mW
+     - 0.135% (1.62 mV)
+     - 0.140% (1.68 mV)
+     - sign-off's power and drop checks on flow run 12
 
-Current density at 1.25 times the BIST currents reaches at most 22.3% of the
+The worst VDD drop at the BIST run is at a clock buffer near (1,770, 937) µm
+and the worst VSS bounce near (1,401, 934) µm, in the channel between rows 2
+and 3. ``make drop-map`` draws both rails (VDD left, VSS right, blue 0 to red
+2.63 mV):
+
+.. image:: images/drs_chip_drop_bist.png
+   :alt: static drop of VDD and VSS at the BIST run
+
+Current density at 1.25 times the BIST currents reaches at most 19.9% of the
 specification's limit of 70% of the technology LEF's DC limits, on Metal1
-(own check, flow run 10).
+(own check, flow run 12).
 
 Known limitations
 -----------------
@@ -434,7 +431,8 @@ Known limitations
   holds at its last value. Re-centring would need the chirp slope and is not
   built.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
-  against the limit of 20 (sign-off run 4, bench workload).
+  against the limit of 20 (sign-off run 5, bench workload), and 15 with
+  four columns on the RTL (``make latency-four-columns``).
 - The replica and coefficients cannot be written while the datapath runs.
 - Scan leaves the chip in an unknown state, and the BIST leaves the memories
   with test patterns, so both end with a reset and a reload.
@@ -445,21 +443,15 @@ Known limitations
 Open items
 ----------
 
-These are the items that sign-off run 4 and flow run 10 left open, with
-their figures. The final sign-off run replaces this list.
+Sign-off run 5 passes every check on flow run 12, and the own checks pass on
+that layout. What stays open:
 
-- DRC: sign-off run 4 found 17,104 Offgrid markers on the metal fill, and
-  the seal ring lay turned on the die. Both are fixed in the flow and the GDS
-  is rebuilt.
-- Constraints: 10 of the 39 items of sign-off's constraint check were open in
-  run 4, since the locked port budgets and clock periods covered the
-  operating mode only. The limits and constraints have since been restated.
-- Clock skew over every sink was 0.656 ns at slow against 0.6 ns, over the
-  clock gates' own pins (own check, flow run 10).
-- Size: 37,246 logic cells against the planned 30,000 (sign-off run 4).
-- Noise on ``spi_cs_n``: the router's estimate names the net, and no noise
-  analysis runs.
-- Fill coupling: no sign-off slack holds the metal fill. The run record Fill
-  coupling on flow run 10 measured at most 0.137 ns less setup slack with it.
-- The hand-off views of the final layout, read back against the final
-  sign-off run.
+- Noise on ``spi_cs_n``: the router's estimate puts the pad net at 0.91 of
+  the supply, set by the 327 µm from the pad over the north SRAM row to its
+  buffer, and no noise analysis runs. The SPI logic's asynchronous reset is
+  on that net.
+- Clock skew over every sink is 0.501 ns at slow, within the 0.6 ns limit
+  but above the plan's 0.4 ns.
+- The metal fill is in no view's parasitics. Its measured cost is 0.293 ns
+  of setup slack, with every mode still met.
+- The release run from an empty ``build/`` has not been made.

@@ -5,7 +5,7 @@ One row for each run that decided something. Slacks are at the slow corner
 in ns unless marked; hold is the worst register hold over both corners.
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/drs_chip.toml --record``) and holds the main figures of sign-off run
-4, which later runs are held to.
+5, which later runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +136,39 @@ signoff/drs_chip.toml --record``) and holds the main figures of sign-off run
      - 17,104 Offgrid markers on fill, LVS clean
      - 37,246 logic cells, 57.4% after routing
      - 05_signoff_run_4.rst
+   * - fill coupling on flow 10
+     - timing of every mode with the metal fill extracted
+     - +0.325 with fill (+0.462 without)
+     - 0
+     - +0.085 (fast)
+     - not read
+     - not run
+     - as flow 10
+     - 06_fill_coupling.rst
+   * - flow 11
+     - filled GDS with the clock gates balanced and spi_cs_n buffered; sign-off's extraction wrote names its timer refused
+     - not timed by sign-off
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 58% after routing
+     - 07_clock_balance.rst
+   * - flow 12
+     - filled GDS, names and wire bounds mended; skew 0.501 ns (slow)
+     - see sign-off 5
+     - 0
+     - see sign-off 5
+     - 0
+     - see sign-off 5
+     - 37,180 logic cells, 57.8% after routing
+     - 07_clock_balance.rst
+   * - sign-off 5
+     - whole run on flow 12, SIGNOFF PASS
+     - +0.459
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC and LVS clean
+     - 37,180 logic cells
+     - 08_signoff_run_5.rst
