@@ -150,7 +150,7 @@ The BIST runs March C- on all ten macros at once at the full clock.
    ``RUN``, because the BIST leaves the memories with test patterns.
 
 Sign-off's gate-level simulation of the routed netlist ran the BIST from
-471,374 to 515,953 ns of its run (sign-off run 5).
+471,374 to 515,953 ns of its run (sign-off run 6).
 
 Scan test
 ---------
@@ -201,7 +201,7 @@ Port timing.
      - 2,055
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (flow run 12, ``make check-routed``). A full load takes 2,056
+routed netlist (flow run 13, ``make check-routed`` within ``make signoff``). A full load takes 2,056
 cycles, 82.2 µs at 25 MHz.
 
 Pad order
@@ -213,7 +213,8 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of flow run 12.
+edge, and the bond pads are 70 x 70 µm. The table is of flow run 12, and
+``make pad-order`` on flow run 13 wrote it unchanged.
 
 .. include:: pad_order.rst
 
@@ -299,7 +300,8 @@ its worst setup and hold slack of mode func at slow are held to the sign-off
 run's figures, within 5 ps. Each timing model is read in the timer on a board
 netlist of one chip, with a propagated clock and the board load, and each
 figure must fall from slow to typical to fast. The figures below are the
-views of flow run 12 against sign-off run 5.
+views of flow run 13, the release build, against sign-off run 7, as
+recorded in the run record Release runs; those of flow run 12 read the same.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +320,7 @@ views of flow run 12 against sign-off run 5.
    * - netlist and slow SPEF
      - OpenROAD, func constraints
      - setup +0.4589 ns (the rate loop's squarer) and hold +0.1775 ns, both
-       equal to sign-off run 5's
+       equal to sign-off run 7's
    * - Liberty, slow
      - OpenSTA
      - ``clk`` to ``out_clk`` 7.362 ns, to ``out_data[0]`` 6.454 ns, least
@@ -350,7 +352,8 @@ Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 5 on flow run 12. func and bist time the same paths, as do
+sign-off run 6 on flow run 13 (equal to run 5's on flow run 12). func and
+bist time the same paths, as do
 shift and capture.
 
 .. list-table::
@@ -382,7 +385,8 @@ The worst setup path in func and bist runs inside the rate loop's squarer,
 from ``u_square_q.partial_low[9]`` to ``u_square_q.product[35]``. The worst
 hold path at fast is the write mask of history SRAM 3 into the macro. With
 the metal fill extracted, func setup is +0.166 ns and hold at fast +0.077 ns
-(``make fill-coupling`` on flow run 12).
+(``make fill-coupling`` on flow run 12, whose routed layout flow run 13
+repeats).
 
 IR drop and power
 -----------------
@@ -402,12 +406,12 @@ points. The limit at the peak workload is the specification's 1.6%.
      - 97.4 mW, of which 50.8 mW in the macros
      - 0.210% (2.52 mV)
      - 0.219% (2.63 mV)
-     - sign-off run 5 on flow run 12
+     - sign-off run 6 on flow run 13
    * - tracking on all channels, mode func
      - 53.9 mW
      - 0.135% (1.62 mV)
      - 0.140% (1.68 mV)
-     - sign-off's power and drop checks on flow run 12
+     - ``make power-workloads`` on flow run 13
 
 The worst VDD drop at the BIST run is at a clock buffer near (1,770, 937) µm
 and the worst VSS bounce near (1,401, 934) µm, in the channel between rows 2
@@ -419,7 +423,7 @@ and 3. ``make drop-map`` draws both rails (VDD left, VSS right, blue 0 to red
 
 Current density at 1.25 times the BIST currents reaches at most 19.9% of the
 specification's limit of 70% of the technology LEF's DC limits, on Metal1
-(own check, flow run 12).
+(own check in ``make signoff``, flow run 13).
 
 Known limitations
 -----------------
@@ -431,7 +435,7 @@ Known limitations
   holds at its last value. Re-centring would need the chirp slope and is not
   built.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
-  against the limit of 20 (sign-off run 5, bench workload), and 15 with
+  against the limit of 20 (sign-off run 6, bench workload), and 15 with
   four columns on the RTL (``make latency-four-columns``).
 - The replica and coefficients cannot be written while the datapath runs.
 - Scan leaves the chip in an unknown state, and the BIST leaves the memories
@@ -443,8 +447,10 @@ Known limitations
 Open items
 ----------
 
-Sign-off run 5 passes every check on flow run 12, and the own checks pass on
-that layout. What stays open:
+Release 1.0 rests on ``make signoff`` from an empty ``build/`` (flow run 13,
+sign-off run 6, SIGNOFF PASS, own checks pass) and on ``signoff run
+--release`` of the same build (sign-off run 7, SIGNOFF PASS); see the release
+note. What stays open:
 
 - Noise on ``spi_cs_n``: the router's estimate puts the pad net at 0.91 of
   the supply, set by the 327 µm from the pad over the north SRAM row to its
@@ -454,4 +460,3 @@ that layout. What stays open:
   but above the plan's 0.4 ns.
 - The metal fill is in no view's parasitics. Its measured cost is 0.293 ns
   of setup slack, with every mode still met.
-- The release run from an empty ``build/`` has not been made.

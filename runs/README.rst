@@ -172,3 +172,30 @@ signoff/drs_chip.toml --record``) and holds the main figures of sign-off run
      - DRC and LVS clean
      - 37,180 logic cells
      - 08_signoff_run_5.rst
+   * - flow 13
+     - filled GDS from an empty ``build/`` (make signoff), equal to flow 12
+     - see sign-off 6
+     - 0
+     - see sign-off 6
+     - 0
+     - see sign-off 6
+     - 37,180 logic cells, 57.8% after routing
+     - 09_release.rst
+   * - sign-off 6
+     - whole run on flow 13 within make signoff, SIGNOFF PASS; own checks pass
+     - +0.459
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (extra rules included) and LVS clean
+     - 37,180 logic cells
+     - 09_release.rst
+   * - sign-off 7
+     - ``--release`` on flow 13, SIGNOFF PASS
+     - +0.459
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (without the extra rules, as at a release) and LVS clean
+     - 37,180 logic cells
+     - 09_release.rst
