@@ -61,5 +61,13 @@ endef
 comma := ,
 space := $(subst ,, )
 
+# The router's noise estimate in a layout log: the line that counts the nets
+# ahead of set or reset pins that switching neighbours could flip and names
+# the worst, or "no net flagged" once the run has ended without one
+define noise_estimate_line
+grep -q '^noise_probe: done' $(1) || { echo "noise estimate: $(1) did not finish"; exit 1; }; \
+  line=$$(grep -h 'RSZ-9971' $(1) | sed 's/^\[WARNING RSZ-9971\] //'); echo "$(2): $${line:-no net flagged}"
+endef
+
 # Four-state simulation for the reset check and the scan shift check
 FOUR_STATE_SIM = $(SIMULATOR) sim -nospecify --seed 1 --threads 4 --build-threads 4
