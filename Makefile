@@ -6,7 +6,7 @@ export REPORTS_DIR ?= $(RESULTS_DIR)/reports
 export LOG_DIR     ?= $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
 
-.PHONY: synth floorplan place cts route eco timing gds signoff ci-flow ci-checks check-floorplan check-floorplan-turned equivalence picture clean FORCE
+.PHONY: synth floorplan place cts route eco timing gds signoff ci-flow ci-checks check-floorplan check-floorplan-turned check-floorplan-refusals equivalence picture clean FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -21,13 +21,13 @@ define update_stamp
 endef
 
 SYNTH_SETTINGS     = DESIGN_NAME VERILOG_FILES LIB_FILES DONT_USE_CELLS SYNTH_ONLY_DONT_USE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
-FLOORPLAN_SETTINGS = CORE_UTILIZATION MACRO_ROW_WIDTH_MIN IO_WEST_PINS IO_EAST_PINS IO_NORTH_PINS IO_SOUTH_PINS \
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_ROW_WIDTH_MIN IO_WEST_PINS IO_EAST_PINS IO_NORTH_PINS IO_SOUTH_PINS \
                      IO_LENGTH IO_BONDPAD_SIZE IO_SEALRING_OFFSET IO_CORE_MARGIN IO_FILLER_CELLS SCAN_FLOP_MAP
-MACRO_SETTINGS     = MACRO_PLACE_HALO MACRO_ROW_GAP MACRO_CHANNEL_SHARE MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_3 MACRO_ROW_4
+MACRO_SETTINGS     = MACRO_PLACE_HALO MACRO_ROW_GAP MACRO_CHANNEL_SHARE MACRO_ROW_4_STRIP MACRO_ROW_4_TOP_HALO MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_3 MACRO_ROW_4
 SCAN_SETTINGS      = SCAN_FLOP_MAP SCAN_CHAINS
 PDN_SETTINGS       = PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_FEED_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH PDN_RAIL_VIA_COLUMNS \
                      PDN_FEED_PADS_EW PDN_FEED_PADS_NS PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
-PLACE_SETTINGS     = PLACE_DENSITY PLACE_REGION_DEPTH PLACE_SPI_DEPTH MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_4 MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_CHAINS
+PLACE_SETTINGS     = PLACE_DENSITY PLACE_REGION_DEPTH STRIP_INPUT_PADS STRIP_OUTPUT_PADS STRIP_INPUT_CELL STRIP_OUTPUT_CELL RESET_INPUT_PADS MACRO_ROW_4_TOP_HALO MACRO_ROW_1 MACRO_ROW_2 MACRO_ROW_4 MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_CHAINS
 CTS_SETTINGS       = CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                      CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_FANOUT CLOCK_GATE_SPAN \
                      CLOCK_BALANCE_CELL CLOCK_BALANCE_STEP CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_WINDOW \
@@ -47,7 +47,7 @@ $(STAMPS)/place.sha: $(RESULTS_DIR)/pdn.odb flow/scan.tcl flow/place.tcl $(SDC_F
 	$(call update_stamp,$(PLACE_SETTINGS))
 $(STAMPS)/cts.sha: $(RESULTS_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(CTS_SETTINGS))
-ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS FILL_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+ROUTE_SETTINGS     = SPACED_INPUT_PADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS FILL_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 $(STAMPS)/repair_modes.sha: $(RESULTS_DIR)/cts.odb flow/repair_mode.tcl $(SIGNOFF_SDC_FILES) FORCE
 	$(call update_stamp,HOLD_SLACK_MARGIN CTS_MODES)
 $(STAMPS)/route.sha: $(RESULTS_DIR)/repair_modes.odb flow/route.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
@@ -165,10 +165,17 @@ SIGNOFF_OUT  ?= build/signoff/$(DESIGN_NAME)
 CHECKS_DIR    = $(RESULTS_DIR)/checks/$(CHECK_LAYOUT)
 .PHONY: check-routed check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed
 
-check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed
+check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed check-pad-nets
 
 check-floorplan-routed: $(RESULTS_DIR)/final.def
 	python3 scripts/check_floorplan.py $(RESULTS_DIR)/final.def --lef $(LEF_FILES)
+
+# Each north signal pad's net, from the pad cell's core pin to its first
+# cell in the north strip, at most PAD_NET_LIMIT um of routed wire
+PAD_NET_LIMIT ?= 60
+.PHONY: check-pad-nets
+check-pad-nets: $(RESULTS_DIR)/final.def
+	python3 scripts/check_pad_nets.py $< --inputs $(STRIP_INPUT_PADS) --outputs $(STRIP_OUTPUT_PADS) --limit $(PAD_NET_LIMIT)
 
 # The clock tree is timed one corner per session on that corner's extracted
 # wires, because both corners in one session mix the forwarded clocks'
@@ -198,6 +205,23 @@ check-current-density: $(RESULTS_DIR)/$(CHECK_LAYOUT).odb
 	python3 scripts/current_density.py $(SIGNOFF_OUT)/ir --layout $(RESULTS_DIR)/$(CHECK_LAYOUT).def \
 	  $(foreach lef,$(LEF_FILES),--lef $(lef)) --tech-lef $(TECH_LEF) --openroad "$(LAYOUT)" --out $(CHECKS_DIR)/current_density
 
+# NOISE ESTIMATE
+# The router's noise estimate on the routed layout, as the ECO stage makes it,
+# and again with the rst_n and spi_cs_n pads taken off their ports: first
+# rst_n alone, which leaves spi_cs_n's share, then both, which leaves the
+# layout's own share. The estimate names only its worst net.
+NOISE_OUT  = $(RESULTS_DIR)/noise
+NOISE_RUNS = full:none spi_cs_n:u_pad_rst_n layout:u_pad_rst_n+u_pad_spi_cs_n
+.PHONY: noise-estimate
+noise-estimate: $(RESULTS_DIR)/eco.odb
+	@mkdir -p $(NOISE_OUT) $(LOG_DIR)
+	$(foreach run,$(NOISE_RUNS),NOISE_SPEF=$(NOISE_OUT)/noise.spef \
+	  NOISE_CUT_PADS="$(filter-out none,$(subst +, ,$(lastword $(subst :, ,$(run)))))" \
+	  $(call run_layout,flow/noise_probe.tcl,$<) && mv $(LOG_DIR)/noise_probe.log $(NOISE_OUT)/$(firstword $(subst :, ,$(run))).log;)
+	rm -f $(NOISE_OUT)/noise.spef
+	@( $(foreach run,$(NOISE_RUNS),$(call noise_estimate_line,$(NOISE_OUT)/$(firstword $(subst :, ,$(run))).log,$(firstword $(subst :, ,$(run))));) ) \
+	  > $(NOISE_OUT)/summary.txt; status=$$?; cat $(NOISE_OUT)/summary.txt; exit $$status
+
 # POWER OF BOTH WORKLOADS
 # The tracking workload and the BIST run, each through sign-off's power and
 # drop checks in a folder of its own. [power] in the sign-off configuration,
@@ -216,12 +240,14 @@ power-workloads: $(RESULTS_DIR)/final.odb
 
 # DROP MAP
 # The static drop of both rails from a sign-off run's drop analysis; the
-# committed picture is of the BIST run, the peak workload
-DROP_MAP_RUN ?= $(SIGNOFF_OUT)
+# committed picture is of the BIST run, the peak workload. DROP_MAP_TITLE
+# names the run under the maps.
+DROP_MAP_RUN   ?= $(SIGNOFF_OUT)
+DROP_MAP_TITLE ?= static drop of VDD and VSS at the BIST run
 .PHONY: drop-map
 drop-map:
 	python3 scripts/drop_map.py VDD:$(DROP_MAP_RUN)/ir/VDD.voltage.csv VSS:$(DROP_MAP_RUN)/ir/VSS.voltage.csv \
-	  --out doc/images/$(DESIGN_NAME)_drop_bist.png
+	  --title "$(DROP_MAP_TITLE)" --out doc/images/$(DESIGN_NAME)_drop_bist.png
 
 # VIEWS FOR INTEGRATION
 # The filled GDS, LEF abstract, netlists, the constraints of each mode, and
@@ -283,7 +309,7 @@ pad-order: $(RESULTS_DIR)/final.def scripts/pad_order.py
 # CONTINUOUS INTEGRATION
 # Synthesis through placement, held to the constraints, the macro and supply
 # rules and the floorplan targets, then proved equal to the RTL
-ci-flow: ci-checks check-floorplan check-floorplan-turned equivalence picture
+ci-flow: ci-checks check-floorplan check-floorplan-turned check-floorplan-refusals equivalence picture
 
 ci-checks: $(RESULTS_DIR)/place.odb
 	$(call check_constraint_names,$(LOG_DIR)/place.log)
@@ -299,6 +325,11 @@ check-floorplan: $(RESULTS_DIR)/place.odb
 check-floorplan-turned: $(RESULTS_DIR)/place.odb
 	sed -e '/u_history_sram0.u_macro RM_/s/ FS ;/ N ;/' $(RESULTS_DIR)/place.def > $(RESULTS_DIR)/place_turned.def
 	! python3 scripts/check_floorplan.py $(RESULTS_DIR)/place_turned.def --lef $(LEF_FILES)
+
+# The check must refuse a layout that breaks one rule of the north strip:
+# the outline, row 4's depth, its top halo or the strip's rows
+check-floorplan-refusals: $(RESULTS_DIR)/place.odb
+	python3 scripts/floorplan_refusals.py $(RESULTS_DIR)/place.def --lef $(LEF_FILES) --out $(RESULTS_DIR)/refusals
 
 equivalence: $(RESULTS_DIR)/place.odb
 	$(call run_equivalence,$(RESULTS_DIR)/place.v,$(realpath $(RESULTS_DIR))/equivalence)
@@ -340,13 +371,21 @@ unit-sizes: $(RESULTS_DIR)/synth.v
 # README PICTURE
 # The committed doc/images/drs_chip_layout.png is the routed layout, made by
 # this target.
-.PHONY: picture-routed
+.PHONY: picture-routed picture-strip
 picture-routed: $(RESULTS_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(RESULTS_DIR)/final.def \
 	  -rd png=$(RESULTS_DIR)/$(DESIGN_NAME)_routed.png -rd size=1200 -rd lefs="$(LEF_FILES)"
 
-doc-picture: picture-routed
+# The north strip's west part: the SPI pads, their buffers and the SPI logic
+# in the strip, row 4's top below (um, die coordinates)
+STRIP_WINDOW ?= 365 2240 1500 2460
+picture-strip: $(RESULTS_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(RESULTS_DIR)/final.def \
+	  -rd png=$(RESULTS_DIR)/$(DESIGN_NAME)_strip.png -rd size=1200 -rd window="$(STRIP_WINDOW)" -rd lefs="$(LEF_FILES)"
+
+doc-picture: picture-routed picture-strip
 	convert $(RESULTS_DIR)/$(DESIGN_NAME)_routed.png -resize 480x480 -colors 64 -set comment "generated by make doc-picture" doc/images/$(DESIGN_NAME)_layout.png
+	convert $(RESULTS_DIR)/$(DESIGN_NAME)_strip.png -resize 960x -colors 64 -set comment "generated by make doc-picture" doc/images/$(DESIGN_NAME)_north_strip.png
 
 # LATENCY WITH FOUR COLUMNS
 # The specification budgets the latency for four MAC columns, where the chip

@@ -587,6 +587,14 @@ run 4 judged):
    * - utilization at the floorplan
      - 53.0%
 
+From revision 1.1 on, the floorplan takes this core and die as fixed
+figures (``CORE_AREA`` and ``DIE_AREA`` in the flow's settings) instead of
+deriving them from the netlist's area on each run, and the floorplan check
+fails when the built core or die differs from them. Release 1.0 still
+derived them: the cell area had moved by 0.1% after the freeze, and its
+layout was built with a core of 1,999.20 x 1,999.62 µm and a die of
+2,729.76 x 2,732.94 µm (7,460,270 µm²), one site column narrower.
+
 The clock tree, the clock-gate copies, hold and repair buffers take
 utilization to 57% after routing. The core is wider than the estimate above
 because the north macro row needs 1,860 µm.
@@ -623,14 +631,18 @@ Halos and the gaps between macros are 40 µm.
      - MX, pins up
      - 1,684 µm
    * - channel 3-4
-     - dechirp, sliding-DFT lane, rate loop, SPI and registers at the
-       north-west end under the SPI pads
+     - dechirp, sliding-DFT lane, rate loop, register file
      -
      -
-   * - row 4, on the north edge
+   * - row 4, under the north strip
      - the other three bin-state SRAMs
      - R0, pins down
      - 1,853 µm
+   * - north strip, 12 rows (45.36 µm) on the north edge
+     - the first cell of each north signal pad under its pad; the SPI slave,
+       the SPI clock mux and the ``spi_cs_n`` synchronizer in its west part
+     -
+     - whole core
 
 Row widths are the macro widths plus the 40 µm gaps: 2 x 784.48 + 40 =
 1,609 µm for rows 1 and 2, and 2 x 685.49 + 402.61 + 2 x 40 = 1,853 µm for
@@ -638,16 +650,32 @@ row 4. Row 4 sets the core's minimum width and fits the 1.88 mm core without
 end halos. Rows 1 and 2 leave strips of about 140 µm at the west and east ends
 for capture, output and the clock trunk.
 
-The ``spi_cs_n`` pad stands over row 4, which no wire crosses from north to
-south, so its wire enters through the channel west of the row. A large buffer
-at the top of that channel drives the SPI logic and the select synchronizer,
-which are placed in a region 160 µm tall at the channel's foot, and both of
-its wires run on Metal4 and Metal5 at double spacing.
+North strip (revision 1.1). Row 4 closes Metal1 to Metal4, and every north
+signal pad stands over it, so in release 1.0, with row 4 on the core edge,
+each of their nets ran sideways along the core edge to an end channel
+(``spi_cs_n``, the SPI logic's asynchronous reset, for 327 µm). Row 4 now
+stands under a strip of twelve standard-cell rows (45.36 µm) that runs along
+the whole north core edge. Row 4's top edge has no pins, so its halo there is
+only 2 µm, what the row cut and the strip's bottom rail need; its top lies
+48.61 µm under the core edge, and every other macro edge keeps its 40 µm halo.
+Each north signal pad has its first cell in the strip's top row under its
+core pin, fixed before placement: a buffer behind ``spi_sclk``, ``spi_cs_n``
+(the strongest) and ``spi_mosi``, and a buffer that drives ``spi_miso``,
+``lock`` and ``irq``. Each pad net is then a drop of about 50 µm, and at most
+60 µm of wire. The SPI slave, the SPI clock mux, the ``spi_cs_n``
+synchronizer and every load of the buffered ``spi_cs_n`` are placed in the
+strip between the ``spi_sclk`` and ``spi_mosi`` pads; both ``spi_cs_n`` wires
+keep a free track on each side. The register file stays in channel 3-4, and
+its link to the SPI slave (about 43 signals: the synchronized request and
+acknowledge toggles and the stable address, data and read word) crosses row
+4 through its 40 µm gaps and end channels.
 
 Rows 2 and 3 stand back to back, so the macro rows take 822 µm of height and
 the two channels share about 1,020 µm. Rows 2 and 3 move as one block, and
 their position is the one setting that divides the height between the
-channels. Channel 3-4 carries about twice the logic of channel 1-2 (22,000
+channels. With the north strip, channel 3-4 keeps its height of release 1.0
+(700.7 µm between the rows) and channel 1-2 gives up the strip's 45.36 µm
+(387.0 µm, from 432.4 µm). Channel 3-4 carries about twice the logic of channel 1-2 (22,000
 against 11,000 estimated cells).
 
 The wide buses stay inside their channels: 4 x 64 bits of history read data in

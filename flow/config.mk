@@ -41,10 +41,13 @@ export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_1 A X
 export DONT_BUFFER_PORTS = 1
 
 # FLOORPLAN
-# Utilization counts standard cells and macros over the core, on the
-# scan-inserted netlist.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1
+# The outline fixed at RTL freeze: the specification derives it from the
+# scan-inserted netlist at 53% utilization (cells and macros over the core)
+# in a near-square core. The floorplan takes these figures as they are.
+# Core 1,999.68 x 1,999.62 um inside the pad ring's depth, die
+# 2,730.24 x 2,732.94 um, as lower-left and upper-right corners.
+export DIE_AREA  = 0 0 2730.24 2732.94
+export CORE_AREA = 365.28 366.66 2364.96 2366.28
 export PLACE_SITE      = CoreSite
 export IO_LENGTH       = 180
 export IO_BONDPAD_SIZE = 70
@@ -74,8 +77,15 @@ export MACRO_PLACE_HALO = 40 40
 export MACRO_ROW_WIDTH_MIN = 1860
 export MACRO_ROW_GAP    = 40
 # Share of the free core height given to the channel between the history
-# rows, against the channel under the north row
-export MACRO_CHANNEL_SHARE = 0.38
+# rows, against the channel under the north row. It keeps channel 3-4 as in
+# release 1.0; channel 1-2 gives up the height of the north strip.
+export MACRO_CHANNEL_SHARE = 0.355
+# The north strip: logic rows of this placeable height (twelve rows) run along
+# the whole north core edge above row 4, under the north signal pads. Row 4's
+# top edge has no pins, and its halo there is only what the row cut and the
+# strip's bottom rail need.
+export MACRO_ROW_4_STRIP    = 45.36
+export MACRO_ROW_4_TOP_HALO = 2
 # Macro rows from south to north, each west to east, by instance name
 export MACRO_ROW_1 = u_core.u_history.u_history_sram0.u_macro u_core.u_history.u_history_sram1.u_macro
 export MACRO_ROW_2 = u_core.u_history.u_history_sram2.u_macro u_core.u_history.u_history_sram3.u_macro
@@ -116,9 +126,18 @@ export SCAN_FLOP_MAP    = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g
 export PLACE_DENSITY    = 0.62
 # Side of the regions that keep capture, output and SPI near their pads
 export PLACE_REGION_DEPTH = 320
-# Height of the SPI region under the north row, whose west channel brings
-# the spi_cs_n wire in
-export PLACE_SPI_DEPTH = 160
+# The first cell of each north signal pad, in the north strip under the pad:
+# a buffer behind each input pad, the strongest for spi_cs_n, the SPI logic's
+# asynchronous reset, and a buffer before each output pad
+export STRIP_INPUT_PADS  = u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi
+export STRIP_OUTPUT_PADS = u_pad_spi_miso u_pad_lock u_pad_irq
+export STRIP_INPUT_CELL  = sg13g2_buf_16
+export STRIP_OUTPUT_CELL = sg13g2_buf_4
+# rst_n, the chip's asynchronous reset, gets the same buffer at its pad
+export RESET_INPUT_PADS  = u_pad_rst_n
+# The pad nets of the asynchronous resets and their buffered nets keep a
+# free track on each side
+export SPACED_INPUT_PADS = u_pad_spi_cs_n u_pad_rst_n
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 # Setup slack kept in hand before routing, for what extraction takes

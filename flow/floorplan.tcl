@@ -25,24 +25,33 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-# A near-square core at the target utilization, no narrower than the widest
-# macro row with its halos. The core corner sits on the routing grid.
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+# The core and die are the figures fixed at RTL freeze, which the
+# specification derives from the netlist's area at 53% utilization. The flow
+# no longer derives them on each run, since a small move of the cell area
+# moved the core by a site column. The core corner lies on the site and row
+# grid at the depth of the pad ring.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {max(sqrt($core_target), $::env(MACRO_ROW_WIDTH_MIN))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
-
+lassign $::env(CORE_AREA) core_x core_y core_x2 core_y2
+lassign $::env(DIE_AREA) die_x die_y die_width die_height
+set core_width [expr {$core_x2 - $core_x}]
+set core_height [expr {$core_y2 - $core_y}]
 set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(IO_CORE_MARGIN)}]
-set core_x [expr {ceil($ring_depth / $site_width) * $site_width}]
-set core_y [expr {ceil($ring_depth / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_x}]
-set die_height [expr {$core_height + 2 * $core_y}]
+foreach {value step what} [list $core_x $site_width "core x" $core_y $row_height "core y" \
+                               $core_width $site_width "core width" $core_height $row_height "core height"] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "floorplan: $what $value um is off the $step um grid"
+    }
+}
+if {$core_x < $ring_depth || $core_y < $ring_depth || $die_width - $core_x2 < $ring_depth
+    || $die_height - $core_y2 < $ring_depth || $die_x != 0 || $die_y != 0} {
+    error "floorplan: the core leaves less than the pad ring's $ring_depth um to the die edge"
+}
+if {$core_width < $::env(MACRO_ROW_WIDTH_MIN)} {
+    error "floorplan: core $core_width um is narrower than the widest macro row"
+}
 
-initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height \

@@ -13,22 +13,17 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # UNIT REGIONS
 # The units that talk to the pads stay near them: capture at the west end of
 # channel 1-2 beside the ADC lanes, output at its east end beside the bus, and
-# the SPI slave with the SPI clock mux at the north-west end of channel 3-4
-# under the SPI pads. The regions only hold these units; other cells may share
-# them.
+# the SPI slave with the SPI clock mux in the north strip under the SPI pads.
+# The regions only hold these units; other cells may share them.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_1_top 0
 set row_2_bottom 1e12
-set row_4_bottom 1e12
 foreach name $::env(MACRO_ROW_1) {
     set row_1_top [expr {max($row_1_top, [[[$block findInst $name] getBBox] yMax])}]
 }
 foreach name $::env(MACRO_ROW_2) {
     set row_2_bottom [expr {min($row_2_bottom, [[[$block findInst $name] getBBox] yMin])}]
-}
-foreach name $::env(MACRO_ROW_4) {
-    set row_4_bottom [expr {min($row_4_bottom, [[[$block findInst $name] getBBox] yMin])}]
 }
 set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
 set depth [expr {round($::env(PLACE_REGION_DEPTH) * $dbu)}]
@@ -58,59 +53,105 @@ unit_region capture {u_core.u_capture.*} \
 unit_region output {u_core.u_output.*} \
     [expr {[$core xMax] - $depth}] [expr {$row_1_top + $halo}] [$core xMax] [expr {$row_2_bottom - $halo}]
 
-# SPI CHIP SELECT
-# spi_cs_n resets the SPI logic asynchronously. Its pad stands over the north
-# row, whose macros close Metal1 to Metal4 while Metal5 runs east and west
-# only, so its wire reaches the core through the channel west of the row. The
-# pad's weak output drives one large buffer at the top of that channel, and
-# the buffer drives the SPI logic and the synchronizer at the channel's foot,
-# on Metal4 and Metal5.
-set select_pad [[$block findInst u_pad_spi_cs_n] findITerm p2c]
-lassign [$select_pad getAvgXY] found pin_x pin_y
-set buffer_width [[[ord::get_db] findMaster sg13g2_buf_16] getWidth]
-
-# The buffer takes the site nearest the pad's pin among the rows beside the
-# north row, since no wire crosses the row from north to south
-set best {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $row_4_bottom} {
-        continue
-    }
-    set site [[$row getSite] getWidth]
-    set x [expr {min(max($pin_x - $buffer_width / 2, [$box xMin]), [$box xMax] - $buffer_width)}]
-    set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
-    set distance [expr {abs($x + $buffer_width / 2 - $pin_x) + abs([$box yMax] - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $x [$box yMin] [$row getOrient]]
-    }
-}
-lassign $best distance x y orient
-set select_net [$select_pad getNet]
-insert_buffer -net [$select_net getName] -buffer_cell sg13g2_buf_16 \
-    -buffer_name spi_cs_n_pad_buffer -net_name spi_cs_n_pad \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-foreach iterm [[$select_pad getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-        set select_buffer [$iterm getInst]
-    }
-}
-$select_buffer setOrient $orient
-$select_buffer setLocation $x $y
-$select_buffer setPlacementStatus FIRM
-puts "spi_cs_n: [$select_buffer getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
-set_dont_touch [get_cells [$select_buffer getName]]
-foreach net [list [[$select_pad getNet] getName] [$select_net getName]] {
-    set_dont_touch [get_nets $net]
-    set_net_routing -layers Metal4-Metal5 $net
+# NORTH PAD STRIP
+# The rows above the north macro row run under the north signal pads. Each
+# of these pads gets its first cell in the strip's top row, under its core
+# pin and fixed: a buffer behind each input pad, which drives the pad's loads,
+# and a buffer before each output pad, which the pad's driver drives. The
+# pad nets are then a straight drop of about 50 um.
+set row_4_top 0
+foreach name $::env(MACRO_ROW_4) {
+    set row_4_top [expr {max($row_4_top, [[[$block findInst $name] getBBox] yMax])}]
 }
 
-# The SPI region lies under the north row's west end, from the channel's
-# foot eastwards. It also holds the synchronizer and every load of the
-# buffered select.
-set spi_depth [expr {round($::env(PLACE_SPI_DEPTH) * $dbu)}]
+# The site nearest a pad pin, for a cell of the given width, among the rows
+# whose bottom lies at or above from_y: the strip's rows for the north pads
+proc pad_site {pin_x pin_y width from_y} {
+    global block
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $from_y} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+        set y [expr {$pin_y > [$box yMax] ? [$box yMax] : ($pin_y < [$box yMin] ? [$box yMin] : $pin_y)}]
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x [$box yMin] [$row getOrient]]
+        }
+    }
+    if {$best eq ""} {
+        error "place: no row at or above [expr {$from_y / 1000.0}] um"
+    }
+    return [lrange $best 1 end]
+}
+
+proc pad_buffer {pad pin cell name from_y} {
+    global block dbu
+    set iterm [[$block findInst $pad] findITerm $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [pad_site $pin_x $pin_y [[[ord::get_db] findMaster $cell] getWidth] $from_y] x y orient
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$pin eq "p2c"} {
+        # After the pad's output: the buffer drives all the pad's loads
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell \
+                        -buffer_name $name -net_name ${name}_in -location $location
+    } else {
+        # Before the pad's input: the buffer drives the pad alone
+        insert_buffer -load_pins [list $pad/$pin] -buffer_cell $cell \
+                        -buffer_name $name -net_name ${name}_out -location $location
+    }
+    # The buffer is the other cell on the pad's net
+    set inst NULL
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] ne [$iterm getInst]} {
+            set inst [$other getInst]
+        }
+    }
+    if {$inst eq "NULL" || [llength [[$iterm getNet] getITerms]] != 2} {
+        error "place: $pad/$pin is not joined to one buffer"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[$iterm getNet] getName]]
+    puts [format "pad buffer: %s at %.2f %.2f under %s/%s (%.2f %.2f)" [$inst getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pad $pin \
+        [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    return $inst
+}
+
+foreach pad $::env(STRIP_INPUT_PADS) {
+    pad_buffer $pad p2c $::env(STRIP_INPUT_CELL) [string map {u_pad_ {}} $pad]_pad_buffer $row_4_top
+}
+foreach pad $::env(STRIP_OUTPUT_PADS) {
+    pad_buffer $pad c2p $::env(STRIP_OUTPUT_CELL) [string map {u_pad_ {}} $pad]_pad_driver $row_4_top
+}
+
+# RESET PAD
+# rst_n, the chip's asynchronous reset, gets the same strong buffer at its
+# pad on the south edge, in the nearest row
+foreach pad $::env(RESET_INPUT_PADS) {
+    pad_buffer $pad p2c $::env(STRIP_INPUT_CELL) [string map {u_pad_ {}} $pad]_pad_buffer [$core yMin]
+}
+
+# The SPI region spans the strip between the spi_sclk and spi_mosi pads. It
+# holds the SPI slave, the SPI clock mux, the spi_cs_n synchronizer and every
+# load of the buffered spi_cs_n, which resets the SPI logic.
+set spi_left [[[$block findInst u_pad_spi_sclk] getBBox] xMin]
+set spi_right [[[$block findInst u_pad_spi_mosi] getBBox] xMax]
 set spi_group [unit_region spi {u_core.u_spi_slave.* u_core.u_clock_reset.u_spi_clock_mux u_core.u_registers.u_cs_n_sync.*} \
-    [$core xMin] [expr {$row_4_bottom - $halo - $spi_depth}] [expr {[$core xMin] + $depth}] [expr {$row_4_bottom - $halo}]]
+    $spi_left [expr {$row_4_top + round($::env(MACRO_ROW_4_TOP_HALO) * $dbu)}] $spi_right [$core yMax]]
+set select_net [[[$block findInst u_pad_spi_cs_n] findITerm p2c] getNet]
+foreach iterm [$select_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set select_net [[[$iterm getInst] findITerm X] getNet]
+    }
+}
 foreach iterm [$select_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] eq "NULL"} {
         $spi_group addInst [$iterm getInst]

@@ -10,15 +10,18 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# SPI CHIP SELECT
-# The long wires of spi_cs_n, from the pad to its buffer at the top of the
-# west channel and on to the SPI logic, keep a free track on each side
+# ASYNCHRONOUS RESETS
+# The wires of spi_cs_n, the SPI logic's asynchronous reset, and rst_n, the
+# chip's, from each pad to its buffer and on to their loads, keep a free
+# track on each side
 create_ndr -name select_spacing -spacing {Metal2 *2 Metal3 *2 Metal4 *2 Metal5 *2}
-set select_net [[[$block findInst u_pad_spi_cs_n] findITerm p2c] getNet]
-assign_ndr -ndr select_spacing -net [$select_net getName]
-foreach iterm [$select_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        assign_ndr -ndr select_spacing -net [[[[$iterm getInst] findITerm X] getNet] getName]
+foreach pad $::env(SPACED_INPUT_PADS) {
+    set pad_net [[[$block findInst $pad] findITerm p2c] getNet]
+    assign_ndr -ndr select_spacing -net [$pad_net getName]
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            assign_ndr -ndr select_spacing -net [[[[$iterm getInst] findITerm X] getNet] getName]
+        }
     }
 }
 

@@ -10,7 +10,15 @@ import sys
 UTILIZATION_MIN = 53.0          # percent, set at the floorplan
 UTILIZATION_MAX = 65.0          # percent, after repair buffers
 ASPECT_TOLERANCE = 0.02         # near-square core
-HALO = 40.0                     # um around every macro
+HALO = 40.0                     # um around every macro edge but row 4's top
+FROZEN_CORE = (1999.68, 1999.62)   # um, the outline fixed at RTL freeze
+FROZEN_DIE = (2730.24, 2732.94)
+OUTLINE_TOLERANCE = 0.005       # um
+ROW_HEIGHT = 3.78
+STRIP_ROWS = 12                 # full-width rows above row 4, 45.36 um
+ROW4_TOP_HALO = 2.0             # um over row 4's top edge, which has no pins
+ROW4_DEPTH = (STRIP_ROWS * ROW_HEIGHT + ROW4_TOP_HALO,
+              STRIP_ROWS * ROW_HEIGHT + ROW4_TOP_HALO + ROW_HEIGHT)  # row 4's top under the core edge
 CHAINS = 4
 CHAIN_SPREAD = 1                # flops between the longest and shortest chain
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -130,6 +138,14 @@ def main():
         errors.append("utilization %.1f%% outside %.0f to %.0f%%" % (utilization, UTILIZATION_MIN, UTILIZATION_MAX))
     if abs(aspect - 1.0) > ASPECT_TOLERANCE:
         errors.append("core aspect %.3f is not near square" % aspect)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", open(args.def_file).read())
+    die_width = (int(die.group(3)) - int(die.group(1))) / design["units"]
+    die_height = (int(die.group(4)) - int(die.group(2))) / design["units"]
+    print("die %.2f x %.2f um" % (die_width, die_height))
+    for what, built, frozen in (("core", (core_width, core_height), FROZEN_CORE),
+                                ("die", (die_width, die_height), FROZEN_DIE)):
+        if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(built, frozen)):
+            errors.append("%s %.2f x %.2f um differs from the frozen %.2f x %.2f um" % ((what,) + built + frozen))
 
     # MACRO ROWS AND ORIENTATION
     if len(macros) != 10:
@@ -149,23 +165,32 @@ def main():
                               (name, row + 1, orient, ORIENT_BY_ROW[row]))
     if ordered and abs(ordered[0][1][2] - core[1]) > 4.0:
         errors.append("row 1 does not sit on the south core edge")
-    if ordered and abs(ordered[-1][1][2] + ordered[-1][1][5] - core[3]) > 4.0:
-        errors.append("row 4 does not sit on the north core edge")
+    # Row 4 stands under the north strip: its top at the planned depth under
+    # the core edge, and full-width rows above it
+    row4_top = max((m[2] + m[5] for _, m in ordered[-3:]), default=core[3])
+    depth = core[3] - row4_top
+    print("row 4's top %.2f um under the core edge" % depth)
+    if not ROW4_DEPTH[0] - 0.01 <= depth <= ROW4_DEPTH[1] + 0.01:
+        errors.append("row 4's top is %.2f um under the core edge, not %.2f to %.2f um" % ((depth,) + ROW4_DEPTH))
+    strip = [r for r in rows if r[1] >= row4_top + ROW4_TOP_HALO - 0.01
+             and abs(r[0] - core[0]) < 0.01 and abs(r[2] - core_width) < 0.01]
+    print("north strip: %d full-width rows" % len(strip))
+    if len(strip) < STRIP_ROWS:
+        errors.append("north strip holds %d full-width rows, not %d" % (len(strip), STRIP_ROWS))
 
     # HALOS
     intruders = 0
-    for (mx, my, mw, mh) in [(m[1], m[2], m[4], m[5]) for m in macros.values()]:
-        left, bottom, right, top = mx - HALO, my - HALO, mx + mw + HALO, my + mh + HALO
+    row4 = {name for name, _ in ordered[-3:]}
+    for name, (mx, my, mw, mh) in [(name, (m[1], m[2], m[4], m[5])) for name, m in macros.items()]:
+        top_halo = ROW4_TOP_HALO if name in row4 else HALO
+        left, bottom, right, top = mx - HALO, my - HALO, mx + mw + HALO, my + mh + top_halo
         for (x, y, width, height) in cells:
             if x < right - 0.01 and x + width > left + 0.01 and y < top - 0.01 and y + height > bottom + 0.01:
                 intruders += 1
     if intruders:
-        errors.append("%d cells inside the %.0f um macro halos" % (intruders, HALO))
+        errors.append("%d cells inside the macro halos (%.0f um, %.0f um over row 4)" % (intruders, HALO, ROW4_TOP_HALO))
 
     # PAD ORDER
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", open(args.def_file).read())
-    die_width = (int(die.group(3)) - int(die.group(1))) / design["units"]
-    die_height = (int(die.group(4)) - int(die.group(2))) / design["units"]
     port_pad = {}
     for net, pins in design["nets"].items():
         pin_ports = [pin for inst, pin in pins if inst == "PIN"]
