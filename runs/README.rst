@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Slacks are at the slow corner
 in ns unless marked; hold is the worst register hold over both corners.
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/drs_chip.toml --record``) and holds the main figures of sign-off run
-5, which later runs are held to.
+signoff/drs_chip.toml --record``), which later runs are held to. Its layout
+figures are those of sign-off run 12 on flow run 16 (release 1.1), its bench
+and synthesis figures those of sign-off run 5.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,66 @@ signoff/drs_chip.toml --record``) and holds the main figures of sign-off run
      - DRC (without the extra rules, as at a release) and LVS clean
      - 37,180 logic cells
      - 09_release.rst
+   * - flow 14
+     - release 1.0 rebuilt through the ECO at commit 47edf8e, the baseline of revision 1.1
+     - see sign-off 8
+     - 0
+     - see sign-off 8
+     - 0
+     - not run
+     - core 1,999.20 µm wide; floorplan and pad-net checks of 1.1 fail on it
+     - 10_north_strip.rst
+   * - sign-off 8
+     - ``--only slack,clocks`` on flow 14, equal to release 1.0's figures
+     - +0.459
+     - 0
+     - +0.069 (fast)
+     - 0
+     - not run
+     - skew figure 0.647 ns
+     - 10_north_strip.rst
+   * - flow 15
+     - routed and ECO'd with the north strip; ``rst_n`` pad net worst in the noise estimate (0.91)
+     - see sign-off 9
+     - 0
+     - see sign-off 9
+     - 0
+     - not run
+     - channel 1-2 48.2%, channel 3-4 68.8%
+     - 10_north_strip.rst
+   * - sign-off 9
+     - ``--only slack,electrical,clocks,constrained`` on flow 15
+     - +0.743
+     - 0
+     - +0.068 (fast)
+     - 0
+     - not run
+     -
+     - 10_north_strip.rst
+   * - flow 16
+     - filled GDS, strip and ``rst_n`` buffered at its pad: the layout of release 1.1
+     - see sign-off 10
+     - 0
+     - see sign-off 10
+     - 0
+     - see sign-off 13
+     - channel 1-2 48.2%, channel 3-4 69.6%, strip 8.1%
+     - 10_north_strip.rst
+   * - sign-off 10
+     - ``--only slack,electrical,clocks,constrained`` on flow 16
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - not run
+     -
+     - 10_north_strip.rst
+   * - sign-off 11 and 12
+     - ``--record`` on flow 16 (layout checks); run 11 on a copy of the configuration, not kept; run 12 wrote ``signoff.csv``
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - not run
+     - die 7,461,582 µm², wire 3.18e6 µm
+     - 10_north_strip.rst
