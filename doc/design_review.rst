@@ -204,3 +204,77 @@ The first pass found these parts of the specification sound:
 - the output bus and lock budgets against ``out_clk``
 - the 2% / 1.25 = 1.6% translation of the IR limit
 - a clock insertion near 2.6 ns
+
+Revision 1.1: north pad strip
+-----------------------------
+
+Revision 1.1 moves row 4 under a strip of logic rows along the north core
+edge, so that each north signal pad has its first cell under it, and takes
+the outline fixed at RTL freeze as figures. Reading the plan of the revision
+against the requirements, the budgets and the released layout gave cases V1
+to V3. The covers name the runs that hold them (runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The router's noise estimate counts the ``rst_n`` and ``spi_cs_n``
+       ports at 0.73 of the supply, since their bond pads extract as 1.6 pF
+       of wire, and passes that through the input pad to the pad net, so no
+       floorplan can bring the ``spi_cs_n`` pad net under the threshold of
+       about 0.62 on that estimate.
+     - serious
+     - The target is the layout's own share: the ``spi_cs_n`` pad net at most
+       60 µm and reading at most 0.78 (0.73 + 0.05, against 0.91 in release
+       1.0), every net behind the first buffer under the threshold, and the
+       ports' 0.73 kept listed with its cause. The estimate names only its
+       worst net, so ``make noise-estimate`` reads it again with the
+       ``rst_n`` pad taken off its port, and with both pads taken off.
+     - ``make noise-estimate`` on flow run 16, the layout of release 1.1:
+       the ``spi_cs_n`` pad net (52.3 µm) is not flagged even with the
+       port's share, so it reads under the threshold; only the two ports,
+       at 0.73 (met; run record North strip)
+   * - V2
+     - The floorplan check held row 4's top within 4.0 µm of the core top and
+       counted any cell in a macro's 40 µm halo as an intruder, and the row
+       cut used one 40 µm halo for every edge, so the strip would fail the
+       check and cost 85 µm instead of 45.
+     - serious
+     - Row 4's top edge, which has no pins, gets a 2 µm halo that the macro
+       script cuts apart from the other edges; the check holds row 4's top
+       47.36 to 51.14 µm under the core edge, twelve full-width rows above
+       it and the 2 µm halo over it, and the frozen outline. Each changed
+       rule is seen to fail on a bad copy of the layout
+       (``make check-floorplan-refusals``, in CI).
+     - the floorplan check in CI and in ``make signoff`` on flow run 17
+       (passes); ``make check-floorplan-refusals`` refuses each of four bad
+       copies of the layout (CI; run record North strip)
+   * - V3
+     - Sign-off's record check holds 20 main figures within 2% of
+       ``runs/signoff.csv`` (hold slack 0.0689 ns, so 1.4 ps; wire length
+       3.13e6 µm), and moving rows 2 to 4 and the SPI logic moves them by
+       more, so SIGNOFF PASS would fail with every limit met.
+     - moderate
+     - After the last run that moves the figures, sign-off runs with
+       ``--record`` on the 1.1 layout, and the run record says why the
+       baseline changed.
+     - ``runs/signoff.csv`` rewritten by sign-off run 12 on flow run 16;
+       the record check of sign-off runs 13 and 14 on flow run 17
+       (20 of 20 within 2%, SIGNOFF PASS in both; run record Release 1.1)
+
+Parts of the plan that the runs bear out: channel 3-4 keeps its 700.7 µm
+and channel 1-2 gets 387.0 µm (flow run 16); the frozen outline's
+7,461,582 µm² lies within the 7,461,600 µm² goal (goals check of sign-off
+run 13); the SPI-to-register link, which now crosses row 4, meets its timing and
+crossing schemes, and the exceptions that name cells still match (exceptions,
+crossings and slack checks of sign-off run 13); ``spi_miso`` and the SPI
+inputs meet their budgets (slack check); the straps, defined per macro and
+per pad, follow the move (grid and drop checks); and the scan chains keep
+their order and shift on the routed netlist (own check).
+

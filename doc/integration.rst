@@ -150,7 +150,7 @@ The BIST runs March C- on all ten macros at once at the full clock.
    ``RUN``, because the BIST leaves the memories with test patterns.
 
 Sign-off's gate-level simulation of the routed netlist ran the BIST from
-471,374 to 515,953 ns of its run (sign-off run 6).
+471,374 to 515,953 ns of its run (sign-off run 13).
 
 Scan test
 ---------
@@ -201,8 +201,8 @@ Port timing.
      - 2,055
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (flow run 13, ``make check-routed`` within ``make signoff``). A full load takes 2,056
-cycles, 82.2 µs at 25 MHz.
+routed netlist (flow run 17, ``make check-routed`` within ``make signoff``).
+A full load takes 2,056 cycles, 82.2 µs at 25 MHz.
 
 Pad order
 ---------
@@ -213,8 +213,10 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of flow run 12, and
-``make pad-order`` on flow run 13 wrote it unchanged.
+edge, and the bond pads are 70 x 70 µm. The table is of flow run 17
+(release 1.1). Against release 1.0, whose outline was one site column
+narrower, the order and edges are unchanged and only the east edge's bond
+pads moved, 1 µm east.
 
 .. include:: pad_order.rst
 
@@ -300,8 +302,8 @@ its worst setup and hold slack of mode func at slow are held to the sign-off
 run's figures, within 5 ps. Each timing model is read in the timer on a board
 netlist of one chip, with a propagated clock and the board load, and each
 figure must fall from slow to typical to fast. The figures below are the
-views of flow run 13, the release build, against sign-off run 7, as
-recorded in the run record Release runs; those of flow run 12 read the same.
+views of flow run 17, the release 1.1 build, against sign-off run 14, as
+recorded in the run record Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +313,7 @@ recorded in the run record Release runs; those of flow run 12 read the same.
      - result
    * - GDS
      - KLayout
-     - one top cell ``drs_chip``, outline 2,729.76 x 2,732.94 µm within the
+     - one top cell ``drs_chip``, outline 2,730.24 x 2,732.94 µm within the
        die, 64 bond pads
    * - LEF
      - KLayout
@@ -319,18 +321,18 @@ recorded in the run record Release runs; those of flow run 12 read the same.
        names, each on a bond pad of the GDS
    * - netlist and slow SPEF
      - OpenROAD, func constraints
-     - setup +0.4589 ns (the rate loop's squarer) and hold +0.1775 ns, both
-       equal to sign-off run 7's
+     - setup +0.6299 ns (the sliding-DFT lane's second multiplier) and hold
+       +0.2007 ns, both equal to sign-off run 14's
    * - Liberty, slow
      - OpenSTA
-     - ``clk`` to ``out_clk`` 7.362 ns, to ``out_data[0]`` 6.454 ns, least
-       ``clk`` period 8.222 ns, 50 signal pins as in the LEF
+     - ``clk`` to ``out_clk`` 7.689 ns, to ``out_data[0]`` 7.092 ns, least
+       ``clk`` period 8.051 ns, 50 signal pins as in the LEF
    * - Liberty, typical
      - OpenSTA
-     - 4.507 ns, 3.981 ns, least period 5.183 ns
+     - 4.699 ns, 4.360 ns, least period 5.058 ns
    * - Liberty, fast
      - OpenSTA
-     - 3.062 ns, 2.757 ns, least period 3.430 ns
+     - 3.176 ns, 2.981 ns, least period 3.365 ns
    * - SDC of func
      - OpenROAD, in place of the source
      - setup within 0.5 ps of the source constraints, from a reference pin
@@ -352,9 +354,8 @@ Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 6 on flow run 13 (equal to run 5's on flow run 12). func and
-bist time the same paths, as do
-shift and capture.
+sign-off run 13 on flow run 17 (release 1.1). func and bist time the same
+paths, as do shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -367,25 +368,28 @@ shift and capture.
      - hold typical
      - hold fast
    * - func, bist
-     - +0.459
-     - +3.495
-     - +4.407
-     - +0.177
-     - +0.117
+     - +0.630
+     - +3.405
+     - +4.356
+     - +0.201
+     - +0.125
      - +0.069
    * - shift, capture
-     - +5.479
-     - +7.213
-     - +8.101
-     - +0.177
-     - +0.117
+     - +5.083
+     - +6.991
+     - +8.012
+     - +0.201
+     - +0.125
      - +0.069
 
-The worst setup path in func and bist runs inside the rate loop's squarer,
-from ``u_square_q.partial_low[9]`` to ``u_square_q.product[35]``. The worst
-hold path at fast is the write mask of history SRAM 3 into the macro. With
-the metal fill extracted, func setup is +0.166 ns and hold at fast +0.077 ns
-(``make fill-coupling`` on flow run 12, whose routed layout flow run 13
+The worst setup path in func and bist runs inside the sliding-DFT lane's
+second multiplier, from ``operand_difference[14]`` to
+``u_product_2.partial_high[35]``. The worst hold path at fast is the write
+mask of the coefficient SRAM into the macro. In shift and capture the worst
+setup-side check is the recovery of the SPI flip-flops from ``rst_n``
+(+5.083 ns, 0.396 ns below release 1.0's +5.479 ns). With the metal fill
+extracted, func setup is +0.422 ns and hold at fast +0.088 ns (``make
+fill-coupling`` on flow run 16, whose netlist and routed DEF flow run 17
 repeats).
 
 IR drop and power
@@ -403,27 +407,27 @@ points. The limit at the peak workload is the specification's 1.6%.
      - VSS drop
      - run
    * - BIST of all ten macros, mode bist (the peak)
-     - 97.4 mW, of which 50.8 mW in the macros
-     - 0.210% (2.52 mV)
-     - 0.219% (2.63 mV)
-     - sign-off run 6 on flow run 13
+     - 99.4 mW (release 1.0: 97.4 mW)
+     - 0.240% (2.88 mV)
+     - 0.220% (2.64 mV)
+     - sign-off run 13 on flow run 17
    * - tracking on all channels, mode func
-     - 53.9 mW
-     - 0.135% (1.62 mV)
+     - 55.9 mW (release 1.0: 53.9 mW)
+     - 0.152% (1.82 mV)
      - 0.140% (1.68 mV)
-     - ``make power-workloads`` on flow run 13
+     - ``make power-workloads`` on flow run 17
 
-The worst VDD drop at the BIST run is at a clock buffer near (1,770, 937) µm
-and the worst VSS bounce near (1,401, 934) µm, in the channel between rows 2
-and 3. ``make drop-map`` draws both rails (VDD left, VSS right, blue 0 to red
-2.63 mV):
+The worst VDD drop at the BIST run is near (1,827, 869) µm and the worst
+VSS bounce near (1,379, 889) µm, both in channel 1-2, which the north strip
+made 45 µm lower and denser than in release 1.0. ``make drop-map`` draws
+both rails with a scale in mV (VDD left, VSS right; sign-off run 13):
 
 .. image:: images/drs_chip_drop_bist.png
    :alt: static drop of VDD and VSS at the BIST run
 
-Current density at 1.25 times the BIST currents reaches at most 19.9% of the
+Current density at 1.25 times the BIST currents reaches at most 24.3% of the
 specification's limit of 70% of the technology LEF's DC limits, on Metal1
-(own check in ``make signoff``, flow run 13).
+(own check in ``make signoff``, flow run 17; 19.9% in release 1.0).
 
 Known limitations
 -----------------
@@ -435,7 +439,7 @@ Known limitations
   holds at its last value. Re-centring would need the chirp slope and is not
   built.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
-  against the limit of 20 (sign-off run 6, bench workload), and 15 with
+  against the limit of 20 (sign-off run 13, bench workload), and 15 with
   four columns on the RTL (``make latency-four-columns``).
 - The replica and coefficients cannot be written while the datapath runs.
 - Scan leaves the chip in an unknown state, and the BIST leaves the memories
@@ -447,16 +451,23 @@ Known limitations
 Open items
 ----------
 
-Release 1.0 rests on ``make signoff`` from an empty ``build/`` (flow run 13,
-sign-off run 6, SIGNOFF PASS, own checks pass) and on ``signoff run
---release`` of the same build (sign-off run 7, SIGNOFF PASS); see the release
-note. What stays open:
+Release 1.1 rests on ``make signoff`` from an empty ``build/`` (flow run 17,
+sign-off run 13, SIGNOFF PASS, own checks pass) and on ``signoff run
+--release`` of the same build (sign-off run 14, SIGNOFF PASS); see the
+release note Istres-DRS releases. What stays open:
 
-- Noise on ``spi_cs_n``: the router's estimate puts the pad net at 0.91 of
-  the supply, set by the 327 µm from the pad over the north SRAM row to its
-  buffer, and no noise analysis runs. The SPI logic's asynchronous reset is
-  on that net.
-- Clock skew over every sink is 0.501 ns at slow, within the 0.6 ns limit
-  but above the plan's 0.4 ns.
-- The metal fill is in no view's parasitics. Its measured cost is 0.293 ns
-  of setup slack, with every mode still met.
+- Noise on the reset ports: the router's estimate counts the ``rst_n`` and
+  ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
+  0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,
+  about 50 µm each to a strong buffer at the pad, and every net behind the
+  buffers are not flagged. No noise analysis runs, so a glitch from the
+  board side on either asynchronous reset is neither ruled out nor
+  measured; the board should keep both lines quiet and short.
+- Clock skew over every sink is 0.517 ns at slow, within the 0.6 ns limit
+  but above the plan's 0.4 ns; insertion reaches 2.999 ns, at the plan's
+  3.0 ns.
+- The setup side of shift and capture at slow is 0.396 ns below release
+  1.0's (+5.083 ns), more than the revision's 0.1 ns.
+- The metal fill is in no view's parasitics. Its measured cost is 0.208 ns
+  of func setup slack, with every mode still met (``make fill-coupling`` on
+  flow run 16).

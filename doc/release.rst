@@ -1,15 +1,219 @@
-Istres-DRS release 1.0
-======================
+Istres-DRS releases
+===================
 
-Release 1.0 of ``drs_chip`` is the commit tagged ``v1.0``. The RTL, the
-constraints, the flow's scripts and settings and the sign-off configuration
-of that commit are those of commit 8b1413c, from which the release runs
-below were made. The commits between 8b1413c and the tag change only records
-and documents (``runs/``, ``doc/``, the README). The RTL is frozen at commit
-74360ec.
+Each release of ``drs_chip`` is named here by its basis commit, the commit
+from whose files its release runs were made, and by those runs. A tag may
+mark a release too, but nothing here rests on one. The newest release comes
+first.
+
+Release 1.1
+-----------
+
+Release 1.1 has the basis commit a25279a: the release runs below were made
+from a clean checkout of it with an empty ``build/``. It changes the layout
+only. The RTL stays frozen at commit 74360ec, and the pinout and pad order
+are release 1.0's. Row 4 stands under a strip of twelve logic rows along the
+north core edge, so that each north signal pad has its first cell under it
+(the specification, section Macro rows), ``rst_n`` gets the same strong
+buffer at its pad, and the floorplan takes the outline fixed at RTL freeze
+as figures. The commits after a25279a change only records and documents.
 
 Verdict
--------
+^^^^^^^
+
+The chip is signed off: ``make signoff`` from a clean checkout of a25279a
+with an empty ``build/`` gives SIGNOFF PASS, the own checks on the routed
+layout pass, and ``signoff run signoff/drs_chip.toml --release`` on that
+build gives SIGNOFF PASS. What no check measures, and one target of the
+revision that is missed, stay listed (see Open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - verdict
+     - wall time
+   * - flow run 17
+     - synthesis to the sealed and filled GDS, from an empty ``build/``
+     - netlist and routed DEF equal to flow run 16's byte for byte
+     - 630 s at 8 threads
+   * - sign-off run 13
+     - ``make signoff``: the sign-off command, then the own checks
+     - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable);
+       own checks PASS
+     - 5,499 s for the whole ``make signoff``, flow run 17 included
+   * - sign-off run 14
+     - ``signoff run signoff/drs_chip.toml --release``
+     - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable)
+     - 2,919 s
+
+Both sign-off runs read the same 41 input files; the GDS has the SHA-256
+``f72af996cda6374b5c9dd457dd0dffe35c2067eeb182cc7f413f4dbe262ee264``. Run
+13 ran the kit's DRC with the density rules and the extra rules (863 rules);
+run 14, as a release of over 10,000 cells, without the extra rules. The
+record of these runs, with report excerpts and the comparison with release
+1.0, is the run record Release 1.1: flow run 17, sign-off runs 13 and 14.
+
+Main figures
+^^^^^^^^^^^^
+
+From sign-off run 13 and the own checks of the same ``make signoff``,
+unless the row says otherwise. The run record Release 1.1 sets each against
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or target
+     - release 1.1
+   * - worst setup slack, func and bist at slow
+     - 0 ns at 8.6806 ns (115.2 MHz)
+     - +0.630 ns (sliding-DFT lane's second multiplier)
+   * - worst setup-side slack, shift and capture at slow
+     - 0 ns at 40 ns; no more than 0.1 ns under release 1.0's +5.479 ns
+     - +5.083 ns (recovery of the SPI flip-flops from ``rst_n``): the
+       revision's target is missed by 0.296 ns
+   * - worst hold slack, every mode
+     - 0 ns
+     - +0.201 ns at slow, +0.069 ns at fast (coefficient SRAM write mask)
+   * - timing with the metal fill extracted
+     - setup positive
+     - setup +0.422 ns, hold +0.088 ns at fast (``make fill-coupling`` on
+       flow run 16, whose netlist and routed DEF flow run 17 repeats)
+   * - north signal pad nets
+     - 60 µm from the pad cell's core pin to its first cell
+     - 47.0 to 52.3 µm (own check)
+   * - router's noise estimate, ``spi_cs_n`` pad net
+     - at most 0.78 of the supply
+     - not flagged (under about 0.62); the ``rst_n`` and ``spi_cs_n`` ports
+       at 0.73 (``make noise-estimate``)
+   * - clock insertion, slow
+     - 3.0 ns planned, 3.5 ns limit
+     - 2.483 to 2.999 ns over 8,943 sinks (own check)
+   * - clock skew over every sink, slow and fast
+     - 0.4 ns planned, 0.6 ns limit
+     - 0.517 ns and 0.201 ns (own check)
+   * - static drop, BIST run (the peak)
+     - 1.6%
+     - VDD 0.240% (2.88 mV), VSS 0.220% (2.64 mV), at 99.4 mW
+   * - static drop, tracking workload
+     - 1.6%
+     - VDD 0.152% (1.82 mV), VSS 0.140% (1.68 mV), at 55.9 mW (``make power-workloads``)
+   * - current density at 1.25 times the BIST currents
+     - 70% of the technology's DC limits
+     - at most 24.3% of the limit (Metal1), own check
+   * - logic cells, scan inserted
+     - 37,246 planned, 60,000 ceiling
+     - 37,180
+   * - die
+     - 7,461,600 µm²
+     - 2,730.24 x 2,732.94 µm, the outline fixed at RTL freeze, 7,461,582
+       µm²
+   * - scan
+     - four balanced chains, every flop
+     - 2,056, 2,056, 2,055 and 2,055 flops, each shifts on the routed netlist
+   * - DRC and LVS
+     - no marker
+     - clean with and without the extra rules; LVS 27 of 27
+   * - bench, coverage, mutants
+     - sign-off's bars
+     - 15 of 15 bench items; mutants 28 of 30 and control mutants 18 of 20; gate-level bench on the final netlist 22 of 22 items
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff`` (876 s at 4 threads) built the views on the release
+build, and ``make handoff-check SIGNOFF_OUT=build/signoff/release`` passed
+against sign-off run 14: the netlist and slow SPEF in OpenROAD's timer gave
+setup +0.6299 ns and hold +0.2007 ns in func at slow, equal to sign-off run
+14's; the GDS and LEF each hold 64 bond pads on the frozen outline,
+2,730.24 x 2,732.94 µm; and each timing model's figures fall from slow to
+fast (slow: ``clk`` to ``out_clk`` 7.689 ns, least ``clk`` period 8.051 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - SHA-256, first 16 digits
+   * - GDS with seal ring and fill
+     - ``drs_chip.gds``
+     - f72af996cda6374b (sign-off runs 13 and 14 read this GDS)
+   * - LEF abstract
+     - ``drs_chip.lef``
+     - 490009803fa9a585
+   * - Liberty, slow, typical, fast
+     - ``drs_chip_slow.lib``, ``drs_chip_typ.lib``, ``drs_chip_fast.lib``
+     - cd433a875af08701, a67e41eb238ef17c, 20f7ac1b524d685a
+   * - netlist, logical and physical
+     - ``drs_chip.v``, ``drs_chip_physical.v``
+     - 0ffb015d07b0f74b, 07005dec0998a697
+   * - SPEF, slow, typical, fast
+     - ``drs_chip_slow.spef``, ``drs_chip_typ.spef``, ``drs_chip_fast.spef``
+     - 3bf623979c0fa614, fa52097100f34058, 2d72813075b20d12
+   * - SDC, func, bist, shift, capture
+     - ``drs_chip_func.sdc`` and the others
+     - b2541c68762b9636 (func and bist), 85b403103460bbb6,
+       13f578bd7bdac7d4
+
+The SPEF carry their extraction date and the GDS the date of each
+structure, so those hashes change on every rebuild. ``make pad-order`` on
+the release build passes; against release 1.0 the pad order and edges are
+unchanged, and only the east edge's bond pads moved, 1 µm east, with the
+outline correction.
+
+Open items
+^^^^^^^^^^
+
+- Noise on the reset ports. The router's estimate counts the ``rst_n`` and
+  ``spi_cs_n`` ports at 0.73 of the supply (threshold about 0.62), because
+  their bond pads extract as 1.6 pF of wire. No floorplan changes that
+  share; their pad nets and every net behind their buffers are not
+  flagged. No noise analysis rules a glitch out (``signoff/pending``).
+- The setup side of shift and capture at slow, the SPI flip-flops'
+  recovery from ``rst_n`` in test mode, is 0.396 ns below release 1.0's,
+  against the revision's 0.1 ns (run record North strip).
+- Clock skew: 0.517 ns at slow, within the 0.6 ns limit and above the
+  plan's 0.4 ns.
+- Metal fill is in no view's parasitics. Its measured cost is 0.208 ns of
+  func setup slack; floating fill, TopMetal fill and a hold worst case are
+  not modelled.
+- Four mutants survive every bench run (mutants 3, 16, 104 and 110), within
+  sign-off's bars.
+- Sign-off's rtl check rests 395 of 27,260 compare points, in the dechirp
+  multipliers, on random cycles rather than a proof; the project's own
+  proof of the placed netlist against the RTL, which CI runs, reports them
+  equivalent, with ``scan_en`` held at 0 and the scan outputs not compared.
+- What sign-off leaves out, as its notes say: antenna rules at the inputs
+  of the bond pads and output pads, the markers inside the kit's cells
+  where a bond pad meets its I/O cell, glitch power, the pads' own current
+  and the IOVDD and IOVSS rails in the drop analysis, and slew at the 30
+  pad pins that face the board.
+- Known limitations of the design, in the integration notes, are release
+  1.0's.
+
+Release 1.0
+-----------
+
+Release 1.0 has the basis commit 8b1413c: the release runs below were made
+from a clean checkout of it. Commit 47edf8e, which records these runs,
+changes only records and documents (``runs/``, ``doc/``, the README). The
+RTL is frozen at commit 74360ec. Release 1.0 stays buildable: ``make
+signoff`` on a clean checkout of 8b1413c with an empty ``build/`` repeats
+flow run 13 and sign-off run 6.
+
+As built, release 1.0's outline is not the one fixed at RTL freeze. Its flow
+derived the core from the netlist's area on each run, and the cell area had
+moved by 0.1% after the freeze, so its core is 1,999.20 x 1,999.62 µm and
+its die 2,729.76 x 2,732.94 µm (7,460,270 µm²), one site column (0.48 µm)
+narrower than the frozen 1,999.68 x 1,999.62 µm core and 2,730.24 x
+2,732.94 µm die. Release 1.0's hand-off GDS and LEF have that narrower
+outline. Release 1.1 builds the frozen outline.
+
+Verdict
+^^^^^^^
 
 The chip is signed off: ``make signoff`` from a clean checkout with an empty
 ``build/`` gives SIGNOFF PASS, the own checks on the routed layout pass, and
@@ -45,7 +249,7 @@ these runs, with report excerpts, is the run record Release runs: flow run
 13, sign-off runs 6 and 7.
 
 Main figures
-------------
+^^^^^^^^^^^^
 
 From sign-off run 6 and the own checks of the same ``make signoff``, all
 equal to sign-off run 5's.
@@ -95,7 +299,8 @@ equal to sign-off run 5's.
      - 37,180
    * - die
      - 7,461,600 µm²
-     - 2,730.24 x 2,732.94 µm, 7,460,270 µm²
+     - 2,729.76 x 2,732.94 µm as built (one site column under the frozen
+       outline), 7,460,270 µm²
    * - scan
      - four balanced chains, every flop
      - 2,056, 2,056, 2,055 and 2,055 flops, each shifts on the routed netlist
@@ -111,7 +316,7 @@ equal to sign-off run 5's.
      - 11 runs, the BIST run included, all pass
 
 Hand-off views
---------------
+^^^^^^^^^^^^^^
 
 ``make handoff`` builds the views from the final database into
 ``build/drs_chip/handoff/``, and ``make handoff-check`` reads them back; the
@@ -153,7 +358,7 @@ repeat exactly. The pad table is ``doc/pad_order.rst``, written by ``make
 pad-order`` from the routed DEF and held to the interface specification.
 
 Open items
-----------
+^^^^^^^^^^
 
 - Noise on ``spi_cs_n``. The router's noise estimate puts the pad net at
   0.91 of the supply (threshold about 0.62). The pad stands over the north

@@ -263,3 +263,30 @@ and synthesis figures those of sign-off run 5.
      - not run
      - die 7,461,582 µm², wire 3.18e6 µm
      - 10_north_strip.rst
+   * - flow 17
+     - filled GDS from an empty ``build/`` at a25279a (make signoff), equal to flow 16: release 1.1
+     - see sign-off 13
+     - 0
+     - see sign-off 13
+     - 0
+     - see sign-off 13
+     - 37,180 logic cells, 58.0% after routing
+     - 11_release_1_1.rst
+   * - sign-off 13
+     - whole run on flow 17 within make signoff, SIGNOFF PASS; own checks pass
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (extra rules included) and LVS clean
+     - 37,180 logic cells
+     - 11_release_1_1.rst
+   * - sign-off 14
+     - ``--release`` on flow 17, SIGNOFF PASS
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (without the extra rules, as at a release) and LVS clean
+     - 37,180 logic cells
+     - 11_release_1_1.rst
