@@ -12,10 +12,11 @@ define run_synthesis
 	  || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 endef
 
-# A layout stage runs one Tcl script of flow/ and stops at the first error
+# A layout stage runs one Tcl script and stops at the first error. Its log
+# goes to LOG_DIR, or to the folder given as the third argument.
 define run_layout
-	STAGE_INPUT=$(2) $(LAYOUT) -exit -no_init $(1) > $(LOG_DIR)/$(notdir $(basename $(1))).log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/$(notdir $(basename $(1))).log; exit 1; }
+	STAGE_INPUT=$(2) $(LAYOUT) -exit -no_init $(1) > $(or $(3),$(LOG_DIR))/$(notdir $(basename $(1))).log 2>&1 \
+	  || { tail -20 $(or $(3),$(LOG_DIR))/$(notdir $(basename $(1))).log; exit 1; }
 endef
 
 # A constraint that names nothing leaves a warning of the timer in the log
