@@ -51,6 +51,8 @@ DEFAULT_CONFIG = {
     "power_threshold": 0x0010,
     "drift_scale": 0x0800,
     "lag_centre": 120,
+    "recentre_step": 0,
+    "recentre_margin": 4,
 }
 
 
@@ -257,6 +259,14 @@ class RateLoop:
         self.drift = 0
         self.block_valid = True
         self.pending = None
+        self.replica_offset = 0          # O_enter
+        self.leaving_offset = 0          # O_leave
+        self.hold = 0                    # frames of the hold left, this one included
+        self.recentred = 0
+        self.peak_replica_offset = 0
+
+    def recentring(self):
+        return int(self.hold > 0)
 
     def frame_done(self, result):
         """Take one frame's peak; return the block result when a block ends."""
@@ -270,17 +280,36 @@ class RateLoop:
         self.frame += 1
         if position != BLOCK_FRAMES - 1:
             return None
-        block = self.block_update(self.drift, self.block_valid, result)
+        # The result is computed in the next frame, which is inside the hold
+        # when more than this frame of it is left.
+        held = self.hold > 1
+        block = self.block_update(self.drift, self.block_valid, result, held)
         block["apply_frame"] = self.frame + 1
         self.drift = 0
         self.block_valid = True
         return block
 
-    def block_update(self, drift, valid, last):
+    def block_update(self, drift, valid, last, held=False):
         config = self.config
         measured = (drift * config["drift_scale"]) >> DRIFT_SCALE_SHIFT
         measured = saturate_int(measured, 32)
         error = measured - (self.ratio - RATIO_ONE) if valid else 0
+        if held:
+            return {
+                "drift": drift,
+                "measured": measured,
+                "valid": valid,
+                "held": True,
+                "error": error,
+                "ratio": self.ratio,
+                "locked": self.locked,
+                "count": self.count,
+                "residual": self.residual,
+                "peak_bin": self.peak_bin,
+                "peak_offset": self.peak_offset,
+                "peak_replica_offset": self.peak_replica_offset,
+                "replica_offset": None,
+            }
         tolerance = config["lock_tolerance"] << RESIDUAL_SHIFT
         good = valid and abs(error) <= tolerance
         count = min(self.count + 1, 255) if good else 0
@@ -299,12 +328,36 @@ class RateLoop:
             "residual": saturate_int(error >> RESIDUAL_SHIFT, 16),
             "peak_bin": last["peak"] if valid else self.peak_bin,
             "peak_offset": saturate_int(last["offset"] >> 8, 8) if valid else self.peak_offset,
+            "peak_replica_offset": self.replica_offset if valid else self.peak_replica_offset,
+            "held": False,
+            "replica_offset": self.recentre_decision(last),
         }
         self.pending = block
         return block
 
+    def recentre_decision(self, last):
+        """New O_enter when the block's last peak lies within the margin of a search edge."""
+        config = self.config
+        step = to_signed(config["recentre_step"], 9)
+        margin = config["recentre_margin"] & 0xF
+        strong = last["power"] >= (config["power_threshold"] << POWER_THRESHOLD_SHIFT)
+        if step == 0 or self.frame - 1 < WINDOW or not strong:
+            return None
+
+        # upward sweep: the beat bin rises with the offset
+        if last["peak"] <= SEARCH_FIRST + margin:
+            return (self.replica_offset + step) % REPLICA_LENGTH
+        if last["peak"] >= SEARCH_LAST - margin:
+            return (self.replica_offset - step) % REPLICA_LENGTH
+        return None
+
     def apply(self, frame):
-        """Frame start: take a block result that became ready in the frame before."""
+        """Frame start: end of a hold, and a block result that became ready in the frame before."""
+        if self.hold:
+            self.hold -= 1
+            if self.hold == 0:
+                self.leaving_offset = self.replica_offset
+
         if self.pending is None or self.pending["apply_frame"] != frame:
             return
         block = self.pending
@@ -314,6 +367,11 @@ class RateLoop:
         self.residual = block["residual"]
         self.peak_bin = block["peak_bin"]
         self.peak_offset = block["peak_offset"]
+        self.peak_replica_offset = block["peak_replica_offset"]
+        if block["replica_offset"] is not None:
+            self.replica_offset = block["replica_offset"]
+            self.hold = WINDOW
+            self.recentred = 1
         self.pending = None
 
 
@@ -366,7 +424,7 @@ def polyphase_word(history, lag, taps):
 class Datapath:
     """One run from its first frame: samples in, output words and loop status out."""
 
-    def __init__(self, replica_words, coefficients, config=None, track_bins=False):
+    def __init__(self, replica_words, coefficients, config=None, track_bins=False, output_words=True):
         self.config = dict(DEFAULT_CONFIG)
         if config:
             self.config.update(config)
@@ -381,6 +439,7 @@ class Datapath:
         self.slip = False
         self.frame = 0
         self.track_bins = track_bins
+        self.output_words = output_words
 
     def step(self, samples):
         t = self.frame
@@ -397,6 +456,10 @@ class Datapath:
             "peak_offset": self.loop.peak_offset,
             "lag": self.lag,
             "phase_index": self.phase >> 23,
+            "replica_offset": self.loop.replica_offset,
+            "peak_replica_offset": self.loop.peak_replica_offset,
+            "recentring": self.loop.recentring(),
+            "recentred": self.loop.recentred,
         }
 
         # history: newest sample at index 0
@@ -405,9 +468,10 @@ class Datapath:
         self.history[:, 0] = samples
 
         # dechirp and sliding DFT
-        index = t % REPLICA_LENGTH
+        index = (t + self.loop.replica_offset) % REPLICA_LENGTH
+        leaving_index = ((t + self.loop.leaving_offset) % REPLICA_LENGTH) ^ 256
         r_new = (self.replica_i[index], self.replica_q[index])
-        r_leaving = (self.replica_i[index ^ 256], self.replica_q[index ^ 256])
+        r_leaving = (self.replica_i[leaving_index], self.replica_q[leaving_index])
         d_i, d_q = dechirp(samples, leaving, r_new, r_leaving)
         self.s_i, self.s_q = dft_update(self.s_i, self.s_q, d_i, d_q)
         if self.track_bins:
@@ -423,8 +487,9 @@ class Datapath:
 
         # polyphase bank and output order
         words = []
-        for channel in output_order():
-            words.append(polyphase_word(self.history[channel], self.lag, self.coefficients[self.phase >> 23]))
+        if self.output_words:
+            for channel in output_order():
+                words.append(polyphase_word(self.history[channel], self.lag, self.coefficients[self.phase >> 23]))
         status["words"] = words
 
         status["slip"] = self.slip
@@ -475,6 +540,36 @@ def chirp_echo(frames, bin_start, time_scale, amplitude, noise=0.0, channels=CHA
     signal = amplitude * channel_gain[None, :] * signal
     if noise:
         signal = signal + rng.normal(0, noise, signal.shape)
+    samples = np.clip(np.floor(signal + 0.5), -32768, 32767).astype(np.int64)
+    if channels < CHANNELS:
+        full = np.zeros((frames, CHANNELS), dtype=np.int64)
+        full[:, :channels] = samples
+        samples = full
+    return samples
+
+
+def physical_echo(frames, delay, time_scale, amplitude, noise=0.0, channels=CHANNELS, seed=1,
+                  first=0, gain_spread=0.2, start=0.125, stop=0.375):
+    """Real echo of the replica's sweep with delay d(n) = delay + time_scale n, frames first .. first + frames - 1.
+
+    The transmitted sweep repeats every 512 samples with its phase continuous
+    inside a period, so the beat jumps where the delayed sweep wraps. The time
+    scale also shifts the sweep's frequency, so inside a period the beat moves
+    0.25 time_scale bins a frame, twice the share of the delay alone. Each
+    channel has its own phase and a slightly different amplitude. The noise
+    is drawn per call from (seed, first), so a long run made of calls of a
+    fixed length is reproducible.
+    """
+    rng = np.random.default_rng(seed)
+    channel_phase = rng.uniform(0, 2 * np.pi, channels)
+    channel_gain = rng.uniform(1.0 - gain_spread, 1.0, channels)
+    n = np.arange(first, first + frames).astype(np.float64)
+    position = np.mod(n - (delay + time_scale * n), REPLICA_LENGTH)
+    rate = (stop - start) / REPLICA_LENGTH
+    angle = 2 * math.pi * (start * position + rate * position * position / 2)
+    signal = amplitude * channel_gain[None, :] * np.cos(angle[:, None] + channel_phase[None, :])
+    if noise:
+        signal = signal + np.random.default_rng([seed, first]).normal(0, noise, signal.shape)
     samples = np.clip(np.floor(signal + 0.5), -32768, 32767).astype(np.int64)
     if channels < CHANNELS:
         full = np.zeros((frames, CHANNELS), dtype=np.int64)

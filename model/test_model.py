@@ -1,7 +1,13 @@
+import pathlib
+import subprocess
+import sys
+
 import numpy as np
 import pytest
 
 import drs_model as m
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 REPLICA = m.chirp_replica()
 COEFFICIENTS = m.interpolator_coefficients()
@@ -163,3 +169,95 @@ def test_capture_round_trip():
 def test_coefficient_phase_zero_is_a_delay():
     assert COEFFICIENTS[0, 8] == 32767
     assert np.all(np.delete(COEFFICIENTS[0], 8) == 0)
+
+
+# PHYSICAL ECHO
+@pytest.mark.parametrize("delay", [100, 101, 104])
+def test_physical_echo_beat_sits_at_delay_over_8(delay):
+    samples = m.physical_echo(512, delay, 0.0, 3000)
+    status = run_frames(samples, {"loop_enable": 0})
+
+    # frames 356 to 511 have no sweep wrap in their window
+    positions = [s["peak"]["position"] / 2 ** m.PEAK_FRACTION for s in status[400:512]]
+    assert max(abs(p - delay / 8) for p in positions) < 0.02
+
+
+# RE-CENTRING
+def recentre_run(peak_bin, time_scale, frames, config=None):
+    full = {"ratio_init": m.RATIO_ONE + round(time_scale * 2 ** 30), "lock_tolerance": 0xFFFF,
+            "lock_count": 1, "drift_scale": 0x1000, "recentre_step": 104}
+    full.update(config or {})
+    datapath = m.Datapath(REPLICA, COEFFICIENTS, full, output_words=False)
+    status = []
+    for samples in m.physical_echo(frames, 8 * peak_bin, time_scale, 3000, noise=30, seed=31):
+        status.append(datapath.step(samples))
+        status[-1]["leaving_offset"] = datapath.loop.leaving_offset
+    return status
+
+
+def test_recentre_upper_side_trigger_and_hold():
+    status = recentre_run(25.5, 2e-4, 600)
+    triggers = [s["frame"] for s in status if s["block"] and s["block"]["replica_offset"] is not None]
+    assert triggers == [287]
+    assert [s["replica_offset"] for s in status] == [0] * 289 + [512 - 104] * 311
+    assert [s["leaving_offset"] for s in status] == [0] * 545 + [512 - 104] * 55
+    assert [s["frame"] for s in status if s["recentring"]] == list(range(289, 545))
+    assert [s["recentred"] for s in status] == [0] * 289 + [1] * 311
+
+    # eight held blocks leave every loop figure as the block ending 287 set it
+    held = [s["frame"] for s in status if s["block"] and s["block"]["held"]]
+    assert held == list(range(319, 544, 32))
+    names = ("ratio", "locked", "residual", "peak_bin", "peak_offset", "peak_replica_offset")
+    assert status[289]["locked"] == 1
+    assert all(all(s[n] == status[289][n] for n in names) for s in status[289:577])
+
+    # first judged block after the hold sees the peak 13 bins lower
+    assert status[577]["peak_bin"] in (12, 13)
+    assert status[577]["peak_replica_offset"] == 512 - 104
+    assert status[577]["ratio"] != status[576]["ratio"]
+
+
+def test_recentre_edge_peak_waits_for_a_full_window():
+    status = recentre_run(2, -2e-4, 300)
+    assert all(s["peak"]["peak"] == 2 for s in status[256:])
+    triggers = [s["frame"] for s in status if s["block"] and s["block"]["replica_offset"] is not None]
+    assert triggers == [287]
+    assert status[289]["replica_offset"] == 104
+    assert status[289]["locked"] == 0
+
+
+def test_recentre_lower_side_wins_with_a_wide_margin():
+    status = recentre_run(16, 0.0, 300, {"recentre_margin": 15, "recentre_step": 0x1F0})
+    assert status[288]["replica_offset"] == 0
+    assert status[289]["replica_offset"] == 512 - 16
+
+
+def test_recentre_needs_a_strong_peak():
+    rng = np.random.default_rng(7)
+    samples = np.floor(rng.normal(0, 100, (300, m.CHANNELS)) + 0.5).astype(np.int64)
+    status = m.Datapath(REPLICA, COEFFICIENTS, {"recentre_step": 104, "recentre_margin": 15},
+                        output_words=False).run(samples)
+    assert all(s["replica_offset"] == 0 and not s["recentred"] for s in status)
+
+
+# VECTORS
+def regenerate(option, folder):
+    subprocess.run([sys.executable, str(ROOT / "model" / "make_vectors.py"), option, str(folder)],
+                   check=True, capture_output=True)
+
+
+def assert_same_files(generated, committed):
+    names = sorted(path.name for path in committed.glob("*.hex"))
+    assert sorted(path.name for path in generated.iterdir()) == names
+    for name in names:
+        assert (generated / name).read_bytes() == (committed / name).read_bytes(), name
+
+
+def test_release_1_1_vectors_are_regenerated_exactly(tmp_path):
+    regenerate("--out", tmp_path)
+    assert_same_files(tmp_path, ROOT / "tests" / "cases")
+
+
+def test_recentre_vectors_are_regenerated_exactly(tmp_path):
+    regenerate("--recentre-out", tmp_path)
+    assert_same_files(tmp_path, ROOT / "eco" / "recentre" / "cases")

@@ -1,0 +1,79 @@
+Re-centring vectors
+===================
+
+These files are written by ``model/make_vectors.py --recentre-out
+eco/recentre/cases`` from the reference model and must not be edited by hand.
+They use the replica and coefficients of ``tests/cases``, and their format is
+that of the scenario files there, with two changes:
+
+- ``NAME_registers.hex`` also writes ``RECENTRE_STEP`` (0x18) and
+  ``RECENTRE_MARGIN`` (0x19) before the last write, ``CONTROL``, which starts
+  the run. The bench reads writes up to that one.
+- ``NAME_status.hex`` holds 128 bits a frame, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - value during frame ``t``
+   * - 95:0
+     - as in ``tests/cases``: ratio, ``RESIDUAL``, ``PEAK``, ``LAG``, bit 0
+       ``LOCK``, bit 1 ``SLIP``
+   * - 2
+     - ``RECENTRING``
+   * - 3
+     - ``RECENTRED``, set since the run's start
+   * - 104:96
+     - ``REPLICA_OFFSET`` (``O_enter``)
+   * - 120:112
+     - the offset ``PEAK`` was measured with, which a read of ``PEAK`` copies
+       into ``PEAK_REPLICA_OFFSET``
+
+Other bits are 0.
+
+Scenarios
+---------
+
+Both echoes are physical: the model's sweep, repeated every 512 samples,
+delayed by ``d(n) = d0 + s n`` samples, with its own phase and a gain of 0.8
+to 1.0 on each channel, amplitude 3,000 LSB and white noise of 30 LSB rms.
+The beat lies on bin ``(d + O) / 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - frames
+     - echo
+     - settings
+     - expected
+   * - ``recentre_upper``
+     - 440
+     - ``d0`` 204 (bin 25.5), ``s`` +200 ppm
+     - ``RATIO_INIT`` 0x4003_46DC, ``LOCK_TOLERANCE`` 0xFFFF,
+       ``LOCK_COUNT`` 1, ``DRIFT_SCALE`` 0x1000, ``RECENTRE_STEP`` 0x0068
+       (104), ``RECENTRE_MARGIN`` 4, others at reset
+     - the block ending frame 287 triggers on the upper side, ``O_enter``
+       408 and ``RECENTRING`` from frame 289, ``LOCK`` from frame 289 and
+       held to the end
+   * - ``recentre_lower``
+     - 440
+     - ``d0`` 40 (bin 5), ``s`` -200 ppm
+     - ``RATIO_INIT`` 0x3FFC_B924, others as ``recentre_upper``
+     - the block ending frame 287 triggers on the lower side, ``O_enter``
+       104 and ``RECENTRING`` from frame 289, ``LOCK`` from frame 289 and
+       held to the end
+
+The upper scenario shows a move of ``-RECENTRE_STEP`` and the lower one a move
+of ``+RECENTRE_STEP``. In both, the blocks ending frames 319 to 415 are held,
+so ratio, ``LOCK``, ``PEAK`` and ``RESIDUAL`` stay as the block ending frame
+287 left them. ``RECENTRING`` stays high past the last frame (to frame 544),
+so the bench clears ``RUN`` or asserts ``rst_n`` during the hold.
+
+The window of the block ending frame 287 still spans the sweep's wrap, which
+moves the fitted peak by more than the time scale does. That block's error is
++5,048 ppm in ``recentre_upper`` and +143 ppm in ``recentre_lower``, against
+61 ppm for ``LOCK_TOLERANCE`` at reset, so the widest ``LOCK_TOLERANCE``
+(0xFFFF, 15,625 ppm) lets ``LOCK`` rise with that block. ``DRIFT_SCALE``
+0x1000 is the value at which a physical echo's drift inside a block gives the
+time scale.
