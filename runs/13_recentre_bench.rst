@@ -1,0 +1,130 @@
+Re-centring bench run
+=====================
+
+Release 1.2 adds the bench run ``recentre`` and moves the registers, resets
+and random runs to the grown register map. We ran the patched bench first on
+release 1.1's RTL, unchanged. The run fails there, and that failure, with
+design review R14, is the reason for changing the RTL after freeze.
+
+The run
+-------
+
+The run uses the model's sweep and coefficients and two scenarios of the
+re-centring vectors, each with a physical echo at a steady time scale,
+``RECENTRE_STEP`` 104 and ``RECENTRE_MARGIN`` 4:
+
+- ``recentre_upper``: the beat starts on bin 25.5 and moves at +200 ppm. The
+  block that ends with frame 287 triggers on the upper side, and frames 289
+  to 544 are its hold. ``RUN`` is cleared 100 cycles into frame 400.
+- ``recentre_lower``: the beat starts on bin 5 and moves at -200 ppm, and the
+  same block triggers on the lower side. ``rst_n`` is asserted 800 cycles
+  into frame 360, while the frame's words come out.
+
+Every frame's 32 words, the ``lock`` pin and the ``irq`` pin (with only
+``RECENTRED`` enabled) are compared with the model's vectors. Each frame also
+reads ``PEAK``, then ``PEAK_REPLICA_OFFSET`` and one more register, and each
+read is compared with the vector line of the frame in which it was sampled.
+While stopped in the first hold, the bench reads the offset, ``STATUS`` and
+``PEAK``, writes ``STATUS`` with 0 in ``RECENTRED``, and checks that the new
+start of ``RUN`` clears the offset and ``RECENTRING`` but not ``RECENTRED``.
+After ``rst_n`` every register must read its reset value.
+
+The command, from a copy of the repository with the release 1.1 RTL::
+
+   $ patch -p1 -d COPY < eco/recentre/bench.patch
+   $ cd COPY && RUNS="recentre registers resets" tb/run.sh
+
+Release 1.1 RTL
+---------------
+
+Frames 0 to 288 of ``recentre_upper`` pass bit for bit. The block that ends
+with frame 287 gives the model's result in release 1.1 too, so the ratio,
+``PEAK`` and ``LOCK`` applied at frame 289 agree. From frame 289 the chip has
+no offset, no hold and no ``RECENTRED``, and the run stops at its 20th error:
+
+.. code-block:: text
+
+   FAIL  recentre      6.7 s  10654660.9 ns BENCH ERROR run frame 289: irq 0, expected 1 (SLIP 0, RECENTRED 1, IRQ_ENABLE 0x0100)
+   10655693.6 ns BENCH ERROR upper frame 289: REPLICA_OFFSET reads 0x0000, expected 0x0198
+   10666110.4 ns BENCH ERROR upper frame 290: STATUS reads 0x0041, expected 0x0341
+   BENCH FAIL: 20 errors
+
+With ``+keep_going`` the first failure of each check is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frame
+     - read
+     - expected
+   * - ``irq`` (``RECENTRED``)
+     - upper 289
+     - 0
+     - 1
+   * - ``REPLICA_OFFSET``
+     - upper 289
+     - 0x0000
+     - 0x0198
+   * - ``STATUS``
+     - upper 290
+     - 0x0041
+     - 0x0341
+   * - ``PEAK`` (block ending 319 judged, not held)
+     - upper 321
+     - 0x7D19
+     - 0x7619
+   * - ratio
+     - upper 323
+     - 0x4012_CDD0
+     - 0x400D_9D80
+   * - ``RESIDUAL``
+     - upper 325
+     - 0x2982
+     - 0x52B5
+   * - words
+     - upper 330
+     - channel 0 0x04D7
+     - 0x0500
+   * - ``PEAK``
+     - lower 33
+     - 0x821A
+     - 0x0000
+
+The ``registers`` and ``resets`` runs fail on the first new reset value,
+because addresses 0x18 to 0x1B are unlisted in release 1.1:
+
+.. code-block:: text
+
+   FAIL  registers     0.5 s  87218.2 ns BENCH ERROR reset value: register 0x19 reads 0x0000, expected 0x0004 (mask 0xffff)
+   FAIL  resets        3.0 s  104141.0 ns BENCH ERROR after a reset alone: register 0x19 reads 0x0000, expected 0x0004 (mask 0xffff)
+
+The other nine runs of the sign-off bench pass unchanged on release 1.1.
+
+The last row of the table is a fault of release 1.1 that no earlier run
+could show. A start of ``RUN`` clears ``PEAK``, but the rate loop keeps the
+last valid block's peak in the register that the next block result loads
+(``peak_bin_next`` and ``peak_offset_next`` in ``drs_rate_loop``). The first
+block of the new run is invalid (``t`` < 256) and puts the previous run's peak
+back at frame 33, where the model, which restarts the rate loop, shows 0. No
+release 1.1 run starts a run after one with a valid block. Both registers
+must be cleared at the start of a run, as ``PEAK`` itself is.
+
+Not covered
+-----------
+
+- Both scenarios end inside their hold, so the leaving read's switch at
+  ``t + 258``, the fall of ``RECENTRING`` and the first judged block after a
+  hold are not reached. While a block is held, the bins reach no pin and no
+  register, so this run does not show that the dechirp uses the offsets.
+- ``PEAK_REPLICA_OFFSET`` reads 0 in every frame, because the only judged
+  valid block of each scenario is measured before the offset moves. It is
+  applied in the frame in which the offset moves, so the run does show that
+  the copy keeps the block's own offset, but a copy other than 0 is never
+  read.
+- Three reads fit in a frame at 10 MHz. ``REPLICA_OFFSET`` and ``STATUS`` are
+  read every other frame, except in both frames around each change of
+  ``REPLICA_OFFSET`` (upper) and of ``STATUS`` (lower). The ratio,
+  ``RESIDUAL`` and ``LAG`` are read once a block.
+- A loss of lock on release 1.1 takes about 520,000 frames at 200 ppm, far
+  beyond the bench, and is left to the model study.
