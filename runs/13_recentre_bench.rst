@@ -110,6 +110,103 @@ back at frame 33, where the model, which restarts the rate loop, shows 0. No
 release 1.1 run starts a run after one with a valid block. Both registers
 must be cleared at the start of a run, as ``PEAK`` itself is.
 
+Patched RTL
+-----------
+
+We applied the RTL patch and then the bench patch to a fresh copy of the
+repository and ran the twelve runs of the sign-off bench with ``tb/run.sh``,
+one run at a time:
+
+.. code-block:: text
+
+   $ patch -p1 -d COPY < eco/recentre/rtl.patch
+   $ patch -p1 -d COPY < eco/recentre/bench.patch
+   $ cd COPY && tb/run.sh
+
+On the first version of the RTL patch the upper scenario passed whole: the
+trigger at the block that ends with frame 287, the offset 408 and
+``RECENTRING`` from frame 289, ``LOCK`` held through the held blocks, the
+stop in the hold and the write-one-to-clear rule. The lower scenario failed
+in frames 33 to 288 with the fault described above, and with no other error
+(``+keep_going``, 256 errors, all on ``PEAK``):
+
+.. code-block:: text
+
+   FAIL  recentre      5.9 s  12294537.3 ns BENCH ERROR lower frame 33: PEAK reads 0x7619, expected 0x0000
+   11 passed, 1 failed
+
+The value 0x7619 is the upper scenario's ``PEAK`` from frame 289. The RTL was
+wrong, not the vectors: the interface specification (section Starting and
+stopping) restarts the rate loop at every start of ``RUN``, and the model
+shows ``PEAK`` at 0 until the first valid block of a run. The RTL patch now
+clears ``peak_bin_next`` and ``peak_offset_next`` during clearing, and all
+twelve runs pass:
+
+.. code-block:: text
+
+   PASS  recentre      7.4 s
+   12 passed, 0 failed
+
+.. list-table:: Bench runs, patched bench, seconds on one thread
+   :header-rows: 1
+
+   * - run
+     - release 1.1 RTL
+     - first RTL patch
+     - RTL patch
+   * - ``workload``
+     - pass, 5.7
+     - pass, 6.6
+     - pass, 8.8
+   * - ``still``
+     - pass, 1.4
+     - pass, 1.3
+     - pass, 1.1
+   * - ``registers``
+     - fail, 0.9
+     - pass, 0.9
+     - pass, 1.0
+   * - ``memory``
+     - pass, 2.6
+     - pass, 2.8
+     - pass, 2.0
+   * - ``bist``
+     - pass, 0.9
+     - pass, 1.1
+     - pass, 0.6
+   * - ``slip``
+     - pass, 1.3
+     - pass, 1.4
+     - pass, 1.1
+   * - ``lag_zero``
+     - pass, 0.3
+     - pass, 0.3
+     - pass, 0.2
+   * - ``no_signal``
+     - pass, 5.1
+     - pass, 6.4
+     - pass, 5.0
+   * - ``resets``
+     - fail, 3.0
+     - pass, 3.4
+     - pass, 1.9
+   * - ``capture``
+     - pass, 0.2
+     - pass, 0.2
+     - pass, 0.1
+   * - ``random``
+     - pass, 1.5
+     - pass, 1.2
+     - pass, 0.9
+   * - ``recentre``
+     - fail at upper frame 289, 6.7
+     - fail at lower frame 33, 5.9
+     - pass, 7.4
+
+The twelve runs on the RTL patch take 30.1 s together, against the bench's
+limit of 40 s. The machine carried other jobs (load average 3 to 7), so the
+times of one run vary by up to 50% between columns.
+
 Not covered
 -----------
 
