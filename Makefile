@@ -144,9 +144,103 @@ $(RESULTS_DIR)/final.gds: $(GDS_DIR)/$(DESIGN_NAME)_top_fill.gds flow/fill.py
 	  > $(LOG_DIR)/fill.log 2>&1 || { tail -20 $(LOG_DIR)/fill.log; exit 1; }
 	tail -1 $(LOG_DIR)/fill.log
 
+# FUNCTIONAL ECO: RE-CENTRING
+# Release 1.2 is release 1.1's routed layout with the re-centring patched in.
+# The RTL and bench patches of eco/recentre apply to a copy, which the same
+# script synthesizes. The changed registers' new fan-in cones replace the old
+# ones on the base's database after its ECO stage, and the base's own ECO
+# stage, fill and GDS follow in the ECO's folder.
+ECO_NAME     = recentre
+BASE_DIR     = build/$(DESIGN_NAME)
+ECO_DIR      = build/$(ECO_NAME)
+ECO_SOURCES  = $(ECO_DIR)/src
+ECO_VERILOG  = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(VERILOG_FILES))
+ECO_PATCHES  = eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/bench.patch
+ECO_CONFIG   = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
+ECO_SIGNOFF  = build/signoff/$(DESIGN_NAME)_$(ECO_NAME)
+ECO_RESULTS  = RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports LOG_DIR=$(ECO_DIR)/logs
+ECO_MAKE     = $(MAKE) $(ECO_RESULTS) -o $(ECO_DIR)/route.odb
+.PHONY: eco-sources eco-synth eco-patch eco-gds eco-timing signoff-base
+
+# These rules make the ECO from the base. The make that finishes the ECO's
+# folder, with that folder as RESULTS_DIR, leaves them out.
+ifneq ($(RESULTS_DIR),$(ECO_DIR))
+
+$(ECO_DIR)/stamps/sources.sha: $(ECO_PATCHES) $(VERILOG_FILES) $(wildcard tb/*) FORCE
+	@mkdir -p $(@D)
+	$(call update_stamp,)
+$(ECO_SOURCES)/patched: $(ECO_DIR)/stamps/sources.sha
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_SOURCES) < $(patch) &&) touch $@
+eco-sources: $(ECO_SOURCES)/patched
+
+eco-synth: $(ECO_SOURCES)/patched
+	$(MAKE) synth $(ECO_RESULTS) VERILOG_FILES="$(ECO_VERILOG)"
+
+# The patch's lists and the cells that it removes, rewritten only when their
+# content changes; the committed list of [frozen] exceptions must match
+ECO_CONE_LIBS = $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib))
+$(ECO_DIR)/patch_data.tcl: $(BASE_DIR)/synth.v $(BASE_DIR)/eco.odb eco/$(ECO_NAME)/cone_patch.py eco-synth
+	python3 eco/$(ECO_NAME)/cone_patch.py --old $(BASE_DIR)/synth.v --new $(ECO_DIR)/synth.v --layout $(BASE_DIR)/eco.v \
+	  $(ECO_CONE_LIBS) --scan-map $(SCAN_FLOP_MAP) --out $@.new --frozen-out $(ECO_DIR)/frozen.toml \
+	  --cells-out $(ECO_DIR)/new_cells.txt > $(ECO_DIR)/cone_patch.log
+	tail -1 $(ECO_DIR)/cone_patch.log
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	diff -q $(ECO_DIR)/frozen.toml eco/$(ECO_NAME)/frozen.toml
+
+$(ECO_DIR)/stamps/patch.sha: $(BASE_DIR)/eco.odb $(ECO_DIR)/patch_data.tcl eco/$(ECO_NAME)/patch.tcl flow/setup.tcl $(SDC_FILE) FORCE
+	@mkdir -p $(@D)
+	$(call update_stamp,ROUTING_LAYER_ADJUSTMENTS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+$(ECO_DIR)/route.odb: $(ECO_DIR)/stamps/patch.sha
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports LOG_DIR=$(ECO_DIR)/logs ECO_PATCH=$(ECO_DIR)/patch_data.tcl \
+	  $(call run_layout,eco/$(ECO_NAME)/patch.tcl,$(BASE_DIR)/eco.odb,$(ECO_DIR)/logs)
+eco-patch: $(ECO_DIR)/route.odb
+endif
+
+# The timing ECO stage, fill and GDS of the patched layout, and its timing
+eco-gds: $(ECO_DIR)/route.odb
+	$(ECO_MAKE) gds
+eco-timing: eco-gds
+	$(ECO_MAKE) timing
+
 # SIGN-OFF
-# The own checks run whatever sign-off's verdict, and any miss fails the target
-signoff: gds timing
+# Sign-off of the design that ships, release 1.2's patched layout, with the
+# own checks on that layout. They run whatever sign-off's verdict, and any
+# miss fails the target.
+signoff: gds eco-gds eco-timing
+	status=0; signoff run $(ECO_CONFIG) || status=1; \
+	  $(ECO_MAKE) check-routed SIGNOFF_OUT=$(ECO_SIGNOFF) || status=1; exit $$status
+
+# The ECO layout's power at both workloads, its drop map, hand-off views,
+# pad order, pictures and the close-up of the new cells
+ECO_POWER_OUT = build/$(ECO_NAME)_power
+.PHONY: eco-power-workloads eco-drop-map eco-handoff eco-handoff-check eco-pad-order eco-doc-picture eco-picture-cells
+eco-power-workloads:
+	$(ECO_MAKE) power-workloads SIGNOFF_CONFIG=$(ECO_CONFIG) POWER_OUT=$(ECO_POWER_OUT)
+eco-drop-map:
+	$(ECO_MAKE) drop-map DROP_MAP_RUN=$(ECO_POWER_OUT)/power_bist
+eco-handoff:
+	$(ECO_MAKE) handoff
+eco-handoff-check:
+	$(ECO_MAKE) handoff-check SIGNOFF_OUT=$(ECO_SIGNOFF)
+eco-pad-order:
+	$(ECO_MAKE) pad-order
+eco-doc-picture:
+	$(ECO_MAKE) doc-picture
+
+# The window that holds the new cells (um, die coordinates)
+CELLS_WINDOW ?= 1150 1420 2000 2080
+eco-picture-cells: $(ECO_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r eco/$(ECO_NAME)/picture.py -rd def_file=$(ECO_DIR)/final.def \
+	  -rd png=$(ECO_DIR)/$(DESIGN_NAME)_new_cells.png -rd size=1200 -rd window="$(CELLS_WINDOW)" \
+	  -rd highlight=$(ECO_DIR)/new_cells.txt -rd lefs="$(LEF_FILES)"
+	convert $(ECO_DIR)/$(DESIGN_NAME)_new_cells.png -resize 960x -colors 64 -set comment "generated by make eco-picture-cells" \
+	  doc/images/$(DESIGN_NAME)_new_cells.png
+
+# Sign-off of release 1.1's layout, the base of the ECO
+signoff-base: gds timing
 	status=0; signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	  $(MAKE) check-routed || status=1; exit $$status
 
@@ -229,14 +323,19 @@ noise-estimate: $(RESULTS_DIR)/eco.odb
 POWER_RUNS = tracking bist
 power_table_tracking = [power]\nworkload = "test=workload,seed=1"\nmode = "func"\n
 power_table_bist     = [power]\nworkload = "test=bist,seed=1"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\nmode = "bist"\n
+# SIGNOFF_CONFIG names the configuration and POWER_OUT the folder of the runs.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+POWER_OUT      ?= build
 .PHONY: power-workloads
 power-workloads: $(RESULTS_DIR)/final.odb
-	sed '/^\[power\]/,$$d' signoff/$(DESIGN_NAME).toml > build/power_base.toml
-	$(foreach run,$(POWER_RUNS),printf '$(power_table_$(run))' | cat build/power_base.toml - > build/power_$(run).toml;)
+	@mkdir -p $(POWER_OUT)
+	sed '/^\[power\]/,$$d' $(SIGNOFF_CONFIG) > $(POWER_OUT)/power_base.toml
+	$(foreach run,$(POWER_RUNS),printf '$(power_table_$(run))' | cat $(POWER_OUT)/power_base.toml - > $(POWER_OUT)/power_$(run).toml;)
 	pids=""; for run in $(POWER_RUNS); do \
-	  signoff run build/power_$$run.toml --only power,ir --out build/power_$$run > build/power_$$run.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run $(POWER_OUT)/power_$$run.toml --only power,ir --out $(POWER_OUT)/power_$$run > $(POWER_OUT)/power_$$run.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h -e '^PASS' -e '^FAIL' -e '^ERROR' -e '^figures' $(foreach run,$(POWER_RUNS),build/power_$(run).log); exit $$status
+	grep -h -e '^PASS' -e '^FAIL' -e '^ERROR' -e '^figures' $(foreach run,$(POWER_RUNS),$(POWER_OUT)/power_$(run).log); exit $$status
 
 # DROP MAP
 # The static drop of both rails from a sign-off run's drop analysis; the
@@ -346,16 +445,21 @@ clean:
 # equivalence proof, sign-off's early checks on the placed layout, and the
 # four-state reset check on the RTL and the synthesized netlist.
 CI_DIR = build/ci
-.PHONY: ci ci-model ci-function ci-early ci-reset
+.PHONY: ci ci-model ci-function ci-eco-function ci-early ci-reset
 
-ci: ci-model ci-function ci-flow ci-early ci-reset
-	@echo "ci: model, function, flow, early and reset steps passed"
+ci: ci-model ci-function ci-eco-function ci-flow ci-early ci-reset
+	@echo "ci: model, function, ECO function, flow, early and reset steps passed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The same checks of the ECO's configuration, on the patched copy of the RTL
+# and bench
+ci-eco-function: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_$(ECO_NAME)
 
 ci-early: $(RESULTS_DIR)/place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/place.def --out $(CI_DIR)/early
