@@ -6,6 +6,7 @@ import numpy as np
 import pytest
 
 import drs_model as m
+import make_vectors
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -183,11 +184,12 @@ def test_physical_echo_beat_sits_at_delay_over_8(delay):
 
 
 # RE-CENTRING
-def recentre_run(peak_bin, time_scale, frames, config=None):
+def recentre_run(peak_bin, time_scale, frames, config=None, loop=m.RateLoop):
     full = {"ratio_init": m.RATIO_ONE + round(time_scale * 2 ** 30), "lock_tolerance": 0xFFFF,
             "lock_count": 1, "drift_scale": 0x1000, "recentre_step": 104}
     full.update(config or {})
-    datapath = m.Datapath(REPLICA, COEFFICIENTS, full, output_words=False)
+    datapath = m.Datapath(REPLICA, COEFFICIENTS, full, track_bins=True, output_words=False)
+    datapath.loop = loop(datapath.config)
     status = []
     for samples in m.physical_echo(frames, 8 * peak_bin, time_scale, 3000, noise=30, seed=31):
         status.append(datapath.step(samples))
@@ -238,6 +240,26 @@ def test_recentre_needs_a_strong_peak():
     status = m.Datapath(REPLICA, COEFFICIENTS, {"recentre_step": 104, "recentre_margin": 15},
                         output_words=False).run(samples)
     assert all(s["replica_offset"] == 0 and not s["recentred"] for s in status)
+
+
+class LeavingWithEnteringOffset(m.RateLoop):
+    """Leaving read with O_enter in place of O_leave."""
+
+    def apply(self, frame):
+        super().apply(frame)
+        self.leaving_offset = self.replica_offset
+
+
+def test_recentre_upper_bins_need_the_leaving_offset():
+    committed = make_vectors.read_hex(ROOT / "eco" / "recentre" / "cases" / "recentre_upper_bins.hex")
+    stop = make_vectors.RECENTRE_STOP
+    status = recentre_run(25.5, 2e-4, stop + 1)
+    assert status[stop]["leaving_offset"] == 0 and status[stop]["replica_offset"] == 512 - 104
+    assert make_vectors.bin_words(status[stop]["bins"]) == committed
+
+    # every word of the bench's file changes with the fault
+    faulty = recentre_run(25.5, 2e-4, stop + 1, loop=LeavingWithEnteringOffset)
+    assert all(a != b for a, b in zip(make_vectors.bin_words(faulty[stop]["bins"]), committed))
 
 
 # VECTORS

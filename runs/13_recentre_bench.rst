@@ -154,66 +154,139 @@ twelve runs pass:
      - release 1.1 RTL
      - first RTL patch
      - RTL patch
+     - with the bin check
    * - ``workload``
      - pass, 5.7
      - pass, 6.6
      - pass, 8.8
+     - pass, 4.7
    * - ``still``
      - pass, 1.4
      - pass, 1.3
      - pass, 1.1
+     - pass, 0.7
    * - ``registers``
      - fail, 0.9
      - pass, 0.9
      - pass, 1.0
+     - pass, 0.5
    * - ``memory``
      - pass, 2.6
      - pass, 2.8
      - pass, 2.0
+     - pass, 1.4
    * - ``bist``
      - pass, 0.9
      - pass, 1.1
      - pass, 0.6
+     - pass, 0.5
    * - ``slip``
      - pass, 1.3
      - pass, 1.4
      - pass, 1.1
+     - pass, 0.7
    * - ``lag_zero``
      - pass, 0.3
      - pass, 0.3
+     - pass, 0.2
      - pass, 0.2
    * - ``no_signal``
      - pass, 5.1
      - pass, 6.4
      - pass, 5.0
+     - pass, 4.2
    * - ``resets``
      - fail, 3.0
      - pass, 3.4
      - pass, 1.9
+     - pass, 2.0
    * - ``capture``
      - pass, 0.2
      - pass, 0.2
+     - pass, 0.1
      - pass, 0.1
    * - ``random``
      - pass, 1.5
      - pass, 1.2
      - pass, 0.9
+     - pass, 0.8
    * - ``recentre``
      - fail at upper frame 289, 6.7
      - fail at lower frame 33, 5.9
      - pass, 7.4
+     - pass, 6.2
 
 The twelve runs on the RTL patch take 30.1 s together, against the bench's
 limit of 40 s. The machine carried other jobs (load average 3 to 7), so the
 times of one run vary by up to 50% between columns.
+
+Bin state at the stop
+---------------------
+
+While a block is held, the bins reach no pin and no register, so the run as
+first written could not show that the dechirp reads the replica with the
+offsets. The bench now reads the bin state of ``recentre_upper`` while it is
+stopped in the hold, through windows 2 and 3, and compares it with
+``recentre_upper_bins.hex``, which the model writes with the other
+re-centring vectors. The bench clears ``RUN`` 100 cycles into frame 400 and
+checks that the run ends with that frame, as the interface specification
+(section Starting and stopping) requires, so the file holds the bins after
+frame 400. There the entering read has used ``O_enter`` 408 since frame 289
+and the leaving read ``O_leave`` 0, so every bin depends on both offsets.
+The bench reads bin ``7c mod 32`` of channel ``c``, which covers every
+channel and every bin once, 16 even and 16 odd.
+
+The check uses the task with which the workload run reads its bin state. That
+task compared only the low 32 of the 48 bits of a bin word, so bits 47:32 of
+I went unchecked, in the workload run too. Its mask now covers every half
+word read, and the workload and memory runs still pass.
+
+To see the check fail, we applied the RTL patch to a copy and made the
+leaving read in ``drs_dechirp`` take the entering offset:
+
+.. code-block:: systemverilog
+
+   assign address_offset = entering_offset_next;
+
+The rest of the run still passes, and all 32 bin words fail
+(``+keep_going``):
+
+.. code-block:: text
+
+   FAIL  recentre      6.9 s  11895945.7 ns BENCH ERROR upper, stopped: bin 0 of channel 0: window 2 word 0x000 reads 0x0000ffd9f600206d, expected 0x0000fff485000d0a
+   11912695.7 ns BENCH ERROR upper, stopped: bin 7 of channel 1: window 3 word 0x013 reads 0x0000ffca570082fa, expected 0x0000fff3dd004cf3
+   11929445.7 ns BENCH ERROR upper, stopped: bin 14 of channel 2: window 2 word 0x027 reads 0x0000ffae3f01dbdd, expected 0x0000002e60010706
+
+The words read are those of the model with the leaving offset following
+``O_enter``, and a test of the model checks that this fault changes every
+word of the file. A copy whose entering read drops the offset also fails on
+all 32 words. A copy whose leaving read drops the offset passes, because
+``O_leave`` is still 0 at the stop. With the copy's ``drs_dechirp`` restored,
+the run passes.
+
+We ran the twelve runs on a fresh copy with both patches (last column of the
+table above). They take 22.0 s together, 31.7 s with the build, at a load
+average of 8 to 11. Run back to back three times each, the recentre run took
+6.1, 6.5 and 6.6 s without the bin check and 6.0, 6.4 and 6.3 s with it. The
+32 reads add 0.54 ms of simulated time with the datapath stopped, which is
+lost in the spread.
+
+.. code-block:: text
+
+   $ python3 model/make_vectors.py --recentre-out eco/recentre/cases
+   $ patch -p1 -d COPY < eco/recentre/rtl.patch
+   $ patch -p1 -d COPY < eco/recentre/bench.patch
+   $ cd COPY && tb/run.sh
 
 Not covered
 -----------
 
 - Both scenarios end inside their hold, so the leaving read's switch at
   ``t + 258``, the fall of ``RECENTRING`` and the first judged block after a
-  hold are not reached. While a block is held, the bins reach no pin and no
-  register, so this run does not show that the dechirp uses the offsets.
+  hold are not reached. The bin state at the stop shows the entering offset
+  and a leaving read at ``O_leave`` 0, 256 words away, but not that the
+  leaving read follows ``O_leave`` once it differs from 0. A leaving read
+  that ignores its offset passes the run.
 - ``PEAK_REPLICA_OFFSET`` reads 0 in every frame, because the only judged
   valid block of each scenario is measured before the offset moves. It is
   applied in the frame in which the offset moves, so the run does show that

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 23:45:16.000000000 +0000
-+++ b/tb/README.rst	2026-12-24 01:27:47.678371011 +0000
-@@ -88,6 +88,13 @@
+--- a/tb/README.rst	2026-12-24 01:14:11.437713576 +0000
++++ b/tb/README.rst	2026-12-24 01:52:02.301709689 +0000
+@@ -88,6 +88,14 @@
     * - ``random``
       - random register traffic while running, with ``+seed``, random SPI
         period and gap, restarts at no particular phase
@@ -10,12 +10,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       upper search edge, then near the lower one (vectors in
 +       ``eco/recentre/cases``); ``PEAK``, ``PEAK_REPLICA_OFFSET`` and one
 +       more register read in every frame, ``irq`` on ``RECENTRED``; ``RUN``
-+       cleared in the first hold, the offsets and ``STATUS`` read while
-+       stopped, ``rst_n`` in the second hold and every reset value after it
++       cleared in the first hold, the offsets, ``STATUS`` and one bin of each
++       channel read while stopped, ``rst_n`` in the second hold and every
++       reset value after it
     * - ``bist_stuck``
       - only inside ``drs_stuck_bit_tb``, which holds bit 5 of one macro's
         DOUT at ``+stuck_value`` (default 1), the macro being the
-@@ -96,7 +103,7 @@
+@@ -96,7 +104,7 @@
         ``STATUS`` with ``BIST_DONE`` and ``BIST_FAIL``, ``BIST_RESULT`` with
         exactly that macro's bit, and all three cleared by reset
  
@@ -24,7 +25,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  of it, because its fault is forced inside the design, which the sign-off
  bench must not reach. The macro instances keep their names in the netlists,
  so ``drs_stuck_bit_tb`` forces the same macro pin on the RTL and, with
-@@ -116,6 +123,14 @@
+@@ -116,6 +124,14 @@
  exceeds 2^22 and the logarithm of the neighbours takes low exponents, which
  no other run reaches.
  
@@ -40,8 +41,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  -------------------------------------------
  
 diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
---- a/tb/drs_chip_tb.sv	2026-12-23 23:45:16.000000000 +0000
-+++ b/tb/drs_chip_tb.sv	2026-12-24 01:28:25.006415424 +0000
+--- a/tb/drs_chip_tb.sv	2026-12-24 01:14:11.438009251 +0000
++++ b/tb/drs_chip_tb.sv	2026-12-24 01:49:02.644067027 +0000
 @@ -133,6 +133,7 @@
    localparam int LOCK_LOW       = 0;
    localparam int LOCK_FROM_FILE = 1;
@@ -159,7 +160,7 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
              if (address == ADDRESS_CONTROL && value != (CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0)))
                tb_error($sformatf("CONTROL reads 0x%04x while running", value));
            end else if (action == 6) begin
-@@ -1613,6 +1632,216 @@
+@@ -1613,6 +1632,229 @@
        ratio_follows_blocks = 0;
      endtask
  
@@ -341,6 +342,19 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
 +                            "upper, stopped:");
 +      check_pins(1, 0, 0, "upper, stopped with RECENTRED");
 +
++      // Bin state after the last frame. The entering read used offset 408 since
++      // frame 289 and the leaving read still 0, so every bin depends on both.
++      // Bin 7c mod 32 of channel c reads each bin once, even and odd.
++      $readmemh({RECENTRE_FOLDER, "recentre_upper_bins.hex"}, file_bins);
++      for (int c = 0; c < CHANNELS; c++) begin
++        int       k;
++        bit [8:0] address;
++        k = (7 * c) % 32;
++        address = {5'(c), 4'(k >> 1)};
++        host::expect_memory(2'(2 + k % 2), address, {16'h0, file_bins[(k % 2) * 512 + address]}, 3, 0,
++                            $sformatf("upper, stopped: bin %0d of channel %0d:", k, c));
++      end
++
 +      // a 0 in RECENTRED keeps it, and RECENTRING takes no write
 +      host::write_register(ADDRESS_STATUS, ~(STATUS_RECENTRED | STATUS_SLIP));
 +      host::expect_status(stopped, "after writing 0 to RECENTRED and 1 to RECENTRING:");
@@ -376,7 +390,7 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
    endclass
  
    // WATCHDOG AND RESULT
-@@ -1656,7 +1885,7 @@
+@@ -1656,7 +1898,7 @@
      runs::apply_reset(10);
      ready = 1;
      if (!(test inside {"workload", "still", "registers", "memory", "bist", "slip", "lag_zero", "no_signal",
@@ -385,7 +399,7 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
        tb_error($sformatf("unknown test %s", test));
        finish_run(test);
      end
-@@ -1673,6 +1902,7 @@
+@@ -1673,6 +1915,7 @@
    initial begin wait (ready); if (test == "resets") begin runs::run_resets(); finish_run(test); end end
    initial begin wait (ready); if (test == "capture") begin runs::run_capture(); finish_run(test); end end
    initial begin wait (ready); if (test == "random") begin runs::run_random(); finish_run(test); end end
@@ -394,8 +408,8 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
  
  endmodule
 diff -ruN a/tb/drs_tb_pkg.sv b/tb/drs_tb_pkg.sv
---- a/tb/drs_tb_pkg.sv	2026-12-23 23:45:16.000000000 +0000
-+++ b/tb/drs_tb_pkg.sv	2026-12-24 01:23:33.301795798 +0000
+--- a/tb/drs_tb_pkg.sv	2026-12-24 01:14:11.438009251 +0000
++++ b/tb/drs_tb_pkg.sv	2026-12-24 01:49:55.132106382 +0000
 @@ -3,31 +3,35 @@
  package drs_tb_pkg;
  
@@ -517,6 +531,15 @@ diff -ruN a/tb/drs_tb_pkg.sv b/tb/drs_tb_pkg.sv
        if (address >= ADDRESS_MEM_DATA0 && address <= ADDRESS_MEM_DATA3) begin
          memory_data_written[address - ADDRESS_MEM_DATA0] = data;
          memory_data_known[address - ADDRESS_MEM_DATA0] = 1;
+@@ -403,7 +416,7 @@
+       bit [63:0] mask;
+       set_memory_address(window, address);
+       memory_read_next(data, halves, poll);
+-      mask = (halves == 4) ? '1 : 64'hFFFF_FFFF;
++      mask = (halves == 4) ? '1 : (64'd1 << (16 * halves)) - 1;
+       if ((data & mask) !== (expected & mask))
+         tb_error($sformatf("%s window %0d word 0x%03x reads 0x%016x, expected 0x%016x", where, window, address,
+                            data & mask, expected & mask));
 @@ -422,9 +435,7 @@
    // MODEL VECTOR ACCESS
    class vectors;
@@ -612,8 +635,8 @@ diff -ruN a/tb/drs_tb_pkg.sv b/tb/drs_tb_pkg.sv
  
    endclass
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-23 23:45:16.000000000 +0000
-+++ b/tb/run.sh	2026-12-24 01:27:43.813579785 +0000
+--- a/tb/run.sh	2026-12-24 01:14:11.438009251 +0000
++++ b/tb/run.sh	2026-12-24 01:48:24.176637277 +0000
 @@ -5,7 +5,7 @@
  build=${BUILD:-build/tb}
  mkdir -p "$build"

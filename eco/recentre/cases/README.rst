@@ -31,6 +31,12 @@ that of the scenario files there, with two changes:
 
 Other bits are 0.
 
+``recentre_upper_bins.hex`` holds the bin state of ``recentre_upper`` after
+frame 400, in the format of ``bench_workload_bins.hex`` in ``tests/cases``:
+1,024 words of 48 bits, I in 47:24 and Q in 23:0, on line ``{k[0], channel,
+k[4:1]}``. Lines 0 to 511 are therefore window 2 (even bins) and lines 512 to
+1023 window 3 (odd bins).
+
 Scenarios
 ---------
 
@@ -69,6 +75,13 @@ of ``+RECENTRE_STEP``. In both, the blocks ending frames 319 to 415 are held,
 so ratio, ``LOCK``, ``PEAK`` and ``RESIDUAL`` stay as the block ending frame
 287 left them. ``RECENTRING`` stays high past the last frame (to frame 544),
 so the bench clears ``RUN`` or asserts ``rst_n`` during the hold.
+
+The bench clears ``RUN`` 100 cycles into frame 400 of ``recentre_upper``.
+Capture stops at the next frame start (interface specification, section
+Starting and stopping), so frame 400 is the last frame processed. It lies in
+the hold, with ``O_enter`` at 408 and ``O_leave`` still 0, so the bin state
+after it depends on both offsets and on the leaving index
+``((t + O_leave) mod 512) xor 256``.
 
 The window of the block ending frame 287 still spans the sweep's wrap, which
 moves the fitted peak by more than the time scale does. That block's error is
