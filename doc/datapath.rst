@@ -5,8 +5,10 @@ The tracking datapath turns the raw channel samples into one resampling ratio.
 The dechirp unit multiplies each entering and leaving sample by the chirp
 replica, the sliding-DFT lane keeps 32 damped beat-frequency bins per channel,
 and the rate loop finds the power peak, measures its drift over 32-frame blocks
-and filters that into the ratio. The polyphase bank then uses the ratio as the
-interface specification, section Output word, describes.
+and filters that into the ratio. From release 1.2 the rate loop also moves the
+replica index to keep the peak away from the search edges. The polyphase bank
+then uses the ratio as the interface specification, section Output word,
+describes.
 
 The reference model (``model/drs_model.py``) is the arithmetic specification.
 Every rounding and word length below is taken from it, and the RTL of
@@ -17,10 +19,22 @@ is the timebase's ``frame_index``.
 Dechirp
 -------
 
-Each frame, the replica SRAM is read twice, shortly after the frame start: the
-entering word ``r[t mod 512]`` and the leaving word ``r[(t - 256) mod 512]``,
-whose address is the entering one with bit 8 inverted. A replica word holds I
-in bits 31:16 and Q in bits 15:0, both Q1.15.
+Each frame, the replica SRAM is read twice, shortly after the frame start.
+Both addresses carry a 9-bit offset, which re-centring moves (section
+Re-centring):
+
+.. code-block:: text
+
+   entering   r[(t + O_enter) mod 512]
+   leaving    r[((t + O_leave) mod 512) xor 256]
+
+The leaving address is ``(t - 256 + O_leave) mod 512``, which is the same
+sum with bit 8 inverted, so one 9-bit adder serves both reads. It adds
+``O_enter`` for the entering read and ``O_leave`` for the leaving one, and
+its sum is registered ahead of the SRAM wrapper's input flip-flops, off the
+critical path. With both offsets at 0 the reads are release 1.1's,
+``r[t mod 512]`` and ``r[(t - 256) mod 512]``. A replica word holds I in
+bits 31:16 and Q in bits 15:0, both Q1.15.
 
 The leaving word is damped once per frame on the same multiplier pair:
 
@@ -180,7 +194,134 @@ change together in the cycle after that ``frame_start`` pulse and hold for the
 rest of the frame. The polyphase bank steps with the ratio it sees at
 ``frame_start``, which is the ratio of the frame that ends. During clearing,
 ``ratio`` is ``RATIO_INIT`` and the lock, its count and the status fields are
-0.
+0, and ``PEAK`` stays 0 until the first valid block of the run. Release 1.1
+keeps the last valid peak of the previous run inside the rate loop and shows
+it again in ``PEAK`` from frame 33 of the next run. The bench run
+``recentre`` found this (run record Re-centring bench run), and release 1.2
+clears it with the other status fields.
+
+Re-centring
+^^^^^^^^^^^
+
+A steady time scale ``s`` keeps the beat moving. The delay of a physical echo
+grows by ``s`` samples a frame, and with the model's sweep the beat moves
+0.125 bin per sample of delay, so over whole sweep periods the peak moves
+0.125 ``s`` bin a frame. From bin 16 the model's peak reached bin 29 after
+479,437 frames at +200 ppm and bin 2 after 509,564 frames at -200 ppm (about
+5 s). From there every block is invalid. Release 1.2 brings the peak back by
+moving the replica index, as the dechirp's offsets allow (section Dechirp).
+
+The offsets follow these rules:
+
+- ``O_enter`` and ``O_leave`` are 9 bits, modulo 512. Both are 0 after
+  ``rst_n`` and at every start of a run, when ``RATIO_INIT`` is loaded.
+- ``O_leave`` takes the value of ``O_enter`` 256 frames after ``O_enter``
+  changed. Every sample then leaves with the replica word it entered with,
+  and ``S_k`` stays a true sliding sum across the change.
+
+The decision is made with the result of a block. A block that ends with
+frame ``t`` triggers when all of these hold:
+
+- ``RECENTRE_STEP`` is not 0,
+- ``RECENTRING`` is 0 when the block's result is computed, so no earlier
+  change is still in the window,
+- ``t >= 256``, the rule that makes a frame usable,
+- the peak ``n`` of frame ``t`` has ``P_n >= POWER_THRESHOLD * 2^12``,
+- ``n <= 2 + M`` or ``n >= 29 - M``, with ``M`` = ``RECENTRE_MARGIN``.
+
+Only the block's last frame counts, and the fit does not. A peak on bin 2 or
+29 therefore triggers at any margin, although its block is invalid. The
+direction is fixed for a rising sweep, where the beat sits at
+``(delay + O_enter) / 8`` bins with the model's sweep:
+
+.. code-block:: text
+
+   n >= 29 - M    O_enter <- (O_enter - RECENTRE_STEP) mod 512
+   n <= 2 + M     O_enter <- (O_enter + RECENTRE_STEP) mod 512
+
+When both hold (``M`` of 14 or more), the second line wins. The triggering
+block is judged as any other, and its result is applied at the start of
+frame ``t + 2``. At that frame start ``O_enter`` takes its new value,
+``RECENTRING`` rises and the sticky ``RECENTRED`` is set. At the start of
+frame ``t + 258`` ``O_leave`` takes the new value and ``RECENTRING`` falls,
+so it is high for exactly 256 frames.
+
+A block whose result is computed while ``RECENTRING`` is 1 is held. It leaves
+``R``, ``LOCK``, the lock count, ``PEAK``, ``RESIDUAL`` and the offset kept
+with ``PEAK`` unchanged, sets no pending update and cannot trigger. Its drift
+and validity restart at its end as for any block. The windows of frames
+``t + 2`` to ``t + 256`` mix two offsets, and they all fall in the eight held
+blocks that end with frames ``t + 32`` to ``t + 256``. The block that ends
+with frame ``t + 288`` is judged again. A held block is not an invalid block,
+so lock stays, and the lag and phase keep stepping with the held ratio. The
+drift is measured inside each block, so no reference crosses the change.
+
+The offset kept with ``PEAK`` is updated together with ``PEAK``, and so only
+by a judged, valid block, to the ``O_enter`` of that block's last frame.
+
+The model study (run record "Re-centring: model study on a physical echo")
+ran a physical echo from bin 16 with ``DRIFT_SCALE`` 0x1000 and the other
+loop registers at reset, with and without re-centring (step 104, margin 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - time scale
+     - step
+     - frames
+     - re-centres
+     - first frame on a search edge
+     - frames with ``LOCK``
+     - ratio within 61 ppm of the time scale
+   * - +200 ppm
+     - 0
+     - 600,000
+     -
+     - 479,437
+     - 32
+     - 1.8%
+   * - -200 ppm
+     - 0
+     - 600,000
+     -
+     - 509,564
+     - 0
+     - 4.4%
+   * - +200 ppm
+     - 104
+     - 1,200,000
+     - 2, upper side
+     - none
+     - 160
+     - 3.4%
+   * - -200 ppm
+     - 104
+     - 1,200,000
+     - 2, lower side
+     - none
+     - 0
+     - 4.2%
+   * - +10,000 ppm
+     - 104
+     - 64,000
+     - 6 in a row, upper side
+     - none
+     - 0
+     - 0.1%
+   * - -10,000 ppm
+     - 104
+     - 64,000
+     - 6 in a row, lower side
+     - none
+     - 0
+     - 0.0%
+
+The ratio column counts the frames from 2,048 on, without those on an edge
+bin, the holds and the 2,048 frames after each hold. Every approach to an edge
+was re-centred, 16 of 16. Each moved the peak 13 bins, and it landed on bins
+10 to 12 or 19 to 20, at least 4 bins from the opposite margin. Lock and the
+ratio are no better with re-centring than without it, because of the sweep
+wrap (see Limitations).
 
 Rate loop registers
 -------------------
@@ -217,7 +358,22 @@ Rate loop registers
    * - ``PEAK``
      - 0x0000
      - bits 4:0 ``n`` and bits 15:8 ``sat8(delta >> 8)``, signed, in units of
-       2^-8 bin, from the last frame of the last valid block
+       2^-8 bin, from the last frame of the last valid block; a held block
+       leaves it
+   * - ``RECENTRE_STEP``
+     - 0x0000
+     - bits 8:0, two's complement, in samples of sweep index; the change of
+       ``O_enter`` at a re-centre, 0 to turn re-centring off
+   * - ``RECENTRE_MARGIN``
+     - 0x0004
+     - bits 3:0, unsigned, in bins; the width of the trigger zone at each
+       search edge
+   * - ``REPLICA_OFFSET``
+     - 0x0000
+     - bits 8:0, ``O_enter``
+   * - ``PEAK_REPLICA_OFFSET``
+     - 0x0000
+     - bits 8:0, the offset kept with ``PEAK``, copied by a read of ``PEAK``
 
 ``DRIFT_SCALE`` depends on how far the beat moves per frame for a given time
 scale, which the sweep sets. For a peak that moves ``kappa`` bins per frame
@@ -225,6 +381,15 @@ per unit of time scale, the block drift is ``256 kappa`` bins per unit, and
 ``DRIFT_SCALE = 1024 / kappa``. The reset value is for ``kappa = 0.5``, which
 a sweep across the whole sample rate in 512 samples gives from the delay change
 alone. An upward drift raises the ratio.
+
+A physical echo of the model's sweep moves ``kappa = 0.25`` bin a frame per
+unit of time scale inside a sweep period, half from its growing delay and
+half from the Doppler shift of the sweep, and the Doppler half falls back
+when the received sweep restarts. The block drift sees the movement inside
+the period, so such an echo needs ``DRIFT_SCALE`` = 0x1000. The model
+measures 0.992 and 1.003 of the time scale with it at +10,000 and -10,000 ppm
+in windows free of the sweep wrap (run record "Re-centring: model study on a
+physical echo").
 
 ``POWER_THRESHOLD`` must sit above the noise peak. The model's noise-only
 runs give a largest peak ``P`` of about 850 for white noise of 30 LSB rms on
@@ -299,10 +464,24 @@ only that every channel of a frame passes before the next frame's first.
 Limitations
 -----------
 
-- A steady time scale keeps the beat moving, by about ``kappa`` times the time
-  scale in bins per frame (0.0001 bin at 200 ppm). Once the peak reaches bin 2
-  or 29, every block is invalid, lock drops and the ratio holds. Re-centring
-  the replica index to bring the beat back is not built.
+- Re-centring keeps the peak off the search edges, but a physical echo is
+  still not tracked, in release 1.2 as in release 1.1. The received sweep
+  restarts ``D = (d + O_enter) mod 512`` frames before the replica does, so
+  for ``D + 255`` of every 512 frames the window holds two pieces of the beat
+  with different phases. The fitted peak then moves by up to about 1.5 bins,
+  the blocks stay valid, and their drift reads as time scales of thousands
+  of ppm. In the model study the ratio reached the clamp, and ``LOCK`` was
+  held for 160 frames of 1.2 million at +200 ppm (section Re-centring).
+  Holding every block whose window sees the wrap, as a re-centring hold
+  does, gave ``LOCK`` from frame 513 without a drop at +200 ppm and for 89%
+  of the frames at -200 ppm, with ``LOCK_TOLERANCE`` at 0x0800 (488 ppm), in
+  a replay of the model's recorded drifts. That hold is an architecture
+  change and is not built.
+- Blocks free of the wrap still err by 100 to 600 ppm unless ``D`` is a
+  multiple of 4 samples. The bins keep a small remainder of samples that
+  have left the window, from the rounding of the recursive update, and after
+  the beat's phase step at a sweep restart it pulls the fitted peak by about
+  0.002 bin, as large as a block's drift at 200 ppm.
 - A signal that starts during a run fills the window over 256 frames. Its first
   blocks read the narrowing peak as drift, unless they stay below
   ``POWER_THRESHOLD``.
@@ -318,7 +497,10 @@ Model and vectors
 
 The model runs with NumPy. ``python3 -m pytest model`` runs its tests in
 about 15 seconds, and ``python3 model/make_vectors.py`` rewrites the vector
-files in ``tests/cases``, which that folder's README describes.
+files in ``tests/cases``, which that folder's README describes. With
+``--recentre-out eco/recentre/cases`` it writes the vectors of the bench run
+``recentre`` instead. ``python3 model/recentre_study.py`` runs the model
+study of re-centring, whose run record gives its commands.
 
 .. list-table:: Model tests
    :header-rows: 1
@@ -339,3 +521,19 @@ files in ``tests/cases``, which that folder's README describes.
      - every block invalid, residual 0
    * - beat at 13.3 bins with 200 ppm, ``LOOP_GAIN`` 1
      - ratio settles within 15% of 1 + 200 ppm and locks
+   * - vectors regenerated at ``RECENTRE_STEP`` 0, and the re-centring
+       vectors
+     - equal byte for byte to ``tests/cases`` and ``eco/recentre/cases``
+   * - physical echo with a delay of 100, 101 and 104 samples
+     - peak within 0.02 bin of ``delay / 8``
+   * - physical echo on bin 25.5 at +200 ppm, step 104
+     - triggers with the block ending frame 287 only, ``O_enter`` 408 from
+       frame 289, ``O_leave`` 408 from frame 545, ``RECENTRING`` in frames
+       289 to 544, blocks ending 319 to 543 held, and the first judged block
+       with its peak on bin 12 or 13 and its offset 408
+   * - peak on bin 2 from the start
+     - triggers with the block ending frame 287, ``O_enter`` 104
+   * - margin 15 with the peak in both zones
+     - the lower side wins
+   * - noise of 100 LSB rms, margin 15
+     - no trigger, since no peak is strong

@@ -160,9 +160,10 @@ test named here passed in sign-off run 4 (runs/).
        had a zero error inside tolerance, so lock stayed high on a frozen
        ratio.
      - moderate
-     - An invalid block holds the ratio and clears lock. Re-centring the peak
-       by shifting the replica index needs the chirp slope and is not built.
-       It stays open as a known limitation.
+     - An invalid block holds the ratio and clears lock. Release 1.2
+       re-centres the peak by an offset of the replica index, with the step
+       set by the host from the chirp slope (cases W1 to W5 below). Release
+       1.1 keeps the limitation.
      - model test_tone_at_search_edge_gives_zero_residual; bench
        no_signal (passes, sign-off run 4)
    * - R15
@@ -278,3 +279,118 @@ inputs meet their budgets (slack check); the straps, defined per macro and
 per pad, follow the move (grid and drop checks); and the scan chains keep
 their order and shift on the routed netlist (own check).
 
+Revision 1.2: re-centring
+-------------------------
+
+Revision 1.2 re-centres the beat peak by an offset of the replica index and
+lands as a functional ECO on release 1.1's routed layout. Reading the plan of
+the revision against the requirements and the released implementation, in
+ordinary operation and at limits, errors, resets and mode changes, gave
+cases W1 to W5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - The bench's echoes place the beat directly and move it 0.5 bin a
+       frame per unit of time scale, with no delay. An offset of 104 samples
+       then costs 104 of every 512 frames of the beat, and the losses add.
+       After three re-centres (offset 312) the beat is in band for 200 of
+       512 frames, the peak power falls below the threshold and lock drops.
+       A physical echo at 200 ppm moves 2.5e-5 bin a frame and takes about
+       half a million frames (5 s) from bin 16 to bin 29.
+     - serious
+     - The model drives a physical echo whose delay grows with the time
+       scale, sweep wrap included, and states the ``DRIFT_SCALE`` that it
+       needs. It records release 1.1's behaviour on that echo first, and its
+       runs are sized by calculation: +200 and -200 ppm through two
+       re-centres each, and a larger time scale through five in a row.
+     - run record "Re-centring: model study on a physical echo", in which
+       every approach to an edge was re-centred (16 of 16) with
+       ``DRIFT_SCALE`` 0x1000, and the lock and ratio targets were missed
+       because of the sweep wrap, in release 1.1 as well (listed in the
+       datapath description, section Limitations); the vectors of bench
+       ``recentre``, which come from the same echo (passes, run record
+       Re-centring bench run)
+   * - W2
+     - One edge at 200 ppm from bin 16 takes 100,000 frames or more, about
+       200 times the workload run, while the bench allows twelve runs and
+       40 s in all (eleven runs take 19.5 s). Gate simulation and mutants
+       repeat every run.
+     - serious
+     - One new run, ``recentre``, of two short scenarios. The echo starts
+       inside the margin near one edge and re-centres with the block that
+       ends at frame 287, ``RUN`` is cleared during the hold, the run
+       restarts near the other edge, and ``rst_n`` comes during the second
+       hold. The long cases stay in the model study.
+     - bench ``recentre`` in the ECO's sign-off bench, which passes on the
+       patched RTL with the twelve runs in 22.0 s (run record Re-centring
+       bench run); on the final netlist pending, since the ECO's layout has
+       not been signed off yet
+   * - W3
+     - The registers and random runs expect every address from 0x18 up to
+       read 0 and write 0xFFFF to some of them, and the ``IRQ_ENABLE``
+       read-back is masked with 0x000E. A non-zero reset of
+       ``RECENTRE_MARGIN``, or a new ``IRQ_ENABLE`` bit, fails them.
+     - serious
+     - The bench patch updates the register tables, the masks and the list
+       of unlisted addresses, and the interface specification's unlisted
+       range starts at 0x1C. Release 1.1's behaviour is kept bit for bit for
+       the datapath runs and vectors with ``RECENTRE_STEP`` at 0.
+     - the patched bench runs ``registers``, ``resets`` and ``random``;
+       the release 1.1 datapath runs unchanged on the patched RTL (all pass,
+       run record Re-centring bench run); the model regenerating
+       ``tests/cases`` byte for byte at step 0 (model test, in CI)
+   * - W4
+     - The plan put the new RTL in ``rtl/`` and its ``[frozen]`` table in the
+       base sign-off configuration. A configuration holds one ``[frozen]``
+       table, and the base's already judges its own timing ECO. A changed
+       ``rtl/`` would also rebuild the base from the new RTL, against the
+       requirements' form of an ECO.
+     - serious
+     - ``rtl/``, ``tb/``, ``flow/``, the base configuration and the base
+       stages of ``make`` stay at release 1.1. ``eco/recentre/`` holds the
+       RTL and bench patches and the script on the database, and ``make``
+       applies the patches to a copy. A second configuration with the same
+       locked limits holds the ECO's ``[frozen]`` table, design
+       description, netlist, record and targets, and ``make signoff`` signs
+       it off.
+     - ``eco/recentre/``; the ECO's own sign-off configuration; a clean
+       ``make signoff`` that builds the base and the ECO (pending, not yet
+       run)
+   * - W5
+     - ``REPLICA_OFFSET`` changes at the start of a hold, while ``PEAK``
+       changes only with a judged block, about 290 frames later. For 288
+       frames a delay worked out from the two is off by the whole step (104
+       samples, 13 bins).
+     - moderate
+     - ``PEAK_REPLICA_OFFSET`` holds the offset that ``PEAK`` was measured
+       with, updated with ``PEAK`` and copied by a read of ``PEAK``. The
+       delay for the model's sweep is 8 times the peak position less
+       ``PEAK_REPLICA_OFFSET``, modulo 512 samples.
+     - the ``PEAK_REPLICA_OFFSET`` register; bench ``recentre``, which reads
+       ``PEAK`` and ``PEAK_REPLICA_OFFSET`` in every frame of both holds
+       (passes, run record Re-centring bench run). Both scenarios end in
+       their holds, so the register reads 0 throughout, and a non-zero
+       offset kept with ``PEAK`` is checked only by the model's re-centring
+       rule test.
+
+The same reading found these parts of the plan sound:
+
+- ``O_leave`` switching 256 frames after ``O_enter``, against the history's
+  ``x[t-256]`` and the leaving read with bit 8 inverted
+- the result of the block that ends with frame ``t`` landing before the
+  replica reads of frame ``t + 2``, so that frames ``t + 2`` to ``t + 256``
+  are the mixed windows and fall in eight held blocks
+- a held block setting no pending update, and the frame count, the lock
+  count and the clamp of ``RATIO_INIT`` untouched at a step of 0
+- a full cycle for the offset adder before the SRAM wrapper's flip-flops
+- the new registers under the existing write strobe, in free ``STATUS`` bits
+- the ECO script returning every existing cell to its place, no fill on the
+  TopMetal layers, and about 60 flip-flops rebalanced across the four chains

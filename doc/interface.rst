@@ -222,17 +222,23 @@ low while ``spi_cs_n`` falls and rises. A frame is 32 bits, MSB first:
 A write takes effect after the 32nd rising edge; a write frame with fewer than
 32 rising edges before ``spi_cs_n`` rises is ignored. A read frame cut short
 after its eighth rising edge has still read the register, which matters only
-for the copy that a read of ``RATIO_HIGH`` makes. Read data is the register's
-value some time after the eighth rising edge and before the 16th. The chip
-drives bit 15 of it after the 16th falling edge, so the turnaround byte gives
-the core eight ``spi_sclk`` periods to answer. ``spi_cs_n`` must stay high for
-at least 100 ns between frames.
+for the copies that reads of ``RATIO_HIGH`` and ``PEAK`` make. Read data is
+the register's value some time after the eighth rising edge and before the
+16th. The chip drives bit 15 of it after the 16th falling edge, so the
+turnaround byte gives the core eight ``spi_sclk`` periods to answer.
+``spi_cs_n`` must stay high for at least 100 ns between frames.
 
 Registers
 ---------
 
-Addresses are 7 bits and registers 16 bits. Unlisted addresses read 0 and
-ignore writes. Bits not listed read 0.
+Addresses are 7 bits and registers 16 bits. Unlisted addresses (0x1C to
+0x7F) read 0 and ignore writes. Bits not listed read 0.
+
+Release 1.2 adds re-centring (section Re-centring): the registers at 0x18 to
+0x1B, ``STATUS`` bits 8 and 9, ``IRQ_ENABLE`` bit 8 and the copy that a read
+of ``PEAK`` makes. Release 1.1 has none of them. There, addresses 0x18 to 0x1B
+are unlisted and read 0, and the new bits read 0. A host can tell the two
+apart by ``RECENTRE_MARGIN``, which reads 0x0004 after reset in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -258,12 +264,14 @@ ignore writes. Bits not listed read 0.
      - 0x0000
      - bit 0 ``LOCK``, bit 1 ``SLIP`` (sticky), bit 2 ``WRITE_ERROR``
        (sticky), bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``, bit 5 ``CLEARING``,
-       bit 6 ``ACTIVE``, bit 7 ``MEM_BUSY``
+       bit 6 ``ACTIVE``, bit 7 ``MEM_BUSY``, bit 8 ``RECENTRED`` (sticky),
+       bit 9 ``RECENTRING``
    * - 0x03
      - ``IRQ_ENABLE``
      - RW
      - 0x0000
-     - bit 1 ``SLIP``, bit 2 ``WRITE_ERROR``, bit 3 ``BIST_DONE``
+     - bit 1 ``SLIP``, bit 2 ``WRITE_ERROR``, bit 3 ``BIST_DONE``, bit 8
+       ``RECENTRED``
    * - 0x04
      - ``RATIO_INIT_HIGH``
      - RW
@@ -323,7 +331,8 @@ ignore writes. Bits not listed read 0.
      - ``PEAK``
      - R
      - 0x0000
-     - bits 4:0 peak bin, bits 15:8 fraction of the last valid block
+     - bits 4:0 peak bin, bits 15:8 fraction of the last valid block; a read
+       copies the offset it was measured with into ``PEAK_REPLICA_OFFSET``
    * - 0x10
      - ``MEM_ADDRESS``
      - RW
@@ -349,9 +358,33 @@ ignore writes. Bits not listed read 0.
      - R
      - 0x0000
      - error of the last block
+   * - 0x18
+     - ``RECENTRE_STEP``
+     - RW
+     - 0x0000
+     - bits 8:0, replica offset step in samples, two's complement (-256 to
+       255); 0 turns re-centring off
+   * - 0x19
+     - ``RECENTRE_MARGIN``
+     - RW
+     - 0x0004
+     - bits 3:0, width in bins of the trigger zone at each search edge
+   * - 0x1A
+     - ``REPLICA_OFFSET``
+     - R
+     - 0x0000
+     - bits 8:0, offset of the entering replica read
+   * - 0x1B
+     - ``PEAK_REPLICA_OFFSET``
+     - R
+     - 0x0000
+     - bits 8:0, the offset that ``PEAK`` was measured with, as copied by the
+       last read of ``PEAK``
 
-``irq`` is high while any ``STATUS`` bit 1, 2 or 3 is set together with its
-``IRQ_ENABLE`` bit. Writing 1 to ``STATUS`` bit 1 or 2 clears it.
+``irq`` is high while any ``STATUS`` bit 1, 2, 3 or 8 is set together with
+its ``IRQ_ENABLE`` bit. Writing 1 to ``STATUS`` bit 1, 2 or 8 clears it. The
+sticky bits are cleared only that way and by ``rst_n``, not by setting
+``RUN``.
 
 Starting and stopping
 ^^^^^^^^^^^^^^^^^^^^^
@@ -359,8 +392,9 @@ Starting and stopping
 ``RUN`` is 0 after reset. While it is 0 the datapath is idle, ``out_valid``
 stays low and the host loads the replica and coefficients. Setting ``RUN``
 clears the history and bin-state memories (512 core cycles, ``CLEARING``),
-loads ``RATIO_INIT``, ``LAG_CENTRE`` and a zero phase, and restarts the rate
-loop. Capture then starts at the next frame, the first of the run (``t`` = 0,
+loads ``RATIO_INIT``, ``LAG_CENTRE`` and a zero phase, sets both replica
+offsets to 0, ends a re-centring hold and restarts the rate loop. Capture
+then starts at the next frame, the first of the run (``t`` = 0,
 ``ACTIVE``). Clearing ``RUN`` stops capture at the next frame start, after the
 32 words of the frame in progress. ``RATIO_INIT`` and ``LAG_CENTRE`` are read
 only at the start of a run.
@@ -437,13 +471,151 @@ Rate loop
 
 The rate loop settles one resampling ratio from the beat-frequency peak of all
 channels. The units and use of ``LOOP_GAIN``, ``LOCK_TOLERANCE``,
-``POWER_THRESHOLD``, ``DRIFT_SCALE``, ``RESIDUAL`` and ``PEAK`` are given in the
-datapath description, section Rate loop registers, with the rules for a valid
-block and for lock. The result of a block that ends with frame ``t`` appears in
-``RATIO_HIGH``, ``RATIO_LOW``, ``PEAK``, ``RESIDUAL`` and the ``LOCK`` bit one
-cycle after the start of frame ``t + 2``. The ``lock`` pin follows ``LOCK`` at
-the next falling edge of ``out_clk``, at most four core cycles later, so it
-changes in the same phase as the output bus.
+``POWER_THRESHOLD``, ``DRIFT_SCALE``, ``RESIDUAL``, ``PEAK`` and the
+re-centring registers are given in the datapath description, section Rate
+loop registers, with the rules for a valid block and for lock. The result
+of a block that ends with frame ``t`` appears in ``RATIO_HIGH``,
+``RATIO_LOW``, ``PEAK``, the offset kept with ``PEAK``, ``RESIDUAL`` and the
+``LOCK`` bit one cycle after the start of frame ``t + 2``. The ``lock`` pin
+follows ``LOCK`` at the next falling edge of ``out_clk``, at most four core
+cycles later, so it changes in the same phase as the output bus.
+
+Re-centring
+-----------
+
+A steady time scale keeps the beat peak moving across the bins, and without
+help it reaches a search edge (bin 2 or 29), where every block is invalid and
+the ratio freezes. In release 1.2 the chip re-centres the peak by moving the
+replica index: the entering replica read of frame ``t`` uses the sweep index
+``(t + O) mod 512`` instead of ``t mod 512``, and ``REPLICA_OFFSET`` shows
+``O``. A sample leaves the window with the replica word it entered with, so
+the bins stay a true sliding sum across a change. The trigger, its direction
+and the hold that follows are given in the datapath description, section
+Re-centring. This section gives what the host sets and reads, and when it
+changes.
+
+Settings
+^^^^^^^^
+
+``RECENTRE_STEP`` at 0, its reset value, turns re-centring off, and the chip
+then behaves exactly as release 1.1. The host derives the step from the sweep
+it loads. A sweep that rises by ``B`` cycles per sample over its 512 samples
+moves the beat by ``beta = B / 2`` bins per sample of offset, since the bins
+are 1/256 cycle per sample apart. The model's sweep (0.125 to 0.375 cycles
+per sample) gives ``beta`` = 0.125 bin a sample, so a step of 104 samples
+(0x068) brings a peak near bin 29 back to near bin 16, 13 bins away. The
+sign of the step is set for a rising sweep. A falling sweep needs a negative
+step.
+
+``RECENTRE_MARGIN`` (``M``) is the width of the trigger zone at each edge: a
+peak at bin ``2 + M`` or below, or at bin ``29 - M`` or above, triggers. An
+edge peak always triggers. Values from 14 up make the two zones overlap. The
+reset value of 4 comes from the model study (run record "Re-centring: model
+study on a physical echo"), in which no peak reached an edge bin.
+
+The chip does not check that a step leaves the peak inside the search. A
+peak at ``29 - M`` that moves by ``|RECENTRE_STEP| x beta`` bins must stay
+above ``2 + M``, so the product must be below ``27 - 2M`` bins. The sweep
+wrap moves the fitted peak by up to 2 bins at the trigger and again after
+the hold, so the host keeps the product below ``23 - 2M`` bins. For the
+model's sweep at ``M`` = 4 this is 15 bins, a step of at most 119 samples,
+and the step of 104 lands the peak at least 4 bins from the opposite
+margin.
+
+Reading the delay
+^^^^^^^^^^^^^^^^^
+
+``REPLICA_OFFSET`` changes at the start of a hold, while ``PEAK`` keeps the
+last judged block's value until about 290 frames later. The offset that
+``PEAK`` was measured with is therefore kept with ``PEAK`` and changes only
+when ``PEAK`` does. A read of ``PEAK`` copies it into ``PEAK_REPLICA_OFFSET``
+in the same cycle, so a read of ``PEAK`` and then of ``PEAK_REPLICA_OFFSET``
+gives a matching pair at any time, hold or not.
+
+With ``n`` the peak bin (``PEAK`` bits 4:0), ``F`` the signed fraction
+(``PEAK`` bits 15:8, in 2^-8 bin) and ``O_p`` the value of
+``PEAK_REPLICA_OFFSET``, the echo's delay in samples is::
+
+   delay = ((n + F / 256) / beta - O_p) mod 512
+         = (8 (n + F / 256) - O_p) mod 512        (model's sweep)
+
+For example, a peak at 16.25 bins (``n`` = 16, ``F`` = 0x40) measured after
+one re-centre with a step of 104 (``O_p`` = 408) gives 130 - 408 + 512 = 234
+samples. The delay is known modulo the sweep's 512 samples. Two effects move
+the peak away from this figure. The Doppler shift of the sweep adds
+``256 s f`` bins at a time scale ``s`` and a sweep frequency ``f`` (below
+0.02 bin at 200 ppm), and while the sweep wrap lies inside the window the fit
+is pulled by up to about 1.5 bins (12 samples) in the model study.
+
+Timing of a re-centre
+^^^^^^^^^^^^^^^^^^^^^
+
+The decision is made with the result of a block. For a block that ends with
+frame ``t`` and triggers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - event
+   * - ``t``
+     - The triggering block ends, and its last peak decides.
+   * - ``t + 1``
+     - The block's result and the decision are computed.
+   * - start of ``t + 2``
+     - The block's own result is applied as for any block. In the same cycle
+       ``REPLICA_OFFSET`` takes its new value, ``RECENTRING`` rises and
+       ``RECENTRED`` is set.
+   * - ``t + 2`` to ``t + 257``
+     - ``RECENTRING`` is high (256 frames), and the eight blocks that end
+       with frames ``t + 32`` to ``t + 256`` are held.
+   * - start of ``t + 258``
+     - The leaving read takes the new offset, and ``RECENTRING`` falls.
+   * - ``t + 288``
+     - The first block judged again ends. Its result appears at the start of
+       ``t + 290``.
+
+A held block leaves the ratio, ``LOCK``, the lock count,
+``PEAK``, ``RESIDUAL`` and the offset kept with ``PEAK`` unchanged, and it
+cannot trigger. It is not an invalid block, so ``LOCK`` stays up through a
+re-centre. The ratio therefore holds from ``t + 2`` to ``t + 289`` (288
+frames, 3.0 ms), while the lag and phase keep stepping with it and ``SLIP``
+works as before. Re-centres are at least 288 frames apart.
+
+A block can trigger only when its last frame is 256 or later, so the
+earliest re-centre of a run is decided with the block that ends with frame
+287, and its hold starts at frame 289. A re-centre triggered inside the
+margin keeps ``LOCK``. One triggered by a peak on bin 2 or 29 comes with an
+invalid block, which clears ``LOCK`` at ``t + 2`` as in release 1.1, and lock
+is then regained by the judged blocks after the hold.
+
+Requests during a re-centre
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- A trigger in the block whose result also slips the lag: both happen. The
+  bank re-centres the lag and sets ``SLIP``, and the rate loop moves the
+  replica offset.
+- ``RUN`` cleared during a hold: the datapath stops at the next frame start.
+  ``REPLICA_OFFSET`` and ``RECENTRING`` keep their values and can be read,
+  and the leaving offset and the hold's frame count stay as they are. The
+  next start of a run sets both offsets to 0 and clears ``RECENTRING``,
+  which ends the hold.
+- ``rst_n`` during a hold: every re-centring register and bit returns to its
+  reset value, and the hold ends.
+- A write of ``RECENTRE_STEP`` or ``RECENTRE_MARGIN`` during a hold: the hold
+  in progress is not changed. The new value is used from the next decision.
+- A peak on an edge from the start of a run: no decision is made before the
+  block that ends with frame 287, and that block triggers.
+- ``bist_start`` during a hold: the BIST halts the datapath as before, and
+  the offsets and ``RECENTRING`` freeze until ``rst_n`` clears them.
+- A step that moves the peak past the opposite edge: the chip does not check
+  it. After the hold the peak lies outside the search, or inside the other
+  edge's margin and triggers back.
+- A read of ``PEAK`` in the cycle in which ``PEAK`` changes: ``PEAK`` and the
+  offset copied into ``PEAK_REPLICA_OFFSET`` are taken in the same cycle and
+  always belong to the same block.
+- A write to ``STATUS`` bit 8 in the cycle in which a re-centre sets
+  ``RECENTRED``: the bit stays set, as for the other sticky bits.
 
 Memory BIST
 -----------

@@ -50,7 +50,8 @@ below, one module per file.
    * - dechirp
      - ``drs_dechirp``
      - ``u_dechirp``
-     - replica SRAM, entering and leaving products, difference ``d``
+     - replica SRAM and its address adder, entering and leaving products,
+       difference ``d``
    * - sliding DFT
      - ``drs_sliding_dft``
      - ``u_sliding_dft``
@@ -58,7 +59,7 @@ below, one module per file.
    * - rate loop
      - ``drs_rate_loop``
      - ``u_rate_loop``
-     - bin power, peak search and fit, drift, loop filter, lock
+     - bin power, peak search and fit, drift, loop filter, lock, re-centring
    * - polyphase bank
      - ``drs_polyphase_bank``
      - ``u_polyphase_bank``
@@ -100,14 +101,16 @@ Samples flow through the units in this order:
   the bit mask. The pair (entering, leaving) goes to the dechirp for each
   channel.
 - ``u_dechirp`` forms ``d = y[t] - rho^256 y[t-256]`` with ``y = x r``, using
-  two replica words per frame (``r[t mod 512]`` and ``r[(t-256) mod 512]``)
-  common to all channels. The factor ``rho^256`` matches the damping of the
-  bins, because without it a tone on a bin centre decays to zero.
+  two replica words per frame common to all channels. The entering word is
+  ``r[(t + O_enter) mod 512]`` and the leaving word
+  ``r[(t - 256 + O_leave) mod 512]``, where the offsets are 0 until the rate
+  loop re-centres the beat peak. The factor ``rho^256`` matches the damping
+  of the bins, because without it a tone on a bin centre decays to zero.
 - ``u_sliding_dft`` updates one bin per cycle, ``S <- rho W_k (S + d)`` with
   ``W_k = exp(j 2 pi k / 256)`` for ``k`` = 0 to 31. The damping ``rho`` is
   folded into the twiddle table so that round-off cannot accumulate.
-- ``u_rate_loop`` receives the bins in order and settles the ratio ``R``
-  (see Rate loop below).
+- ``u_rate_loop`` receives the bins in order, settles the ratio ``R`` and
+  re-centres the beat peak (see Rate loop below).
 - ``u_polyphase_bank`` steps the phase and the lag once per frame, reads the
   16 coefficients of the frame's phase into registers, fetches each channel's
   16-sample window from the history SRAMs and runs the MAC columns.
@@ -116,6 +119,22 @@ Samples flow through the units in this order:
 
 The phase, lag and output word arithmetic is the interface specification's,
 section Output word.
+
+Release 1.2 as a functional ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 adds re-centring (see Rate loop) as a functional change on the
+routed layout of release 1.1. ``rtl/`` and the bench stay at release 1.1, so
+that ``make`` still rebuilds that layout and ``make signoff-base`` signs it
+off. The change is a patch in ``eco/recentre/`` that ``make`` applies to a
+copy of the RTL and bench. The copy is synthesized with the same script, and
+the difference is placed on release 1.1's routed database. The pinout, pad
+order, outline, macros and power grid stay as released. We estimate the
+change at 50 to 80 flip-flops and 400 to 900 cells in ``u_dechirp``,
+``u_rate_loop`` and ``u_registers``, about 2% of the logic. The ECO has its
+own sign-off configuration with the same limits, and ``make signoff`` signs
+off the patched layout, the design that ships. The integration notes
+describe the layout side.
 
 Frame schedule
 --------------
@@ -207,12 +226,49 @@ The units and reset values of ``DRIFT_SCALE``, ``LOCK_TOLERANCE``,
 ``POWER_THRESHOLD``, ``RESIDUAL`` and the ``PEAK`` fraction are given in the
 datapath description, section Rate loop registers.
 
-A steady time scale keeps the beat peak moving across the bins. At a net 0.01
-bin per block a peak starting at bin 16 reaches bin 29 after 1,300 blocks
-(0.43 s). From then on all blocks are invalid, lock drops and the ratio holds
-at its last value. Re-centring the peak by shifting the replica index would
-need the chirp slope and is not built. This is a known limitation of the
-design.
+Re-centring
+^^^^^^^^^^^
+
+A steady time scale keeps the beat peak moving across the bins. For a
+physical echo the delay grows with the time scale, and with the model's sweep
+(0.125 bin per sample of delay) a peak on bin 16 at +200 ppm reached bin 29
+after 479,437 frames (5.0 s) in the model study. From then on every block is
+invalid and the ratio holds.
+
+Release 1.2 moves the replica index instead. Both replica reads of a frame
+carry an offset, and a change of the entering offset moves the beat by the
+sweep's slope, 13 bins for 104 samples with the model's sweep. The rules are
+the datapath description's, section Re-centring, and the host's view is the
+interface specification's, section Re-centring. In short:
+
+- The leaving read takes a new offset 256 frames after the entering read, so
+  every sample leaves the sliding DFT with the replica word it entered with,
+  and the bins stay a true sliding sum. At most two offsets are live.
+- When ``RECENTRE_STEP`` is not 0, a block whose last frame has a strong
+  peak within ``RECENTRE_MARGIN`` bins of a search edge, or on the edge,
+  moves the entering offset by the step, down at the upper edge and up at
+  the lower one for a rising sweep.
+- For the 256 frames until the window holds only samples of the new offset,
+  every block that ends is held. It leaves the ratio, lock, ``PEAK`` and
+  ``RESIDUAL`` as they were and is not counted as invalid, so lock stays up
+  and the ratio holds for nine blocks (3 ms).
+- The host reads the offset that ``PEAK`` was measured with together with
+  ``PEAK`` and gets the echo's delay modulo 512 samples from the pair.
+
+With ``RECENTRE_STEP`` at 0, its reset value, the datapath is release 1.1's
+bit for bit.
+
+The model study (run record "Re-centring: model study on a physical echo")
+re-centred every approach to an edge, 16 of 16 at ±200 and ±10,000 ppm over
+up to 1.2 million frames, and no frame had its peak on an edge bin. A step of
+104 samples with a margin of 4 bins, the reset value, left every landing at
+least 4 bins from the opposite margin. The same study shows that the sweep
+wrap, not the edge, limits the tracking of a physical echo. While the
+received sweep's restart lies inside the window, the fit moves and the
+blocks read false drift, so the ratio wanders up to its clamp and lock is
+rarely held, with or without re-centring. The datapath description, section
+Limitations, gives the figures and the hold that would cure it, which is not
+built.
 
 Memories
 --------
