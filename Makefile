@@ -178,6 +178,11 @@ eco-sources: $(ECO_SOURCES)/patched
 eco-synth: $(ECO_SOURCES)/patched
 	$(MAKE) synth $(ECO_RESULTS) VERILOG_FILES="$(ECO_VERILOG)"
 
+# The buffer that carries the new loads of an existing net, where they lie
+# farther than the distance (um) from its driver
+ECO_ISOLATION_BUFFER   = sg13g2_buf_4
+ECO_ISOLATION_DISTANCE = 60
+
 # The patch's lists and the cells that it removes, rewritten only when their
 # content changes; the committed list of [frozen] exceptions must match
 ECO_CONE_LIBS = $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib))
@@ -191,10 +196,11 @@ $(ECO_DIR)/patch_data.tcl: $(BASE_DIR)/synth.v $(BASE_DIR)/eco.odb eco/$(ECO_NAM
 
 $(ECO_DIR)/stamps/patch.sha: $(BASE_DIR)/eco.odb $(ECO_DIR)/patch_data.tcl eco/$(ECO_NAME)/patch.tcl flow/setup.tcl $(SDC_FILE) FORCE
 	@mkdir -p $(@D)
-	$(call update_stamp,ROUTING_LAYER_ADJUSTMENTS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call update_stamp,ROUTING_LAYER_ADJUSTMENTS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_ISOLATION_BUFFER ECO_ISOLATION_DISTANCE)
 $(ECO_DIR)/route.odb: $(ECO_DIR)/stamps/patch.sha
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports LOG_DIR=$(ECO_DIR)/logs ECO_PATCH=$(ECO_DIR)/patch_data.tcl \
+	  ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_ISOLATION_DISTANCE=$(ECO_ISOLATION_DISTANCE) \
 	  $(call run_layout,eco/$(ECO_NAME)/patch.tcl,$(BASE_DIR)/eco.odb,$(ECO_DIR)/logs)
 eco-patch: $(ECO_DIR)/route.odb
 endif

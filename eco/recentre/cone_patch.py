@@ -18,6 +18,7 @@ from collections import defaultdict
 sys.setrecursionlimit(200000)
 
 PATTERN_WORDS = 256         # random patterns, 64 a word
+MATCH_MARGIN = 64           # least count of ones and of zeros of a reused net
 BUFFER_CELL = re.compile(r"sg13g2_buf_\d+$")
 CLOCK_TREE_CELL = re.compile(r"sg13g2_(buf|inv)_\d+$")
 TIE_CELLS = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
@@ -269,6 +270,10 @@ class Patch:
             for pin, net in new.pins[instance].items():
                 if library.direction(master, pin) == "output":
                     self.new_driver[net] = (instance, pin)
+        self.reuse = {}                     # signature -> layout net of the old logic
+        self.reused = set()
+        self.new_sim = None
+        self.layout_sim = None
         self.cells = {}                     # new layout cell -> master
         self.connections = []               # (instance, pin, kind, value)
         self.nets = {}                      # new netlist net -> layout net name
@@ -303,6 +308,16 @@ class Patch:
         instance, pin = driver
         master = self.new.cells[instance]
         named = not re.match(r"_\d+_$", instance) and instance in self.layout.cells
+        if self.library.combinational(master) and not named and self.new_sim is not None:
+            reused = None
+            for candidate in self.reuse.get(self.new_sim.value(net), []):
+                if self.layout_sim.leaves(candidate) == self.new_sim.leaves(net):
+                    reused = candidate
+                    break
+            if reused is not None:
+                self.reused.add(reused)
+                self.nets[net] = ("root", reused)
+                return self.nets[net]
         if self.library.combinational(master) and not named:
             name = "eco_" + instance.strip("_").replace(".", "_")
             layout_net = "eco_" + net.strip("_")
@@ -353,7 +368,7 @@ def sweep(patch, disconnect):
     ports = layout.inputs | layout.outputs
     while queue:
         net = queue.pop()
-        if re.sub(r"\[\d+\]$", "", net) in ports or net not in patch.layout_driver:
+        if re.sub(r"\[\d+\]$", "", net) in ports or net not in patch.layout_driver or net in patch.reused:
             continue
         loads = [load for load in patch.layout_loads.get(net, [])
                  if load not in gone_pins and load[0] not in removed_set]
@@ -402,7 +417,8 @@ def write_frozen(path, removed_cells, new_flops):
             out.write(f'    "{instance}",\n')
         out.write("    # the new registers of the re-centring, each a new sink of the clock tree\n")
         for instance in new_flops:
-            out.write(f'    "{instance}",\n')
+            escaped = instance.replace("[", "\\\\[").replace("]", "\\\\]")
+            out.write(f'    "{escaped}",\n')
         out.write("]\n")
 
 
@@ -468,6 +484,30 @@ def main():
         raise SystemExit("cone_patch: removed registers are not handled")
 
     patch = Patch(old, new, layout, library)
+
+    # OLD LOGIC TO REUSE
+    # A net of the new cones whose values equal those of a net of the layout,
+    # simulated on the same leaf values, is taken from the layout instead of
+    # copied. The layout is simulated itself, because its repairs moved
+    # inversions between nets that kept their synthesized names. Nets that
+    # the random values leave nearly constant are never matched, a match must
+    # also read the same leaves, since a function that differs from another
+    # only on rare values can agree on every random one, and nets that a cell
+    # drives come before buffered copies. Sign-off's equivalence proof checks
+    # the result.
+    layout_sim = Simulator(layout, library, leaves, mask)
+    bits = 64 * PATTERN_WORDS
+    for buffered in (False, True):
+        for net, (instance, pin) in layout_sim.driver.items():
+            master = layout.cells[instance]
+            if not library.combinational(master) or bool(BUFFER_CELL.match(master) or "dlygate" in master) != buffered:
+                continue
+            value = layout_sim.value(net)
+            ones = bin(value).count("1")
+            if MATCH_MARGIN <= ones <= bits - MATCH_MARGIN:
+                patch.reuse.setdefault(value, []).append(net)
+    patch.new_sim = new_sim
+    patch.layout_sim = layout_sim
 
     # NEW REGISTERS
     new_flops = []
@@ -556,7 +596,8 @@ def main():
     for key in changed:
         print(f"  changed {key}")
     print(f"cone_patch: {len(new_flops)} new registers, {len(patch.cells) - len(new_flops)} new cells "
-          f"({patch.tie_count} tie cells), {len(disconnect)} pins reconnected, {len(removed_cells)} cells removed")
+          f"({patch.tie_count} tie cells), {len(patch.reused)} old nets reused, {len(disconnect)} pins reconnected, "
+          f"{len(removed_cells)} cells removed")
 
 
 if __name__ == "__main__":

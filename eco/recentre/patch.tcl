@@ -16,12 +16,29 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # eco_connections, eco_new_flops and eco_clocks
 source $::env(ECO_PATCH)
 
+# The database keeps the brackets of a name escaped, as the netlist's
+# escaped identifiers bring them, so that extraction and timing see one name
+proc odb_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [odb_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
     if {$inst eq "NULL"} {
         error "patch: no cell $name"
     }
     return $inst
+}
+
+proc find_net {name} {
+    set net [$::block findNet [odb_name $name]]
+    if {$net eq "NULL"} {
+        set net [$::block findNet $name]
+    }
+    return $net
 }
 
 proc find_iterm {name pin} {
@@ -33,9 +50,9 @@ proc find_iterm {name pin} {
 }
 
 proc net_named {name} {
-    set net [$::block findNet $name]
+    set net [find_net $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [odb_name $name]]
     }
     return $net
 }
@@ -69,20 +86,20 @@ proc load_count {net} {
 # that no pin is given the output of a buffer that it feeds.
 proc buffered_copies {root} {
     set copies [list]
-    set queue [list $root]
+    set queue [list [list $root 0]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net depth
         set queue [lrange $queue 1 end]
         set driver [driver_of $net]
         set centre [expr {$driver eq "NULL" ? {} : [inst_centre [$driver getInst]]}]
-        lappend copies [list $net $centre]
+        lappend copies [list $net $centre $depth]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
                 && ![dict exists $::new_cells [$inst getName]]} {
                 set output [$inst findITerm X]
                 if {[$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
+                    lappend queue [list [$output getNet] [expr {$depth + 1}]]
                 }
             }
         }
@@ -90,21 +107,28 @@ proc buffered_copies {root} {
     return $copies
 }
 
-# The copy nearest to a point among those under the fanout limit, else the
-# nearest of all
+# The copy that comes soonest to a point, among those under the fanout limit
+# (else among all). A copy counts COPY_BUFFER_NS for each buffer between it
+# and the root and COPY_WIRE_NS_PER_UM for the distance from its driver: a
+# signal that the repair stage chained through dozens of buffers, such as a
+# synchronous reset, is otherwise taken late from its last buffer.
+set COPY_BUFFER_NS 0.05
+set COPY_WIRE_NS_PER_UM 0.001
 proc nearest_copy {copies point {limit 8}} {
+    set micron [$::block getDbUnitsPerMicron]
     set best NULL
-    set best_distance 0
+    set best_cost 0
     foreach pass {limited any} {
         foreach copy $copies {
-            lassign $copy net centre
+            lassign $copy net centre depth
             if {$centre eq "" || ($pass eq "limited" && [load_count $net] >= $limit)} {
                 continue
             }
-            set distance [expr {abs([lindex $centre 0] - [lindex $point 0]) + abs([lindex $centre 1] - [lindex $point 1])}]
-            if {$best eq "NULL" || $distance < $best_distance} {
+            set distance [expr {double(abs([lindex $centre 0] - [lindex $point 0]) + abs([lindex $centre 1] - [lindex $point 1])) / $micron}]
+            set cost [expr {$depth * $::COPY_BUFFER_NS + $distance * $::COPY_WIRE_NS_PER_UM}]
+            if {$best eq "NULL" || $cost < $best_cost} {
                 set best $net
-                set best_distance $distance
+                set best_cost $cost
             }
         }
         if {$best ne "NULL"} {
@@ -173,14 +197,14 @@ foreach item $eco_cells {
     if {$master eq "NULL"} {
         error "patch: no master $master_name"
     }
-    odb::dbInst_create $block $master $name
+    odb::dbInst_create $block $master [odb_name $name]
 }
 
 # Wires between new cells first; the pins that join existing signals are
 # connected once the new cells have their places
 set new_cells [dict create]
 foreach item $eco_cells {
-    dict set new_cells [lindex $item 0] 1
+    dict set new_cells [odb_name [lindex $item 0]] 1
 }
 set anchors [dict create]
 set links [dict create]
@@ -191,11 +215,12 @@ set root_pins [list]
 foreach item $eco_connections {
     lassign $item name pin kind value
     if {$kind eq "new"} {
-        [find_iterm $name $pin] connect [net_named $value]
-        dict set touched_nets $value 1
+        set net [net_named $value]
+        [find_iterm $name $pin] connect $net
+        dict set touched_nets [$net getName] 1
     } else {
         lappend root_pins $item
-        set root [$block findNet $value]
+        set root [find_net $value]
         if {$root eq "NULL"} {
             error "patch: no net $value for $name/$pin"
         }
@@ -296,23 +321,77 @@ check_placement -verbose
 
 # EXISTING SIGNALS
 # A pin that reads an existing signal takes its nearest buffered copy that
-# has room under the fanout limit
-set copies_of [dict create]
+# has room under the fanout limit, where every new pin of that signal lies
+# within ECO_ISOLATION_DISTANCE of its copy's driver. Otherwise all of them
+# hang on an isolation buffer of their own, placed at the signal's root and
+# fed from it, so that the existing nets see one more input pin and not the
+# new wires, and the new pins get the signal at its earliest. Taking far pins
+# from the nearest copy had loaded a weak gate of the base with new wires
+# across the core and put the new logic at the end of a chain of repair
+# buffers, over a nanosecond late.
+set isolation_master [$db findMaster $::env(ECO_ISOLATION_BUFFER)]
+set isolation_reach [expr {$::env(ECO_ISOLATION_DISTANCE) * $micron}]
+set loads_of [dict create]
 foreach item $root_pins {
     lassign $item name pin kind value
-    set root [$block findNet $value]
-    if {$root eq "NULL"} {
-        error "patch: no net $value for $name/$pin"
-    }
-    if {![dict exists $copies_of $value]} {
-        dict set copies_of $value [buffered_copies $root]
-    }
     set iterm [find_iterm $name $pin]
     $iterm disconnect
-    set net [nearest_copy [dict get $copies_of $value] [inst_centre [find_inst $name]]]
-    $iterm connect $net
-    dict set touched_nets [$net getName] 1
+    dict lappend loads_of $value $iterm
 }
+set isolated 0
+dict for {value iterms} $loads_of {
+    set root [find_net $value]
+    if {$root eq "NULL"} {
+        error "patch: no net $value"
+    }
+    set copies [buffered_copies $root]
+    set nearest [list]
+    set reach 0
+    foreach iterm $iterms {
+        set point [inst_centre [$iterm getInst]]
+        set net [nearest_copy $copies $point]
+        lappend nearest $net
+        lassign [inst_centre [[driver_of $net] getInst]] driver_x driver_y
+        set reach [expr {max($reach, abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y))}]
+    }
+    if {$reach <= $isolation_reach} {
+        foreach iterm $iterms net $nearest {
+            $iterm connect $net
+            dict set touched_nets [$net getName] 1
+        }
+        continue
+    }
+    set buffer_name eco_isolation_$isolated
+    set buffer [odb::dbInst_create $block $isolation_master $buffer_name]
+    dict set new_cells $buffer_name 1
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $output
+    foreach iterm $iterms {
+        $iterm connect $output
+    }
+    lassign [inst_centre [[driver_of $root] getInst]] x y
+    $buffer setLocation [expr {$x - [$isolation_master getWidth] / 2}] [expr {$y - [$isolation_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    # the timing ECO stage's repair would size it down to the least buffer
+    # that meets the slew limit, which is a nanosecond slower here
+    $buffer setDoNotTouch 1
+    dict set touched_nets [$root getName] 1
+    dict set touched_nets [$output getName] 1
+    incr isolated
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "patch: $isolated isolation buffers"
 
 # CLOCKS OF THE NEW REGISTERS
 # Each joins the nearest leaf net of its own clock with room under the
@@ -321,8 +400,8 @@ foreach item $eco_clocks {
     lassign $item name source nets
     set copies [list]
     foreach net_name $nets {
-        set net [$block findNet $net_name]
-        lappend copies [list $net [inst_centre [[driver_of $net] getInst]]]
+        set net [find_net $net_name]
+        lappend copies [list $net [inst_centre [[driver_of $net] getInst]] 0]
     }
     set net [nearest_copy $copies [inst_centre [find_inst $name]]]
     [find_iterm $name CLK] connect $net
@@ -423,8 +502,9 @@ foreach inst $scan_flops {
     }
 }
 set scan_enable_copies [buffered_copies [[[find_inst u_pad_scan_en] findITerm p2c] getNet]]
-foreach name $eco_new_flops {
-    set inst [find_inst $name]
+foreach new_flop $eco_new_flops {
+    set inst [find_inst $new_flop]
+    set name [$inst getName]
     set point [inst_centre $inst]
     set root [clock_root [[$inst findITerm CLK] getNet]]
     set best NULL
