@@ -14,7 +14,12 @@ BENCH_FRAMES = 308
 WORKLOAD_STOP = 584       # the workload run stops after this frame and reads the bin state
 RECENTRE_FRAMES = 440
 RECENTRE_STOP = 400       # the recentre run clears RUN in this frame of the upper hold and reads the bin state
-RECENTRE_STEP = 104       # samples, 13 bins of the model's sweep
+RECENTRE_RESET = 360      # rst_n in this frame of the lower hold, with the bin state of the frame before
+
+# 105 samples, 13.1 bins of the model's sweep. The two offsets, 407 on the
+# upper side and 105 on the lower, set every bit of the replica adder's offset
+# between them, so a stuck offset bit shows in the bin state of one stop.
+RECENTRE_STEP = 105
 PHYSICAL_DRIFT_SCALE = 0x1000
 
 # A flat replica (I = 0x7FFF, Q = 0) leaves the samples as they are, and the
@@ -184,11 +189,16 @@ def write_recentre_cases(folder):
               f"REPLICA_OFFSET {status[-1]['replica_offset']}, error of the block ending 287 {error:+.0f} ppm")
         assert trigger == 287 and hold[0] == 289 and locked == list(range(289, RECENTRE_FRAMES))
 
-    # The upper run stops in its hold, where O_enter is 408 and O_leave still
-    # 0, so its bin state depends on both offsets.
+    # Both runs end in their hold, with O_leave still 0. The upper run stops
+    # after frame RECENTRE_STOP. rst_n cuts the lower run early in frame
+    # RECENTRE_RESET, while the lane is idle, so its bins are those of the
+    # frame before.
     stop = statuses["recentre_upper"][RECENTRE_STOP]
     assert stop["recentring"] and stop["replica_offset"] == 512 - RECENTRE_STEP
     write_hex(folder / "recentre_upper_bins.hex", bin_words(stop["bins"]), 12)
+    reset = statuses["recentre_lower"][RECENTRE_RESET - 1]
+    assert reset["recentring"] and reset["replica_offset"] == RECENTRE_STEP
+    write_hex(folder / "recentre_lower_bins.hex", bin_words(reset["bins"]), 12)
 
 
 def read_hex(path):

@@ -184,14 +184,14 @@ def test_physical_echo_beat_sits_at_delay_over_8(delay):
 
 
 # RE-CENTRING
-def recentre_run(peak_bin, time_scale, frames, config=None, loop=m.RateLoop):
+def recentre_run(peak_bin, time_scale, frames, config=None, loop=m.RateLoop, seed=31):
     full = {"ratio_init": m.RATIO_ONE + round(time_scale * 2 ** 30), "lock_tolerance": 0xFFFF,
             "lock_count": 1, "drift_scale": 0x1000, "recentre_step": 104}
     full.update(config or {})
     datapath = m.Datapath(REPLICA, COEFFICIENTS, full, track_bins=True, output_words=False)
     datapath.loop = loop(datapath.config)
     status = []
-    for samples in m.physical_echo(frames, 8 * peak_bin, time_scale, 3000, noise=30, seed=31):
+    for samples in m.physical_echo(frames, 8 * peak_bin, time_scale, 3000, noise=30, seed=seed):
         status.append(datapath.step(samples))
         status[-1]["leaving_offset"] = datapath.loop.leaving_offset
     return status
@@ -250,16 +250,63 @@ class LeavingWithEnteringOffset(m.RateLoop):
         self.leaving_offset = self.replica_offset
 
 
+class OffsetBitAtZero(m.RateLoop):
+    """O_enter with one bit held at 0; up to the stops only the replica reads see it."""
+
+    bit = 0
+
+    @property
+    def replica_offset(self):
+        return self.entering & ~(1 << self.bit)
+
+    @replica_offset.setter
+    def replica_offset(self, value):
+        self.entering = value
+
+
+# scenario, echo's bin, time scale, noise seed, frame whose bins the bench reads
+BIN_STOPS = {
+    "recentre_upper": (25.5, 2e-4, 31, make_vectors.RECENTRE_STOP),
+    "recentre_lower": (5, -2e-4, 32, make_vectors.RECENTRE_RESET - 1),
+}
+
+
+def bin_stop(name, loop=m.RateLoop):
+    peak_bin, time_scale, seed, frame = BIN_STOPS[name]
+    status = recentre_run(peak_bin, time_scale, frame + 1, {"recentre_step": make_vectors.RECENTRE_STEP}, loop, seed)
+    return status[frame], make_vectors.bin_words(status[frame]["bins"])
+
+
+def committed_bins(name):
+    return make_vectors.read_hex(ROOT / "eco" / "recentre" / "cases" / f"{name}_bins.hex")
+
+
 def test_recentre_upper_bins_need_the_leaving_offset():
-    committed = make_vectors.read_hex(ROOT / "eco" / "recentre" / "cases" / "recentre_upper_bins.hex")
-    stop = make_vectors.RECENTRE_STOP
-    status = recentre_run(25.5, 2e-4, stop + 1)
-    assert status[stop]["leaving_offset"] == 0 and status[stop]["replica_offset"] == 512 - 104
-    assert make_vectors.bin_words(status[stop]["bins"]) == committed
+    committed = committed_bins("recentre_upper")
+    stop, words = bin_stop("recentre_upper")
+    assert stop["leaving_offset"] == 0 and stop["replica_offset"] == 512 - make_vectors.RECENTRE_STEP
+    assert words == committed
 
     # every word of the bench's file changes with the fault
-    faulty = recentre_run(25.5, 2e-4, stop + 1, loop=LeavingWithEnteringOffset)
-    assert all(a != b for a, b in zip(make_vectors.bin_words(faulty[stop]["bins"]), committed))
+    _, faulty = bin_stop("recentre_upper", LeavingWithEnteringOffset)
+    assert all(a != b for a, b in zip(faulty, committed))
+
+
+def test_recentre_lower_bins_are_those_before_the_reset():
+    stop, words = bin_stop("recentre_lower")
+    assert stop["leaving_offset"] == 0 and stop["replica_offset"] == make_vectors.RECENTRE_STEP
+    assert words == committed_bins("recentre_lower")
+
+
+@pytest.mark.parametrize("bit", range(9))
+def test_recentre_bins_see_every_offset_bit(bit):
+    offsets = {"recentre_upper": 512 - make_vectors.RECENTRE_STEP, "recentre_lower": make_vectors.RECENTRE_STEP}
+    names = [name for name, offset in offsets.items() if offset >> bit & 1]
+    assert names
+
+    # every word of that scenario's file changes with the bit held at 0
+    _, faulty = bin_stop(names[0], type("Fault", (OffsetBitAtZero,), {"bit": bit}))
+    assert all(a != b for a, b in zip(faulty, committed_bins(names[0])))
 
 
 # VECTORS

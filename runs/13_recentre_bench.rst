@@ -11,14 +11,14 @@ The run
 
 The run uses the model's sweep and coefficients and two scenarios of the
 re-centring vectors, each with a physical echo at a steady time scale,
-``RECENTRE_STEP`` 104 and ``RECENTRE_MARGIN`` 4:
+``RECENTRE_STEP`` 105 and ``RECENTRE_MARGIN`` 4:
 
 - ``recentre_upper``: the beat starts on bin 25.5 and moves at +200 ppm. The
   block that ends with frame 287 triggers on the upper side, and frames 289
   to 544 are its hold. ``RUN`` is cleared 100 cycles into frame 400.
 - ``recentre_lower``: the beat starts on bin 5 and moves at -200 ppm, and the
-  same block triggers on the lower side. ``rst_n`` is asserted 800 cycles
-  into frame 360, while the frame's words come out.
+  same block triggers on the lower side. ``rst_n`` is asserted at core cycle
+  168 of frame 360, while the sliding-DFT lane is idle.
 
 Every frame's 32 words, the ``lock`` pin and the ``irq`` pin (with only
 ``RECENTRED`` enabled) are compared with the model's vectors. Each frame also
@@ -27,7 +27,13 @@ read is compared with the vector line of the frame in which it was sampled.
 While stopped in the first hold, the bench reads the offset, ``STATUS`` and
 ``PEAK``, writes ``STATUS`` with 0 in ``RECENTRED``, and checks that the new
 start of ``RUN`` clears the offset and ``RECENTRING`` but not ``RECENTRED``.
-After ``rst_n`` every register must read its reset value.
+After ``rst_n`` every register must read its reset value, and the bin state
+of frame 359 must still be in the memories.
+
+The sections up to Bin state at the stop ran the first form of the run, with
+``RECENTRE_STEP`` 104, ``rst_n`` 800 cycles into frame 360 and no bin check
+after it. Section Every offset bit in the bins gives the reason for the
+change.
 
 The command, from a copy of the repository with the release 1.1 RTL::
 
@@ -231,8 +237,9 @@ stopped in the hold, through windows 2 and 3, and compares it with
 re-centring vectors. The bench clears ``RUN`` 100 cycles into frame 400 and
 checks that the run ends with that frame, as the interface specification
 (section Starting and stopping) requires, so the file holds the bins after
-frame 400. There the entering read has used ``O_enter`` 408 since frame 289
-and the leaving read ``O_leave`` 0, so every bin depends on both offsets.
+frame 400. There the entering read has used ``O_enter`` (408 at step 104)
+since frame 289 and the leaving read ``O_leave`` 0, so every bin depends on
+both offsets.
 The bench reads bin ``7c mod 32`` of channel ``c``, which covers every
 channel and every bin once, 16 even and 16 odd.
 
@@ -278,15 +285,137 @@ lost in the spread.
    $ patch -p1 -d COPY < eco/recentre/bench.patch
    $ cd COPY && tb/run.sh
 
+Every offset bit in the bins
+----------------------------
+
+The mutant check of sign-off on the patched design left one survivor in the
+new logic:
+
+.. code-block:: text
+
+   note: survivor 12 (all): build/recentre/src/rtl/drs_dechirp.sv:77: u_core.u_dechirp.address_offset[5] stuck at 0 (Yosys's $mux, pin Y, bit 5 of 9)
+
+``address_offset`` is the offset that the one replica adder adds to the
+frame index. The run saw it only in the bin state at the stop of
+``recentre_upper``, where ``O_enter`` was 408 (bits 3, 4, 7 and 8) and
+``O_leave`` 0, so any of bits 0, 1, 2, 5 and 6 could be held at 0 unseen.
+The offset of ``recentre_lower``, 104 (bits 3, 5 and 6), never reached the
+bins. We changed the run and its vectors, not the design:
+
+- The bench also reads the bin state of ``recentre_lower``, after ``rst_n``
+  in its hold. The memories keep their contents through ``rst_n``
+  (interface specification, section Memory windows), provided the reset
+  does not cut a bin update. The slots of a frame complete at core cycles
+  243, 499, 755 and 1,011. The lane takes the first slot's difference at
+  cycle 251 and then runs 1,024 cycles without a break (datapath
+  description, section Unit links), so its last write of frame ``t`` lands
+  at cycle 84 of frame ``t + 1``, and it stays idle to cycle 250. The bench
+  asserts ``rst_n`` at cycle 168 of frame 360, in the middle of that gap.
+  After the reset values it reads bin ``(7c + 16) mod 32`` of channel ``c``
+  and compares it with ``recentre_lower_bins.hex``, the model's bins after
+  frame 359, where ``O_enter`` is 105 and ``O_leave`` 0.
+- ``RECENTRE_STEP`` is 105. The offsets at the two bin reads are then 407
+  (0x197) and 105 (0x069), which together set all nine bits. The model study
+  keeps the step below 15 bins at a margin of 4, and 105 samples are 13.1
+  bins. Both scenarios still trigger with the block ending frame 287, hold
+  from frame 289 and lock from frame 289, and the output words are
+  unchanged. Only ``RECENTRE_STEP`` and the offset fields of the vectors
+  change.
+
+We checked the moment with a probe in a scratch copy of the bench, which the
+bench itself may not do: the lane's queue, read pipeline, rotator and write
+port were idle in cycles 85 to 250 of every frame of the run, and at the
+falling edge of ``rst_n``. The first try timed the reset from frame 0 of the
+run and landed on cycle 190, not 160. The clock's half period rounds to
+4.340 ns at the bench's 1 ps precision, so by frame 360 the chip runs 29
+cycles ahead of times counted at 8.6806 ns. The bench therefore times the
+reset from the ADC record of frame 359. The lower scenario's register reads
+now end with frame 359, since a read in frame 360 would still run at the
+reset.
+
+A model test holds each of the nine offset bits at 0 in both replica reads
+and checks that every word of the file whose offset has that bit set
+changes. With step 104 it fails for bits 0, 1 and 2, which neither offset
+sets. Another test checks ``recentre_lower_bins.hex`` against the model's
+bins before the reset.
+
+To see the new check fail, we made two copies of the patched RTL with one
+bit of ``address_offset`` held at 0, bit 5 (set only in 105) and bit 1 (set
+only in 407, mask 9'h1FD):
+
+.. code-block:: systemverilog
+
+   assign address_offset = ((frame_step == 3'd1) ? leaving_offset : entering_offset_next) & 9'h1DF;
+
+With ``+keep_going`` each copy fails on exactly the 32 bin reads of one stop
+and on nothing else. The first word read in each is the one that the model
+gives with the same fault:
+
+.. code-block:: text
+
+   bit 5:  FAIL  recentre      6.9 s  16340415.4 ns BENCH ERROR lower, after rst_n: bin 16 of channel 0: window 2 word 0x008 reads 0x000000cfe7ffe783, expected 0x0000ff64b9003d2f
+   bit 1:  FAIL  recentre      6.9 s  11895945.7 ns BENCH ERROR upper, stopped: bin 0 of channel 0: window 2 word 0x000 reads 0x0000000517ffe730, expected 0x0000001cba00178c
+
+With the true ``drs_dechirp`` the run passes. The mutant check, run again
+after ``make eco-sources``, now catches mutant 12: the recentre run fails on
+the lower bin reads, as the bit 5 copy does.
+
+.. code-block:: text
+
+   $ signoff run signoff/drs_chip_recentre.toml --only lock,design,bench,coverage,mutants --out OUT
+   PASS  bench        16 of 16 items passed, 27 s
+   PASS  mutants      2 of 2 items passed, 265 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant check
+     - step 104, upper bins only
+     - step 105, both bin reads
+   * - all modules
+     - 27 of 30
+     - 28 of 30
+   * - control logic
+     - 19 of 20
+     - 19 of 20
+   * - survivors
+     - 3, 12, 16 and 106
+     - 3, 16 and 106
+
+The three that survive lie in release 1.1 logic, outside the re-centring:
+the BIST paths of the replica and history SRAM wrappers (3 and 16) and the
+enable of the previous-bin registers in ``drs_rate_loop`` (106).
+
+The new reads add 0.53 ms of simulated time to the recentre run (16.88 ms
+against 16.35 ms), with the datapath stopped. Run back to back with the
+earlier bench at a load average of 16 to 22, the twelve runs took 29.9 and
+27.8 s against 26.5 and 32.1 s, and the recentre run 9.7 and 8.3 s against
+7.4 and 7.5 s. Sign-off's bench check took 27 s against 28 s before, inside
+the limit of 40 s.
+
+The commands, from a copy of the repository:
+
+.. code-block:: text
+
+   $ python3 model/make_vectors.py --recentre-out eco/recentre/cases
+   $ python3 -m pytest model
+   $ patch -p1 -d COPY < eco/recentre/rtl.patch
+   $ patch -p1 -d COPY < eco/recentre/bench.patch
+   $ cd COPY && tb/run.sh
+
 Not covered
 -----------
 
 - Both scenarios end inside their hold, so the leaving read's switch at
   ``t + 258``, the fall of ``RECENTRING`` and the first judged block after a
-  hold are not reached. The bin state at the stop shows the entering offset
-  and a leaving read at ``O_leave`` 0, 256 words away, but not that the
-  leaving read follows ``O_leave`` once it differs from 0. A leaving read
-  that ignores its offset passes the run.
+  hold are not reached. The two bin reads show every bit of the entering
+  offset at 1 and a leaving read at ``O_leave`` 0, 256 words away, but not
+  that the leaving read follows ``O_leave`` once it differs from 0. A
+  leaving read that ignores its offset, or holds one of its bits at 0,
+  passes the run.
+- The reset in the lower hold comes while the lane is idle and no word is
+  on the output bus, so this run no longer resets the chip in mid-traffic.
+  The resets run covers that case.
 - ``PEAK_REPLICA_OFFSET`` reads 0 in every frame, because the only judged
   valid block of each scenario is measured before the offset moves. It is
   applied in the frame in which the offset moves, so the run does show that

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-24 01:14:11.437713576 +0000
-+++ b/tb/README.rst	2026-12-24 01:52:02.301709689 +0000
-@@ -88,6 +88,14 @@
++++ b/tb/README.rst	2026-12-24 03:35:45.868788358 +0000
+@@ -88,6 +88,15 @@
     * - ``random``
       - random register traffic while running, with ``+seed``, random SPI
         period and gap, restarts at no particular phase
@@ -11,12 +11,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       ``eco/recentre/cases``); ``PEAK``, ``PEAK_REPLICA_OFFSET`` and one
 +       more register read in every frame, ``irq`` on ``RECENTRED``; ``RUN``
 +       cleared in the first hold, the offsets, ``STATUS`` and one bin of each
-+       channel read while stopped, ``rst_n`` in the second hold and every
-+       reset value after it
++       channel read while stopped, ``rst_n`` in the second hold while the
++       sliding-DFT lane is idle, then every reset value and again one bin of
++       each channel
     * - ``bist_stuck``
       - only inside ``drs_stuck_bit_tb``, which holds bit 5 of one macro's
         DOUT at ``+stuck_value`` (default 1), the macro being the
-@@ -96,7 +104,7 @@
+@@ -96,7 +105,7 @@
         ``STATUS`` with ``BIST_DONE`` and ``BIST_FAIL``, ``BIST_RESULT`` with
         exactly that macro's bit, and all three cleared by reset
  
@@ -25,7 +26,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  of it, because its fault is forced inside the design, which the sign-off
  bench must not reach. The macro instances keep their names in the netlists,
  so ``drs_stuck_bit_tb`` forces the same macro pin on the RTL and, with
-@@ -116,6 +124,14 @@
+@@ -116,6 +125,14 @@
  exceeds 2^22 and the logarithm of the neighbours takes low exponents, which
  no other run reaches.
  
@@ -42,7 +43,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
 diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
 --- a/tb/drs_chip_tb.sv	2026-12-24 01:14:11.438009251 +0000
-+++ b/tb/drs_chip_tb.sv	2026-12-24 01:49:02.644067027 +0000
++++ b/tb/drs_chip_tb.sv	2026-12-24 03:33:49.386187046 +0000
 @@ -133,6 +133,7 @@
    localparam int LOCK_LOW       = 0;
    localparam int LOCK_FROM_FILE = 1;
@@ -160,7 +161,7 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
              if (address == ADDRESS_CONTROL && value != (CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0)))
                tb_error($sformatf("CONTROL reads 0x%04x while running", value));
            end else if (action == 6) begin
-@@ -1613,6 +1632,229 @@
+@@ -1613,6 +1632,247 @@
        ratio_follows_blocks = 0;
      endtask
  
@@ -173,6 +174,11 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
 +    localparam int    RECENTRE_STOP   = 400;   // last frame of the upper scenario
 +    localparam int    RECENTRE_RESET  = 360;   // frame of the lower scenario that rst_n cuts
 +    localparam int    STEP_WRITE      = 330;   // RECENTRE_STEP written in the upper hold
++
++    // The lane runs from cycle 251 of a frame for 1,024 cycles, and its last
++    // write lands at cycle 84 of the next frame. rst_n in the middle of that gap
++    // leaves the bin state of frame RECENTRE_RESET - 1 whole, to be read after it.
++    localparam int    RESET_CYCLE     = 168;
 +
 +    static realtime frame_zero_start;
 +    static int      ratio_first = -1;          // frames in which RATIO_HIGH was sampled
@@ -289,7 +295,21 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
 +      end
 +    endtask
 +
++    // Bin (7c + first_bin) mod 32 of channel c, so 16 even and 16 odd bins
++    static task check_bins(string where, string file, int first_bin);
++      $readmemh({RECENTRE_FOLDER, file}, file_bins);
++      for (int c = 0; c < CHANNELS; c++) begin
++        int       k;
++        bit [8:0] address;
++        k = (7 * c + first_bin) % 32;
++        address = {5'(c), 4'(k >> 1)};
++        host::expect_memory(2'(2 + k % 2), address, {16'h0, file_bins[(k % 2) * 512 + address]}, 3, 0,
++                            $sformatf("%s: bin %0d of channel %0d:", where, k, c));
++      end
++    endtask
++
 +    static task run_recentre();
++      int        record;
 +      bit        loop_enable;
 +      bit [15:0] step;
 +      bit [15:0] stopped;
@@ -342,18 +362,9 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
 +                            "upper, stopped:");
 +      check_pins(1, 0, 0, "upper, stopped with RECENTRED");
 +
-+      // Bin state after the last frame. The entering read used offset 408 since
-+      // frame 289 and the leaving read still 0, so every bin depends on both.
-+      // Bin 7c mod 32 of channel c reads each bin once, even and odd.
-+      $readmemh({RECENTRE_FOLDER, "recentre_upper_bins.hex"}, file_bins);
-+      for (int c = 0; c < CHANNELS; c++) begin
-+        int       k;
-+        bit [8:0] address;
-+        k = (7 * c) % 32;
-+        address = {5'(c), 4'(k >> 1)};
-+        host::expect_memory(2'(2 + k % 2), address, {16'h0, file_bins[(k % 2) * 512 + address]}, 3, 0,
-+                            $sformatf("upper, stopped: bin %0d of channel %0d:", k, c));
-+      end
++      // Bin state after the last frame. The entering read used the new offset
++      // since frame 289 and the leaving read still 0, so every bin depends on both.
++      check_bins("upper, stopped", "recentre_upper_bins.hex", 0);
 +
 +      // a 0 in RECENTRED keeps it, and RECENTRING takes no write
 +      host::write_register(ADDRESS_STATUS, ~(STATUS_RECENTRED | STATUS_SLIP));
@@ -370,17 +381,25 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
 +      host::expect_register(ADDRESS_REPLICA_OFFSET, 16'h0000, 16'hFFFF, "lower, clearing:");
 +      host::write_register(ADDRESS_STATUS, STATUS_RECENTRED | STATUS_SLIP);
 +      read_every_frame("lower", 1, RECENTRE_RESET - 1, ADDRESS_STATUS);
-+      wait_until(frame_zero_start + (RECENTRE_RESET * FRAME_CYCLES + 20) * period_ns);
-+      read_peak("lower");
 +
-+      // rst_n in the hold, while the frame's words come out
-+      reset_at(frame_zero_start + (RECENTRE_RESET * FRAME_CYCLES + 800) * period_ns + 0.3);
++      // rst_n in the hold, while the lane is idle. It is timed from the ADC
++      // frame before, because by this frame the chip runs 29 cycles ahead of
++      // frame_zero_start, as the clock's half period rounds to 4.340 ns.
++      record = u_adc.find_record(run_first_frame + RECENTRE_RESET - 1);
++      if (record < 0)
++        tb_error($sformatf("lower: no record of frame %0d", RECENTRE_RESET - 1));
++      wait_until(u_adc.record_start[record] + (FRAME_CYCLES + RESET_CYCLE) * period_ns + 0.3);
++      reset_at($realtime);
 +      stimulus = STIMULUS_ZERO;
 +      wait_first_access();
 +      check_pins(0, 0, 0, "lower, after rst_n in the hold");
 +      bench_log::pin("lock", lock, 0, "lower, after rst_n in the hold");
 +      make_register_table();
 +      expect_reset_values("after rst_n in the hold:");
++
++      // The memories keep their contents through rst_n. The upper offset and
++      // this one set every offset bit between them.
++      check_bins("lower, after rst_n", "recentre_lower_bins.hex", 16);
 +      waits::cycles(2 * FRAME_CYCLES);
 +      if (out_valid !== 1'b0)
 +        tb_error("out_valid high after rst_n");
@@ -390,7 +409,7 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
    endclass
  
    // WATCHDOG AND RESULT
-@@ -1656,7 +1898,7 @@
+@@ -1656,7 +1916,7 @@
      runs::apply_reset(10);
      ready = 1;
      if (!(test inside {"workload", "still", "registers", "memory", "bist", "slip", "lag_zero", "no_signal",
@@ -399,7 +418,7 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
        tb_error($sformatf("unknown test %s", test));
        finish_run(test);
      end
-@@ -1673,6 +1915,7 @@
+@@ -1673,6 +1933,7 @@
    initial begin wait (ready); if (test == "resets") begin runs::run_resets(); finish_run(test); end end
    initial begin wait (ready); if (test == "capture") begin runs::run_capture(); finish_run(test); end end
    initial begin wait (ready); if (test == "random") begin runs::run_random(); finish_run(test); end end
@@ -409,7 +428,7 @@ diff -ruN a/tb/drs_chip_tb.sv b/tb/drs_chip_tb.sv
  endmodule
 diff -ruN a/tb/drs_tb_pkg.sv b/tb/drs_tb_pkg.sv
 --- a/tb/drs_tb_pkg.sv	2026-12-24 01:14:11.438009251 +0000
-+++ b/tb/drs_tb_pkg.sv	2026-12-24 01:49:55.132106382 +0000
++++ b/tb/drs_tb_pkg.sv	2026-12-24 03:27:46.134676514 +0000
 @@ -3,31 +3,35 @@
  package drs_tb_pkg;
  
@@ -636,7 +655,7 @@ diff -ruN a/tb/drs_tb_pkg.sv b/tb/drs_tb_pkg.sv
    endclass
 diff -ruN a/tb/run.sh b/tb/run.sh
 --- a/tb/run.sh	2026-12-24 01:14:11.438009251 +0000
-+++ b/tb/run.sh	2026-12-24 01:48:24.176637277 +0000
++++ b/tb/run.sh	2026-12-24 03:27:46.135020049 +0000
 @@ -5,7 +5,7 @@
  build=${BUILD:-build/tb}
  mkdir -p "$build"

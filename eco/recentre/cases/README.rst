@@ -32,10 +32,11 @@ that of the scenario files there, with two changes:
 Other bits are 0.
 
 ``recentre_upper_bins.hex`` holds the bin state of ``recentre_upper`` after
-frame 400, in the format of ``bench_workload_bins.hex`` in ``tests/cases``:
-1,024 words of 48 bits, I in 47:24 and Q in 23:0, on line ``{k[0], channel,
-k[4:1]}``. Lines 0 to 511 are therefore window 2 (even bins) and lines 512 to
-1023 window 3 (odd bins).
+frame 400, and ``recentre_lower_bins.hex`` that of ``recentre_lower`` after
+frame 359. Both are in the format of ``bench_workload_bins.hex`` in
+``tests/cases``: 1,024 words of 48 bits, I in 47:24 and Q in 23:0, on line
+``{k[0], channel, k[4:1]}``. Lines 0 to 511 are therefore window 2 (even
+bins) and lines 512 to 1023 window 3 (odd bins).
 
 Scenarios
 ---------
@@ -57,17 +58,17 @@ The beat lies on bin ``(d + O) / 8``.
      - 440
      - ``d0`` 204 (bin 25.5), ``s`` +200 ppm
      - ``RATIO_INIT`` 0x4003_46DC, ``LOCK_TOLERANCE`` 0xFFFF,
-       ``LOCK_COUNT`` 1, ``DRIFT_SCALE`` 0x1000, ``RECENTRE_STEP`` 0x0068
-       (104), ``RECENTRE_MARGIN`` 4, others at reset
+       ``LOCK_COUNT`` 1, ``DRIFT_SCALE`` 0x1000, ``RECENTRE_STEP`` 0x0069
+       (105), ``RECENTRE_MARGIN`` 4, others at reset
      - the block ending frame 287 triggers on the upper side, ``O_enter``
-       408 and ``RECENTRING`` from frame 289, ``LOCK`` from frame 289 and
+       407 and ``RECENTRING`` from frame 289, ``LOCK`` from frame 289 and
        held to the end
    * - ``recentre_lower``
      - 440
      - ``d0`` 40 (bin 5), ``s`` -200 ppm
      - ``RATIO_INIT`` 0x3FFC_B924, others as ``recentre_upper``
      - the block ending frame 287 triggers on the lower side, ``O_enter``
-       104 and ``RECENTRING`` from frame 289, ``LOCK`` from frame 289 and
+       105 and ``RECENTRING`` from frame 289, ``LOCK`` from frame 289 and
        held to the end
 
 The upper scenario shows a move of ``-RECENTRE_STEP`` and the lower one a move
@@ -79,9 +80,25 @@ so the bench clears ``RUN`` or asserts ``rst_n`` during the hold.
 The bench clears ``RUN`` 100 cycles into frame 400 of ``recentre_upper``.
 Capture stops at the next frame start (interface specification, section
 Starting and stopping), so frame 400 is the last frame processed. It lies in
-the hold, with ``O_enter`` at 408 and ``O_leave`` still 0, so the bin state
+the hold, with ``O_enter`` at 407 and ``O_leave`` still 0, so the bin state
 after it depends on both offsets and on the leaving index
 ``((t + O_leave) mod 512) xor 256``.
+
+The bench asserts ``rst_n`` at core cycle 168 of frame 360 of
+``recentre_lower``. The sliding-DFT lane takes the first slot of a frame at
+cycle 251 and runs for 1,024 cycles, so the last bins of frame 359 are
+written by cycle 84 of frame 360, and the lane is idle from there to cycle
+250. The reset therefore leaves the bin state of frame 359 whole, and the
+memories keep it through ``rst_n`` (interface specification, section Memory
+windows). There ``O_enter`` is 105 and ``O_leave`` 0.
+
+The step is 105 rather than the 104 of the model study, because the bin
+state is the only place where the bench sees the offset that the replica
+adder adds. The two offsets at the stops, 407 (0x197) and 105 (0x069),
+together set all nine bits, so an offset bit held at 0 changes every word of
+one of the two files. With 104 the offsets are 408 and 104, and bits 0 to 2
+are 0 in both. A step of 105 samples moves the beat by 13.1 bins, below the
+15 bins that the model study allows at a margin of 4.
 
 The window of the block ending frame 287 still spans the sweep's wrap, which
 moves the fitted peak by more than the time scale does. That block's error is
