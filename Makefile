@@ -237,7 +237,7 @@ eco-doc-picture:
 	$(ECO_MAKE) doc-picture
 
 # The window that holds the new cells (um, die coordinates)
-CELLS_WINDOW ?= 1150 1420 2000 2080
+CELLS_WINDOW ?= 1100 1420 1800 1900
 eco-picture-cells: $(ECO_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r eco/$(ECO_NAME)/picture.py -rd def_file=$(ECO_DIR)/final.def \
 	  -rd png=$(ECO_DIR)/$(DESIGN_NAME)_new_cells.png -rd size=1200 -rd window="$(CELLS_WINDOW)" \

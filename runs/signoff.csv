@@ -17,3 +17,21 @@ drs_chip,setup_slack_ns,0.629863
 drs_chip,synth_cells,38405
 drs_chip,timed_endpoints,77838
 drs_chip,wire_length_um,3.17872e+06
+drs_chip_recentre,bench_bist_end_ns,515953
+drs_chip_recentre,bench_bist_start_ns,471374
+drs_chip_recentre,bench_frame_cycles,1200
+drs_chip_recentre,bench_latency_cycles,19
+drs_chip_recentre,cell_area_um2,1.02111e+06
+drs_chip_recentre,core_area_um2,3.9986e+06
+drs_chip_recentre,die_area_um2,7.46158e+06
+drs_chip_recentre,excepted_endpoints,1998
+drs_chip_recentre,exceptions,31
+drs_chip_recentre,hold_slack_ns,0.069241
+drs_chip_recentre,max_delays_ns,88.409
+drs_chip_recentre,multicycles,29
+drs_chip_recentre,period_ns,8.6806
+drs_chip_recentre,power_mw,99.8476
+drs_chip_recentre,setup_slack_ns,0.629863
+drs_chip_recentre,synth_cells,38867
+drs_chip_recentre,timed_endpoints,78762
+drs_chip_recentre,wire_length_um,3.25118e+06

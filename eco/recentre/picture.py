@@ -1,6 +1,6 @@
 # Close-up of the patched layout with the ECO's new cells drawn over it:
 # klayout -zz -r eco/recentre/picture.py -rd def_file=DEF -rd png=PNG -rd size=PIXELS -rd lefs="LEF ..."
-#   -rd window="X1 Y1 X2 Y2" (um) -rd highlight=FILE (cell names, one a line)
+#   -rd window="X1 Y1 X2 Y2" (um) -rd highlight=FILE (cell names, one a line; cells named eco_* too)
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -19,7 +19,8 @@ layout = cellview.layout()
 marker = layout.layer(pya.LayerInfo(1000, 0, "new cells"))
 count = 0
 for instance in cellview.cell.each_inst():
-    if instance.property("instance") in names:
+    name = instance.property("instance")
+    if name in names or str(name).startswith("eco_"):
         cellview.cell.shapes(marker).insert(instance.bbox())
         count += 1
 if count == 0:
