@@ -537,3 +537,10 @@ study of re-centring, whose run record gives its commands.
      - the lower side wins
    * - noise of 100 LSB rms, margin 15
      - no trigger, since no peak is strong
+   * - bins of the upper scenario at its stop (frame 400), and with the
+       leaving read on ``O_enter``
+     - equal to ``recentre_upper_bins.hex``, and every word changes
+   * - bins of the lower scenario before its reset (frame 359)
+     - equal to ``recentre_lower_bins.hex``
+   * - each offset bit held at 0 in turn
+     - every bin word of a scenario whose offset has that bit set changes

@@ -330,9 +330,10 @@ cases W1 to W5.
        restarts near the other edge, and ``rst_n`` comes during the second
        hold. The long cases stay in the model study.
      - bench ``recentre`` in the ECO's sign-off bench, which passes on the
-       patched RTL with the twelve runs in 22.0 s (run record Re-centring
-       bench run); on the final netlist pending, since the ECO's layout has
-       not been signed off yet
+       patched RTL with the twelve runs in under 30 s (run record
+       Re-centring bench run), and on the synthesized and final netlists in
+       sign-off's gate simulation (sign-off run 15, run record Re-centring
+       ECO on release 1.1's layout)
    * - W3
      - The registers and random runs expect every address from 0x18 up to
        read 0 and write 0xFFFF to some of them, and the ``IRQ_ENABLE``
@@ -361,9 +362,12 @@ cases W1 to W5.
        locked limits holds the ECO's ``[frozen]`` table, design
        description, netlist, record and targets, and ``make signoff`` signs
        it off.
-     - ``eco/recentre/``; the ECO's own sign-off configuration; a clean
-       ``make signoff`` that builds the base and the ECO (pending, not yet
-       run)
+     - ``eco/recentre/``; the ECO's own sign-off configuration,
+       ``signoff/drs_chip_recentre.toml``; ``make signoff`` from an empty
+       ``build/`` builds the base and the ECO and signs the ECO off
+       (sign-off run 20, run record Release 1.2); on that build the base's
+       configuration passed every check it was given, all but mutants, DRC
+       and LVS (sign-off run 21)
    * - W5
      - ``REPLICA_OFFSET`` changes at the start of a hold, while ``PEAK``
        changes only with a judged block, about 290 frames later. For 288

@@ -2,7 +2,10 @@ Istres-DRS integration notes
 ============================
 
 The Istres-DRS is delivered as one flat chip, ``drs_chip``, with its pad ring,
-seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. The pads, ports and
+seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. Release 1.2, which
+these notes describe, is release 1.1's routed layout with the re-centring
+added as a functional ECO; its pads, pinout, outline, macros and grid are
+release 1.1's. The pads, ports and
 registers are specified in the interface specification, and the design and
 its budgets in the specification. These notes collect what the board and the
 test floor must provide and keep, and the views that we hand over.
@@ -150,7 +153,7 @@ The BIST runs March C- on all ten macros at once at the full clock.
    ``RUN``, because the BIST leaves the memories with test patterns.
 
 Sign-off's gate-level simulation of the routed netlist ran the BIST from
-471,374 to 515,953 ns of its run (sign-off run 13).
+471,374 to 515,953 ns of its run (sign-off run 20, release 1.2).
 
 Scan test
 ---------
@@ -201,8 +204,8 @@ Port timing.
      - 2,055
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (flow run 17, ``make check-routed`` within ``make signoff``).
-A full load takes 2,056 cycles, 82.2 µs at 25 MHz.
+routed netlist (ECO run 12, ``make check-routed`` within ``make signoff``).
+A full load takes 2,076 cycles, 83.0 µs at 25 MHz.
 
 Pad order
 ---------
@@ -213,18 +216,21 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of flow run 17
-(release 1.1). Against release 1.0, whose outline was one site column
-narrower, the order and edges are unchanged and only the east edge's bond
-pads moved, 1 µm east.
+edge, and the bond pads are 70 x 70 µm. The table is of ECO run 12
+(release 1.2), and equal to release 1.1's, since the ECO keeps every pad.
+Against release 1.0, whose outline was one site column narrower, the order
+and edges are unchanged and only the east edge's bond pads moved, 1 µm
+east.
 
 .. include:: pad_order.rst
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views from the routed database in
-``build/drs_chip/handoff``, with the installed tools and nothing committed.
+``make eco-handoff`` builds these views from release 1.2's patched
+database in ``build/recentre/handoff`` (``make handoff`` builds release
+1.1's in ``build/drs_chip/handoff``), with the installed tools and nothing
+committed.
 OpenROAD extracts the parasitics with sign-off's rules and command, on the
 database that sign-off reads. The layout tool writes the other views, one
 corner and mode a session.
@@ -354,7 +360,7 @@ Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 13 on flow run 17 (release 1.1). func and bist time the same
+sign-off run 20 on ECO run 12 (release 1.2). func and bist time the same
 paths, as do shift and capture.
 
 .. list-table::
@@ -369,15 +375,15 @@ paths, as do shift and capture.
      - hold fast
    * - func, bist
      - +0.630
-     - +3.405
-     - +4.356
+     - +3.407
+     - +4.357
      - +0.201
      - +0.125
      - +0.069
    * - shift, capture
-     - +5.083
-     - +6.991
-     - +8.012
+     - +5.038
+     - +6.962
+     - +7.995
      - +0.201
      - +0.125
      - +0.069
@@ -387,9 +393,10 @@ second multiplier, from ``operand_difference[14]`` to
 ``u_product_2.partial_high[35]``. The worst hold path at fast is the write
 mask of the coefficient SRAM into the macro. In shift and capture the worst
 setup-side check is the recovery of the SPI flip-flops from ``rst_n``
-(+5.083 ns, 0.396 ns below release 1.0's +5.479 ns). With the metal fill
-extracted, func setup is +0.422 ns and hold at fast +0.088 ns (``make
-fill-coupling`` on flow run 16, whose netlist and routed DEF flow run 17
+(+5.038 ns; release 1.1 +5.083 ns, release 1.0 +5.479 ns). No register of
+the re-centring is on any worst path. With the metal fill extracted,
+func setup is +0.422 ns and hold at fast +0.088 ns, as on release 1.1's
+layout (``make fill-coupling`` on ECO run 11, whose routed DEF ECO run 12
 repeats).
 
 IR drop and power
@@ -407,39 +414,53 @@ points. The limit at the peak workload is the specification's 1.6%.
      - VSS drop
      - run
    * - BIST of all ten macros, mode bist (the peak)
-     - 99.4 mW (release 1.0: 97.4 mW)
-     - 0.240% (2.88 mV)
-     - 0.220% (2.64 mV)
-     - sign-off run 13 on flow run 17
+     - 99.8 mW (release 1.1: 99.4 mW)
+     - 0.241% (2.89 mV)
+     - 0.220% (2.65 mV)
+     - sign-off run 20 on ECO run 12
    * - tracking on all channels, mode func
-     - 55.9 mW (release 1.0: 53.9 mW)
-     - 0.152% (1.82 mV)
-     - 0.140% (1.68 mV)
-     - ``make power-workloads`` on flow run 17
+     - 56.3 mW (release 1.1: 55.9 mW)
+     - 0.152% (1.83 mV)
+     - 0.141% (1.69 mV)
+     - ``make eco-power-workloads`` on ECO run 11, whose routed DEF ECO
+       run 12 repeats
 
-The worst VDD drop at the BIST run is near (1,827, 869) µm and the worst
+The worst VDD drop at the BIST run is near (1,824, 869) µm and the worst
 VSS bounce near (1,379, 889) µm, both in channel 1-2, which the north strip
 made 45 µm lower and denser than in release 1.0. ``make drop-map`` draws
-both rails with a scale in mV (VDD left, VSS right; sign-off run 13):
+both rails with a scale in mV (VDD left, VSS right; ``make eco-drop-map``
+on the BIST run of ECO run 11):
 
 .. image:: images/drs_chip_drop_bist.png
    :alt: static drop of VDD and VSS at the BIST run
 
 Current density at 1.25 times the BIST currents reaches at most 24.3% of the
 specification's limit of 70% of the technology LEF's DC limits, on Metal1
-(own check in ``make signoff``, flow run 17; 19.9% in release 1.0).
+(own check in ``make signoff``, ECO run 12; 24.3% in release 1.1 and 19.9%
+in release 1.0).
 
 Known limitations
 -----------------
 
-- The peak of the beat spectrum is not re-centred at the edge of the search.
-  A steady time scale keeps the peak moving across the bins, and at a net
-  0.01 bin per block a peak that starts at bin 16 reaches bin 29 after about
-  0.43 s. From then on every block is invalid, ``lock`` drops and the ratio
-  holds at its last value. Re-centring would need the chirp slope and is not
-  built.
+- A physical echo of the model's sweep is not tracked, in release 1.2 as in
+  release 1.1. For most frames of each sweep period the window holds the beat
+  from both sides of the received sweep's restart, the blocks read that as
+  drift, and the ratio reaches its clamp. Holding the blocks whose window
+  sees the restart would cure it and is not built (the datapath description,
+  section Limitations, and the run record "Re-centring: model study on a
+  physical echo").
+- Release 1.2 re-centres the peak at the edge of the search, with a step
+  that the host sets from the sweep it loads (interface specification,
+  section Re-centring). Release 1.1 does not: a steady time scale takes the
+  peak to bin 2 or 29 in about half a million frames (5 s) at 200 ppm, and
+  from then on every block is invalid, ``lock`` drops and the ratio holds.
+  Release 1.1 reads 0 at addresses 0x18 to 0x1B, and release 1.2 reads 4 at
+  ``RECENTRE_MARGIN`` (0x19), which tells them apart.
+- Release 1.1 keeps the last valid ``PEAK`` of a run into the next run until
+  that run's first valid block; release 1.2 clears it at the start of a run,
+  as the interface specification says.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
-  against the limit of 20 (sign-off run 13, bench workload), and 15 with
+  against the limit of 20 (sign-off run 20, bench workload), and 15 with
   four columns on the RTL (``make latency-four-columns``).
 - The replica and coefficients cannot be written while the datapath runs.
 - Scan leaves the chip in an unknown state, and the BIST leaves the memories
@@ -451,23 +472,27 @@ Known limitations
 Open items
 ----------
 
-Release 1.1 rests on ``make signoff`` from an empty ``build/`` (flow run 17,
-sign-off run 13, SIGNOFF PASS, own checks pass) and on ``signoff run
---release`` of the same build (sign-off run 14, SIGNOFF PASS); see the
-release note Istres-DRS releases. What stays open:
+Release 1.2 rests on ``make signoff`` from an empty ``build/`` (flow run 19
+and ECO run 12, sign-off run 20, SIGNOFF PASS of the ECO's configuration,
+own checks pass) and on ``signoff run --release`` of the same build
+(sign-off run 19, SIGNOFF PASS); see the release note Istres-DRS releases.
+What stays open:
 
+- A physical echo of the model's sweep is not tracked (see Known
+  limitations); the model study's lock and ratio targets are missed.
 - Noise on the reset ports: the router's estimate counts the ``rst_n`` and
   ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
   0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,
   about 50 µm each to a strong buffer at the pad, and every net behind the
-  buffers are not flagged. No noise analysis runs, so a glitch from the
-  board side on either asynchronous reset is neither ruled out nor
+  buffers are not flagged (``make noise-estimate`` on ECO run 11, as on
+  release 1.1's layout). No noise analysis runs, so a glitch
+  from the board side on either asynchronous reset is neither ruled out nor
   measured; the board should keep both lines quiet and short.
-- Clock skew over every sink is 0.517 ns at slow, within the 0.6 ns limit
-  but above the plan's 0.4 ns; insertion reaches 2.999 ns, at the plan's
+- Clock skew over every sink is 0.529 ns at slow, within the 0.6 ns limit
+  but above the plan's 0.4 ns; insertion reaches 3.015 ns, above the plan's
   3.0 ns.
-- The setup side of shift and capture at slow is 0.396 ns below release
-  1.0's (+5.083 ns), more than the revision's 0.1 ns.
+- The setup side of shift and capture at slow is 0.44 ns below release
+  1.0's (+5.038 ns), more than revision 1.1's 0.1 ns.
 - The metal fill is in no view's parasitics. Its measured cost is 0.208 ns
   of func setup slack, with every mode still met (``make fill-coupling`` on
-  flow run 16).
+  ECO run 11).

@@ -4,9 +4,12 @@ Runs
 One row for each run that decided something. Slacks are at the slow corner
 in ns unless marked; hold is the worst register hold over both corners.
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/drs_chip.toml --record``), which later runs are held to. Its layout
-figures are those of sign-off run 12 on flow run 16 (release 1.1), its bench
-and synthesis figures those of sign-off run 5.
+signoff/drs_chip.toml --record``), which later runs are held to. Its rows
+``drs_chip`` hold release 1.1's figures: the layout figures of sign-off run
+12 on flow run 16, the bench and synthesis figures of sign-off run 5. Its
+rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
+ECO run 11, written by ``signoff run signoff/drs_chip_recentre.toml
+--record``.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +293,34 @@ and synthesis figures those of sign-off run 5.
      - DRC (without the extra rules, as at a release) and LVS clean
      - 37,180 logic cells
      - 11_release_1_1.rst
+   * - flow 18
+     - filled GDS of release 1.1 from an empty ``build/`` at fe3864a, the
+       base of the re-centring ECO
+     - not timed
+     - 0
+     - not timed
+     - 0
+     - not run
+     - netlist and routed DEFs equal to flow runs 16 and 17 byte for byte
+     - 14_recentre_eco.rst
+   * - ECO 1 to 10
+     - functional patch of flow run 18's database, timing ECO stage and GDS
+       (four stopped at the patch stage)
+     - +0.264 to +0.051 where signed off; loops, unannotated nets or a
+       failed equivalence in others
+     - 0
+     - +0.069 (fast)
+     - 0
+     - not run
+     - 690 to 1,071 new cells
+     - 14_recentre_eco.rst
+   * - ECO 11, sign-off 15 to 17
+     - patched layout; sign-off 15 every check but DRC and LVS, 16 DRC and
+       LVS, 17 ``--record`` (rows ``drs_chip_recentre``)
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - LVS clean; DRC in run 16
+     - 863 cells added by the patch, 211 removed
+     - 14_recentre_eco.rst
