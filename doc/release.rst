@@ -131,7 +131,9 @@ unless the row says otherwise. The run record Re-centring ECO on release
      - 2,076, 2,076, 2,075 and 2,075 flops, each shifts on the routed netlist
    * - DRC and LVS
      - no marker
-     - @@DRC
+     - clean: without the extra rules in sign-off run 19, with the density
+       and extra rules in sign-off run 16 on ECO run 11 (whose GDS ECO run
+       12 repeats but for dates); LVS 27 of 27
    * - bench, coverage, mutants
      - sign-off's bars
      - twelve bench runs; mutants 28 of 30 and control mutants 19 of 20;

@@ -166,14 +166,23 @@ cells; the net change is 740 cells.
    * - func and bist, slow: hold
      - +0.201
      - +0.201
-   * - shift and capture, slow: setup side (recovery)
+   * - func and bist, typical and fast: setup
+     - +3.405, +4.356
+     - +3.407, +4.357
+   * - shift and capture, slow: setup side (recovery of the SPI flip-flops
+       from ``rst_n``)
      - +5.083
-     - +5.081
+     - +5.038
    * - shift and capture, fast: setup side
      - +8.012
-     - +8.011
+     - +7.995
 
-No new register is on any of the worst paths. Sign-off's other figures:
+No new register is on any of the worst paths. Every figure is within
+0.1 ns of release 1.1's; the largest fall, 0.045 ns on the recovery of the
+SPI flip-flops from ``rst_n`` in shift and capture, runs through the core
+reset's bypass multiplexer, whose output now also drives the isolation
+buffer of the new registers' synchronous reset (two loads, 11.9 fF); that
+extra load is the likely cause. Sign-off's other figures:
 wire 3.251e6 µm (3.179e6 in release 1.1), drop 0.241% at the BIST run,
 ``clock_skew_ns`` 1.013 (1.011).
 
