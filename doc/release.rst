@@ -65,8 +65,9 @@ missed, stay listed (see Open items).
      - ``make signoff`` again in the same clone and build, alone on the
        machine: nothing was rebuilt, the timing by mode ran again, then the
        sign-off command and the own checks
-     - @@RUN20
-     - @@TIME20
+     - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable);
+       own checks PASS
+     - 5,068 s for the second ``make signoff``
 
 Sign-off runs 19 and 20 read the same 41 input files; the GDS has the
 SHA-256 ``ba08fa0f63359196b253f80e4364435cefff9421420ff5df065f00d1c843279e``.
@@ -131,9 +132,8 @@ unless the row says otherwise. The run record Re-centring ECO on release
      - 2,076, 2,076, 2,075 and 2,075 flops, each shifts on the routed netlist
    * - DRC and LVS
      - no marker
-     - clean: without the extra rules in sign-off run 19, with the density
-       and extra rules in sign-off run 16 on ECO run 11 (whose GDS ECO run
-       12 repeats but for dates); LVS 27 of 27
+     - clean with the density and extra rules (sign-off run 20) and without
+       the extra rules (run 19); LVS 27 of 27
    * - bench, coverage, mutants
      - sign-off's bars
      - twelve bench runs; mutants 28 of 30 and control mutants 19 of 20;

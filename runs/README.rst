@@ -324,3 +324,53 @@ ECO run 11, written by ``signoff run signoff/drs_chip_recentre.toml
      - LVS clean; DRC in run 16
      - 863 cells added by the patch, 211 removed
      - 14_recentre_eco.rst
+   * - flow 19 and ECO 12
+     - release 1.2 from an empty ``build/`` at dae7af5 (make signoff):
+       release 1.1's layout, equal to flow runs 16 to 18, and the ECO,
+       equal to ECO run 11
+     - see sign-off 19
+     - 0
+     - see sign-off 19
+     - 0
+     - see sign-off 19
+     - 37,716 logic cells
+     - 15_release_1_2.rst
+   * - sign-off 18
+     - within make signoff on flow 19 and ECO 12; killed by the kernel for
+       want of memory after 26 checks had passed
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - not reached
+     - 37,716 logic cells
+     - 15_release_1_2.rst
+   * - sign-off 19
+     - ``--release`` of ``signoff/drs_chip_recentre.toml`` on ECO 12, SIGNOFF
+       PASS
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (without the extra rules, as at a release) and LVS clean
+     - 37,716 logic cells
+     - 15_release_1_2.rst
+   * - sign-off 20
+     - make signoff again on the same build: SIGNOFF PASS; own checks pass
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (extra rules included) and LVS clean
+     - 37,716 logic cells
+     - 15_release_1_2.rst
+   * - sign-off 21
+     - ``signoff/drs_chip.toml`` on flow 19, all checks but mutants, DRC and
+       LVS: 28 passed
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0
+     - not run
+     - 37,180 logic cells
+     - 15_release_1_2.rst
