@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow setup.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
@@ -361,7 +361,7 @@ dict for {value iterms} $loads_of {
         }
         continue
     }
-    set buffer_name eco_isolation_$isolated
+    set buffer_name $::env(ECO_PREFIX)isolation_$isolated
     set buffer [odb::dbInst_create $block $isolation_master $buffer_name]
     dict set new_cells $buffer_name 1
     set output [odb::dbNet_create $block ${buffer_name}_net]

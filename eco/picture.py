@@ -1,5 +1,5 @@
 # Close-up of the patched layout with the ECO's new cells drawn over it:
-# klayout -zz -r eco/recentre/picture.py -rd def_file=DEF -rd png=PNG -rd size=PIXELS -rd lefs="LEF ..."
+# klayout -zz -r eco/picture.py -rd def_file=DEF -rd png=PNG -rd size=PIXELS -rd lefs="LEF ..."
 #   -rd window="X1 Y1 X2 Y2" (um) -rd highlight=FILE (cell names, one a line; cells named eco_* too)
 import pya
 
