@@ -41,6 +41,10 @@ POWER_WIDTH = 41
 DRIFT_SCALE_SHIFT = 4
 RESIDUAL_SHIFT = 8
 
+# WRAP HOLD
+WRAP_SPAN = 286                      # frames t - 286 to t reach the windows of a block ending with t
+WRAP_HOLD_LIMIT = 16                 # held blocks in a row; the next one is judged invalid
+
 # REGISTER RESET VALUES
 DEFAULT_CONFIG = {
     "loop_enable": 1,
@@ -53,6 +57,9 @@ DEFAULT_CONFIG = {
     "lag_centre": 120,
     "recentre_step": 0,
     "recentre_margin": 4,
+    "wrap_hold": 0,
+    "wrap_guard": 8,
+    "samples_per_bin": 0x040,
 }
 
 
@@ -264,6 +271,11 @@ class RateLoop:
         self.hold = 0                    # frames of the hold left, this one included
         self.recentred = 0
         self.peak_replica_offset = 0
+        self.wrap_snapshot = None        # (hold_enable, |S|, limit) of the block's last frame
+        self.wrap_run = 0                # wrap-held blocks in a row
+        self.wrap_held = 0
+        self.block_count = 0
+        self.wrap_pending = None
 
     def recentring(self):
         return int(self.hold > 0)
@@ -283,23 +295,53 @@ class RateLoop:
         # The result is computed in the next frame, which is inside the hold
         # when more than this frame of it is left.
         held = self.hold > 1
-        block = self.block_update(self.drift, self.block_valid, result, held)
+        block = self.block_update(self.drift, self.block_valid, result, held, self.wrap_fail(result))
         block["apply_frame"] = self.frame + 1
+        self.wrap_pending = block
         self.drift = 0
         self.block_valid = True
         return block
 
-    def block_update(self, drift, valid, last, held=False):
+    def take_wrap_snapshot(self, frame):
+        """Wrap test settings at the start of a block's last frame."""
+        config = self.config
+        samples_per_bin = to_signed(config["samples_per_bin"], 9)
+        guard = config["wrap_guard"] & 0xFF
+        entering = (frame + self.replica_offset) % REPLICA_LENGTH
+        if samples_per_bin >= 0:
+            limit = entering - WRAP_SPAN - guard
+        elif entering >= WRAP_SPAN:
+            limit = REPLICA_LENGTH - 1 - guard - entering
+        else:
+            limit = -1
+        self.wrap_snapshot = (config["wrap_hold"] & 1, abs(samples_per_bin), limit)
+
+    def wrap_fail(self, last):
+        """Block ending with frame self.frame - 1 that sees the wrap or ends on a weak frame, with the hold on."""
+        if self.wrap_snapshot is None or self.frame - 1 < WINDOW:
+            return False
+        enable, magnitude, limit = self.wrap_snapshot
+        if not enable:
+            return False
+        delay = (magnitude * last["peak"] + 4) >> 3
+        weak = last["power"] < (self.config["power_threshold"] << POWER_THRESHOLD_SHIFT)
+        return delay > limit or weak
+
+    def block_update(self, drift, valid, last, held=False, wrap_fail=False):
         config = self.config
         measured = (drift * config["drift_scale"]) >> DRIFT_SCALE_SHIFT
         measured = saturate_int(measured, 32)
+        forced = wrap_fail and not held and self.wrap_run >= WRAP_HOLD_LIMIT
+        if forced:
+            valid = False
         error = measured - (self.ratio - RATIO_ONE) if valid else 0
-        if held:
-            return {
+        wrap_held = wrap_fail and not held and not forced
+        if held or wrap_held:
+            block = {
                 "drift": drift,
                 "measured": measured,
                 "valid": valid,
-                "held": True,
+                "held": held,
                 "error": error,
                 "ratio": self.ratio,
                 "locked": self.locked,
@@ -309,7 +351,22 @@ class RateLoop:
                 "peak_offset": self.peak_offset,
                 "peak_replica_offset": self.peak_replica_offset,
                 "replica_offset": None,
+                "wrap_held": wrap_held,
+                "forced": False,
+                "judged": False,
             }
+
+            # A wrap-held block can still trigger, and then moves the offset
+            # alone at the usual frame.
+            if held:
+                self.wrap_run = 0
+                return block
+            self.wrap_run += 1
+            block["replica_offset"] = self.recentre_decision(last)
+            if block["replica_offset"] is not None:
+                self.pending = block
+            return block
+        self.wrap_run = 0
         tolerance = config["lock_tolerance"] << RESIDUAL_SHIFT
         good = valid and abs(error) <= tolerance
         count = min(self.count + 1, 255) if good else 0
@@ -331,6 +388,9 @@ class RateLoop:
             "peak_replica_offset": self.replica_offset if valid else self.peak_replica_offset,
             "held": False,
             "replica_offset": self.recentre_decision(last),
+            "wrap_held": False,
+            "forced": forced,
+            "judged": True,
         }
         self.pending = block
         return block
@@ -352,27 +412,35 @@ class RateLoop:
         return None
 
     def apply(self, frame):
-        """Frame start: end of a hold, and a block result that became ready in the frame before."""
+        """Frame start: end of a hold, a block result that became ready in the frame before, and the wrap snapshot."""
         if self.hold:
             self.hold -= 1
             if self.hold == 0:
                 self.leaving_offset = self.replica_offset
 
-        if self.pending is None or self.pending["apply_frame"] != frame:
-            return
-        block = self.pending
-        self.ratio = block["ratio"]
-        self.locked = block["locked"]
-        self.count = block["count"]
-        self.residual = block["residual"]
-        self.peak_bin = block["peak_bin"]
-        self.peak_offset = block["peak_offset"]
-        self.peak_replica_offset = block["peak_replica_offset"]
-        if block["replica_offset"] is not None:
-            self.replica_offset = block["replica_offset"]
-            self.hold = WINDOW
-            self.recentred = 1
-        self.pending = None
+        if self.pending is not None and self.pending["apply_frame"] == frame:
+            block = self.pending
+            self.ratio = block["ratio"]
+            self.locked = block["locked"]
+            self.count = block["count"]
+            self.residual = block["residual"]
+            self.peak_bin = block["peak_bin"]
+            self.peak_offset = block["peak_offset"]
+            self.peak_replica_offset = block["peak_replica_offset"]
+            if block["replica_offset"] is not None:
+                self.replica_offset = block["replica_offset"]
+                self.hold = WINDOW
+                self.recentred = 1
+            self.pending = None
+
+        if self.wrap_pending is not None and self.wrap_pending["apply_frame"] == frame:
+            self.wrap_held = int(self.wrap_pending["wrap_held"])
+            if self.wrap_pending["judged"]:
+                self.block_count = (self.block_count + 1) & 0xFFFF
+            self.wrap_pending = None
+
+        if frame % BLOCK_FRAMES == BLOCK_FRAMES - 1:
+            self.take_wrap_snapshot(frame)
 
 
 # POLYPHASE BANK
@@ -460,6 +528,8 @@ class Datapath:
             "peak_replica_offset": self.loop.peak_replica_offset,
             "recentring": self.loop.recentring(),
             "recentred": self.loop.recentred,
+            "wrap_held": self.loop.wrap_held,
+            "block_count": self.loop.block_count,
         }
 
         # history: newest sample at index 0
@@ -498,8 +568,19 @@ class Datapath:
         self.frame += 1
         return status
 
-    def run(self, frames):
-        return [self.step(samples) for samples in frames]
+    def write(self, name, value):
+        """Register write that completes in the frame just stepped, seen from the next frame start."""
+        self.config[name] = value
+        self.loop.config[name] = value
+
+    def run(self, frames, writes=None):
+        """Step every frame; writes maps a frame to the (name, value) writes that complete in it."""
+        status = []
+        for t, samples in enumerate(frames):
+            status.append(self.step(samples))
+            for name, value in (writes or {}).get(t, ()):
+                self.write(name, value)
+        return status
 
 
 # TEST SIGNALS

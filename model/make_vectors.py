@@ -22,6 +22,26 @@ RECENTRE_RESET = 360      # rst_n in this frame of the lower hold, with the bin 
 RECENTRE_STEP = 105
 PHYSICAL_DRIFT_SCALE = 0x1000
 
+# Wrap hold scenario: the echo stops after WRAP_ECHO_END, and RUN is cleared
+# in frame WRAP_STOP, after the 17th held block has dropped LOCK. An end near
+# frame 720 would leave a fading peak on bin 6 at the block ending 863, inside
+# the lower margin, and a second re-centre would restart the run of held blocks.
+WRAP_FRAMES = 1200
+WRAP_ECHO_END = 660
+WRAP_STOP = 1190
+
+# Writes that complete in a frame, seen from the next frame start. WRAP_GUARD
+# and SAMPLES_PER_BIN are written in the re-centring hold and together hold the
+# block ending 575, which either alone would pass. WRAP_HOLD is cleared in
+# the last frame of that block, which must still be held, and set again in
+# the frame before the last frame of the block ending 639.
+WRAP_WRITES = {
+    400: (("wrap_guard", 0x50),),
+    450: (("samples_per_bin", 0x042),),
+    575: (("wrap_hold", 0),),
+    638: (("wrap_hold", 1),),
+}
+
 # A flat replica (I = 0x7FFF, Q = 0) leaves the samples as they are, and the
 # host loads it with one SPI frame per word because every word is the same.
 FLAT_REPLICA = [0x7FFF_0000] * m.REPLICA_LENGTH
@@ -36,6 +56,9 @@ REGISTER_NAMES = {
     "lag_centre": 0x0D,
     "recentre_step": 0x18,
     "recentre_margin": 0x19,
+    "wrap_hold": 0x1C,
+    "wrap_guard": 0x1D,
+    "samples_per_bin": 0x1E,
 }
 
 
@@ -73,6 +96,11 @@ def recentre_status_word(status):
     return word | (status["replica_offset"] << 96) | (status["peak_replica_offset"] << 112)
 
 
+def wrap_status_word(status):
+    """The re-centring status word with WRAP_HELD and BLOCK_COUNT."""
+    return recentre_status_word(status) | (status["wrap_held"] << 4) | (status["block_count"] << 128)
+
+
 def write_scenario(folder, name, samples, config, replica, coefficients, recentre=False, track_bins=False):
     full = dict(m.DEFAULT_CONFIG)
     full.update(config)
@@ -95,7 +123,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--recentre-out", help="write only the re-centring scenarios, into this folder")
+    parser.add_argument("--wrap-hold-out", help="write only the wrap hold scenario, into this folder")
     args = parser.parse_args()
+    if args.wrap_hold_out:
+        folder = pathlib.Path(args.wrap_hold_out)
+        folder.mkdir(parents=True, exist_ok=True)
+        write_wrap_hold_case(folder)
+        return
     if args.recentre_out:
         folder = pathlib.Path(args.recentre_out)
         folder.mkdir(parents=True, exist_ok=True)
@@ -199,6 +233,55 @@ def write_recentre_cases(folder):
     reset = statuses["recentre_lower"][RECENTRE_RESET - 1]
     assert reset["recentring"] and reset["replica_offset"] == RECENTRE_STEP
     write_hex(folder / "recentre_lower_bins.hex", bin_words(reset["bins"]), 12)
+
+
+def write_wrap_hold_case(folder):
+    """Physical echo near the upper edge with the wrap hold on, through a held trigger, lock, the echo's end and a stop."""
+    replica = m.chirp_replica()
+    table = m.interpolator_coefficients()
+    time_scale = 2e-4
+    echo = m.physical_echo(WRAP_ECHO_END + 1, 8 * 25.5, time_scale, 3000, noise=30, seed=33)
+    noise = m.physical_echo(WRAP_FRAMES - WRAP_ECHO_END - 1, 8 * 25.5, time_scale, 0, noise=30, seed=33,
+                            first=WRAP_ECHO_END + 1)
+    samples = np.concatenate((echo, noise))
+    config = dict(m.DEFAULT_CONFIG)
+    config.update({"lock_tolerance": 0x0800, "lock_count": 1, "drift_scale": PHYSICAL_DRIFT_SCALE,
+                   "recentre_step": 96, "recentre_margin": 4, "wrap_hold": 1, "wrap_guard": 8,
+                   "samples_per_bin": 0x040})
+    status = m.Datapath(replica, table, config, track_bins=True).run(samples, WRAP_WRITES)
+
+    extra = ("recentre_step", "recentre_margin", "wrap_guard", "samples_per_bin", "wrap_hold")
+    write_hex(folder / "wrap_hold_registers.hex", register_writes(config, extra), 6)
+    writes = [(frame << 24) | (REGISTER_NAMES[name] << 16) | value
+              for frame, pairs in sorted(WRAP_WRITES.items()) for name, value in pairs]
+    write_hex(folder / "wrap_hold_writes.hex", writes, 10)
+    write_hex(folder / "wrap_hold_input.hex", samples.reshape(-1), 4)
+    write_hex(folder / "wrap_hold_output.hex", [w for s in status for w in s["words"]], 4)
+    write_hex(folder / "wrap_hold_status.hex", [wrap_status_word(s) for s in status], 36)
+    write_hex(folder / "wrap_hold_bins.hex", bin_words(status[WRAP_STOP]["bins"]), 12)
+
+    # timeline, checked against the plan of the bench's case
+    ends = [s for s in status if s["block"]]
+    held = [s["frame"] for s in ends if s["block"]["held"]]
+    wrap_held = [s["frame"] for s in ends if s["block"]["wrap_held"]]
+    judged = [s["frame"] for s in ends if s["block"]["judged"] and s["block"]["valid"]]
+    forced = [s["frame"] for s in ends if s["block"]["forced"]]
+    triggers = [s["frame"] for s in ends if s["block"]["replica_offset"] is not None]
+    locked = [s["frame"] for s in status if s["locked"]]
+    print(f"wrap_hold: {len(samples)} frames, echo to frame {WRAP_ECHO_END}, stop after frame {WRAP_STOP}")
+    print(f"  trigger at {triggers}, held by the re-centring hold {held}")
+    print(f"  wrap-held {wrap_held}")
+    print(f"  judged valid {judged}, judged invalid by the limit {forced}")
+    print(f"  LOCK frames {locked[0]} to {locked[-1]}, PEAK 0x{status[locked[0]]['peak_bin']:02x} "
+          f"offset {status[locked[0]]['peak_offset']}, PEAK_REPLICA_OFFSET {status[locked[0]]['peak_replica_offset']}")
+    print(f"  at the stop: BLOCK_COUNT {status[WRAP_STOP]['block_count']}, WRAP_HELD {status[WRAP_STOP]['wrap_held']}, "
+          f"REPLICA_OFFSET {status[WRAP_STOP]['replica_offset']}")
+    assert triggers == [287] and wrap_held[0] == 287
+    assert held == list(range(319, 544, 32))
+    assert 575 in wrap_held and judged == [607]
+    assert wrap_held[1:] == [575] + list(range(639, 1120, 32)) + [1183]
+    assert forced == [1151] and locked == list(range(609, 1153))
+    assert status[WRAP_STOP]["wrap_held"] == 1 and status[WRAP_STOP]["replica_offset"] == 512 - 96
 
 
 def read_hex(path):

@@ -330,3 +330,189 @@ def test_release_1_1_vectors_are_regenerated_exactly(tmp_path):
 def test_recentre_vectors_are_regenerated_exactly(tmp_path):
     regenerate("--recentre-out", tmp_path)
     assert_same_files(tmp_path, ROOT / "eco" / "recentre" / "cases")
+
+
+def test_wrap_hold_vectors_are_regenerated_exactly(tmp_path):
+    regenerate("--wrap-hold-out", tmp_path)
+    assert_same_files(tmp_path, ROOT / "eco" / "wrap_hold" / "cases")
+
+
+@pytest.mark.parametrize("left_out", [400, 450])
+def test_wrap_hold_case_needs_both_writes_to_hold_the_block_ending_575(left_out):
+    writes = {frame: pairs for frame, pairs in make_vectors.WRAP_WRITES.items() if frame != left_out}
+    samples = m.physical_echo(608, 8 * 25.5, 2e-4, 3000, noise=30, seed=33)
+    config = {"lock_tolerance": 0x0800, "lock_count": 1, "drift_scale": 0x1000, "recentre_step": 96,
+              "wrap_hold": 1}
+    full = m.Datapath(REPLICA, COEFFICIENTS, config, output_words=False).run(samples, make_vectors.WRAP_WRITES)
+    assert full[575]["block"]["wrap_held"]
+    status = m.Datapath(REPLICA, COEFFICIENTS, config, output_words=False).run(samples, writes)
+    assert status[575]["block"]["judged"] and status[577]["locked"] == 1
+
+
+# WRAP HOLD
+STRONG = 1 << 30
+WEAK = (m.DEFAULT_CONFIG["power_threshold"] << m.POWER_THRESHOLD_SHIFT) - 1
+
+
+def frame_result(peak, power=STRONG):
+    """One frame's peak search as the rate loop takes it, with the peak on a bin centre."""
+    strong = power >= m.DEFAULT_CONFIG["power_threshold"] << m.POWER_THRESHOLD_SHIFT
+    return {"peak": peak, "offset": 0, "position": peak << m.PEAK_FRACTION, "power": power,
+            "valid": strong, "edge": False, "divisor": 1}
+
+
+def loop_run(results, config=None, writes=None, replica_offset=0):
+    """The rate loop alone on given frame results, with frame starts and writes as the datapath makes them."""
+    loop = m.RateLoop(dict(m.DEFAULT_CONFIG, **(config or {})))
+    loop.replica_offset = loop.leaving_offset = replica_offset
+    status = []
+    for t, result in enumerate(results):
+        loop.apply(t)
+        status.append({"frame": t, "ratio": loop.ratio, "locked": loop.locked, "count": loop.count,
+                       "residual": loop.residual, "peak_bin": loop.peak_bin, "wrap_held": loop.wrap_held,
+                       "block_count": loop.block_count, "replica_offset": loop.replica_offset,
+                       "recentring": loop.recentring()})
+        status[-1]["block"] = loop.frame_done(result)
+        for name, value in (writes or {}).get(t, ()):
+            loop.config[name] = value
+    return status
+
+
+def wrap_decision(entering, peak, samples_per_bin, guard, power=STRONG, last=287):
+    """Whether the block ending with frame last, at entering replica index u_t, is wrap-held."""
+    results = [frame_result(16)] * last + [frame_result(peak, power)]
+    config = {"wrap_hold": 1, "wrap_guard": guard, "samples_per_bin": samples_per_bin}
+    status = loop_run(results, config, replica_offset=(entering - last) % m.REPLICA_LENGTH)
+    return status[last]["block"]["wrap_held"]
+
+
+# u_t, n, SAMPLES_PER_BIN, WRAP_GUARD, wrap-held
+@pytest.mark.parametrize("entering, peak, samples_per_bin, guard, held", [
+    (406, 14, 0x040, 8, False),      # rising: free from 286 + 8n + G
+    (405, 14, 0x040, 8, True),
+    (392, 13, 0x03C, 8, False),      # 7.5 x 13 = 97.5 rounds up to 98
+    (391, 13, 0x03C, 8, True),
+    (294, 20, 0x000, 8, False),
+    (293, 20, 0x000, 8, True),
+    (511, 27, 0x040, 8, False),      # D_est + G = 224, the last passing value
+    (511, 28, 0x040, 8, True),
+    (502, 2, 0x040, 200, False),
+    (501, 2, 0x040, 200, True),
+    (286, 14, 0x1C0, 8, False),      # falling: free from 286 to 511 - 8n - G
+    (285, 14, 0x1C0, 8, True),
+    (391, 14, 0x1C0, 8, False),
+    (392, 14, 0x1C0, 8, True),
+    (405, 13, 0x1C4, 8, False),      # -7.5
+    (406, 13, 0x1C4, 8, True),
+    (439, 2, 0x100, 8, False),       # -32.0, magnitude 256
+    (440, 2, 0x100, 8, True),
+    (0, 2, 0x1C0, 0, True),
+])
+def test_wrap_decision(entering, peak, samples_per_bin, guard, held):
+    assert wrap_decision(entering, peak, samples_per_bin, guard) == held
+
+
+def test_wrap_decision_holds_a_weak_free_block():
+    assert not wrap_decision(406, 14, 0x040, 8, power=WEAK + 1)
+    assert wrap_decision(406, 14, 0x040, 8, power=WEAK)
+
+
+def test_wrap_decision_leaves_blocks_before_frame_287():
+    assert not wrap_decision(0, 16, 0x040, 8, power=WEAK, last=255)
+    assert wrap_decision(0, 16, 0x040, 8, power=WEAK, last=287)
+
+
+def test_wrap_hold_off_judges_every_block():
+    status = loop_run([frame_result(16, WEAK)] * 700, {"wrap_guard": 255})
+    assert all(s["block"]["judged"] for s in status if s["block"])
+    assert all(s["wrap_held"] == 0 for s in status)
+    assert status[-1]["block_count"] == 21
+
+
+def test_wrap_hold_limit_judges_the_17th_block_invalid():
+    # locked on bin 16 by the free blocks ending 447 to 511, then a lost echo
+    results = [frame_result(16)] * 512 + [frame_result(16, WEAK)] * 1200
+    config = {"wrap_hold": 1, "lock_tolerance": 0xFFFF, "lock_count": 1}
+    status = loop_run(results, config)
+    ends = [s for s in status if s["block"] and s["frame"] >= 287]
+    held = [s["frame"] for s in ends if s["block"]["wrap_held"]]
+    forced = [s["frame"] for s in ends if s["block"]["forced"]]
+    assert held[:5] == list(range(287, 416, 32))
+    assert held[5:] == list(range(543, 1024, 32)) + list(range(1087, 1568, 32)) + list(range(1631, 1700, 32))
+    assert forced == [1055, 1599]
+
+    # LOCK held through 16 blocks, cleared by the 17th, ratio and PEAK kept
+    assert [s["locked"] for s in status[449:1057]] == [1] * 608
+    assert status[1057]["locked"] == 0 and status[1057]["count"] == 0 and status[1057]["residual"] == 0
+    assert status[1057]["ratio"] == status[1056]["ratio"] and status[1057]["peak_bin"] == 16
+    assert [s["wrap_held"] for s in status[1056:1058]] == [1, 0]
+    assert status[1057]["block_count"] == status[1056]["block_count"] + 1
+
+
+def test_recentring_hold_clears_the_wrap_run():
+    # Ten weak blocks, then a wrap-held block on bin 26 that triggers. The eight
+    # blocks of its hold clear the run, so 16 more weak blocks are held.
+    results = [frame_result(16)] * 287 + [frame_result(16, WEAK)] * 320 + [frame_result(26)]
+    results += [frame_result(16, WEAK)] * 1000
+    config = {"wrap_hold": 1, "recentre_step": 96}
+    status = loop_run(results, config)
+    ends = [s for s in status if s["block"]]
+    assert [s["frame"] for s in ends if s["block"]["replica_offset"] is not None] == [607]
+    assert status[609]["replica_offset"] == 512 - 96 and status[609]["wrap_held"] == 1
+    assert [s["frame"] for s in ends if s["block"]["held"]] == list(range(639, 864, 32))
+    assert [s["frame"] for s in ends if s["block"]["forced"]] == [895 + 16 * 32]
+    held = [s["frame"] for s in ends if s["block"]["wrap_held"] and s["frame"] < 1407]
+    assert held == list(range(287, 608, 32)) + list(range(895, 1407, 32))
+
+
+def test_wrap_settings_are_taken_at_the_start_of_the_last_frame():
+    # the block ending 415 on bin 14 passes with a guard up to 17
+    results = [frame_result(14)] * 512
+    config = {"wrap_hold": 1}
+    before = loop_run(results, config, {414: [("wrap_guard", 18)]})
+    after = loop_run(results, config, {415: [("wrap_guard", 18)]})
+    assert before[415]["block"]["wrap_held"] and not before[447]["block"]["wrap_held"]
+    assert not after[415]["block"]["wrap_held"] and not after[447]["block"]["wrap_held"]
+    assert after[479]["block"]["wrap_held"] is False
+
+    # SAMPLES_PER_BIN of 8.75 gives D_est 123 at bin 14, past the limit of 121 at 415
+    before = loop_run(results, config, {414: [("samples_per_bin", 0x046)]})
+    after = loop_run(results, config, {415: [("samples_per_bin", 0x046)]})
+    assert before[415]["block"]["wrap_held"] and not after[415]["block"]["wrap_held"]
+
+
+def test_wrap_hold_write_is_first_seen_by_the_block_whose_last_frame_follows():
+    rng = np.random.default_rng(7)
+    samples = np.floor(rng.normal(0, 100, (420, m.CHANNELS)) + 0.5).astype(np.int64)
+    for write_frame, first_held in ((350, 351), (351, 383)):
+        datapath = m.Datapath(REPLICA, COEFFICIENTS, output_words=False)
+        status = datapath.run(samples, {write_frame: [("wrap_hold", 1)]})
+        held = [s["frame"] for s in status if s["block"] and s["block"]["wrap_held"]]
+        assert held[0] == first_held
+        assert [s["wrap_held"] for s in status[first_held:first_held + 3]] == [0, 0, 1]
+
+
+def test_wrap_held_and_block_count_change_at_t_plus_2():
+    results = [frame_result(16)] * 287 + [frame_result(16, WEAK)] * 100
+    status = loop_run(results, {"wrap_hold": 1})
+    counts = [s["block_count"] for s in status]
+    assert counts[:34] == [0] * 33 + [1]
+    assert counts[255:258] == [7, 7, 8]
+    assert counts[288:] == [8] * 99
+    assert [s["wrap_held"] for s in status[287:291]] == [0, 0, 1, 1]
+    assert all(s["wrap_held"] == 0 for s in status[:289])
+
+
+def test_wrap_held_block_triggers_a_recentre():
+    samples = m.physical_echo(330, 8 * 25.5, 2e-4, 3000, noise=30, seed=31)
+    config = {"ratio_init": m.RATIO_ONE + round(2e-4 * 2 ** 30), "lock_tolerance": 0x0800, "lock_count": 2,
+              "drift_scale": 0x1000, "recentre_step": 96, "wrap_hold": 1}
+    status = m.Datapath(REPLICA, COEFFICIENTS, config, output_words=False).run(samples)
+    block = status[287]["block"]
+    assert block["wrap_held"] and not block["held"] and block["replica_offset"] == 512 - 96
+    assert [s["replica_offset"] for s in status] == [0] * 289 + [512 - 96] * 41
+    assert [s["frame"] for s in status if s["recentring"]] == list(range(289, 330))
+    assert [s["wrap_held"] for s in status[287:323]] == [0, 0] + [1] * 32 + [0, 0]
+    names = ("ratio", "locked", "residual", "peak_bin", "peak_offset", "peak_replica_offset", "block_count")
+    assert all(status[289][n] == status[288][n] for n in names)
+    assert status[289]["block_count"] == 8
