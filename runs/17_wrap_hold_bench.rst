@@ -107,3 +107,35 @@ loads its error of thousands of ppm: the ratio leaves 1.0, the words follow
 it, and the block judged valid at frame 607 in the model never locks the
 chip. The bin check after the stop passes on release 1.2, since the offsets
 are 416 there too.
+
+Patched RTL
+-----------
+
+On a copy with both patches of release 1.2 and both of release 1.3, the
+twelve runs of the sign-off bench pass with ``tb/run.sh``, one run at a
+time:
+
+.. code-block:: text
+
+   $ patch -p1 -d COPY < eco/recentre/rtl.patch
+   $ patch -p1 -d COPY < eco/recentre/bench.patch
+   $ patch -p1 -d COPY < eco/wrap_hold/rtl.patch
+   $ patch -p1 -d COPY < eco/wrap_hold/bench.patch
+   $ cd COPY && tb/run.sh
+   PASS  workload      9.7 s
+   PASS  still         1.7 s
+   PASS  registers     1.3 s
+   PASS  memory        2.8 s
+   PASS  bist          1.1 s
+   PASS  slip          1.4 s
+   PASS  lag_zero      0.2 s
+   PASS  no_signal     7.6 s
+   PASS  resets        3.4 s
+   PASS  capture       0.2 s
+   PASS  random        1.8 s
+   PASS  recentre     21.7 s
+   12 passed, 0 failed
+
+These times, 52.9 s in all, were taken while the layout flow and the model
+study ran on the same machine, and are not the bench's time on an idle
+machine; the run records of release 1.3's sign-off give those.
