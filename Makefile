@@ -52,8 +52,11 @@ $(STAMPS)/repair_modes.sha: $(RESULTS_DIR)/cts.odb flow/repair_mode.tcl $(SIGNOF
 	$(call update_stamp,HOLD_SLACK_MARGIN CTS_MODES)
 $(STAMPS)/route.sha: $(RESULTS_DIR)/repair_modes.odb flow/route.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(ROUTE_SETTINGS))
+# The script of that stage: release 1.3 keeps resized cells that no longer
+# fit at their places at their old size (eco/eco.tcl)
+ECO_STAGE         ?= flow/eco.tcl
 ECO_SETTINGS       = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN SRAM_OUTPUT_MAX_CAP ECO_SRAM_BUFFER ROUTING_LAYER_ADJUSTMENTS FILL_CELLS
-$(STAMPS)/eco.sha: $(RESULTS_DIR)/route.odb flow/eco.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
+$(STAMPS)/eco.sha: $(RESULTS_DIR)/route.odb $(ECO_STAGE) $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(ECO_SETTINGS))
 
 # SYNTHESIS
@@ -85,7 +88,7 @@ $(RESULTS_DIR)/route.odb: $(STAMPS)/route.sha
 	$(call run_layout,flow/route.tcl,$(RESULTS_DIR)/repair_modes.odb)
 # The last slew, capacitance and hold misses, mended on the routed database
 $(RESULTS_DIR)/eco.odb: $(STAMPS)/eco.sha
-	$(call run_layout,flow/eco.tcl,$(RESULTS_DIR)/route.odb)
+	$(call run_layout,$(ECO_STAGE),$(RESULTS_DIR)/route.odb)
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/pdn.odb
@@ -232,7 +235,7 @@ WRAP_VERILOG = $(patsubst rtl/%,$(WRAP_SOURCES)/rtl/%,$(VERILOG_FILES))
 WRAP_PATCHES = $(ECO_PATCHES) eco/$(WRAP_NAME)/rtl.patch eco/$(WRAP_NAME)/bench.patch
 WRAP_CONFIG  = signoff/$(DESIGN_NAME)_$(WRAP_NAME).toml
 WRAP_SIGNOFF = build/signoff/$(DESIGN_NAME)_$(WRAP_NAME)
-WRAP_RESULTS = RESULTS_DIR=$(WRAP_DIR) REPORTS_DIR=$(WRAP_DIR)/reports LOG_DIR=$(WRAP_DIR)/logs GDS_WRITE_TIME=0
+WRAP_RESULTS = RESULTS_DIR=$(WRAP_DIR) REPORTS_DIR=$(WRAP_DIR)/reports LOG_DIR=$(WRAP_DIR)/logs GDS_WRITE_TIME=0 ECO_STAGE=eco/eco.tcl
 WRAP_MAKE    = $(MAKE) $(WRAP_RESULTS) -o $(WRAP_DIR)/route.odb
 WRAP_PREFIX  = wrap_
 WRAP_CHANGE  = wrap hold

@@ -178,6 +178,9 @@ foreach name $eco_removed_cells {
         }
         dict set touched_nets [$net getName] 1
     }
+    # an isolation buffer of an earlier ECO is kept from resizing, and is
+    # released here once its loads have gone
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
 }
