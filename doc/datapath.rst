@@ -6,7 +6,8 @@ The dechirp unit multiplies each entering and leaving sample by the chirp
 replica, the sliding-DFT lane keeps 32 damped beat-frequency bins per channel,
 and the rate loop finds the power peak, measures its drift over 32-frame blocks
 and filters that into the ratio. From release 1.2 the rate loop also moves the
-replica index to keep the peak away from the search edges. The polyphase bank
+replica index to keep the peak away from the search edges, and from release
+1.3 it holds the blocks whose windows see the sweep wrap. The polyphase bank
 then uses the ratio as the interface specification, section Output word,
 describes.
 
@@ -320,8 +321,132 @@ The ratio column counts the frames from 2,048 on, without those on an edge
 bin, the holds and the 2,048 frames after each hold. Every approach to an edge
 was re-centred, 16 of 16. Each moved the peak 13 bins, and it landed on bins
 10 to 12 or 19 to 20, at least 4 bins from the opposite margin. Lock and the
-ratio are no better with re-centring than without it, because of the sweep
-wrap (see Limitations).
+ratio were no better with re-centring than without it, because of the sweep
+wrap (section Wrap hold).
+
+Wrap hold
+^^^^^^^^^
+
+A physical echo's received sweep restarts ``D = (d + O_enter) mod 512``
+frames before the replica does. Frames whose entering replica index
+``u = (t + O_enter) mod 512`` lies below ``D`` dechirp the restart to a
+beat about 64 bins away, so for ``D + 255`` of every 512 frames the window
+holds two pieces of the beat with different phases. The fitted peak then
+moves by up to about 1.5 bins, the blocks stay valid, and their drift reads
+as time scales of thousands of ppm (run record "Re-centring: model study on
+a physical echo"). The window of frame ``t`` holds frames ``t - 255`` to
+``t``, so the 32 windows of the block that ends with frame ``t`` span
+frames ``t - 286`` to ``t``, and replica indices ``u_t - 286`` to ``u_t``.
+For a rising sweep the wrapped indices are 0 to ``D - 1``, and the block is
+free of the wrap when ``u_t - 286 >= D``. For a falling sweep they are
+``512 - D`` to 511, ending at the replica's restart, and the block is free
+when ``u_t - 286 >= 0`` and ``u_t <= 511 - D``. The chip estimates ``D``
+from the peak bin and holds the blocks that may not be free, with a guard
+for the estimate's error.
+
+Snapshot. At the start of the last frame of each block (``t mod 32`` = 31)
+the rate loop takes:
+
+- ``hold_enable = WRAP_HOLD``,
+- ``magnitude = |S|``, with ``S`` = ``SAMPLES_PER_BIN`` signed (9 bits, 0
+  to 256 in 1/8 sample),
+- the limit, from ``u_t = (t + O_enter) mod 512`` and ``G`` =
+  ``WRAP_GUARD``:
+
+.. code-block:: text
+
+   S >= 0                  limit = u_t - 286 - G
+   S < 0, u_t >= 286       limit = 511 - G - u_t
+   S < 0, u_t < 286        limit = -1
+
+A write that completes before that frame start is used by the block that
+ends with ``t``, and a later one by the block that ends with ``t + 32``.
+
+Test. In frame ``t + 1``, in the fit of the block's last frame and beside
+the re-centring decision, with ``n`` the peak bin of frame ``t`` (2 to 29,
+the ``n`` of the trigger, whether or not the fit is valid):
+
+.. code-block:: text
+
+   D_est     = (magnitude * n + 4) >> 3                  (whole samples)
+   free      = D_est <= limit
+   weak      = P_n < POWER_THRESHOLD * 2^12
+   wrap_fail = hold_enable and t >= 287 and (not free or weak)
+
+With ``S`` = +8 a block is free when ``u_t >= 286 + 8n + G``, and with
+``S`` = -8 when ``286 <= u_t <= 511 - 8n - G``. The limit is never above
+225, so no block is free once ``D_est + G`` is past 225. The condition
+``t >= 287`` is the trigger's ``t >= 256`` at a block end, so the first
+eight blocks of a run are judged as in release 1.2. They are invalid, and
+the first of them still clamps an out-of-range ``RATIO_INIT``.
+
+Hold. A run count ``H`` (0 to 16) counts the blocks held by the wrap test
+in a row. Each block end takes the first of these that applies:
+
+1. The block's result is computed while ``RECENTRING`` is 1: it is held by
+   the re-centring hold exactly as in release 1.2. ``H`` is cleared and
+   ``WRAP_HELD`` set to 0.
+2. ``wrap_fail`` and ``H < 16``: the block is wrap-held. ``R``, ``LOCK``,
+   the lock count, ``RESIDUAL``, ``PEAK`` and the offset kept with it stay
+   as they are, no pending update is set, and the block is not invalid.
+   ``H`` steps and ``WRAP_HELD`` is set to 1. The re-centring trigger is
+   decided for the block exactly as for a judged block, and a re-centre
+   that it triggers moves the offset at the start of ``t + 2``.
+3. ``wrap_fail`` and ``H`` = 16: the block is judged invalid (``e`` = 0,
+   lock and the count clear, ``RESIDUAL`` 0, ``R`` clamped and so held,
+   ``PEAK`` unchanged). ``H`` and ``WRAP_HELD`` are cleared.
+4. Any other block is judged as in release 1.2. ``H`` and ``WRAP_HELD``
+   are cleared.
+
+``BLOCK_COUNT`` steps with every judged block (cases 3 and 4), modulo
+65,536. ``WRAP_HELD`` and ``BLOCK_COUNT`` change at the start of frame
+``t + 2``, in the cycle in which a judged block's ``R``, ``LOCK`` and
+``PEAK`` change. ``H``, ``WRAP_HELD`` and ``BLOCK_COUNT`` are cleared by
+``rst_n`` and by every start of a run (``clearing``), keep their values
+while ``RUN`` is 0, and freeze under the BIST until ``rst_n``. With
+``WRAP_HOLD`` at 0 no block fails, ``WRAP_HELD`` stays 0, and ``R``,
+``LOCK``, ``PEAK``, the offsets and the words are release 1.2's bit for
+bit.
+
+The weak-frame rule comes from the wrap's effect on power. A split window
+keeps as little as 3% of the peak's power at bin 16 and 0.04% near the upper
+edge (bin 25), so a 500 LSB echo falls below ``POWER_THRESHOLD`` in some of
+the wrapped frames. A block that ends on such a frame would be judged
+invalid and clear lock, and with only one or two passing blocks a period at
+bins 20 to 24 a ``LOCK_COUNT`` of 4 would never be reached. Held instead, it
+leaves lock alone. A free window holds the whole beat, so a weak free
+block means that the echo is lost or too weak to track.
+
+The signed ``S`` serves a falling sweep. There the segment outside the
+search ends at the replica's restart (indices 384 to 511 for a beat on bin
+16), and the rising rule would pass the blocks ending at 447, 479 and 511,
+whose windows hold it, and hold the free ones that end at 287 to 383.
+
+The limit of 16 is one sweep period of blocks. With an offset that is a
+multiple of 32 a block ends at ``u`` = 511 (and at 287 for a falling sweep)
+in every period, so a present echo with ``D_est + G <= 225`` passes at least
+once every 16 blocks and never reaches the limit. Without it, a lost echo,
+or a peak past the last passing bin with the step at 0, would hold every
+block and keep ``LOCK`` on a frozen ratio for as long as it lasted. Release
+1.2 drops lock at the first edge block in that case. With the limit,
+``LOCK`` falls at the 17th failing block and the ratio holds. The blocks of
+a re-centring hold clear ``H``, so a re-centre never drops lock with the
+echo present.
+
+Sizes. ``|S|`` is 9 bits (0 to 256), and ``|S| * n + 4`` is at most 7,428,
+13 bits, so ``D_est`` is 10 bits (0 to 928). The limit lies between -541 and
+225. It is formed once, at the snapshot, from ``u_t``, ``G`` and the sign of
+``S``, and only its sign and, when it is not negative, its low 8 bits are
+kept. The fit then needs one small product, a shift and one compare, off
+the critical path. ``H`` is 5 bits and ``BLOCK_COUNT`` 16 bits.
+
+The model study of release 1.3 (run record "Wrap hold: model study") first
+replayed release 1.2's recorded drifts with this rule (integer ``D_est``,
+the guard, the block-end replica index, the weak-frame rule and the limit
+of 16). ``LOCK`` after first lock stayed above 95% of frames at both signs
+of 200 ppm with re-centring, so lock keeps release 1.2's rule. The study then
+runs the physical echo with the hold on against the targets of the
+specification, section Wrap hold, and its table gives the figures.
 
 Rate loop registers
 -------------------
@@ -374,6 +499,22 @@ Rate loop registers
    * - ``PEAK_REPLICA_OFFSET``
      - 0x0000
      - bits 8:0, the offset kept with ``PEAK``, copied by a read of ``PEAK``
+   * - ``WRAP_HOLD``
+     - 0x0000
+     - bit 0, 1 turns the wrap hold on
+   * - ``WRAP_GUARD``
+     - 0x0008
+     - bits 7:0, unsigned, in samples of sweep index; ``G`` of the wrap
+       test
+   * - ``SAMPLES_PER_BIN``
+     - 0x0040
+     - bits 8:0, two's complement Q5.3, in 1/8 sample of delay per bin of
+       beat; ``S`` of the wrap test, ``1 / (256 a)`` for a sweep whose
+       frequency changes by ``a`` cycles per sample each sample, negative
+       for a falling sweep
+   * - ``BLOCK_COUNT``
+     - 0x0000
+     - bits 15:0, judged blocks since the start of the run, modulo 65,536
 
 ``DRIFT_SCALE`` depends on how far the beat moves per frame for a given time
 scale, which the sweep sets. For a peak that moves ``kappa`` bins per frame
@@ -432,6 +573,12 @@ Word lengths
      - 34 bits, signed, 2^-30
    * - ratio ``R``
      - Q2.30, unsigned
+   * - ``|SAMPLES_PER_BIN|``
+     - 9 bits, unsigned, 1/8 sample
+   * - estimated delay ``D_est``
+     - 10 bits, unsigned, samples
+   * - wrap limit
+     - a sign and 8 bits, samples
 
 Unit links
 ----------
@@ -464,24 +611,40 @@ only that every channel of a frame passes before the next frame's first.
 Limitations
 -----------
 
-- Re-centring keeps the peak off the search edges, but a physical echo is
-  still not tracked, in release 1.2 as in release 1.1. The received sweep
-  restarts ``D = (d + O_enter) mod 512`` frames before the replica does, so
-  for ``D + 255`` of every 512 frames the window holds two pieces of the beat
-  with different phases. The fitted peak then moves by up to about 1.5 bins,
-  the blocks stay valid, and their drift reads as time scales of thousands
-  of ppm. In the model study the ratio reached the clamp, and ``LOCK`` was
-  held for 160 frames of 1.2 million at +200 ppm (section Re-centring).
-  Holding every block whose window sees the wrap, as a re-centring hold
-  does, gave ``LOCK`` from frame 513 without a drop at +200 ppm and for 89%
-  of the frames at -200 ppm, with ``LOCK_TOLERANCE`` at 0x0800 (488 ppm), in
-  a replay of the model's recorded drifts. That hold is an architecture
-  change and is not built.
-- Blocks free of the wrap still err by 100 to 600 ppm unless ``D`` is a
-  multiple of 4 samples. The bins keep a small remainder of samples that
-  have left the window, from the rounding of the recursive update, and after
-  the beat's phase step at a sweep restart it pulls the fitted peak by about
-  0.002 bin, as large as a block's drift at 200 ppm.
+- A physical echo is tracked only with ``WRAP_HOLD`` set. With it at 0,
+  release 1.3 repeats release 1.2, in which the blocks that see the sweep
+  wrap drove the ratio to the clamp, and ``LOCK`` was held for 160 frames
+  of 1.2 million at +200 ppm (section Re-centring). With the hold on,
+  release 1.3 judges only the blocks that pass the wrap test (section Wrap
+  hold), and the run record "Wrap hold: model study" gives lock and the
+  ratio against their targets. With a 3,000 LSB echo on the rising sweep
+  every target was met: ``LOCK`` in 99.39% to 100% of the frames after
+  first lock at ±200 and ±1,000 ppm, with no drop at a re-centre, and the
+  ratio within 488 ppm in 100% of them. At 1,000 LSB ``LOCK`` held for
+  28.9% to 97.6% and at 500 LSB for 6.8% to 48.5%: see the item on the
+  blocks free of the wrap below.
+- A falling sweep is held correctly (``LOCK`` in 99.02% and 99.62% of the
+  frames at 3,000 LSB), but its drift has the opposite sign for the same
+  time scale, and ``DRIFT_SCALE`` is unsigned, so the loop settles at
+  ``1 - s``: -178 ppm for an echo at +200 ppm. A signed drift scale, or a
+  drift negated when ``SAMPLES_PER_BIN`` is negative, would cure it; it is
+  not built.
+- With the hold on, the loop updates only with the passing blocks: six a
+  sweep period at bin 6, three at bin 16 and one at bin 25, with the
+  model's sweep, a guard of 8 and an offset that is a multiple of 32. Its
+  time constant of about ``2^LOOP_GAIN`` judged blocks is then up to 16
+  times longer in frames than with every block judged. ``BLOCK_COUNT``
+  shows the rate.
+- Blocks free of the wrap still err by 100 to 600 ppm at 3,000 LSB unless
+  ``D`` is a multiple of 4 samples, and more at weaker echoes (about 900 ppm
+  at 1,000 LSB and 1,600 ppm at 500 LSB for a static echo at delay 130), and
+  no hold removes that error. Static echoes at delays 58, 130 and 194
+  therefore held ``LOCK`` in only 0.7% to 17.9% of the frames, all but the
+  3,000 LSB echo at 194 (100%). The bins keep a
+  small remainder of samples that have left the window, from the rounding of
+  the recursive update, and after the beat's phase step at a sweep restart
+  it pulls the fitted peak by about 0.002 bin, as large as a block's drift
+  at 200 ppm.
 - A signal that starts during a run fills the window over 256 frames. Its first
   blocks read the narrowing peak as drift, unless they stay below
   ``POWER_THRESHOLD``.
@@ -501,6 +664,10 @@ files in ``tests/cases``, which that folder's README describes. With
 ``--recentre-out eco/recentre/cases`` it writes the vectors of the bench run
 ``recentre`` instead. ``python3 model/recentre_study.py`` runs the model
 study of re-centring, whose run record gives its commands.
+``python3 model/wrap_hold_study.py`` runs the replay and the model study of
+the wrap hold (run record "Wrap hold: model study"). The vectors of the
+bench's wrap hold case are in ``eco/wrap_hold/cases``, whose README names
+their generator.
 
 .. list-table:: Model tests
    :header-rows: 1

@@ -398,3 +398,118 @@ The same reading found these parts of the plan sound:
 - the new registers under the existing write strobe, in free ``STATUS`` bits
 - the ECO script returning every existing cell to its place, no fill on the
   TopMetal layers, and about 60 flip-flops rebalanced across the four chains
+
+Revision 1.3: wrap hold
+-----------------------
+
+Revision 1.3 holds the blocks whose windows see the sweep wrap and lands as
+a second functional ECO on release 1.2's routed layout. Reading the plan of
+the revision against the requirements, the datapath and interface
+descriptions and release 1.2's model study on a physical echo, in ordinary
+operation, at limits, errors and mode changes, and against the budgets,
+gave cases X1 to X5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - X1
+     - A 500 LSB echo at +200 ppm. A split window keeps 3% of the peak's
+       power at bin 16 and 0.04% at bin 25, so frames with replica index 192
+       to 222 (bin 20) or 189 to 257 (bin 24) fall below the threshold. A
+       block that ended there was to be judged as before, invalid, which
+       clears lock. With one or two passing blocks a period at bins 20 to
+       24, a ``LOCK_COUNT`` of 4 is never reached. A single 3,000 LSB echo
+       never dips below the threshold and could not show it.
+     - serious
+     - A block whose last frame is below ``POWER_THRESHOLD`` is held like a
+       block that fails the wrap test. The study adds echoes of 1,000 and
+       500 LSB.
+     - the model study's runs at 1,000 and 500 LSB, whose figures the run
+       record "Wrap hold: model study" gives
+   * - X2
+     - A falling sweep with the beat on bin 16. The segment outside the
+       search is then replica index 384 to 511, ending at the replica's
+       restart, so the free blocks end at 286 to 383. The plan's rule passed
+       the blocks that end at 447, 479 and 511, whose windows hold that
+       segment, and held the free ones.
+     - serious
+     - ``SAMPLES_PER_BIN`` is signed. For a falling sweep a block is free
+       when ``286 <= u_t <= 511 - D_est - WRAP_GUARD``. The study runs a
+       falling sweep at +200 and -200 ppm.
+     - the model study's falling-sweep runs, whose figures the run record
+       "Wrap hold: model study" gives
+   * - X3
+     - ``WRAP_HOLD`` set with ``RECENTRE_STEP`` 0 at +200 ppm from bin 16.
+       From bin 28 on, ``D_est`` plus the guard passes 225 and every block
+       is held, so when the peak leaves the search ``LOCK`` stays 1 on a
+       frozen ratio for as long as the echo lasts. Release 1.2 drops lock at
+       the first edge block. With a step of 104 (8 modulo 32) the block ends
+       drift against the sweep period, and after three upper re-centres no
+       block passes near the upper margin for tens of thousands of frames.
+     - serious
+     - At most 16 blocks in a row are held, and the 17th is judged invalid.
+       The re-centring hold does not count. The host keeps the step a
+       multiple of 32 samples (96) and a margin with ``(29 - M) x
+       SAMPLES_PER_BIN + WRAP_GUARD <= 225``. Blocks that end before frame
+       287 of a run are judged as before, so an out-of-range ``RATIO_INIT``
+       is still clamped by the first block.
+     - the model study's echo-end and step-0 runs, whose figures the run
+       record "Wrap hold: model study" gives; the echo's end in bench
+       ``recentre``, extended with the wrap hold case (run record "Wrap
+       hold: bench case")
+   * - X4
+     - Static echoes on bins 6 and 25 sit inside the margin-4 trigger zones
+       and are re-centred at frame 287, so neither the shortest nor the
+       longest wrap is measured. Every whole bin gives a delay that is a
+       multiple of 4, the one case without the remainder error. The only
+       evidence for 95% lock was a replay that held exactly the wrapped
+       blocks and gave 89% at -200 ppm, while the chip's rule judges fewer
+       blocks, and the free blocks' remainder error of 100 to 600 ppm is
+       removed by no hold.
+     - serious
+     - Static echoes at delays of 58, 130 and 194 samples, and on bins 6 and
+       25 with the step at 0. Every loop register is stated in the study's
+       command. A replay with the chip's own rule comes before the RTL, and
+       ``LOCK_DROP_COUNT`` is added only if lock stays under 95% of frames.
+       The replay kept lock above 95%, so release 1.3 has no drop count.
+     - the replay and the model study's table of targets, both in the run
+       record "Wrap hold: model study"
+   * - X5
+     - The twelve bench runs take 22 to 30 s against sign-off's 40 s, and
+       the re-centring run about 8 ms a frame, so 1,200 to 2,200 frames are
+       left. Several sweep periods and the echo's end come to about 1,800
+       frames, 37 to 45 s in all.
+     - serious
+     - One compact scenario extends bench ``recentre`` by about 1,000 to
+       1,300 frames: an echo on bin 25.5 at +200 ppm from offset 0, a
+       wrap-held block that triggers, writes of the new registers during the
+       hold, judged blocks and lock, and the echo's end. The twelve runs are
+       timed again on an idle machine.
+     - the wrap hold case in bench run ``recentre``, failing first on
+       release 1.2's RTL (run record "Wrap hold: bench case"); the twelve
+       runs' time measured alone on the machine and sign-off's bench check
+       of release 1.3's configuration (run record "Release 1.3")
+
+The same reading found these parts of the plan sound:
+
+- the wrap test's arithmetic: a block reads frames ``t - 286`` to ``t``,
+  and none passes once ``D_est`` plus the guard is past 225
+- judged blocks per sweep period at offset 0: six at bin 6, three at bin 16
+  and one at bin 25
+- a passing block's free last window, which keeps the wrap's pull off
+  ``D_est``
+- the trigger staying live in blocks held by the wrap test
+- a new start of a run and ``rst_n`` leaving no wrap hold state, and a
+  frame for the test to settle
+- the ECO's start and its ``[frozen]`` start on release 1.2's databases,
+  the scan chains absorbing the new flip-flops, and the free addresses from
+  0x1C
+- the cost, which the reading put at 35 to 45 flip-flops and more than 500
+  cells with isolation and repair; the estimate was widened to 30 to 70
+  flip-flops and 300 to 900 cells

@@ -2,10 +2,11 @@ Istres-DRS integration notes
 ============================
 
 The Istres-DRS is delivered as one flat chip, ``drs_chip``, with its pad ring,
-seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. Release 1.2, which
-these notes describe, is release 1.1's routed layout with the re-centring
-added as a functional ECO; its pads, pinout, outline, macros and grid are
-release 1.1's. The pads, ports and
+seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. Release 1.2 is
+release 1.1's routed layout with the re-centring added as a functional ECO,
+and release 1.3 adds the wrap hold to release 1.2's routed layout as a
+second one. Both keep release 1.1's pads, pinout, outline, macros and grid.
+Each layout figure below names the run that made it. The pads, ports and
 registers are specified in the interface specification, and the design and
 its budgets in the specification. These notes collect what the board and the
 test floor must provide and keep, and the views that we hand over.
@@ -135,6 +136,66 @@ A normal start takes these steps:
 
 A new sweep or filter is loaded by clearing ``RUN``, waiting one frame (about
 10.4 µs) for ``STATUS.ACTIVE`` to drop, loading, and setting ``RUN`` again.
+
+Wrap hold (release 1.3)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A physical echo is tracked only with the wrap hold on. Release 1.3 adds
+four registers and a status bit for it (interface specification, section
+Wrap hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - register
+     - reset
+     - use
+   * - 0x1C
+     - ``WRAP_HOLD``
+     - 0x0000
+     - bit 0 turns the hold on
+   * - 0x1D
+     - ``WRAP_GUARD``
+     - 0x0008
+     - guard of the wrap test, in samples
+   * - 0x1E
+     - ``SAMPLES_PER_BIN``
+     - 0x0040
+     - delay per bin of beat, Q5.3, set from the loaded sweep
+   * - 0x1F
+     - ``BLOCK_COUNT``
+     - 0x0000
+     - judged blocks since the start of the run (read only)
+   * - 0x02 bit 10
+     - ``STATUS.WRAP_HELD``
+     - 0
+     - the last block was held by the wrap test (live, no interrupt)
+
+With ``WRAP_HOLD`` at 0, its reset value, release 1.3 behaves exactly as
+release 1.2 at the pins and in every register that release 1.2 has.
+Addresses 0x1D, 0x1E and 0x1F read their own values instead of 0, and
+``BLOCK_COUNT`` counts whether or not the hold is on. To turn the hold on,
+the host adds these writes to step 4 of the start-up, in this order:
+
+1. ``SAMPLES_PER_BIN`` for the sweep that is loaded, ``1 / (256 a)`` for a
+   sweep whose frequency changes by ``a`` cycles per sample each sample,
+   with the sweep's sign (+8.0, 0x040, for the model's rising sweep).
+2. ``WRAP_GUARD``.
+3. ``RECENTRE_STEP``, a multiple of 32 samples with the sign of the sweep
+   (96 for the model's sweep), and ``RECENTRE_MARGIN`` wide enough that
+   ``(29 - M) x SAMPLES_PER_BIN + WRAP_GUARD <= 225``.
+4. ``DRIFT_SCALE`` and ``LOCK_TOLERANCE`` for a physical echo: 0x1000,
+   as the datapath description derives for the model's sweep, and 0x0800
+   (488 ppm), the tolerance of the model study, because the blocks free of
+   the wrap still err by 100 to 600 ppm.
+5. ``WRAP_HOLD`` set to 1.
+
+The run record "Wrap hold: model study" gives the guard, margin and step
+that it chose and the lock and ratio figures with them. The settings are
+taken once per block, so they are best written before ``RUN`` is set. A
+change during a run takes effect with the first block whose last frame
+starts after the write.
 
 Memory BIST
 -----------
@@ -442,20 +503,37 @@ in release 1.0).
 Known limitations
 -----------------
 
-- A physical echo of the model's sweep is not tracked, in release 1.2 as in
-  release 1.1. For most frames of each sweep period the window holds the beat
-  from both sides of the received sweep's restart, the blocks read that as
-  drift, and the ratio reaches its clamp. Holding the blocks whose window
-  sees the restart would cure it and is not built (the datapath description,
-  section Limitations, and the run record "Re-centring: model study on a
-  physical echo").
+- A physical echo of the model's sweep is not tracked in releases 1.1 and
+  1.2, nor in release 1.3 with ``WRAP_HOLD`` at 0. For most frames of each
+  sweep period the window holds the beat from both sides of the received
+  sweep's restart, the blocks read that as drift, and the ratio reaches its
+  clamp (run record "Re-centring: model study on a physical echo").
+  Release 1.3 with ``WRAP_HOLD`` set holds those blocks, and the loop then
+  updates only with the blocks that pass, from one to six a sweep period
+  with the model's sweep (datapath description, sections Wrap hold and
+  Limitations, and the run record "Wrap hold: model study").
+- With the hold on, the model study met its lock and ratio targets with a
+  3,000 LSB echo on the rising sweep (``LOCK`` in 99.39% to 100% of the
+  frames after first lock at ±200 and ±1,000 ppm, the ratio within 488 ppm
+  in 100%), but not with weaker echoes: ``LOCK`` was held in 28.9% to 97.6%
+  of the frames at 1,000 LSB and 6.8% to 48.5% at 500 LSB, because blocks
+  free of the wrap still carry the bins' remainder error, which grows as the
+  echo weakens. Static echoes at delays that are not a multiple of 4 samples
+  (58, 130, 194) held ``LOCK`` in only 0.7% to 17.9% of the frames, all but
+  the 3,000 LSB echo at 194 (100%).
+- A falling sweep is held correctly, but the loop settles at ``1 - s``
+  instead of ``1 + s``: ``DRIFT_SCALE`` is unsigned and no part of the loop
+  takes the sweep's sign. At ±200 ppm the ratio then errs by about 400 ppm;
+  at larger time scales it errs by twice the time scale.
 - Release 1.2 re-centres the peak at the edge of the search, with a step
   that the host sets from the sweep it loads (interface specification,
   section Re-centring). Release 1.1 does not: a steady time scale takes the
   peak to bin 2 or 29 in about half a million frames (5 s) at 200 ppm, and
   from then on every block is invalid, ``lock`` drops and the ratio holds.
   Release 1.1 reads 0 at addresses 0x18 to 0x1B, and release 1.2 reads 4 at
-  ``RECENTRE_MARGIN`` (0x19), which tells them apart.
+  ``RECENTRE_MARGIN`` (0x19), which tells them apart. Releases 1.1 and 1.2
+  read 0 at 0x1C to 0x1F, and release 1.3 reads 8 at ``WRAP_GUARD`` (0x1D)
+  after reset.
 - Release 1.1 keeps the last valid ``PEAK`` of a run into the next run until
   that run's first valid block; release 1.2 clears it at the start of a run,
   as the interface specification says.
@@ -478,8 +556,9 @@ own checks pass) and on ``signoff run --release`` of the same build
 (sign-off run 19, SIGNOFF PASS); see the release note Istres-DRS releases.
 What stays open:
 
-- A physical echo of the model's sweep is not tracked (see Known
-  limitations); the model study's lock and ratio targets are missed.
+- In release 1.2 a physical echo of the model's sweep is not tracked (see
+  Known limitations), and the model study's lock and ratio targets are
+  missed. Release 1.3's wrap hold is the change that addresses it.
 - Noise on the reset ports: the router's estimate counts the ``rst_n`` and
   ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
   0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,

@@ -231,7 +231,7 @@ turnaround byte gives the core eight ``spi_sclk`` periods to answer.
 Registers
 ---------
 
-Addresses are 7 bits and registers 16 bits. Unlisted addresses (0x1C to
+Addresses are 7 bits and registers 16 bits. Unlisted addresses (0x20 to
 0x7F) read 0 and ignore writes. Bits not listed read 0.
 
 Release 1.2 adds re-centring (section Re-centring): the registers at 0x18 to
@@ -239,6 +239,12 @@ Release 1.2 adds re-centring (section Re-centring): the registers at 0x18 to
 of ``PEAK`` makes. Release 1.1 has none of them. There, addresses 0x18 to 0x1B
 are unlisted and read 0, and the new bits read 0. A host can tell the two
 apart by ``RECENTRE_MARGIN``, which reads 0x0004 after reset in release 1.2.
+
+Release 1.3 adds the wrap hold (section Wrap hold): the registers at 0x1C to
+0x1F and ``STATUS`` bit 10. Releases 1.1 and 1.2 have neither. There,
+addresses 0x1C to 0x1F are unlisted and read 0, and bit 10 reads 0. A host
+tells release 1.3 from the earlier releases by ``WRAP_GUARD``, which reads
+0x0008 after reset in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +271,7 @@ apart by ``RECENTRE_MARGIN``, which reads 0x0004 after reset in release 1.2.
      - bit 0 ``LOCK``, bit 1 ``SLIP`` (sticky), bit 2 ``WRITE_ERROR``
        (sticky), bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``, bit 5 ``CLEARING``,
        bit 6 ``ACTIVE``, bit 7 ``MEM_BUSY``, bit 8 ``RECENTRED`` (sticky),
-       bit 9 ``RECENTRING``
+       bit 9 ``RECENTRING``, bit 10 ``WRAP_HELD``
    * - 0x03
      - ``IRQ_ENABLE``
      - RW
@@ -380,6 +386,27 @@ apart by ``RECENTRE_MARGIN``, which reads 0x0004 after reset in release 1.2.
      - 0x0000
      - bits 8:0, the offset that ``PEAK`` was measured with, as copied by the
        last read of ``PEAK``
+   * - 0x1C
+     - ``WRAP_HOLD``
+     - RW
+     - 0x0000
+     - bit 0, 1 turns the wrap hold on
+   * - 0x1D
+     - ``WRAP_GUARD``
+     - RW
+     - 0x0008
+     - bits 7:0, guard of the wrap test in samples of sweep index (frames)
+   * - 0x1E
+     - ``SAMPLES_PER_BIN``
+     - RW
+     - 0x0040
+     - bits 8:0, delay per bin of beat, two's complement Q5.3 in units of
+       1/8 sample (-32.0 to +31.875); negative for a falling sweep
+   * - 0x1F
+     - ``BLOCK_COUNT``
+     - R
+     - 0x0000
+     - bits 15:0, blocks judged since the start of the run, modulo 65,536
 
 ``irq`` is high while any ``STATUS`` bit 1, 2, 3 or 8 is set together with
 its ``IRQ_ENABLE`` bit. Writing 1 to ``STATUS`` bit 1, 2 or 8 clears it. The
@@ -393,7 +420,8 @@ Starting and stopping
 stays low and the host loads the replica and coefficients. Setting ``RUN``
 clears the history and bin-state memories (512 core cycles, ``CLEARING``),
 loads ``RATIO_INIT``, ``LAG_CENTRE`` and a zero phase, sets both replica
-offsets to 0, ends a re-centring hold and restarts the rate loop. Capture
+offsets to 0, ends a re-centring hold, clears the wrap hold's run of held
+blocks, ``WRAP_HELD`` and ``BLOCK_COUNT``, and restarts the rate loop. Capture
 then starts at the next frame, the first of the run (``t`` = 0,
 ``ACTIVE``). Clearing ``RUN`` stops capture at the next frame start, after the
 32 words of the frame in progress. ``RATIO_INIT`` and ``LAG_CENTRE`` are read
@@ -472,11 +500,12 @@ Rate loop
 The rate loop settles one resampling ratio from the beat-frequency peak of all
 channels. The units and use of ``LOOP_GAIN``, ``LOCK_TOLERANCE``,
 ``POWER_THRESHOLD``, ``DRIFT_SCALE``, ``RESIDUAL``, ``PEAK`` and the
-re-centring registers are given in the datapath description, section Rate
-loop registers, with the rules for a valid block and for lock. The result
-of a block that ends with frame ``t`` appears in ``RATIO_HIGH``,
-``RATIO_LOW``, ``PEAK``, the offset kept with ``PEAK``, ``RESIDUAL`` and the
-``LOCK`` bit one cycle after the start of frame ``t + 2``. The ``lock`` pin
+re-centring and wrap hold registers are given in the datapath description,
+section Rate loop registers, with the rules for a valid block and for lock.
+The result of a block that ends with frame ``t`` appears in ``RATIO_HIGH``,
+``RATIO_LOW``, ``PEAK``, the offset kept with ``PEAK``, ``RESIDUAL``, the
+``LOCK`` bit, ``WRAP_HELD`` and ``BLOCK_COUNT`` one cycle after the start of
+frame ``t + 2``. The ``lock`` pin
 follows ``LOCK`` at the next falling edge of ``out_clk``, at most four core
 cycles later, so it changes in the same phase as the output bus.
 
@@ -545,7 +574,9 @@ samples. The delay is known modulo the sweep's 512 samples. Two effects move
 the peak away from this figure. The Doppler shift of the sweep adds
 ``256 s f`` bins at a time scale ``s`` and a sweep frequency ``f`` (below
 0.02 bin at 200 ppm), and while the sweep wrap lies inside the window the fit
-is pulled by up to about 1.5 bins (12 samples) in the model study.
+is pulled by up to about 1.5 bins (12 samples) in the model study. With
+``WRAP_HOLD`` set, ``PEAK`` comes only from blocks whose last window is free
+of the wrap, so that pull does not reach it.
 
 Timing of a re-centre
 ^^^^^^^^^^^^^^^^^^^^^
@@ -616,6 +647,209 @@ Requests during a re-centre
   always belong to the same block.
 - A write to ``STATUS`` bit 8 in the cycle in which a re-centre sets
   ``RECENTRED``: the bit stays set, as for the other sticky bits.
+
+Wrap hold
+---------
+
+The received sweep restarts ``D = (d + O) mod 512`` frames before the
+replica does, with ``d`` the echo's delay. A window that holds that restart
+holds two pieces of the beat, and a block that reads such a window measures
+a false drift of thousands of ppm (specification, section Wrap hold). In
+release 1.3, with ``WRAP_HOLD`` set, the chip holds every block whose
+windows may see the restart, and every block whose last frame is weak. The
+rule and its arithmetic are given in the datapath description, section Wrap
+hold. This section gives what the host sets and reads, and when it changes.
+
+Wrap hold settings
+^^^^^^^^^^^^^^^^^^
+
+``WRAP_HOLD`` at 0, its reset value, turns the hold off. Ratio, lag, lock,
+``PEAK``, the offsets, the words and every other status bit are then
+release 1.2's bit for bit. ``WRAP_HELD`` reads 0, and ``BLOCK_COUNT``
+counts the judged blocks as it does with the hold on.
+
+``SAMPLES_PER_BIN`` (``S``) is the echo delay, in samples, that moves the
+beat by one bin. For a sweep whose frequency changes by ``a`` cycles per
+sample in each sample, ``S = 1 / (256 a)``, and its sign is the sweep's. It
+is the inverse of the ``beta`` of section Re-centring. ``S`` is a 9-bit
+two's complement number in units of 1/8 sample (Q5.3). The model's sweep
+rises by 0.25 cycle per sample over 512 samples, so ``a = 2^-11`` and ``S``
+is +8.0 (0x040, the reset value). The same sweep falling gives -8.0
+(0x1C0).
+
+``WRAP_GUARD`` (``G``) is added to the estimated delay, in samples. It
+covers the rounding of the peak to a whole bin (half a bin, 4 samples with
+the model's sweep) and the beat's Doppler shift (about a sample at 1,000
+ppm). The reset value is 8, and the run record "Wrap hold: model study"
+gives the guard that the study sets with the hold on.
+
+``BLOCK_COUNT`` counts the judged blocks of the run, the first eight
+blocks (invalid while the window fills) and every 17th held block included,
+so the host sees how often the loop updates. Held blocks of either kind are
+not counted. ``STATUS.WRAP_HELD`` is 1 while the last block to end was
+held by the wrap test, and 0 after any other block. It is live, has no
+``IRQ_ENABLE`` bit, and a write to it has no effect.
+
+The wrap test
+^^^^^^^^^^^^^
+
+For the block that ends with frame ``t`` (``t mod 32`` = 31), the chip uses
+the peak bin ``n`` found in that frame, which is the ``n`` that the
+re-centring trigger uses, whether or not the block is valid. ``PEAK`` shows
+it only after a valid judged block. With ``u_t = (t + REPLICA_OFFSET) mod
+512``, the entering replica index of frame ``t``, and ``D_est = |S| x n``
+rounded half up to whole samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SAMPLES_PER_BIN``
+     - the block is free of the wrap when
+   * - 0 or positive (rising sweep)
+     - ``u_t >= 286 + D_est + G``
+   * - negative (falling sweep)
+     - ``286 <= u_t <= 511 - D_est - G``
+
+No block is free once ``D_est + G`` is past 225. A block's last frame is
+weak when its peak power ``P_n`` is below ``POWER_THRESHOLD x 2^12``, the
+test of a valid frame and of the trigger. With ``WRAP_HOLD`` set, a block
+whose last frame is 287 or later fails the test when it is not free or its
+last frame is weak. Blocks that end earlier are judged as in release 1.2, so
+an out-of-range ``RATIO_INIT`` is still clamped by the first block.
+
+Each block has one of four outcomes, taken in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - ratio, ``LOCK``, lock count, ``RESIDUAL``, ``PEAK`` and its offset
+     - ``WRAP_HELD``
+     - ``BLOCK_COUNT``
+     - held blocks in a row
+   * - ends inside a re-centring hold
+     - unchanged, as in release 1.2
+     - 0
+     - unchanged
+     - cleared
+   * - fails the test, fewer than 16 held blocks in a row before it
+     - unchanged; not an invalid block
+     - 1
+     - unchanged
+     - one more
+   * - fails the test, 16 held blocks in a row before it
+     - judged invalid: ``LOCK`` and the count clear, ``RESIDUAL`` 0, the
+       ratio holds, ``PEAK`` unchanged
+     - 0
+     - one more
+     - cleared
+   * - any other
+     - judged as in release 1.2
+     - 0
+     - one more
+     - cleared
+
+A block held by the wrap test still decides the re-centring trigger, as a
+judged block does. With the model's sweep, ``G`` of 8 and an offset that is
+a multiple of 32, a period of 512 frames has six passing blocks at bin 6,
+three at bin 16 and one at bin 25 (block ends at ``u_t`` = 351 to 511, 447
+to 511 and 511), and none from bin 28 on.
+
+Timing of a decision
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - event
+   * - start of ``t``
+     - The chip takes ``WRAP_HOLD``, ``WRAP_GUARD``, ``SAMPLES_PER_BIN`` and
+       ``u_t`` for the block that ends with ``t``.
+   * - ``t``
+     - The block's last frame, whose peak decides.
+   * - ``t + 1``
+     - The peak ``n`` is known, and the test and the block's outcome are
+       decided, with ``POWER_THRESHOLD`` as it stands then.
+   * - start of ``t + 2``
+     - One cycle after the frame start, ``WRAP_HELD`` and ``BLOCK_COUNT``
+       change in the same cycle as the ratio, ``LOCK`` and ``PEAK`` of a
+       judged block. A re-centre that the block triggers starts in the
+       same cycle.
+
+A write of ``WRAP_HOLD``, ``WRAP_GUARD`` or ``SAMPLES_PER_BIN`` that
+completes before the start of frame ``t`` is used by the block that ends
+with ``t``. A later write is first used by the block that ends with frame
+``t + 32``. The host sees no frame number, so the settings are best written
+before ``RUN`` is set, and a change during a run takes effect within one
+block.
+
+Guidance for the host
+^^^^^^^^^^^^^^^^^^^^^
+
+- ``SAMPLES_PER_BIN`` is set from the sweep that is loaded, with its sign.
+- ``RECENTRE_STEP`` is a multiple of 32 samples: 96 (12 bins) for the
+  model's sweep, and -96 for it falling. Every block ends with a frame
+  ``t mod 32`` = 31, so block ends sit where ``u mod 32 = (31 + O) mod
+  32``. Only with an offset that is a multiple of 32 do they fall at ``u``
+  = 287, 319, ..., 511 in every period, which includes 511, the last index
+  at which a block of a rising sweep can pass, and 287, the first at which
+  a block of a falling sweep can. Any other step moves the block ends away
+  from these indices by up to 31 samples, and the bins near the margin
+  then lose their only passing block.
+- ``RECENTRE_MARGIN`` (``M``) is wide enough that ``(29 - M) x S + G <=
+  225``, so that every bin short of the trigger zone has a passing block.
+  At ``M`` = 4, ``S`` = 8 and ``G`` = 8 the left side is 208.
+- ``WRAP_HOLD`` is set last, or together with the others before ``RUN``,
+  so that no block is tested with a stale ``S`` or ``G``.
+
+The run record "Wrap hold: model study" confirms this guidance and gives
+the guard, margin and step that it chose, with the lock and ratio figures
+they give.
+
+Requests during a wrap hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- A block both held by the wrap test and inside a re-centring hold
+  (``RECENTRING`` 1 when its outcome is decided): the re-centring hold
+  wins. The block is held as in release 1.2, ``WRAP_HELD`` reads 0 from
+  ``t + 2``, the run of wrap-held blocks is cleared and ``BLOCK_COUNT``
+  does not change.
+- A trigger in a block held by the wrap test: the re-centre happens. At the
+  start of ``t + 2`` ``REPLICA_OFFSET`` takes its new value, ``RECENTRING``
+  rises and ``RECENTRED`` is set, while the ratio, ``LOCK``, ``PEAK`` and
+  its offset stay unchanged and ``WRAP_HELD`` reads 1.
+- A write of ``WRAP_HOLD``, ``WRAP_GUARD`` or ``SAMPLES_PER_BIN`` in the
+  middle of a block, or during a hold of either kind: the hold in progress
+  is not changed. The new value is first used by the block whose last frame
+  starts after the write completes. When ``WRAP_HOLD`` is cleared during a
+  run of held blocks, the first block to use the new value is judged,
+  unless it ends inside a re-centring hold, and either way the run is
+  cleared.
+- ``WRAP_HOLD`` set with ``RECENTRE_STEP`` at 0: blocks are held as above,
+  but no re-centre brings the peak back. Once the peak has passed the last
+  bin that can pass, every block fails, and every 17th is judged invalid.
+  ``LOCK`` then falls within 17 blocks of the first failing block and the
+  ratio holds.
+- ``D_est + G`` past 225, from a large ``S`` or ``G`` or a peak beyond the
+  last passing bin: the same as above. With re-centring on, the trigger
+  still works in held blocks and can bring the peak back.
+- ``RUN`` cleared while blocks are held: the datapath stops at the next
+  frame start. The run of held blocks, ``WRAP_HELD`` and ``BLOCK_COUNT``
+  keep their values and can be read. The next start of a run clears all
+  three.
+- ``rst_n`` while blocks are held: every wrap hold register and bit returns
+  to its reset value, and the run of held blocks is cleared.
+- ``bist_start`` while blocks are held: the BIST halts the datapath as
+  before, and the run of held blocks, ``WRAP_HELD`` and ``BLOCK_COUNT``
+  freeze until ``rst_n`` clears them.
+- The 17th block in a row that fails the test: it is judged invalid as in
+  the table above, so ``LOCK`` and the lock count clear, ``RESIDUAL`` reads
+  0, the ratio holds and ``PEAK`` keeps its value. ``WRAP_HELD`` reads 0,
+  ``BLOCK_COUNT`` steps and the run is cleared, so up to 16 more blocks can
+  be held after it. Being judged, it can trigger a re-centre.
+- A read of ``BLOCK_COUNT`` in the cycle in which it steps: the read
+  returns the count before or after the step, whole.
 
 Memory BIST
 -----------

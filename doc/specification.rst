@@ -59,7 +59,8 @@ below, one module per file.
    * - rate loop
      - ``drs_rate_loop``
      - ``u_rate_loop``
-     - bin power, peak search and fit, drift, loop filter, lock, re-centring
+     - bin power, peak search and fit, drift, loop filter, lock, re-centring,
+       wrap hold
    * - polyphase bank
      - ``drs_polyphase_bank``
      - ``u_polyphase_bank``
@@ -109,8 +110,9 @@ Samples flow through the units in this order:
 - ``u_sliding_dft`` updates one bin per cycle, ``S <- rho W_k (S + d)`` with
   ``W_k = exp(j 2 pi k / 256)`` for ``k`` = 0 to 31. The damping ``rho`` is
   folded into the twiddle table so that round-off cannot accumulate.
-- ``u_rate_loop`` receives the bins in order, settles the ratio ``R`` and
-  re-centres the beat peak (see Rate loop below).
+- ``u_rate_loop`` receives the bins in order, settles the ratio ``R``,
+  re-centres the beat peak and holds the blocks that see the sweep wrap (see
+  Rate loop below).
 - ``u_polyphase_bank`` steps the phase and the lag once per frame, reads the
   16 coefficients of the frame's phase into registers, fetches each channel's
   16-sample window from the history SRAMs and runs the MAC columns.
@@ -132,9 +134,29 @@ the difference is placed on release 1.1's routed database. The pinout, pad
 order, outline, macros and power grid stay as released. We estimate the
 change at 50 to 80 flip-flops and 400 to 900 cells in ``u_dechirp``,
 ``u_rate_loop`` and ``u_registers``, about 2% of the logic. The ECO has its
-own sign-off configuration with the same limits, and ``make signoff`` signs
-off the patched layout, the design that ships. The integration notes
-describe the layout side.
+own sign-off configuration with the same limits, and ``make
+signoff-recentre`` signs off its layout. The integration notes describe the
+layout side.
+
+Release 1.3 as a functional ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 adds the wrap hold (see Rate loop) as a second functional change,
+on the routed layout of release 1.2. ``rtl/`` and the bench stay at release
+1.1 and ``eco/recentre/`` at release 1.2, so that ``make`` still rebuilds
+both earlier layouts. The change is a patch in ``eco/wrap_hold/``, which
+``make`` applies to the copy after release 1.2's patches. The copy is
+synthesized with the same script, and its changed cones are placed on
+release 1.2's database after its timing ECO stage, before fill. The pinout,
+pad order, outline, macros, power grid and the re-centring stay as
+released. We estimate the change at 30 to 70 flip-flops and 300 to 900
+cells in ``u_rate_loop`` and ``u_registers``, isolation buffers included:
+a small product, two adds and two compares once per block, two short
+counters and the registers, all off the critical path. Release 1.3 has its
+own sign-off configuration with the same limits. ``make signoff`` builds
+releases 1.1, 1.2 and 1.3 in turn and signs off release 1.3, the design that
+ships. Its GDS is written without a write time, so that a rebuild repeats
+the file's hash.
 
 Frame schedule
 --------------
@@ -262,13 +284,77 @@ The model study (run record "Re-centring: model study on a physical echo")
 re-centred every approach to an edge, 16 of 16 at ±200 and ±10,000 ppm over
 up to 1.2 million frames, and no frame had its peak on an edge bin. A step of
 104 samples with a margin of 4 bins, the reset value, left every landing at
-least 4 bins from the opposite margin. The same study shows that the sweep
-wrap, not the edge, limits the tracking of a physical echo. While the
-received sweep's restart lies inside the window, the fit moves and the
-blocks read false drift, so the ratio wanders up to its clamp and lock is
-rarely held, with or without re-centring. The datapath description, section
-Limitations, gives the figures and the hold that would cure it, which is not
-built.
+least 4 bins from the opposite margin. The same study showed that the
+sweep wrap, not the edge, limits the tracking of a physical echo, in release
+1.1 as in release 1.2. Release 1.3 holds the blocks that see it (section
+Wrap hold below).
+
+Wrap hold
+^^^^^^^^^
+
+The received sweep restarts ``D = (d + O_enter) mod 512`` frames before the
+replica does, where ``d`` is the echo's delay, and ``D`` is about 8 samples
+a bin with the model's sweep. A frame whose entering replica index
+``u = (t + O_enter) mod 512`` lies below ``D`` dechirps the restart to a
+beat about 64 bins away, and a 256-sample window holds such frames for
+``D + 255`` of every 512 frames. A block's drift comes from the windows of
+all 32 of its frames, so the block that ends with frame ``t`` reads frames
+``t - 286`` to ``t``. When any of them is wrapped, the fit moves, the block
+stays valid and reads tens of thousands of ppm, and the ratio is driven to
+its clamp. In release 1.2's model study ``LOCK`` was then held for 160
+frames of 1.2 million at +200 ppm.
+
+Release 1.3 holds those blocks. The rules are the datapath description's,
+section Wrap hold, and the host's view is the interface specification's,
+section Wrap hold. In short:
+
+- At the end of each block the chip estimates the echo's delay from the
+  peak bin ``n`` of the block's last frame, ``D_est = |SAMPLES_PER_BIN| x
+  n``, and compares it with that frame's replica index ``u_t``. For a rising
+  sweep the block is free of the wrap when ``u_t >= 286 + D_est +
+  WRAP_GUARD``. For a falling sweep the segment outside the search ends at
+  the replica's restart, and the block is free when ``286 <= u_t <= 511 -
+  D_est - WRAP_GUARD``. No block is free once ``D_est + WRAP_GUARD`` is past
+  225. The guard covers the rounding of ``n`` to a whole bin (half a bin, 4
+  samples) and the beat's Doppler shift (about a sample at 1,000 ppm).
+- With ``WRAP_HOLD`` set, a block that is not free, or whose last frame's
+  peak is below ``POWER_THRESHOLD``, is held in the same way as a block in
+  a re-centring hold. The ratio, lock, ``PEAK`` and ``RESIDUAL`` stay as
+  they were, and the block is not invalid. Unlike a block in a re-centring
+  hold, it can still trigger a re-centre.
+- At most 16 blocks in a row are held this way, one sweep period. The 17th
+  is judged invalid, so ``LOCK`` falls and the ratio holds when the echo is
+  lost or the peak lies past the last bin that can pass. Blocks in a
+  re-centring hold end such a run, so a re-centre never drops lock.
+- Blocks that end before frame 287 of a run, and blocks inside a
+  re-centring hold, are handled as in release 1.2.
+
+With ``WRAP_HOLD`` at 0, its reset value, the datapath is release 1.2's bit
+for bit. The host sets ``SAMPLES_PER_BIN`` from the sweep it loads, and with
+the hold on it keeps ``RECENTRE_STEP`` a multiple of 32 samples and the
+margin wide enough that every bin short of the trigger zone has a passing
+block.
+
+The model study of release 1.3 (run record "Wrap hold: model study") first
+replays release 1.2's recorded drifts with the chip's own rule, which
+settled the lock rule: ``LOCK`` keeps release 1.2's rule, with no count of
+failing blocks before it falls. It then runs the physical echo with the hold
+on, for echoes of 3,000, 1,000 and 500 LSB. The targets are these:
+
+- at +200 and -200 ppm through at least two re-centres each, and at +1,000
+  and -1,000 ppm through at least five, first lock within 24,000 frames,
+  then ``LOCK`` in at least 95% of frames with no drop at a re-centre, and
+  the ratio within 488 ppm of the time scale in at least 95% of frames and
+  never at a clamp,
+- static echoes at delays of 58, 130 and 194 samples, and on bins 6 and 25
+  with the step at 0, locked with the ratio within 488 ppm of 1,
+- a falling sweep at +200 and -200 ppm, to the same targets,
+- ``LOCK`` falling within 1,024 frames of the echo's end.
+
+The study's table gives each figure against its target, and the guard,
+margin and step that it sets for the host. Runs at ±10,000 ppm are recorded
+without a target, and with ``WRAP_HOLD`` at 0 the study repeats release
+1.2's misses.
 
 Memories
 --------
