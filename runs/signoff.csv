@@ -35,3 +35,21 @@ drs_chip_recentre,setup_slack_ns,0.629863
 drs_chip_recentre,synth_cells,38867
 drs_chip_recentre,timed_endpoints,78762
 drs_chip_recentre,wire_length_um,3.25118e+06
+drs_chip_wrap_hold,bench_bist_end_ns,515953
+drs_chip_wrap_hold,bench_bist_start_ns,471374
+drs_chip_wrap_hold,bench_frame_cycles,1200
+drs_chip_wrap_hold,bench_latency_cycles,19
+drs_chip_wrap_hold,cell_area_um2,1.03219e+06
+drs_chip_wrap_hold,core_area_um2,3.9986e+06
+drs_chip_wrap_hold,die_area_um2,7.46158e+06
+drs_chip_wrap_hold,excepted_endpoints,2070
+drs_chip_wrap_hold,exceptions,31
+drs_chip_wrap_hold,hold_slack_ns,0.069449
+drs_chip_wrap_hold,max_delays_ns,88.4259
+drs_chip_wrap_hold,multicycles,29
+drs_chip_wrap_hold,period_ns,8.6806
+drs_chip_wrap_hold,power_mw,100.212
+drs_chip_wrap_hold,setup_slack_ns,0.546903
+drs_chip_wrap_hold,synth_cells,40059
+drs_chip_wrap_hold,timed_endpoints,79482
+drs_chip_wrap_hold,wire_length_um,3.33652e+06
