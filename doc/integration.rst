@@ -214,7 +214,7 @@ The BIST runs March C- on all ten macros at once at the full clock.
    ``RUN``, because the BIST leaves the memories with test patterns.
 
 Sign-off's gate-level simulation of the routed netlist ran the BIST from
-471,374 to 515,953 ns of its run (sign-off run 20, release 1.2).
+471,374 to 515,953 ns of its run (sign-off run 28, release 1.3).
 
 Scan test
 ---------
@@ -246,27 +246,27 @@ Port timing.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 2,056, of which 16 on the falling edge of ``clk``
-     - 2,055
+     - 2,091, of which 16 on the falling edge of ``clk``
+     - 2,090
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 2,056
-     - 2,056
+     - 2,091
+     - 2,091
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2,055
-     - 2,055
+     - 2,090
+     - 2,090
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2,055
-     - 2,055
+     - 2,090
+     - 2,090
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (ECO run 12, ``make check-routed`` within ``make signoff``).
-A full load takes 2,076 cycles, 83.0 µs at 25 MHz.
+routed netlist (ECO run 15, release 1.3, ``make check-routed`` within
+``make signoff``). A full load takes 2,091 cycles, 83.6 µs at 25 MHz.
 
 Pad order
 ---------
@@ -277,8 +277,9 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of ECO run 12
-(release 1.2), and equal to release 1.1's, since the ECO keeps every pad.
+edge, and the bond pads are 70 x 70 µm. The table is of ECO run 14
+(release 1.3), and equal to releases 1.1's and 1.2's, since neither ECO
+moves a pad.
 Against release 1.0, whose outline was one site column narrower, the order
 and edges are unchanged and only the east edge's bond pads moved, 1 µm
 east.
@@ -288,9 +289,10 @@ east.
 Hand-off views
 --------------
 
-``make eco-handoff`` builds these views from release 1.2's patched
-database in ``build/recentre/handoff`` (``make handoff`` builds release
-1.1's in ``build/drs_chip/handoff``), with the installed tools and nothing
+``make wrap-handoff`` builds these views from release 1.3's patched
+database in ``build/wrap_hold/handoff`` (``make eco-handoff`` builds release
+1.2's in ``build/recentre/handoff`` and ``make handoff`` release 1.1's in
+``build/drs_chip/handoff``), with the installed tools and nothing
 committed.
 OpenROAD extracts the parasitics with sign-off's rules and command, on the
 database that sign-off reads. The layout tool writes the other views, one
@@ -414,6 +416,15 @@ the slow one (setup +0.7141 ns, 56.5 ps off), with a fast model written with
 both corners loaded (least period 8.024 ns, as at slow), and with a LEF that
 lacked the pin ``adc_bclk`` (63 bond-pad pins).
 
+For release 1.3, ``make wrap-handoff`` built the views of ECO run 14, whose
+GDS and final DEF equal those of the release build (ECO run 15) byte for
+byte, and ``make wrap-handoff-check`` passed: the netlist and slow SPEF gave
+setup +0.5469 ns and hold +0.1996 ns in func at slow, equal to the sign-off
+runs' figures; the GDS and LEF hold 64 bond pads on the frozen outline; and
+each timing model's figures fall from slow to fast (slow: ``clk`` to
+``out_clk`` 7.701 ns, least ``clk`` period 8.136 ns). The release note
+lists the views' hashes.
+
 ``HANDOFF_CHECK_SDC`` names the constraints that the sign-off run in
 ``SIGNOFF_OUT`` read, where they have changed since.
 
@@ -421,7 +432,7 @@ Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 20 on ECO run 12 (release 1.2). func and bist time the same
+sign-off run 28 on ECO run 15 (release 1.3). func and bist time the same
 paths, as do shift and capture.
 
 .. list-table::
@@ -435,30 +446,31 @@ paths, as do shift and capture.
      - hold typical
      - hold fast
    * - func, bist
-     - +0.630
-     - +3.407
-     - +4.357
-     - +0.201
-     - +0.125
+     - +0.547
+     - +3.409
+     - +4.358
+     - +0.200
+     - +0.124
      - +0.069
    * - shift, capture
-     - +5.038
-     - +6.962
-     - +7.995
-     - +0.201
-     - +0.125
+     - +4.990
+     - +6.929
+     - +7.975
+     - +0.200
+     - +0.124
      - +0.069
 
-The worst setup path in func and bist runs inside the sliding-DFT lane's
-second multiplier, from ``operand_difference[14]`` to
-``u_product_2.partial_high[35]``. The worst hold path at fast is the write
-mask of the coefficient SRAM into the macro. In shift and capture the worst
-setup-side check is the recovery of the SPI flip-flops from ``rst_n``
-(+5.038 ns; release 1.1 +5.083 ns, release 1.0 +5.479 ns). No register of
-the re-centring is on any worst path. With the metal fill extracted,
-func setup is +0.422 ns and hold at fast +0.088 ns, as on release 1.1's
-layout (``make fill-coupling`` on ECO run 11, whose routed DEF ECO run 12
-repeats).
+The worst setup path in func and bist at slow is release 1.2's re-centring
+target, from ``RECENTRE_MARGIN`` to ``recentre_target[8]`` (release 1.2:
++0.630 ns, the sliding-DFT lane's second multiplier, which stays the worst
+path at typical). The worst hold path at fast is the write mask of the
+coefficient SRAM into the macro. In shift and capture the worst setup-side
+check is the recovery of the SPI flip-flops from ``rst_n`` (+4.990 ns;
+release 1.2 +5.038 ns, release 1.1 +5.083 ns, release 1.0 +5.479 ns). No
+register of the wrap hold is on any worst path. With the metal fill
+extracted, func setup was +0.422 ns and hold at fast +0.088 ns on release
+1.2's layout (``make fill-coupling`` on ECO run 11); it was not measured
+again on release 1.3's.
 
 IR drop and power
 -----------------
@@ -475,30 +487,31 @@ points. The limit at the peak workload is the specification's 1.6%.
      - VSS drop
      - run
    * - BIST of all ten macros, mode bist (the peak)
-     - 99.8 mW (release 1.1: 99.4 mW)
+     - 100.2 mW (release 1.2: 99.8 mW)
      - 0.241% (2.89 mV)
-     - 0.220% (2.65 mV)
-     - sign-off run 20 on ECO run 12
+     - 0.221% (2.65 mV)
+     - sign-off run 28 on ECO run 15; ``make wrap-power-workloads`` on ECO
+       run 14
    * - tracking on all channels, mode func
-     - 56.3 mW (release 1.1: 55.9 mW)
-     - 0.152% (1.83 mV)
-     - 0.141% (1.69 mV)
-     - ``make eco-power-workloads`` on ECO run 11, whose routed DEF ECO
-       run 12 repeats
+     - 56.7 mW (release 1.2: 56.3 mW)
+     - 0.153% (1.83 mV)
+     - 0.142% (1.70 mV)
+     - ``make wrap-power-workloads`` on ECO run 14, whose GDS and final DEF
+       ECO run 15 repeats
 
 The worst VDD drop at the BIST run is near (1,824, 869) µm and the worst
 VSS bounce near (1,379, 889) µm, both in channel 1-2, which the north strip
 made 45 µm lower and denser than in release 1.0. ``make drop-map`` draws
-both rails with a scale in mV (VDD left, VSS right; ``make eco-drop-map``
-on the BIST run of ECO run 11):
+both rails with a scale in mV (VDD left, VSS right; ``make wrap-drop-map``
+on the BIST run of ECO run 14):
 
 .. image:: images/drs_chip_drop_bist.png
    :alt: static drop of VDD and VSS at the BIST run
 
 Current density at 1.25 times the BIST currents reaches at most 24.3% of the
 specification's limit of 70% of the technology LEF's DC limits, on Metal1
-(own check in ``make signoff``, ECO run 12; 24.3% in release 1.1 and 19.9%
-in release 1.0).
+(own check in ``make signoff``, ECO run 15; 24.3% in releases 1.1 and 1.2
+and 19.9% in release 1.0).
 
 Known limitations
 -----------------
@@ -550,15 +563,19 @@ Known limitations
 Open items
 ----------
 
-Release 1.2 rests on ``make signoff`` from an empty ``build/`` (flow run 19
-and ECO run 12, sign-off run 20, SIGNOFF PASS of the ECO's configuration,
-own checks pass) and on ``signoff run --release`` of the same build
-(sign-off run 19, SIGNOFF PASS); see the release note Istres-DRS releases.
+Release 1.3 rests on ``make signoff`` from an empty ``build/`` (flow run 21
+and ECO run 15, sign-off run 25: every check but the record, whose rows were
+committed after it) and on ``make signoff`` again on the same build once
+they were (sign-off run 28, SIGNOFF PASS of release 1.3's configuration,
+own checks pass), and on ``signoff run --release`` of the same build
+(sign-off run 27, SIGNOFF PASS); see the release note Istres-DRS releases.
 What stays open:
 
-- In release 1.2 a physical echo of the model's sweep is not tracked (see
-  Known limitations), and the model study's lock and ratio targets are
-  missed. Release 1.3's wrap hold is the change that addresses it.
+- With the wrap hold on, echoes of 1,000 and 500 LSB, static echoes at
+  delays that are not a multiple of 4 samples and the falling sweep's ratio
+  miss the model study's targets (see Known limitations). With
+  ``WRAP_HOLD`` at 0 release 1.3 behaves as release 1.2, which tracks no
+  physical echo.
 - Noise on the reset ports: the router's estimate counts the ``rst_n`` and
   ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
   0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,
@@ -567,11 +584,12 @@ What stays open:
   release 1.1's layout). No noise analysis runs, so a glitch
   from the board side on either asynchronous reset is neither ruled out nor
   measured; the board should keep both lines quiet and short.
-- Clock skew over every sink is 0.529 ns at slow, within the 0.6 ns limit
-  but above the plan's 0.4 ns; insertion reaches 3.015 ns, above the plan's
+- Clock skew over every sink is 0.531 ns at slow, within the 0.6 ns limit
+  but above the plan's 0.4 ns; insertion reaches 3.022 ns, above the plan's
   3.0 ns.
-- The setup side of shift and capture at slow is 0.44 ns below release
-  1.0's (+5.038 ns), more than revision 1.1's 0.1 ns.
-- The metal fill is in no view's parasitics. Its measured cost is 0.208 ns
-  of func setup slack, with every mode still met (``make fill-coupling`` on
-  ECO run 11).
+- The setup side of shift and capture at slow is 0.49 ns below release
+  1.0's (+4.990 ns), more than revision 1.1's 0.1 ns.
+- The metal fill is in no view's parasitics. Its measured cost on release
+  1.2's layout was 0.208 ns of func setup slack, with every mode still met
+  (``make fill-coupling`` on ECO run 11); it was not measured on release
+  1.3's.

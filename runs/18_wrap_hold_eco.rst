@@ -15,8 +15,9 @@ result off. The GDS is written without its write time.
 Base
 ----
 
-Flow run 20 and ECO run 13 rebuilt releases 1.1 and 1.2 from the committed
-files at commit ffad14f, on an empty ``build/``, at 8 threads. The cone
+Flow run 20 rebuilt release 1.1, and then release 1.2 in the same build,
+from the files that commit ffad14f holds, on an empty ``build/``, at 8
+threads; ECO runs 13 and 14 below then built release 1.3 on it. The cone
 comparison, patch script and picture script moved from ``eco/recentre`` to
 ``eco/`` for both ECOs (commit d34b058), and the patch script now clears the
 dont-touch flag of a cell that it removes. Both builds still repeat the

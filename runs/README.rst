@@ -9,7 +9,10 @@ signoff/drs_chip.toml --record``), which later runs are held to. Its rows
 12 on flow run 16, the bench and synthesis figures of sign-off run 5. Its
 rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
 ECO run 11, written by ``signoff run signoff/drs_chip_recentre.toml
---record``.
+--record``. Its rows ``drs_chip_wrap_hold`` hold release 1.3's, those of
+sign-off run 24 on ECO run 14, written by ``signoff run
+signoff/drs_chip_wrap_hold.toml --record`` with the checks that give the
+main figures.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +377,77 @@ ECO run 11, written by ``signoff run signoff/drs_chip_recentre.toml
      - not run
      - 37,180 logic cells
      - 15_release_1_2.rst
+   * - model study 1.3
+     - replay of release 1.2's drifts with the chip's wrap rule, then the
+       physical echo at 3,000, 1,000 and 500 LSB with the hold
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - no ``LOCK_DROP_COUNT``; targets met at 3,000 LSB rising, missed
+       below
+     - 16_wrap_hold_study.rst
+   * - bench case 1.3
+     - the wrap hold case in run ``recentre`` on release 1.2's RTL: fails
+       (20 errors; 30,323 with ``+keep_going``); passes on the patched RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - twelve runs
+     - 17_wrap_hold_bench.rst
+   * - flow 20, ECO 13
+     - releases 1.1 and 1.2 rebuilt byte for byte at ffad14f, then the wrap
+       hold patch and ``flow/eco.tcl``: stopped by a resized cell that
+       overlapped its neighbour
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not reached
+     - 949 cells added by the patch, 239 removed
+     - 18_wrap_hold_eco.rst
+   * - ECO 14, sign-off 22 to 24, 26
+     - the same with the timing ECO stage ``eco/eco.tcl``; sign-off 22 every
+       check (frozen could not start: release 1.2's final database was not
+       built yet; record had no rows), 23 frozen, 24 ``--record`` (rows
+       ``drs_chip_wrap_hold``), 26 the bench alone
+     - +0.547
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (extra rules included) and LVS clean in run 22
+     - 1,009 cells added, 239 removed, 1 resized
+     - 18_wrap_hold_eco.rst
+   * - flow 21 and ECO 15, sign-off 25
+     - release 1.3 from an empty ``build/`` at ffad14f (make signoff):
+       releases 1.1 and 1.2 byte for byte, GDS equal to ECO 14's; sign-off
+       25 passed every check but the record (no rows yet); own checks pass
+     - +0.547
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (extra rules included) and LVS clean
+     - 38,746 logic cells
+     - 19_release_1_3.rst
+   * - sign-off 27
+     - ``--release`` of ``signoff/drs_chip_wrap_hold.toml`` on ECO 15 at
+       7e0c3e1: not finished when this was written
+     - +0.547
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (without the extra rules, as at a release) and LVS: not finished when this was written
+     - 38,746 logic cells
+     - 19_release_1_3.rst
+   * - sign-off 28
+     - make signoff again on the same build at 7e0c3e1: not finished when this was written
+     - +0.547
+     - 0
+     - +0.069 (fast)
+     - 0
+     - DRC (extra rules included) and LVS: not finished when this was written
+     - 38,746 logic cells
+     - 19_release_1_3.rst
