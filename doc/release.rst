@@ -28,8 +28,10 @@ and documents.
 Verdict
 ^^^^^^^
 
-Release 1.3 is not yet signed off: sign-off runs 27 and 28 were still
-running when this was written. The model study's targets that are missed
+The chip is signed off: ``make signoff`` on a clean checkout's build gives
+SIGNOFF PASS of release 1.3's configuration, the own checks on the patched
+layout pass, and ``signoff run signoff/drs_chip_wrap_hold.toml --release``
+on that build gives SIGNOFF PASS. The model study's targets that are missed
 stay listed (see Open items).
 
 .. list-table::
@@ -64,14 +66,14 @@ stay listed (see Open items).
    * - sign-off run 27
      - ``signoff run signoff/drs_chip_wrap_hold.toml --release`` on the same
        build, after commit 7e0c3e1 brought the rows
-     - not finished when this was written
-     - running
+     - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable)
+     - 6,106 s
    * - sign-off run 28
      - ``make signoff`` again in the same clone and build at 7e0c3e1:
        nothing was rebuilt, the timing by mode ran again, then the sign-off
        command and the own checks
-     - not finished when this was written
-     - running
+     - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable); own checks PASS
+     - 9,435 s for the second ``make signoff``
 
 The GDS of release 1.3 is written without its write time. ECO run 14 on the
 working build and ECO run 15 in the clean clone gave the same GDS, with the

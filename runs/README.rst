@@ -434,20 +434,20 @@ main figures.
      - 19_release_1_3.rst
    * - sign-off 27
      - ``--release`` of ``signoff/drs_chip_wrap_hold.toml`` on ECO 15 at
-       7e0c3e1: not finished when this was written
+       7e0c3e1: SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable)
      - +0.547
      - 0
      - +0.069 (fast)
      - 0
-     - DRC (without the extra rules, as at a release) and LVS: not finished when this was written
+     - DRC (without the extra rules, as at a release) and LVS: clean
      - 38,746 logic cells
      - 19_release_1_3.rst
    * - sign-off 28
-     - make signoff again on the same build at 7e0c3e1: not finished when this was written
+     - make signoff again on the same build at 7e0c3e1: SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable); own checks PASS
      - +0.547
      - 0
      - +0.069 (fast)
      - 0
-     - DRC (extra rules included) and LVS: not finished when this was written
+     - DRC (extra rules included) and LVS: clean
      - 38,746 logic cells
      - 19_release_1_3.rst
