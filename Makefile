@@ -52,11 +52,8 @@ $(STAMPS)/repair_modes.sha: $(RESULTS_DIR)/cts.odb flow/repair_mode.tcl $(SIGNOF
 	$(call update_stamp,HOLD_SLACK_MARGIN CTS_MODES)
 $(STAMPS)/route.sha: $(RESULTS_DIR)/repair_modes.odb flow/route.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(ROUTE_SETTINGS))
-# The script of that stage: release 1.3 keeps resized cells that no longer
-# fit at their places at their old size (eco/eco.tcl)
-ECO_STAGE         ?= flow/eco.tcl
 ECO_SETTINGS       = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN SRAM_OUTPUT_MAX_CAP ECO_SRAM_BUFFER ROUTING_LAYER_ADJUSTMENTS FILL_CELLS
-$(STAMPS)/eco.sha: $(RESULTS_DIR)/route.odb $(ECO_STAGE) $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
+$(STAMPS)/eco.sha: $(RESULTS_DIR)/route.odb flow/eco.tcl $(SDC_FILE) constraints/drs_chip_func.sdc FORCE
 	$(call update_stamp,$(ECO_SETTINGS))
 
 # SYNTHESIS
@@ -88,7 +85,7 @@ $(RESULTS_DIR)/route.odb: $(STAMPS)/route.sha
 	$(call run_layout,flow/route.tcl,$(RESULTS_DIR)/repair_modes.odb)
 # The last slew, capacitance and hold misses, mended on the routed database
 $(RESULTS_DIR)/eco.odb: $(STAMPS)/eco.sha
-	$(call run_layout,$(ECO_STAGE),$(RESULTS_DIR)/route.odb)
+	$(call run_layout,flow/eco.tcl,$(RESULTS_DIR)/route.odb)
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/pdn.odb
@@ -143,217 +140,17 @@ $(GDS_DIR)/$(DESIGN_NAME)_top_fill.gds: $(GDS_DIR)/$(DESIGN_NAME)_merged.gds
 	  -rd output_file=$(abspath $@) $(FILL_ARGS) $(abspath $<) > $(abspath $(LOG_DIR))/top_fill.log 2>&1
 
 # GDS_WRITE_TIME = 0 clears the write time from the library and every
-# structure, so that a rebuild repeats the file's hash
+# structure
 $(RESULTS_DIR)/final.gds: $(GDS_DIR)/$(DESIGN_NAME)_top_fill.gds flow/fill.py
 	klayout -zz -r flow/fill.py -rd in=$< -rd out=$@ -rd threads=$(FILL_THREADS) -rd tile=$(FILL_TILE) \
 	  > $(LOG_DIR)/fill.log 2>&1 || { tail -20 $(LOG_DIR)/fill.log; exit 1; }
 	tail -1 $(LOG_DIR)/fill.log
 	$(if $(filter 0,$(GDS_WRITE_TIME)),python3 scripts/gds_no_time.py $@)
 
-# FUNCTIONAL ECO: RE-CENTRING
-# Release 1.2 is release 1.1's routed layout with the re-centring patched in.
-# The RTL and bench patches of eco/recentre apply to a copy, which the same
-# script synthesizes. The changed registers' new fan-in cones replace the old
-# ones on the base's database after its ECO stage, and the base's own ECO
-# stage, fill and GDS follow in the ECO's folder.
-ECO_NAME     = recentre
-BASE_DIR     = build/$(DESIGN_NAME)
-ECO_DIR      = build/$(ECO_NAME)
-ECO_SOURCES  = $(ECO_DIR)/src
-ECO_VERILOG  = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(VERILOG_FILES))
-ECO_PATCHES  = eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/bench.patch
-ECO_CONFIG   = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
-ECO_SIGNOFF  = build/signoff/$(DESIGN_NAME)_$(ECO_NAME)
-ECO_RESULTS  = RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports LOG_DIR=$(ECO_DIR)/logs
-ECO_MAKE     = $(MAKE) $(ECO_RESULTS) -o $(ECO_DIR)/route.odb
-.PHONY: eco-sources eco-synth eco-patch eco-gds eco-timing signoff-base
-
-# These rules make the ECO from the base. The make that finishes the ECO's
-# folder, with that folder as RESULTS_DIR, leaves them out.
-ifneq ($(RESULTS_DIR),$(ECO_DIR))
-
-$(ECO_DIR)/stamps/sources.sha: $(ECO_PATCHES) $(VERILOG_FILES) $(wildcard tb/*) FORCE
-	@mkdir -p $(@D)
-	$(call update_stamp,)
-$(ECO_SOURCES)/patched: $(ECO_DIR)/stamps/sources.sha
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_SOURCES) < $(patch) &&) touch $@
-eco-sources: $(ECO_SOURCES)/patched
-
-eco-synth: $(ECO_SOURCES)/patched
-	$(MAKE) synth $(ECO_RESULTS) VERILOG_FILES="$(ECO_VERILOG)"
-
-# The buffer that carries the new loads of an existing net, where they lie
-# farther than the distance (um) from its driver
-ECO_ISOLATION_BUFFER   = sg13g2_buf_4
-ECO_ISOLATION_DISTANCE = 60
-
-# The first part of the new cells' and nets' names, and the change as the
-# except list of [frozen] names it
-ECO_PREFIX = eco_
-ECO_CHANGE = re-centring
-
-# The patch's lists and the cells that it removes, rewritten only when their
-# content changes; the committed list of [frozen] exceptions must match
-ECO_CONE_LIBS = $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib))
-$(ECO_DIR)/patch_data.tcl: $(BASE_DIR)/synth.v $(BASE_DIR)/eco.odb eco/cone_patch.py eco-synth
-	python3 eco/cone_patch.py --old $(BASE_DIR)/synth.v --new $(ECO_DIR)/synth.v --layout $(BASE_DIR)/eco.v \
-	  $(ECO_CONE_LIBS) --scan-map $(SCAN_FLOP_MAP) --out $@.new --frozen-out $(ECO_DIR)/frozen.toml \
-	  --cells-out $(ECO_DIR)/new_cells.txt --prefix $(ECO_PREFIX) --change "$(ECO_CHANGE)" > $(ECO_DIR)/cone_patch.log
-	tail -1 $(ECO_DIR)/cone_patch.log
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	diff -q $(ECO_DIR)/frozen.toml eco/$(ECO_NAME)/frozen.toml
-
-$(ECO_DIR)/stamps/patch.sha: $(BASE_DIR)/eco.odb $(ECO_DIR)/patch_data.tcl eco/patch.tcl flow/setup.tcl $(SDC_FILE) FORCE
-	@mkdir -p $(@D)
-	$(call update_stamp,ROUTING_LAYER_ADJUSTMENTS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_ISOLATION_BUFFER ECO_ISOLATION_DISTANCE ECO_PREFIX)
-$(ECO_DIR)/route.odb: $(ECO_DIR)/stamps/patch.sha
-	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports LOG_DIR=$(ECO_DIR)/logs ECO_PATCH=$(ECO_DIR)/patch_data.tcl \
-	  ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_ISOLATION_DISTANCE=$(ECO_ISOLATION_DISTANCE) ECO_PREFIX=$(ECO_PREFIX) \
-	  $(call run_layout,eco/patch.tcl,$(BASE_DIR)/eco.odb,$(ECO_DIR)/logs)
-eco-patch: $(ECO_DIR)/route.odb
-endif
-
-# The timing ECO stage, fill and GDS of the patched layout, and its timing
-eco-gds: $(ECO_DIR)/route.odb
-	$(ECO_MAKE) gds
-eco-timing: eco-gds
-	$(ECO_MAKE) timing
-
-# FUNCTIONAL ECO: WRAP HOLD
-# Release 1.3 is release 1.2's layout with the wrap hold patched in, made as
-# release 1.2 was: the patches of both ECOs apply to a copy, the copy's
-# netlist is compared with release 1.2's, and the changed cones go into
-# release 1.2's database after its ECO stage. The new cells and nets take a
-# prefix of their own, and the GDS carries no write time.
-WRAP_NAME    = wrap_hold
-WRAP_DIR     = build/$(WRAP_NAME)
-WRAP_SOURCES = $(WRAP_DIR)/src
-WRAP_VERILOG = $(patsubst rtl/%,$(WRAP_SOURCES)/rtl/%,$(VERILOG_FILES))
-WRAP_PATCHES = $(ECO_PATCHES) eco/$(WRAP_NAME)/rtl.patch eco/$(WRAP_NAME)/bench.patch
-WRAP_CONFIG  = signoff/$(DESIGN_NAME)_$(WRAP_NAME).toml
-WRAP_SIGNOFF = build/signoff/$(DESIGN_NAME)_$(WRAP_NAME)
-WRAP_RESULTS = RESULTS_DIR=$(WRAP_DIR) REPORTS_DIR=$(WRAP_DIR)/reports LOG_DIR=$(WRAP_DIR)/logs GDS_WRITE_TIME=0 ECO_STAGE=eco/eco.tcl
-WRAP_MAKE    = $(MAKE) $(WRAP_RESULTS) -o $(WRAP_DIR)/route.odb
-WRAP_PREFIX  = wrap_
-WRAP_CHANGE  = wrap hold
-.PHONY: eco-base wrap-sources wrap-synth wrap-patch wrap-gds wrap-timing signoff-recentre
-
-# Release 1.2's database after its ECO stage, before fill
-eco-base: $(ECO_DIR)/route.odb
-	$(ECO_MAKE) eco
-
-# These rules make release 1.3 from the top folder only
-ifeq ($(filter $(ECO_DIR) $(WRAP_DIR),$(RESULTS_DIR)),)
-
-$(ECO_DIR)/eco.odb: eco-base
-	@test -f $@
-
-$(WRAP_DIR)/stamps/sources.sha: $(WRAP_PATCHES) $(VERILOG_FILES) $(wildcard tb/*) FORCE
-	@mkdir -p $(@D)
-	$(call update_stamp,)
-$(WRAP_SOURCES)/patched: $(WRAP_DIR)/stamps/sources.sha
-	rm -rf $(WRAP_SOURCES) && mkdir -p $(WRAP_SOURCES)
-	cp -r rtl tb $(WRAP_SOURCES)/
-	$(foreach patch,$(WRAP_PATCHES),patch -s -p1 -d $(WRAP_SOURCES) < $(patch) &&) touch $@
-wrap-sources: $(WRAP_SOURCES)/patched
-
-wrap-synth: $(WRAP_SOURCES)/patched
-	$(MAKE) synth $(WRAP_RESULTS) VERILOG_FILES="$(WRAP_VERILOG)"
-
-$(WRAP_DIR)/patch_data.tcl: eco/cone_patch.py eco-base wrap-synth
-	python3 eco/cone_patch.py --old $(ECO_DIR)/synth.v --new $(WRAP_DIR)/synth.v --layout $(ECO_DIR)/eco.v \
-	  $(ECO_CONE_LIBS) --scan-map $(SCAN_FLOP_MAP) --out $@.new --frozen-out $(WRAP_DIR)/frozen.toml \
-	  --cells-out $(WRAP_DIR)/new_cells.txt --prefix $(WRAP_PREFIX) --change "$(WRAP_CHANGE)" > $(WRAP_DIR)/cone_patch.log
-	tail -1 $(WRAP_DIR)/cone_patch.log
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	diff -q $(WRAP_DIR)/frozen.toml eco/$(WRAP_NAME)/frozen.toml
-
-$(WRAP_DIR)/stamps/patch.sha: $(ECO_DIR)/eco.odb $(WRAP_DIR)/patch_data.tcl eco/patch.tcl flow/setup.tcl $(SDC_FILE) FORCE
-	@mkdir -p $(@D)
-	$(call update_stamp,ROUTING_LAYER_ADJUSTMENTS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_ISOLATION_BUFFER ECO_ISOLATION_DISTANCE WRAP_PREFIX)
-$(WRAP_DIR)/route.odb: $(WRAP_DIR)/stamps/patch.sha
-	@mkdir -p $(WRAP_DIR)/logs $(WRAP_DIR)/reports
-	RESULTS_DIR=$(WRAP_DIR) REPORTS_DIR=$(WRAP_DIR)/reports LOG_DIR=$(WRAP_DIR)/logs ECO_PATCH=$(WRAP_DIR)/patch_data.tcl \
-	  ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_ISOLATION_DISTANCE=$(ECO_ISOLATION_DISTANCE) ECO_PREFIX=$(WRAP_PREFIX) \
-	  $(call run_layout,eco/patch.tcl,$(ECO_DIR)/eco.odb,$(WRAP_DIR)/logs)
-wrap-patch: $(WRAP_DIR)/route.odb
-endif
-
-# The timing ECO stage, fill and GDS of release 1.3's layout, and its timing
-wrap-gds: $(WRAP_DIR)/route.odb
-	$(WRAP_MAKE) gds
-wrap-timing: wrap-gds
-	$(WRAP_MAKE) timing
-
 # SIGN-OFF
-# Sign-off of the design that ships, release 1.3's patched layout, with the
-# own checks on that layout. Releases 1.1 and 1.2 are built first, since
-# each ECO starts from the one before. The own checks run whatever
-# sign-off's verdict, and any miss fails the target.
-signoff: gds eco-gds wrap-gds wrap-timing
-	status=0; signoff run $(WRAP_CONFIG) || status=1; \
-	  $(WRAP_MAKE) check-routed SIGNOFF_OUT=$(WRAP_SIGNOFF) || status=1; exit $$status
-
-# Sign-off of release 1.2's layout by its own configuration
-signoff-recentre: gds eco-gds eco-timing
-	status=0; signoff run $(ECO_CONFIG) || status=1; \
-	  $(ECO_MAKE) check-routed SIGNOFF_OUT=$(ECO_SIGNOFF) || status=1; exit $$status
-
-# The ECO layout's power at both workloads, its drop map, hand-off views,
-# pad order, pictures and the close-up of the new cells
-ECO_POWER_OUT = build/$(ECO_NAME)_power
-.PHONY: eco-power-workloads eco-drop-map eco-handoff eco-handoff-check eco-pad-order eco-doc-picture eco-picture-cells
-eco-power-workloads:
-	$(ECO_MAKE) power-workloads SIGNOFF_CONFIG=$(ECO_CONFIG) POWER_OUT=$(ECO_POWER_OUT)
-eco-drop-map:
-	$(ECO_MAKE) drop-map DROP_MAP_RUN=$(ECO_POWER_OUT)/power_bist
-eco-handoff:
-	$(ECO_MAKE) handoff
-eco-handoff-check:
-	$(ECO_MAKE) handoff-check SIGNOFF_OUT=$(ECO_SIGNOFF)
-eco-pad-order:
-	$(ECO_MAKE) pad-order
-eco-doc-picture:
-	$(ECO_MAKE) doc-picture
-
-# The window that holds the new cells (um, die coordinates)
-CELLS_WINDOW ?= 1100 1420 1800 1900
-eco-picture-cells: $(ECO_DIR)/final.def
-	QT_QPA_PLATFORM=offscreen klayout -zz -r eco/picture.py -rd def_file=$(ECO_DIR)/final.def \
-	  -rd png=$(ECO_DIR)/$(DESIGN_NAME)_new_cells.png -rd size=1200 -rd window="$(CELLS_WINDOW)" \
-	  -rd highlight=$(ECO_DIR)/new_cells.txt -rd lefs="$(LEF_FILES)"
-	convert $(ECO_DIR)/$(DESIGN_NAME)_new_cells.png -resize 960x -colors 64 -set comment "generated by make eco-picture-cells" \
-	  doc/images/$(DESIGN_NAME)_new_cells.png
-
-# The same for release 1.3's layout
-WRAP_POWER_OUT = build/$(WRAP_NAME)_power
-.PHONY: wrap-power-workloads wrap-drop-map wrap-handoff wrap-handoff-check wrap-pad-order wrap-doc-picture wrap-picture-cells
-wrap-power-workloads:
-	$(WRAP_MAKE) power-workloads SIGNOFF_CONFIG=$(WRAP_CONFIG) POWER_OUT=$(WRAP_POWER_OUT)
-wrap-drop-map:
-	$(WRAP_MAKE) drop-map DROP_MAP_RUN=$(WRAP_POWER_OUT)/power_bist
-wrap-handoff:
-	$(WRAP_MAKE) handoff
-wrap-handoff-check:
-	$(WRAP_MAKE) handoff-check SIGNOFF_OUT=$(WRAP_SIGNOFF)
-wrap-pad-order:
-	$(WRAP_MAKE) pad-order
-wrap-doc-picture:
-	$(WRAP_MAKE) doc-picture
-
-WRAP_CELLS_WINDOW ?= 1100 1420 1800 1900
-wrap-picture-cells: $(WRAP_DIR)/final.def
-	QT_QPA_PLATFORM=offscreen klayout -zz -r eco/picture.py -rd def_file=$(WRAP_DIR)/final.def \
-	  -rd png=$(WRAP_DIR)/$(DESIGN_NAME)_wrap_cells.png -rd size=1200 -rd window="$(WRAP_CELLS_WINDOW)" \
-	  -rd highlight=$(WRAP_DIR)/new_cells.txt -rd lefs="$(LEF_FILES)"
-	convert $(WRAP_DIR)/$(DESIGN_NAME)_wrap_cells.png -resize 960x -colors 64 -set comment "generated by make wrap-picture-cells" \
-	  doc/images/$(DESIGN_NAME)_wrap_cells.png
-
-# Sign-off of release 1.1's layout, the base of the ECO
-signoff-base: gds timing
+# The own checks run whatever sign-off's verdict, and any miss fails the
+# target.
+signoff: gds timing
 	status=0; signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	  $(MAKE) check-routed || status=1; exit $$status
 
@@ -558,24 +355,16 @@ clean:
 # equivalence proof, sign-off's early checks on the placed layout, and the
 # four-state reset check on the RTL and the synthesized netlist.
 CI_DIR = build/ci
-.PHONY: ci ci-model ci-function ci-eco-function ci-wrap-function ci-early ci-reset
+.PHONY: ci ci-model ci-function ci-early ci-reset
 
-ci: ci-model ci-function ci-eco-function ci-wrap-function ci-flow ci-early ci-reset
-	@echo "ci: model, function, both ECOs' function, flow, early and reset steps passed"
+ci: ci-model ci-function ci-flow ci-early ci-reset
+	@echo "ci: model, function, flow, early and reset steps passed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-
-# The same checks of the ECO's configuration, on the patched copy of the RTL
-# and bench
-ci-eco-function: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_$(ECO_NAME)
-
-ci-wrap-function: wrap-sources
-	signoff run $(WRAP_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_$(WRAP_NAME)
 
 ci-early: $(RESULTS_DIR)/place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/place.def --out $(CI_DIR)/early

@@ -205,5 +205,7 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 export FILL_ARGS    = -rd no_activ -rd no_metal
 export FILL_THREADS = 4
 export FILL_TILE    = 200
+# The GDS carries no write time, so that a rebuild repeats its hash
+export GDS_WRITE_TIME = 0
 
 export NUM_CORES ?= 8

@@ -62,21 +62,80 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers SRAM outputs buffered at their pins"
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
 # The resizer keeps a resized cell's centre, which moves its origin, so every
 # cell that was there before goes back to its own place
+proc restore_places {block before} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            set location [lindex [dict get $before $name] 1]
+            if {[$inst getLocation] ne $location} {
+                $inst setLocation {*}$location
+            }
+        }
+    }
+}
+
+# The cells of the start layout that a repair resized and that overlap
+# another cell of the start layout at their place; new cells are legalized
+# round them later
+proc resized_misfits {block before} {
+    set resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+            lappend resized $inst
+        }
+    }
+    set misfits {}
+    foreach inst $resized {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            if {$other eq $inst || ![dict exists $before [$other getName]]} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend misfits $inst
+                puts "eco: [$inst getName] ([lindex [dict get $before [$inst getName]] 0] to [[$inst getMaster] getName]) overlaps [$other getName] at its place"
+                break
+            }
+        }
+    }
+    return $misfits
+}
+
+set db [ord::get_db]
+set held {}
+for {set round 1} {1} {incr round} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    restore_places $block $before
+    set misfits [resized_misfits $block $before]
+    if {[llength $misfits] == 0} {
+        break
+    }
+    if {$round == 3} {
+        error "eco: resized cells still overlap after $round rounds of repair"
+    }
+    foreach inst $misfits {
+        set old [lindex [dict get $before [$inst getName]] 0]
+        $inst swapMaster [$db findMaster $old]
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    restore_places $block $before
+    puts "eco: round $round, [llength $misfits] resized cells take their old size back"
+}
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        set location [lindex [dict get $before $name] 1]
-        if {[$inst getLocation] ne $location} {
-            $inst setLocation {*}$location
-        }
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement

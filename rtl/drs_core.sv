@@ -100,6 +100,14 @@ module drs_core
   logic [7:0]  lag;
   logic [6:0]  phase;
   logic        slip;
+  logic [8:0]  entering_offset;        // REPLICA_OFFSET
+  logic [8:0]  entering_offset_next;
+  logic [8:0]  leaving_offset;
+  logic [8:0]  peak_replica_offset;
+  logic        recentring;
+  logic        recentre_start;
+  logic        wrap_held;
+  logic [15:0] block_count;
 
   // BIST status
   logic        bist_active;
@@ -153,6 +161,12 @@ module drs_core
     .slip                    (slip),
     .clearing                (clearing),
     .active                  (active),
+    .entering_offset         (entering_offset),
+    .peak_replica_offset     (peak_replica_offset),
+    .recentring              (recentring),
+    .recentre_start          (recentre_start),
+    .wrap_held               (wrap_held),
+    .block_count             (block_count),
     .bist_active             (bist_active),
     .bist_done               (bist_done),
     .bist_fail               (bist_fail),
@@ -264,30 +278,32 @@ module drs_core
   logic signed [DIFF_WIDTH-1:0]  diff_q;
 
   drs_dechirp u_dechirp (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .sync_rst_n          (sync_rst_n),
-    .scan_en             (scan_en),
-    .frame_start         (frame_start),
-    .frame_index         (frame_index),
-    .pair_valid          (pair_valid),
-    .pair_ready          (pair_ready),
-    .pair_channel        (pair_channel),
-    .pair_new            (pair_new),
-    .pair_leaving        (pair_leaving),
-    .diff_valid          (diff_valid),
-    .diff_ready          (diff_ready),
-    .diff_channel        (diff_channel),
-    .diff_i              (diff_i),
-    .diff_q              (diff_q),
-    .host_request        (replica_request),
-    .host_write          (host_write),
-    .host_address        (host_address),
-    .host_write_data     (host_write_data[31:0]),
-    .host_acknowledge    (replica_acknowledge),
-    .host_read_data      (replica_read_data),
-    .bist_request        (bist_request),
-    .bist_mismatch       (replica_bist_mismatch)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .sync_rst_n           (sync_rst_n),
+    .scan_en              (scan_en),
+    .frame_start          (frame_start),
+    .frame_index          (frame_index),
+    .entering_offset_next (entering_offset_next),
+    .leaving_offset       (leaving_offset),
+    .pair_valid           (pair_valid),
+    .pair_ready           (pair_ready),
+    .pair_channel         (pair_channel),
+    .pair_new             (pair_new),
+    .pair_leaving         (pair_leaving),
+    .diff_valid           (diff_valid),
+    .diff_ready           (diff_ready),
+    .diff_channel         (diff_channel),
+    .diff_i               (diff_i),
+    .diff_q               (diff_q),
+    .host_request         (replica_request),
+    .host_write           (host_write),
+    .host_address         (host_address),
+    .host_write_data      (host_write_data[31:0]),
+    .host_acknowledge     (replica_acknowledge),
+    .host_read_data       (replica_read_data),
+    .bist_request         (bist_request),
+    .bist_mismatch        (replica_bist_mismatch)
   );
 
   // SLIDING DFT
@@ -325,24 +341,32 @@ module drs_core
 
   // RATE LOOP
   drs_rate_loop u_rate_loop (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .config_bus   (config_bus),
-    .clearing     (clearing),
-    .active       (active),
-    .frame_start  (frame_start),
-    .frame_index  (frame_index),
-    .bin_valid    (bin_valid),
-    .bin_channel  (bin_channel),
-    .bin_index    (bin_index),
-    .bin_i        (bin_i),
-    .bin_q        (bin_q),
-    .ratio        (ratio),
-    .locked       (locked),
-    .peak_bin     (peak_bin),
-    .peak_offset  (peak_offset),
-    .residual     (residual)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .config_bus           (config_bus),
+    .clearing             (clearing),
+    .active               (active),
+    .frame_start          (frame_start),
+    .frame_index          (frame_index),
+    .bin_valid            (bin_valid),
+    .bin_channel          (bin_channel),
+    .bin_index            (bin_index),
+    .bin_i                (bin_i),
+    .bin_q                (bin_q),
+    .ratio                (ratio),
+    .locked               (locked),
+    .peak_bin             (peak_bin),
+    .peak_offset          (peak_offset),
+    .residual             (residual),
+    .entering_offset      (entering_offset),
+    .entering_offset_next (entering_offset_next),
+    .leaving_offset       (leaving_offset),
+    .peak_replica_offset  (peak_replica_offset),
+    .recentring           (recentring),
+    .recentre_start       (recentre_start),
+    .wrap_held            (wrap_held),
+    .block_count          (block_count)
   );
 
   // POLYPHASE BANK

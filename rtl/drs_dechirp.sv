@@ -9,6 +9,8 @@ module drs_dechirp
 
   input  logic                          frame_start,
   input  logic [8:0]                    frame_index,
+  input  logic [8:0]                    entering_offset_next,
+  input  logic [8:0]                    leaving_offset,
 
   input  logic                          pair_valid,
   output logic                          pair_ready,
@@ -44,8 +46,9 @@ module drs_dechirp
   } product_kind_t;
 
   // FRAME SEQUENCE
-  // Step 1 reads r[t], step 2 reads r[t-256], step 4 takes r[t] and step 5
-  // sends r[t-256] through the multipliers for the damping.
+  // Step 1 reads the entering word, step 2 the leaving word, step 4 takes the
+  // entering word and step 5 sends the leaving word through the multipliers
+  // for the damping.
   logic [2:0] frame_step;
   logic       replica_busy;
 
@@ -60,6 +63,23 @@ module drs_dechirp
   end
 
   assign replica_busy = (frame_step != 3'd0) && (frame_step != 3'd7);
+
+  // REPLICA ADDRESSES
+  // Each address is registered in the cycle before its read, so the adder
+  // stays off the path into the SRAM wrapper. The entering address is formed
+  // in the frame start cycle, while a new offset from the rate loop is still
+  // on its way into its register, so the adder takes that register's next
+  // value.
+  logic [8:0] address_offset;
+  logic [8:0] address_sum;
+  logic [8:0] replica_address;
+
+  assign address_offset = (frame_step == 3'd1) ? leaving_offset : entering_offset_next;
+  assign address_sum    = frame_index + address_offset;
+
+  always_ff @(posedge clk) begin
+    replica_address <= {address_sum[8] ^ (frame_step == 3'd1), address_sum[7:0]};
+  end
 
   // REPLICA SRAM AND HOST PORT
   logic        sram_enable;
@@ -78,10 +98,8 @@ module drs_dechirp
     sram_enable  = datapath_read || host_issue;
     sram_write   = host_issue && host_write;
     sram_address = host_address;
-    if (frame_step == 3'd1) begin
-      sram_address = frame_index;
-    end else if (frame_step == 3'd2) begin
-      sram_address = frame_index ^ 9'd256;
+    if (datapath_read) begin
+      sram_address = replica_address;
     end
   end
 

@@ -33,30 +33,38 @@ package drs_pkg;
   localparam logic [1:0] WINDOW_BIN_ODD     = 2'd3;
 
   // REGISTER ADDRESSES
-  localparam logic [6:0] REG_ID              = 7'h00;
-  localparam logic [6:0] REG_CONTROL         = 7'h01;
-  localparam logic [6:0] REG_STATUS          = 7'h02;
-  localparam logic [6:0] REG_IRQ_ENABLE      = 7'h03;
-  localparam logic [6:0] REG_RATIO_INIT_HIGH = 7'h04;
-  localparam logic [6:0] REG_RATIO_INIT_LOW  = 7'h05;
-  localparam logic [6:0] REG_RATIO_HIGH      = 7'h06;
-  localparam logic [6:0] REG_RATIO_LOW       = 7'h07;
-  localparam logic [6:0] REG_LOOP_GAIN       = 7'h08;
-  localparam logic [6:0] REG_LOCK_TOLERANCE  = 7'h09;
-  localparam logic [6:0] REG_LOCK_COUNT      = 7'h0A;
-  localparam logic [6:0] REG_POWER_THRESHOLD = 7'h0B;
-  localparam logic [6:0] REG_DRIFT_SCALE     = 7'h0C;
-  localparam logic [6:0] REG_LAG_CENTRE      = 7'h0D;
-  localparam logic [6:0] REG_LAG             = 7'h0E;
-  localparam logic [6:0] REG_PEAK            = 7'h0F;
-  localparam logic [6:0] REG_MEM_ADDRESS     = 7'h10;
-  localparam logic [6:0] REG_MEM_COMMAND     = 7'h11;
-  localparam logic [6:0] REG_MEM_DATA0       = 7'h12;
-  localparam logic [6:0] REG_MEM_DATA1       = 7'h13;
-  localparam logic [6:0] REG_MEM_DATA2       = 7'h14;
-  localparam logic [6:0] REG_MEM_DATA3       = 7'h15;
-  localparam logic [6:0] REG_BIST_RESULT     = 7'h16;
-  localparam logic [6:0] REG_RESIDUAL        = 7'h17;
+  localparam logic [6:0] REG_ID                  = 7'h00;
+  localparam logic [6:0] REG_CONTROL             = 7'h01;
+  localparam logic [6:0] REG_STATUS              = 7'h02;
+  localparam logic [6:0] REG_IRQ_ENABLE          = 7'h03;
+  localparam logic [6:0] REG_RATIO_INIT_HIGH     = 7'h04;
+  localparam logic [6:0] REG_RATIO_INIT_LOW      = 7'h05;
+  localparam logic [6:0] REG_RATIO_HIGH          = 7'h06;
+  localparam logic [6:0] REG_RATIO_LOW           = 7'h07;
+  localparam logic [6:0] REG_LOOP_GAIN           = 7'h08;
+  localparam logic [6:0] REG_LOCK_TOLERANCE      = 7'h09;
+  localparam logic [6:0] REG_LOCK_COUNT          = 7'h0A;
+  localparam logic [6:0] REG_POWER_THRESHOLD     = 7'h0B;
+  localparam logic [6:0] REG_DRIFT_SCALE         = 7'h0C;
+  localparam logic [6:0] REG_LAG_CENTRE          = 7'h0D;
+  localparam logic [6:0] REG_LAG                 = 7'h0E;
+  localparam logic [6:0] REG_PEAK                = 7'h0F;
+  localparam logic [6:0] REG_MEM_ADDRESS         = 7'h10;
+  localparam logic [6:0] REG_MEM_COMMAND         = 7'h11;
+  localparam logic [6:0] REG_MEM_DATA0           = 7'h12;
+  localparam logic [6:0] REG_MEM_DATA1           = 7'h13;
+  localparam logic [6:0] REG_MEM_DATA2           = 7'h14;
+  localparam logic [6:0] REG_MEM_DATA3           = 7'h15;
+  localparam logic [6:0] REG_BIST_RESULT         = 7'h16;
+  localparam logic [6:0] REG_RESIDUAL            = 7'h17;
+  localparam logic [6:0] REG_RECENTRE_STEP       = 7'h18;
+  localparam logic [6:0] REG_RECENTRE_MARGIN     = 7'h19;
+  localparam logic [6:0] REG_REPLICA_OFFSET      = 7'h1A;
+  localparam logic [6:0] REG_PEAK_REPLICA_OFFSET = 7'h1B;
+  localparam logic [6:0] REG_WRAP_HOLD           = 7'h1C;
+  localparam logic [6:0] REG_WRAP_GUARD          = 7'h1D;
+  localparam logic [6:0] REG_SAMPLES_PER_BIN     = 7'h1E;
+  localparam logic [6:0] REG_BLOCK_COUNT         = 7'h1F;
 
   localparam logic [15:0] CHIP_ID = 16'hD5A1;
 
@@ -71,6 +79,11 @@ package drs_pkg;
     logic [15:0] power_threshold;
     logic [15:0] drift_scale;
     logic [7:0]  lag_centre;
+    logic [8:0]  recentre_step;     // samples, two's complement
+    logic [3:0]  recentre_margin;   // bins
+    logic        wrap_hold;
+    logic [7:0]  wrap_guard;        // frames
+    logic [8:0]  samples_per_bin;   // eighths of a sample, two's complement
   } drs_config_t;
 
   // One request of the BIST sequencer, broadcast to every SRAM wrapper

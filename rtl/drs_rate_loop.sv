@@ -22,7 +22,17 @@ module drs_rate_loop
   output logic                        locked,
   output logic [4:0]                  peak_bin,
   output logic [7:0]                  peak_offset,
-  output logic [15:0]                 residual
+  output logic [15:0]                 residual,
+
+  output logic [8:0]                  entering_offset,
+  output logic [8:0]                  entering_offset_next,
+  output logic [8:0]                  leaving_offset,
+  output logic [8:0]                  peak_replica_offset,
+  output logic                        recentring,
+  output logic                        recentre_start,
+
+  output logic                        wrap_held,
+  output logic [15:0]                 block_count
 );
 
   localparam int POWER_WIDTH  = 41;
@@ -210,6 +220,7 @@ module drs_rate_loop
   logic [LOG_WIDTH-1:0]    log_right;
   logic signed [LOG_WIDTH:0]   numerator;
   logic signed [LOG_WIDTH+3:0] divisor;
+  logic                    peak_strong;
   logic                    fit_strong;      // above threshold and off the search edge
   logic                    fit_good;
   logic                    fit_ok;          // fit_good of the frame in hand
@@ -230,9 +241,12 @@ module drs_rate_loop
   logic signed [ERROR_WIDTH-1:0]  error_shifted;
   logic                    error_inside;
   logic signed [ERROR_WIDTH:0]    ratio_sum;
+  logic                    wrap_fail;       // the block sees the wrap or ends weak
+  logic                    block_held;      // no result, by either hold
 
-  assign scan_bin = step + 5'd1;
-  assign new_best = (scan_bin >= 5'd2) && (scan_bin <= 5'd29) && ((scan_bin == 5'd2) || (head > best));
+  assign scan_bin    = step + 5'd1;
+  assign peak_strong = (best >= POWER_WIDTH'({config_bus.power_threshold, 12'd0}));
+  assign new_best    = (scan_bin >= 5'd2) && (scan_bin <= 5'd29) && ((scan_bin == 5'd2) || (head > best));
 
   assign log_issue = (state == STATE_LOG) && (step <= 5'd2);
   assign log_value = (step == 5'd0) ? left : (step == 5'd1) ? best : right;
@@ -330,8 +344,7 @@ module drs_rate_loop
           if (log_valid) begin
             log_count <= log_count + 2'd1;
             if (log_count == 2'd2) begin
-              fit_strong <= (best >= POWER_WIDTH'({config_bus.power_threshold, 12'd0}))
-                          && (peak != 5'd2) && (peak != 5'd29);
+              fit_strong <= peak_strong && (peak != 5'd2) && (peak != 5'd29);
               state      <= STATE_PARABOLA;
             end
           end
@@ -364,8 +377,14 @@ module drs_rate_loop
           state <= (block_frame == 5'd31) ? STATE_MULTIPLY : STATE_IDLE;
         end
 
+        // A held block is marked invalid, so that it leaves PEAK's next value
+        // alone, and sets no pending result. A block that fails the wrap test
+        // after the longest run of wrap holds is judged, as an invalid block.
         STATE_MULTIPLY: begin
           step <= step + 5'd1;
+          if (recentring || wrap_fail) begin
+            block_valid <= 1'b0;
+          end
           if (step == 5'd15) begin
             state <= STATE_ERROR;
           end
@@ -457,7 +476,9 @@ module drs_rate_loop
 
   // BLOCK RESULT
   // Computed early in the frame after the block and applied at the next frame
-  // start, so the ratio only changes between frames.
+  // start, so the ratio only changes between frames. A new run also drops the
+  // last valid peak of the run before, which an invalid first block would
+  // otherwise publish again.
   logic        pending;
   logic [31:0] ratio_next;
   logic        locked_next;
@@ -496,9 +517,13 @@ module drs_rate_loop
     end else if (clearing) begin
       pending          <= 1'b0;
       inside_count     <= '0;
+      peak_bin_next    <= '0;
+      peak_offset_next <= '0;
     end else if (state == STATE_UPDATE) begin
-      pending      <= 1'b1;
-      inside_count <= inside_next;
+      pending      <= !block_held;
+      if (!block_held) begin
+        inside_count <= inside_next;
+      end
       locked_next  <= error_inside && (inside_next >= config_bus.lock_count);
       ratio_next   <= config_bus.loop_enable ? ratio_limited : ratio;
       if (error_scaled > 26'sd32767) begin
@@ -514,6 +539,191 @@ module drs_rate_loop
       end
     end else if (frame_start) begin
       pending <= 1'b0;
+    end
+  end
+
+  // RE-CENTRING DECISION
+  // Taken in the fit of a block's last frame, where frames_seen[8] is still
+  // the rule that makes that frame usable, and applied with the block's result
+  // at the next frame start.
+  logic       near_lower;
+  logic       near_upper;
+  logic       recentre_decision;
+  logic       recentre_request;
+  logic [8:0] recentre_target;
+
+  assign near_lower = (peak <= 5'd2 + 5'(config_bus.recentre_margin));
+  assign near_upper = (peak >= 5'd29 - 5'(config_bus.recentre_margin));
+
+  assign recentre_decision = (state == STATE_PARABOLA) && (block_frame == 5'd31)
+                           && (config_bus.recentre_step != 9'd0) && !recentring && frames_seen[8]
+                           && peak_strong && (near_lower || near_upper);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recentre_request <= 1'b0;
+      recentre_target  <= '0;
+    end else if (clearing) begin
+      recentre_request <= 1'b0;
+    end else if (recentre_decision) begin
+      recentre_request <= 1'b1;
+      if (near_lower) begin
+        recentre_target <= entering_offset + config_bus.recentre_step;
+      end else begin
+        recentre_target <= entering_offset - config_bus.recentre_step;
+      end
+    end else if (frame_start) begin
+      recentre_request <= 1'b0;
+    end
+  end
+
+  assign recentre_start = frame_start && recentre_request;
+
+  // REPLICA OFFSETS AND HOLD
+  // The leaving offset follows 256 running frames later, when every sample in
+  // the window has entered with the new offset.
+  logic [7:0] hold_count;
+
+  always_comb begin
+    if (clearing) begin
+      entering_offset_next = '0;
+    end else if (recentre_start) begin
+      entering_offset_next = recentre_target;
+    end else begin
+      entering_offset_next = entering_offset;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entering_offset <= '0;
+    end else begin
+      entering_offset <= entering_offset_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leaving_offset <= '0;
+      recentring     <= 1'b0;
+      hold_count     <= '0;
+    end else if (clearing) begin
+      leaving_offset <= '0;
+      recentring     <= 1'b0;
+      hold_count     <= '0;
+    end else if (recentre_start) begin
+      recentring <= 1'b1;
+      hold_count <= '0;
+    end else if (frame_start && active && recentring) begin
+      hold_count <= hold_count + 8'd1;
+      if (hold_count == 8'd255) begin
+        leaving_offset <= entering_offset;
+        recentring     <= 1'b0;
+      end
+    end
+  end
+
+  // OFFSET OF THE PEAK
+  // The offset that the block's last frame used, taken with PEAK.
+  logic pending_peak;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_peak        <= 1'b0;
+      peak_replica_offset <= '0;
+    end else if (clearing) begin
+      pending_peak        <= 1'b0;
+      peak_replica_offset <= '0;
+    end else begin
+      if (state == STATE_UPDATE) begin
+        pending_peak <= block_valid;
+      end
+      if (frame_start && pending && pending_peak) begin
+        peak_replica_offset <= entering_offset;
+      end
+    end
+  end
+
+  // WRAP TEST
+  // The settings and the entering replica index are taken at the start of a
+  // block's last frame, and the limit on the beat delay is formed there. The
+  // offset register is already the frame's own, because a re-centre only starts
+  // in the second frame of a block.
+  localparam logic [10:0] WRAP_SPAN = 11'd286;   // a block's first window starts 286 frames before its end
+
+  logic               wrap_snapshot;
+  logic [8:0]         wrap_index;
+  logic [8:0]         wrap_reverse;               // 511 - wrap_index
+  logic               wrap_falling;
+  logic signed [10:0] wrap_base;
+  logic signed [10:0] wrap_limit_next;
+  logic               wrap_enable;
+  logic               wrap_closed;                // no delay passes
+  logic [7:0]         wrap_limit;
+  logic [8:0]         wrap_magnitude;
+  logic [12:0]        wrap_delay;
+  logic               wrap_free;
+
+  assign wrap_snapshot   = frame_start && (frame_index[4:0] == 5'd31);
+  assign wrap_index      = frame_index + entering_offset;
+  assign wrap_reverse    = ~wrap_index;
+  assign wrap_falling    = config_bus.samples_per_bin[8];
+  assign wrap_base       = wrap_falling ? signed'({2'b00, wrap_reverse}) : signed'({2'b00, wrap_index}) - signed'(WRAP_SPAN);
+  assign wrap_limit_next = wrap_base - signed'(11'(config_bus.wrap_guard));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_enable    <= 1'b0;
+      wrap_closed    <= 1'b0;
+      wrap_limit     <= '0;
+      wrap_magnitude <= '0;
+    end else if (wrap_snapshot) begin
+      wrap_enable    <= config_bus.wrap_hold;
+      wrap_closed    <= wrap_limit_next[10] || (wrap_falling && ({2'b00, wrap_index} < WRAP_SPAN));
+      wrap_limit     <= wrap_limit_next[7:0];
+      wrap_magnitude <= wrap_falling ? -config_bus.samples_per_bin : config_bus.samples_per_bin;
+    end
+  end
+
+  // Beat delay of the last peak in whole samples, rounded half up
+  assign wrap_delay = 13'(wrap_magnitude) * 13'(peak) + 13'd4;
+  assign wrap_free  = !wrap_closed && (wrap_delay[12:3] <= 10'(wrap_limit));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_fail <= 1'b0;
+    end else if ((state == STATE_PARABOLA) && (block_frame == 5'd31)) begin
+      wrap_fail <= wrap_enable && frames_seen[8] && (!wrap_free || !peak_strong);
+    end
+  end
+
+  // WRAP HOLD
+  // A re-centring hold takes precedence and ends a run of wrap-held blocks.
+  localparam logic [4:0] WRAP_RUN_LIMIT = 5'd16;
+
+  logic [4:0] wrap_run;
+
+  assign block_held = recentring || (wrap_fail && (wrap_run != WRAP_RUN_LIMIT));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_run    <= '0;
+      wrap_held   <= 1'b0;
+      block_count <= '0;
+    end else if (clearing) begin
+      wrap_run    <= '0;
+      wrap_held   <= 1'b0;
+      block_count <= '0;
+    end else begin
+      if (state == STATE_UPDATE) begin
+        wrap_run <= (block_held && !recentring) ? wrap_run + 5'd1 : 5'd0;
+      end
+      if (frame_start) begin
+        wrap_held <= (wrap_run != 5'd0);
+      end
+      if (frame_start && pending) begin
+        block_count <= block_count + 16'd1;
+      end
     end
   end
 

@@ -47,6 +47,12 @@ module drs_registers
   input  logic        slip,
   input  logic        clearing,
   input  logic        active,
+  input  logic [8:0]  entering_offset,
+  input  logic [8:0]  peak_replica_offset,
+  input  logic        recentring,
+  input  logic        recentre_start,
+  input  logic        wrap_held,
+  input  logic [15:0] block_count,
 
   // Memory BIST
   input  logic        bist_active,
@@ -59,6 +65,9 @@ module drs_registers
   localparam logic [15:0] LOCK_TOLERANCE_RESET  = 16'h0100;
   localparam logic [15:0] POWER_THRESHOLD_RESET = 16'h0010;
   localparam logic [15:0] DRIFT_SCALE_RESET     = 16'h0800;
+  localparam logic [3:0]  RECENTRE_MARGIN_RESET = 4'd4;
+  localparam logic [7:0]  WRAP_GUARD_RESET      = 8'd8;
+  localparam logic [8:0]  SAMPLES_PER_BIN_RESET = 9'h040;
 
   localparam logic [15:0] COMMAND_READ  = 16'h0001;
   localparam logic [15:0] COMMAND_WRITE = 16'h0002;
@@ -129,6 +138,12 @@ module drs_registers
   logic [15:0] power_threshold;
   logic [15:0] drift_scale;
   logic [7:0]  lag_centre;
+  logic        irq_enable_recentred;
+  logic [8:0]  recentre_step;
+  logic [3:0]  recentre_margin;
+  logic        wrap_hold;
+  logic [7:0]  wrap_guard;
+  logic [8:0]  samples_per_bin;
   logic        settings_clk;
 
   // The gates of banks with a reset stay open during reset, so that a
@@ -142,24 +157,31 @@ module drs_registers
 
   always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
-      run             <= 1'b0;
-      loop_enable     <= 1'b0;
-      irq_enable      <= 3'b000;
-      ratio_init_high <= RATIO_ONE[31:16];
-      ratio_init_low  <= RATIO_ONE[15:0];
-      loop_gain       <= 4'd3;
-      lock_tolerance  <= LOCK_TOLERANCE_RESET;
-      lock_count      <= 8'd4;
-      power_threshold <= POWER_THRESHOLD_RESET;
-      drift_scale     <= DRIFT_SCALE_RESET;
-      lag_centre      <= 8'h78;
+      run                  <= 1'b0;
+      loop_enable          <= 1'b0;
+      irq_enable           <= 3'b000;
+      ratio_init_high      <= RATIO_ONE[31:16];
+      ratio_init_low       <= RATIO_ONE[15:0];
+      loop_gain            <= 4'd3;
+      lock_tolerance       <= LOCK_TOLERANCE_RESET;
+      lock_count           <= 8'd4;
+      power_threshold      <= POWER_THRESHOLD_RESET;
+      drift_scale          <= DRIFT_SCALE_RESET;
+      lag_centre           <= 8'h78;
+      irq_enable_recentred <= 1'b0;
+      recentre_step        <= '0;
+      recentre_margin      <= RECENTRE_MARGIN_RESET;
+      wrap_hold            <= 1'b0;
+      wrap_guard           <= WRAP_GUARD_RESET;
+      samples_per_bin      <= SAMPLES_PER_BIN_RESET;
     end else begin
       if (written(REG_CONTROL)) begin
         run         <= spi_write_data[0];
         loop_enable <= spi_write_data[1];
       end
       if (written(REG_IRQ_ENABLE)) begin
-        irq_enable <= spi_write_data[3:1];
+        irq_enable           <= spi_write_data[3:1];
+        irq_enable_recentred <= spi_write_data[8];
       end
       if (written(REG_RATIO_INIT_HIGH)) begin
         ratio_init_high <= spi_write_data;
@@ -185,6 +207,21 @@ module drs_registers
       if (written(REG_LAG_CENTRE)) begin
         lag_centre <= spi_write_data[7:0];
       end
+      if (written(REG_RECENTRE_STEP)) begin
+        recentre_step <= spi_write_data[8:0];
+      end
+      if (written(REG_RECENTRE_MARGIN)) begin
+        recentre_margin <= spi_write_data[3:0];
+      end
+      if (written(REG_WRAP_HOLD)) begin
+        wrap_hold <= spi_write_data[0];
+      end
+      if (written(REG_WRAP_GUARD)) begin
+        wrap_guard <= spi_write_data[7:0];
+      end
+      if (written(REG_SAMPLES_PER_BIN)) begin
+        samples_per_bin <= spi_write_data[8:0];
+      end
     end
   end
 
@@ -197,6 +234,11 @@ module drs_registers
   assign config_bus.power_threshold = power_threshold;
   assign config_bus.drift_scale     = drift_scale;
   assign config_bus.lag_centre      = lag_centre;
+  assign config_bus.recentre_step   = recentre_step;
+  assign config_bus.recentre_margin = recentre_margin;
+  assign config_bus.wrap_hold       = wrap_hold;
+  assign config_bus.wrap_guard      = wrap_guard;
+  assign config_bus.samples_per_bin = samples_per_bin;
 
   // MEMORY COMMANDS
   logic             command_strobe;
@@ -321,12 +363,14 @@ module drs_registers
   // Setting a sticky bit wins over a write-one-to-clear in the same cycle.
   logic       slip_flag;
   logic       write_error;
+  logic       recentred_flag;
   logic [7:0] status;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slip_flag   <= 1'b0;
-      write_error <= 1'b0;
+      slip_flag      <= 1'b0;
+      write_error    <= 1'b0;
+      recentred_flag <= 1'b0;
     end else begin
       if (slip) begin
         slip_flag <= 1'b1;
@@ -338,6 +382,11 @@ module drs_registers
       end else if (written(REG_STATUS) && spi_write_data[2]) begin
         write_error <= 1'b0;
       end
+      if (recentre_start) begin
+        recentred_flag <= 1'b1;
+      end else if (written(REG_STATUS) && spi_write_data[8]) begin
+        recentred_flag <= 1'b0;
+      end
     end
   end
 
@@ -347,13 +396,15 @@ module drs_registers
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(status[3:1] & irq_enable);
+      irq <= |(status[3:1] & irq_enable) | (recentred_flag & irq_enable_recentred);
     end
   end
 
   // READ DATA
-  // A read of RATIO_HIGH copies the low half of the same ratio value.
+  // A read of RATIO_HIGH copies the low half of the same ratio value, and a
+  // read of PEAK copies the replica offset that PEAK was measured with.
   logic [15:0] ratio_low_copy;
+  logic [8:0]  peak_replica_offset_copy;
   logic [15:0] read_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -364,33 +415,49 @@ module drs_registers
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_replica_offset_copy <= 9'd0;
+    end else if (read_strobe && (spi_address == REG_PEAK)) begin
+      peak_replica_offset_copy <= peak_replica_offset;
+    end
+  end
+
   always_comb begin
     case (spi_address)
-      REG_ID:              read_value = CHIP_ID;
-      REG_CONTROL:         read_value = {14'd0, loop_enable, run};
-      REG_STATUS:          read_value = {8'd0, status};
-      REG_IRQ_ENABLE:      read_value = {12'd0, irq_enable, 1'b0};
-      REG_RATIO_INIT_HIGH: read_value = ratio_init_high;
-      REG_RATIO_INIT_LOW:  read_value = ratio_init_low;
-      REG_RATIO_HIGH:      read_value = ratio[31:16];
-      REG_RATIO_LOW:       read_value = ratio_low_copy;
-      REG_LOOP_GAIN:       read_value = {12'd0, loop_gain};
-      REG_LOCK_TOLERANCE:  read_value = lock_tolerance;
-      REG_LOCK_COUNT:      read_value = {8'd0, lock_count};
-      REG_POWER_THRESHOLD: read_value = power_threshold;
-      REG_DRIFT_SCALE:     read_value = drift_scale;
-      REG_LAG_CENTRE:      read_value = {8'd0, lag_centre};
-      REG_LAG:             read_value = {1'b0, phase, lag};
-      REG_PEAK:            read_value = {peak_offset, 3'd0, peak_bin};
-      REG_MEM_ADDRESS:     read_value = {2'd0, memory_window, 3'd0, memory_address};
-      REG_MEM_COMMAND:     read_value = {15'd0, memory_busy};
-      REG_MEM_DATA0:       read_value = memory_data[0];
-      REG_MEM_DATA1:       read_value = memory_data[1];
-      REG_MEM_DATA2:       read_value = memory_data[2];
-      REG_MEM_DATA3:       read_value = memory_data[3];
-      REG_BIST_RESULT:     read_value = {6'd0, bist_fail_map};
-      REG_RESIDUAL:        read_value = residual;
-      default:             read_value = 16'h0000;
+      REG_ID:                  read_value = CHIP_ID;
+      REG_CONTROL:             read_value = {14'd0, loop_enable, run};
+      REG_STATUS:              read_value = {5'd0, wrap_held, recentring, recentred_flag, status};
+      REG_IRQ_ENABLE:          read_value = {7'd0, irq_enable_recentred, 4'd0, irq_enable, 1'b0};
+      REG_RATIO_INIT_HIGH:     read_value = ratio_init_high;
+      REG_RATIO_INIT_LOW:      read_value = ratio_init_low;
+      REG_RATIO_HIGH:          read_value = ratio[31:16];
+      REG_RATIO_LOW:           read_value = ratio_low_copy;
+      REG_LOOP_GAIN:           read_value = {12'd0, loop_gain};
+      REG_LOCK_TOLERANCE:      read_value = lock_tolerance;
+      REG_LOCK_COUNT:          read_value = {8'd0, lock_count};
+      REG_POWER_THRESHOLD:     read_value = power_threshold;
+      REG_DRIFT_SCALE:         read_value = drift_scale;
+      REG_LAG_CENTRE:          read_value = {8'd0, lag_centre};
+      REG_LAG:                 read_value = {1'b0, phase, lag};
+      REG_PEAK:                read_value = {peak_offset, 3'd0, peak_bin};
+      REG_MEM_ADDRESS:         read_value = {2'd0, memory_window, 3'd0, memory_address};
+      REG_MEM_COMMAND:         read_value = {15'd0, memory_busy};
+      REG_MEM_DATA0:           read_value = memory_data[0];
+      REG_MEM_DATA1:           read_value = memory_data[1];
+      REG_MEM_DATA2:           read_value = memory_data[2];
+      REG_MEM_DATA3:           read_value = memory_data[3];
+      REG_BIST_RESULT:         read_value = {6'd0, bist_fail_map};
+      REG_RESIDUAL:            read_value = residual;
+      REG_RECENTRE_STEP:       read_value = {7'd0, recentre_step};
+      REG_RECENTRE_MARGIN:     read_value = {12'd0, recentre_margin};
+      REG_REPLICA_OFFSET:      read_value = {7'd0, entering_offset};
+      REG_PEAK_REPLICA_OFFSET: read_value = {7'd0, peak_replica_offset_copy};
+      REG_WRAP_HOLD:           read_value = {15'd0, wrap_hold};
+      REG_WRAP_GUARD:          read_value = {8'd0, wrap_guard};
+      REG_SAMPLES_PER_BIN:     read_value = {7'd0, samples_per_bin};
+      REG_BLOCK_COUNT:         read_value = block_count;
+      default:                 read_value = 16'h0000;
     endcase
   end
 
