@@ -72,7 +72,8 @@
       "+test=no_signal +seed=1",
       "+test=resets +seed=1",
       "+test=capture +seed=1",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=recentre +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -104,6 +104,11 @@ def truncate_toward_zero(value, shift):
     return np.where(value < 0, -magnitude, magnitude)
 
 
+def round_half_up(value, shift):
+    """floor((value + 2^(shift-1)) / 2^shift), for int64 arrays."""
+    return (value + (1 << (shift - 1))) >> shift
+
+
 def to_signed(value, width):
     value &= (1 << width) - 1
     return value - (1 << width) if value >> (width - 1) else value
@@ -171,14 +176,19 @@ def dechirp(x_new, x_leaving, r_new, r_leaving):
 
 
 # SLIDING DFT
-def dft_update(s_i, s_q, d_i, d_q, twiddle_i=TWIDDLE_I, twiddle_q=TWIDDLE_Q):
-    """S <- sat24(trunc((S + d) W)), truncation toward zero; d broadcast over the bins."""
+# Release 1.3 and earlier truncate the product toward zero (rounding "zero").
+ROUNDING = {"nearest": round_half_up, "zero": truncate_toward_zero}
+
+
+def dft_update(s_i, s_q, d_i, d_q, twiddle_i=TWIDDLE_I, twiddle_q=TWIDDLE_Q, rounding="nearest"):
+    """S <- sat24(round((S + d) W)), half up by default; d broadcast over the bins."""
+    scale = ROUNDING[rounding]
     u_i = s_i + np.asarray(d_i)[..., None]
     u_q = s_q + np.asarray(d_q)[..., None]
     v_i = u_i * twiddle_i - u_q * twiddle_q
     v_q = u_i * twiddle_q + u_q * twiddle_i
-    new_i = saturate(truncate_toward_zero(v_i, TWIDDLE_FRACTION), BIN_WIDTH)
-    new_q = saturate(truncate_toward_zero(v_q, TWIDDLE_FRACTION), BIN_WIDTH)
+    new_i = saturate(scale(v_i, TWIDDLE_FRACTION), BIN_WIDTH)
+    new_q = saturate(scale(v_q, TWIDDLE_FRACTION), BIN_WIDTH)
     return new_i, new_q
 
 
@@ -254,8 +264,10 @@ class RateLoop:
     frame t + 2.
     """
 
-    def __init__(self, config):
+    def __init__(self, config, sweep_sign=True):
         self.config = dict(config)
+        self.sweep_sign = sweep_sign     # False for release 1.3, which never negates the drift
+        self.block_falling = False
         self.ratio = self.config["ratio_init"] & 0xFFFF_FFFF
         self.locked = 0
         self.count = 0
@@ -303,7 +315,7 @@ class RateLoop:
         return block
 
     def take_wrap_snapshot(self, frame):
-        """Wrap test settings at the start of a block's last frame."""
+        """Wrap test settings and the sweep's sign at the start of a block's last frame."""
         config = self.config
         samples_per_bin = to_signed(config["samples_per_bin"], 9)
         guard = config["wrap_guard"] & 0xFF
@@ -315,6 +327,7 @@ class RateLoop:
         else:
             limit = -1
         self.wrap_snapshot = (config["wrap_hold"] & 1, abs(samples_per_bin), limit)
+        self.block_falling = samples_per_bin < 0
 
     def wrap_fail(self, last):
         """Block ending with frame self.frame - 1 that sees the wrap or ends on a weak frame, with the hold on."""
@@ -329,7 +342,10 @@ class RateLoop:
 
     def block_update(self, drift, valid, last, held=False, wrap_fail=False):
         config = self.config
-        measured = (drift * config["drift_scale"]) >> DRIFT_SCALE_SHIFT
+
+        # A falling sweep's drift is negated before the scale, and the shift floors.
+        signed_drift = -drift if self.sweep_sign and self.block_falling else drift
+        measured = (signed_drift * config["drift_scale"]) >> DRIFT_SCALE_SHIFT
         measured = saturate_int(measured, 32)
         forced = wrap_fail and not held and self.wrap_run >= WRAP_HOLD_LIMIT
         if forced:
@@ -492,16 +508,18 @@ def polyphase_word(history, lag, taps):
 class Datapath:
     """One run from its first frame: samples in, output words and loop status out."""
 
-    def __init__(self, replica_words, coefficients, config=None, track_bins=False, output_words=True):
+    def __init__(self, replica_words, coefficients, config=None, track_bins=False, output_words=True,
+                 rounding="nearest", sweep_sign=True):
         self.config = dict(DEFAULT_CONFIG)
         if config:
             self.config.update(config)
+        self.rounding = rounding
         self.replica_i, self.replica_q = replica_split(replica_words)
         self.coefficients = np.asarray(coefficients, dtype=np.int64)
         self.history = np.zeros((CHANNELS, WINDOW), dtype=np.int64)
         self.s_i = np.zeros((CHANNELS, BINS), dtype=np.int64)
         self.s_q = np.zeros((CHANNELS, BINS), dtype=np.int64)
-        self.loop = RateLoop(self.config)
+        self.loop = RateLoop(self.config, sweep_sign)
         self.phase = 0
         self.lag = self.config["lag_centre"]
         self.slip = False
@@ -543,7 +561,7 @@ class Datapath:
         r_new = (self.replica_i[index], self.replica_q[index])
         r_leaving = (self.replica_i[leaving_index], self.replica_q[leaving_index])
         d_i, d_q = dechirp(samples, leaving, r_new, r_leaving)
-        self.s_i, self.s_q = dft_update(self.s_i, self.s_q, d_i, d_q)
+        self.s_i, self.s_q = dft_update(self.s_i, self.s_q, d_i, d_q, rounding=self.rounding)
         if self.track_bins:
             status["diff"] = (d_i.copy(), d_q.copy())
             status["bins"] = (self.s_i.copy(), self.s_q.copy())

@@ -23,13 +23,17 @@ def blocks(status):
 
 
 # STEADY TONE ON A BIN CENTRE
-def test_steady_tone_keeps_bin_power():
+# The dechirp rounds every product, so the bin power ripples by up to 0.7% over
+# a sweep and 1% is the pass band. Release 1.3's truncation loses 1.3% of the
+# power at 3,000 LSB and 8% at 500 LSB.
+@pytest.mark.parametrize("amplitude", [3000, 500])
+def test_steady_tone_keeps_bin_power(amplitude):
     frames = 100_000
-    samples = m.chirp_echo(frames, 5.0, 0.0, 3000, channels=1, gain_spread=0.0)[:, 0]
+    samples = m.chirp_echo(frames, 5.0, 0.0, amplitude, channels=1, gain_spread=0.0)[:, 0]
     r_i, r_q = m.replica_split(REPLICA)
     s_i = np.zeros((1, m.BINS), dtype=np.int64)
     s_q = np.zeros((1, m.BINS), dtype=np.int64)
-    magnitude = []
+    power = []
     for t in range(frames):
         index = t % m.REPLICA_LENGTH
         leaving = samples[t - m.WINDOW] if t >= m.WINDOW else 0
@@ -37,15 +41,53 @@ def test_steady_tone_keeps_bin_power():
                              (r_i[index ^ 256], r_q[index ^ 256]))
         s_i, s_q = m.dft_update(s_i, s_q, np.array([d_i]), np.array([d_q]))
         if t % 1000 == 999:
-            magnitude.append(np.hypot(float(s_i[0, 5]), float(s_q[0, 5])))
-    magnitude = np.array(magnitude)
+            power.append(float(s_i[0, 5]) ** 2 + float(s_q[0, 5]) ** 2)
 
     # beat amplitude is half the echo's, and the window weights rho^m
-    expected = 1500 * sum(m.RHO ** j for j in range(m.WINDOW))
-    settled = magnitude[20:]
-    assert settled.min() > 0.99 * expected
-    assert settled.max() < 1.01 * expected
-    assert abs(settled[-20:].mean() - settled[:20].mean()) < 0.001 * expected
+    expected = (amplitude / 2 * sum(m.RHO ** j for j in range(m.WINDOW))) ** 2
+    settled = np.array(power[20:]) / expected
+    print(f"tone {amplitude} LSB: bin power {settled.min():.4f} to {settled.max():.4f} of expected")
+    assert settled.min() > 0.99
+    assert settled.max() < 1.01
+    assert abs(settled[-20:].mean() - settled[:20].mean()) < 0.002
+
+
+# FULL SCALE
+@pytest.mark.parametrize("position", [2.0, 16.0, 29.0])
+def test_full_scale_tone_saturates_no_bin(position):
+    samples = m.chirp_echo(2048, position, 0.0, 32767, gain_spread=0.0)
+    datapath = m.Datapath(REPLICA, COEFFICIENTS, output_words=False)
+    rail = (1 << (m.BIN_WIDTH - 1)) - 1
+    largest = 0
+    for frame in samples:
+        datapath.step(frame)
+        largest = max(largest, np.abs(datapath.s_i).max(), np.abs(datapath.s_q).max())
+    print(f"full scale on bin {position}: largest state {largest}, {largest / rail:.3f} of the rail")
+    assert samples.max() >= 32766
+    assert largest < rail
+
+
+# STATE LEFT AFTER A TONE
+# With rounding to nearest a lone state can stay inside the dead band, up to
+# 2,048 LSB a component. The searched power it leaves must stay well under the
+# reset threshold, or an idle chip would report a peak.
+@pytest.mark.parametrize("position, amplitude", [(16.25, 3000), (5.0, 3000), (13.3, 32767)])
+def test_state_left_after_a_tone_stays_under_the_threshold(position, amplitude):
+    datapath = m.Datapath(REPLICA, COEFFICIENTS, output_words=False)
+    for frame in m.chirp_echo(1024, position, 0.0, amplitude):
+        datapath.step(frame)
+    quiet = np.zeros(m.CHANNELS, dtype=np.int64)
+    largest = 0
+    searched = 0
+    for t in range(8192):
+        status = datapath.step(quiet)
+        if t >= 4096:
+            largest = max(largest, np.abs(datapath.s_i).max(), np.abs(datapath.s_q).max())
+            searched = max(searched, max(status["power"][m.SEARCH_FIRST - 1:m.SEARCH_LAST]))
+    threshold = m.DEFAULT_CONFIG["power_threshold"] << m.POWER_THRESHOLD_SHIFT
+    print(f"tone {amplitude} LSB on bin {position} stopped: largest state {largest}, "
+          f"largest searched power {searched}, threshold {threshold}")
+    assert searched < threshold // 4
 
 
 # DRIFT GAIN ACROSS THE BIN
@@ -145,12 +187,16 @@ def test_loop_disabled_holds_ratio():
 
 
 # ARITHMETIC DETAILS
-def test_rotator_truncation_lets_a_lone_state_decay():
+# Release 2.0 rounds the update to nearest, which can hold a lone state up to
+# 0.5 / (1 - rho) = 2,048 LSB a component. Release 1.3's truncation took every
+# state to zero, and the "zero" rounding still does.
+@pytest.mark.parametrize("rounding, bound", [("zero", 0), ("nearest", 1 << (m.DAMPING_SHIFT - 1))])
+def test_lone_state_decays_into_the_dead_band(rounding, bound):
     s_i = np.full((1, m.BINS), 5000, dtype=np.int64)
     s_q = np.full((1, m.BINS), -3000, dtype=np.int64)
     for _ in range(20_000):
-        s_i, s_q = m.dft_update(s_i, s_q, np.zeros(1, np.int64), np.zeros(1, np.int64))
-    assert not s_i.any() and not s_q.any()
+        s_i, s_q = m.dft_update(s_i, s_q, np.zeros(1, np.int64), np.zeros(1, np.int64), rounding=rounding)
+    assert np.abs(s_i).max() <= bound and np.abs(s_q).max() <= bound
 
 
 def test_log2_is_monotonic_and_exact_at_powers_of_two():
@@ -264,89 +310,94 @@ class OffsetBitAtZero(m.RateLoop):
         self.entering = value
 
 
-# scenario, echo's bin, time scale, noise seed, frame whose bins the bench reads
-BIN_STOPS = {
-    "recentre_upper": (25.5, 2e-4, 31, make_vectors.RECENTRE_STOP),
-    "recentre_lower": (5, -2e-4, 32, make_vectors.RECENTRE_RESET - 1),
+# BIN STATE OF THE RE-CENTRING SCENARIOS
+# The bench compares the bin state after the stop of these two scenarios. The
+# lower one stops inside its hold at O_enter 415 (0x19F) and the wrap hold one
+# after its hold at 96 (0x060), so between them they set every offset bit.
+FALLING_REPLICA = m.chirp_replica(*make_vectors.FALLING)
+BIN_SCENARIOS = {
+    "recentre_lower": (make_vectors.write_lower_case, 0x19F),
+    "wrap_hold": (make_vectors.write_wrap_hold_case, 0x060),
 }
 
 
-def bin_stop(name, loop=m.RateLoop):
-    peak_bin, time_scale, seed, frame = BIN_STOPS[name]
-    status = recentre_run(peak_bin, time_scale, frame + 1, {"recentre_step": make_vectors.RECENTRE_STEP}, loop, seed)
-    return status[frame], make_vectors.bin_words(status[frame]["bins"])
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().split("\n") if line and not line.startswith("//")]
+
+
+def scenario_bins(name, folder, monkeypatch, loop=m.RateLoop):
+    """Bins file of a scenario as the model writes it with the given rate loop."""
+    writer, _ = BIN_SCENARIOS[name]
+    faulty = loop is not m.RateLoop
+    monkeypatch.setattr(m, "RateLoop", loop)
+
+    # A fault moves the scenario's timeline, which the writer asserts after its files are out.
+    try:
+        writer(folder, FALLING_REPLICA, COEFFICIENTS)
+    except AssertionError:
+        assert faulty
+    return read_hex(folder / f"{name}_bins.hex")
 
 
 def committed_bins(name):
-    return make_vectors.read_hex(ROOT / "eco" / "recentre" / "cases" / f"{name}_bins.hex")
+    return read_hex(ROOT / "tests" / "cases" / f"{name}_bins.hex")
 
 
-def test_recentre_upper_bins_need_the_leaving_offset():
-    committed = committed_bins("recentre_upper")
-    stop, words = bin_stop("recentre_upper")
-    assert stop["leaving_offset"] == 0 and stop["replica_offset"] == 512 - make_vectors.RECENTRE_STEP
-    assert words == committed
+@pytest.mark.parametrize("name", BIN_SCENARIOS)
+def test_scenario_bins_are_the_committed_ones(name, tmp_path, monkeypatch):
+    assert scenario_bins(name, tmp_path, monkeypatch) == committed_bins(name)
 
-    # every word of the bench's file changes with the fault
-    _, faulty = bin_stop("recentre_upper", LeavingWithEnteringOffset)
+
+def test_lower_bins_need_the_leaving_offset(tmp_path, monkeypatch):
+    committed = committed_bins("recentre_lower")
+    faulty = scenario_bins("recentre_lower", tmp_path, monkeypatch, LeavingWithEnteringOffset)
     assert all(a != b for a, b in zip(faulty, committed))
 
 
-def test_recentre_lower_bins_are_those_before_the_reset():
-    stop, words = bin_stop("recentre_lower")
-    assert stop["leaving_offset"] == 0 and stop["replica_offset"] == make_vectors.RECENTRE_STEP
-    assert words == committed_bins("recentre_lower")
-
-
 @pytest.mark.parametrize("bit", range(9))
-def test_recentre_bins_see_every_offset_bit(bit):
-    offsets = {"recentre_upper": 512 - make_vectors.RECENTRE_STEP, "recentre_lower": make_vectors.RECENTRE_STEP}
-    names = [name for name, offset in offsets.items() if offset >> bit & 1]
+def test_scenario_bins_see_every_offset_bit(bit, tmp_path, monkeypatch):
+    names = [name for name, (_, offset) in BIN_SCENARIOS.items() if offset >> bit & 1]
     assert names
 
     # every word of that scenario's file changes with the bit held at 0
-    _, faulty = bin_stop(names[0], type("Fault", (OffsetBitAtZero,), {"bit": bit}))
+    fault = type("Fault", (OffsetBitAtZero,), {"bit": bit})
+    faulty = scenario_bins(names[0], tmp_path, monkeypatch, fault)
     assert all(a != b for a, b in zip(faulty, committed_bins(names[0])))
 
 
+WRAP_WRITES = dict(make_vectors.WRAP_WRITES)
+
+
+def wrap_hold_status(folder, monkeypatch, writes):
+    """BLOCK_COUNT and WRAP_HELD of every frame of the wrap hold scenario with the given writes."""
+    monkeypatch.setattr(make_vectors, "WRAP_WRITES", writes)
+    try:
+        make_vectors.write_wrap_hold_case(folder, FALLING_REPLICA, COEFFICIENTS)
+    except AssertionError:
+        assert writes != WRAP_WRITES
+    words = read_hex(folder / "wrap_hold_status.hex")
+    return [word >> 128 for word in words], [word >> 4 & 1 for word in words]
+
+
+@pytest.mark.parametrize("left_out", [None, 400, 450])
+def test_wrap_hold_case_needs_both_writes_to_hold_the_block_ending_735(left_out, tmp_path, monkeypatch):
+    writes = {frame: pairs for frame, pairs in WRAP_WRITES.items() if frame != left_out}
+    counts, held = wrap_hold_status(tmp_path, monkeypatch, writes)
+    if left_out is None:
+        assert counts[737] == counts[736] and held[737] == 1
+    else:
+        assert counts[737] == counts[736] + 1 and held[737] == 0
+
+
 # VECTORS
-def regenerate(option, folder):
-    subprocess.run([sys.executable, str(ROOT / "model" / "make_vectors.py"), option, str(folder)],
+def test_vectors_are_regenerated_exactly(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "make_vectors.py"), "--out", str(tmp_path)],
                    check=True, capture_output=True)
-
-
-def assert_same_files(generated, committed):
+    committed = ROOT / "tests" / "cases"
     names = sorted(path.name for path in committed.glob("*.hex"))
-    assert sorted(path.name for path in generated.iterdir()) == names
+    assert sorted(path.name for path in tmp_path.iterdir()) == names
     for name in names:
-        assert (generated / name).read_bytes() == (committed / name).read_bytes(), name
-
-
-def test_release_1_1_vectors_are_regenerated_exactly(tmp_path):
-    regenerate("--out", tmp_path)
-    assert_same_files(tmp_path, ROOT / "tests" / "cases")
-
-
-def test_recentre_vectors_are_regenerated_exactly(tmp_path):
-    regenerate("--recentre-out", tmp_path)
-    assert_same_files(tmp_path, ROOT / "eco" / "recentre" / "cases")
-
-
-def test_wrap_hold_vectors_are_regenerated_exactly(tmp_path):
-    regenerate("--wrap-hold-out", tmp_path)
-    assert_same_files(tmp_path, ROOT / "eco" / "wrap_hold" / "cases")
-
-
-@pytest.mark.parametrize("left_out", [400, 450])
-def test_wrap_hold_case_needs_both_writes_to_hold_the_block_ending_575(left_out):
-    writes = {frame: pairs for frame, pairs in make_vectors.WRAP_WRITES.items() if frame != left_out}
-    samples = m.physical_echo(608, 8 * 25.5, 2e-4, 3000, noise=30, seed=33)
-    config = {"lock_tolerance": 0x0800, "lock_count": 1, "drift_scale": 0x1000, "recentre_step": 96,
-              "wrap_hold": 1}
-    full = m.Datapath(REPLICA, COEFFICIENTS, config, output_words=False).run(samples, make_vectors.WRAP_WRITES)
-    assert full[575]["block"]["wrap_held"]
-    status = m.Datapath(REPLICA, COEFFICIENTS, config, output_words=False).run(samples, writes)
-    assert status[575]["block"]["judged"] and status[577]["locked"] == 1
+        assert (tmp_path / name).read_bytes() == (committed / name).read_bytes(), name
 
 
 # WRAP HOLD
@@ -516,3 +567,59 @@ def test_wrap_held_block_triggers_a_recentre():
     names = ("ratio", "locked", "residual", "peak_bin", "peak_offset", "peak_replica_offset", "block_count")
     assert all(status[289][n] == status[288][n] for n in names)
     assert status[289]["block_count"] == 8
+
+
+# SWEEP SIGN
+def drift_results(frames, slope=40, extra=1):
+    """Peaks moving slope units a frame, one unit more in each block's last frame: block drift 256 slope + 1."""
+    results = []
+    for t in range(frames):
+        position = (16 << m.PEAK_FRACTION) + slope * t + (extra if t % m.BLOCK_FRAMES == m.BLOCK_FRAMES - 1 else 0)
+        results.append(dict(frame_result(16), position=position))
+    return results
+
+
+@pytest.mark.parametrize("samples_per_bin, sweep_sign, measured", [
+    (0x040, True, 1920),             # floor(10241 x 3 / 16)
+    (0x1C0, True, -1921),            # negated before the shift, so the floor goes down
+    (0x1C0, False, 1920),            # release 1.3
+    (0x000, True, 1920),
+])
+def test_falling_sweep_negates_the_drift(samples_per_bin, sweep_sign, measured):
+    config = dict(m.DEFAULT_CONFIG, samples_per_bin=samples_per_bin, drift_scale=3, loop_enable=0)
+    loop = m.RateLoop(config, sweep_sign)
+    block = None
+    for t, result in enumerate(drift_results(64)):
+        loop.apply(t)
+        block = loop.frame_done(result) or block
+    assert block["drift"] == 256 * 40 + 1
+    assert block["measured"] == measured
+
+
+def test_falling_sweep_settles_above_one():
+    results = drift_results(2000, slope=-40, extra=0)
+    config = {"samples_per_bin": 0x1C0, "lock_tolerance": 0xFFFF}
+    rising = loop_run(drift_results(2000, slope=40, extra=0), {"lock_tolerance": 0xFFFF})
+    falling = loop_run(results, config)
+    assert falling[-1]["ratio"] == rising[-1]["ratio"] > m.RATIO_ONE
+
+
+def test_sweep_sign_is_taken_at_the_start_of_the_last_frame():
+    results = drift_results(512, extra=0)
+    before = loop_run(results, {"loop_enable": 0}, {414: [("samples_per_bin", 0x1C0)]})
+    after = loop_run(results, {"loop_enable": 0}, {415: [("samples_per_bin", 0x1C0)]})
+    assert before[383]["block"]["measured"] > 0 and before[415]["block"]["measured"] < 0
+    assert after[415]["block"]["measured"] > 0 and after[447]["block"]["measured"] < 0
+
+
+def test_rounding_is_half_up():
+    # W = 1/2 makes every odd u a tie
+    half = np.array([1 << (m.TWIDDLE_FRACTION - 1)])
+    zero = np.array([0])
+    values = np.array([[-3, -1, 1, 3, 2, -2]])
+    new_i, new_q = m.dft_update(values, np.zeros_like(values), np.zeros(1, np.int64), np.zeros(1, np.int64),
+                                half, zero)
+    assert new_i.tolist() == [[-1, 0, 1, 2, 1, -1]]
+    new_i, _ = m.dft_update(values, np.zeros_like(values), np.zeros(1, np.int64), np.zeros(1, np.int64),
+                            half, zero, rounding="zero")
+    assert new_i.tolist() == [[-1, 0, 0, 1, 1, -1]]

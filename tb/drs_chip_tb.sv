@@ -133,6 +133,7 @@ module drs_chip_tb;
   localparam int LOCK_LOW       = 0;
   localparam int LOCK_FROM_FILE = 1;
   int      lock_check = LOCK_LOW;
+  bit      irq_from_file = 0;          // irq follows the model's SLIP and RECENTRED in every frame
 
   // Ratio of each frame of the run, where the rate loop moves it
   bit        ratio_follows_blocks = 0; // loop on without a valid block: RATIO_INIT is clamped at the first block
@@ -282,6 +283,15 @@ module drs_chip_tb;
       tb_error($sformatf("run frame %0d: lock high", run_frames));
     if (lock_check == LOCK_FROM_FILE && run_frames < file_frames && lock !== file_status[run_frames][0])
       tb_error($sformatf("run frame %0d: lock %b, expected %b", run_frames, lock, file_status[run_frames][0]));
+    if (irq_from_file && run_frames < file_frames) begin
+      bit expected_irq;
+      expected_irq = (file_status[run_frames][1] && irq_enable_value[1])
+                     || (file_status[run_frames][3] && irq_enable_value[8]);
+      if (irq !== expected_irq)
+        tb_error($sformatf("run frame %0d: irq %b, expected %b (SLIP %b, RECENTRED %b, IRQ_ENABLE 0x%04x)",
+                           run_frames, irq, expected_irq, file_status[run_frames][1], file_status[run_frames][3],
+                           irq_enable_value));
+    end
 
     reference.step();
     run_frames++;
@@ -537,8 +547,8 @@ module drs_chip_tb;
 
     // MODEL TABLES
     static task load_file_tables(string replica_file = "replica.hex");
-      $readmemh({"tests/cases/", replica_file}, file_replica);
-      $readmemh("tests/cases/coefficients.hex", file_coefficients);
+      $readmemh({CASES, replica_file}, file_replica);
+      $readmemh({CASES, "coefficients.hex"}, file_coefficients);
       for (int j = 0; j < 512; j++)
         replica_value[j] = file_replica[j];
       for (int a = 0; a < 512; a++) begin
@@ -548,15 +558,15 @@ module drs_chip_tb;
       end
     endtask
 
-    // Phases that the model's run passes through
-    static task load_file_phases();
+    // Phases that the model's run passes through, or only those not loaded yet
+    static task load_file_phases(bit only_new = 0);
       bit used [PHASES];
       for (int p = 0; p < PHASES; p++)
         used[p] = 0;
       for (int t = 0; t < file_frames; t++)
         used[file_status[t][30:24]] = 1;
       for (int p = 0; p < PHASES; p++)
-        if (used[p])
+        if (used[p] && !(only_new && reference.coefficient_known[p]))
           load_coefficients(p, 1);
     endtask
 
@@ -568,20 +578,21 @@ module drs_chip_tb;
       foreach (values[i])
         host::read_register(LOOP_REGISTERS[i], values[i]);
       vectors::check_loop_registers(where, first, run_frames + 1, values);
-      if (irq !== ((values[5][1] && irq_enable_value[1]) || (values[5][2] && irq_enable_value[2])))
+      if (irq !== ((values[5][1] && irq_enable_value[1]) || (values[5][2] && irq_enable_value[2])
+                   || (values[5][8] && irq_enable_value[8])))
         tb_error($sformatf("%s: irq %b with STATUS 0x%04x and IRQ_ENABLE 0x%04x", where, irq, values[5],
                            irq_enable_value));
     endtask
 
-    // Runs the model's scenario from its register settings to its last frames,
-    // or to a number of frames. The loop registers are read early in every
-    // block, two frames after the previous block's result has been applied.
-    static task run_file_scenario(string name, int frame_limit = FILE_FRAMES);
+    // Runs the model's scenario from its register settings to its stop frame.
+    // The loop registers are read early in every block, two frames after the
+    // previous block's result has been applied.
+    static task run_file_scenario(string name);
       bit      loop_enable;
       realtime first;
       int      last;
       int      next_check;
-      last = (frame_limit < file_frames - 8) ? frame_limit : file_frames - 8;
+      last = vectors::final_frame();
       vectors::apply_registers(loop_enable, ratio_init_value, lag_centre_value);
       stimulus = STIMULUS_VECTOR;
       start_run_aligned(loop_enable, first);
@@ -598,25 +609,24 @@ module drs_chip_tb;
     endtask
 
     // WORKLOAD
-    // Full tracking on all channels with the model's echo at +200 ppm: the
-    // startup sequence of the integration notes, then frames 0 to 584, through
-    // lock at frame 481 and its first drop at frame 577
-    localparam int WORKLOAD_FRAMES = 584;
+    // Full tracking on all channels with the model's echo at +200 ppm on the
+    // rising sweep: the startup sequence of the integration notes, then frames
+    // 0 to 492, through lock at frame 481
     static task run_workload();
-      watchdog_cycles = 3_500_000;
+      watchdog_cycles = 2_000_000;
       stimulus = STIMULUS_ZERO;
       lock_check = LOCK_FROM_FILE;
-      host::expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "workload");
+      host::expect_register(ADDRESS_ID, ID_VALUE, 16'hFFFF, "workload");
       vectors::read("workload");
       load_file_tables();
       load_replica(0, 512);
       load_file_phases();
       host::expect_no_write_error("replica and coefficient load");
       host::write_register(ADDRESS_IRQ_ENABLE, STATUS_SLIP | STATUS_WRITE_ERROR);
-      run_file_scenario("workload", WORKLOAD_FRAMES);
+      run_file_scenario("workload");
 
       // bin state after the last frame, against the model, near the beat and at the ends
-      $readmemh("tests/cases/bench_workload_bins.hex", file_bins);
+      $readmemh({CASES, "workload_bins.hex"}, file_bins);
       for (int c = 0; c < CHANNELS; c += 3)
         for (int k = 11; k <= 16; k += 5) begin
           bit [8:0] address;
@@ -801,30 +811,39 @@ module drs_chip_tb;
 
     static function void make_register_table();
       registers = '{
-        '{ADDRESS_ID,              16'hD5A1, 16'h0000},
-        '{ADDRESS_CONTROL,         16'h0000, 16'h0002},
-        '{ADDRESS_STATUS,          16'h0000, 16'h0000},
-        '{ADDRESS_IRQ_ENABLE,      16'h0000, 16'h000E},
-        '{ADDRESS_RATIO_INIT_HIGH, 16'h4000, 16'hFFFF},
-        '{ADDRESS_RATIO_INIT_LOW,  16'h0000, 16'hFFFF},
-        '{ADDRESS_RATIO_HIGH,      16'h4000, 16'h0000},
-        '{ADDRESS_RATIO_LOW,       16'h0000, 16'h0000},
-        '{ADDRESS_LOOP_GAIN,       16'h0003, 16'h000F},
-        '{ADDRESS_LOCK_TOLERANCE,  LOCK_TOLERANCE_RESET, LOCK_TOLERANCE_BITS},
-        '{ADDRESS_LOCK_COUNT,      16'h0004, 16'h00FF},
-        '{ADDRESS_POWER_THRESHOLD, POWER_THRESHOLD_RESET, POWER_THRESHOLD_BITS},
-        '{ADDRESS_DRIFT_SCALE,     DRIFT_SCALE_RESET, DRIFT_SCALE_BITS},
-        '{ADDRESS_LAG_CENTRE,      16'h0078, 16'h00FF},
-        '{ADDRESS_LAG,             16'h0078, 16'h0000},
-        '{ADDRESS_PEAK,            16'h0000, 16'h0000},
-        '{ADDRESS_MEM_ADDRESS,     16'h0000, 16'h31FF},
-        '{ADDRESS_MEM_COMMAND,     16'h0000, 16'h0000},
-        '{ADDRESS_MEM_DATA0,       16'h0000, 16'hFFFF},
-        '{ADDRESS_MEM_DATA1,       16'h0000, 16'hFFFF},
-        '{ADDRESS_MEM_DATA2,       16'h0000, 16'hFFFF},
-        '{ADDRESS_MEM_DATA3,       16'h0000, 16'hFFFF},
-        '{ADDRESS_BIST_RESULT,     16'h0000, 16'h0000},
-        '{ADDRESS_RESIDUAL,        16'h0000, 16'h0000}
+        '{ADDRESS_ID,                  ID_VALUE,              16'h0000},
+        '{ADDRESS_CONTROL,             16'h0000,              16'h0002},
+        '{ADDRESS_STATUS,              16'h0000,              16'h0000},
+        '{ADDRESS_IRQ_ENABLE,          16'h0000,              IRQ_ENABLE_BITS},
+        '{ADDRESS_RATIO_INIT_HIGH,     16'h4000,              16'hFFFF},
+        '{ADDRESS_RATIO_INIT_LOW,      16'h0000,              16'hFFFF},
+        '{ADDRESS_RATIO_HIGH,          16'h4000,              16'h0000},
+        '{ADDRESS_RATIO_LOW,           16'h0000,              16'h0000},
+        '{ADDRESS_LOOP_GAIN,           16'h0003,              16'h000F},
+        '{ADDRESS_LOCK_TOLERANCE,      LOCK_TOLERANCE_RESET,  LOCK_TOLERANCE_BITS},
+        '{ADDRESS_LOCK_COUNT,          16'h0004,              16'h00FF},
+        '{ADDRESS_POWER_THRESHOLD,     POWER_THRESHOLD_RESET, POWER_THRESHOLD_BITS},
+        '{ADDRESS_DRIFT_SCALE,         DRIFT_SCALE_RESET,     DRIFT_SCALE_BITS},
+        '{ADDRESS_LAG_CENTRE,          16'h0078,              16'h00FF},
+        '{ADDRESS_LAG,                 16'h0078,              16'h0000},
+        '{ADDRESS_PEAK,                16'h0000,              16'h0000},
+        '{ADDRESS_MEM_ADDRESS,         16'h0000,              16'h31FF},
+        '{ADDRESS_MEM_COMMAND,         16'h0000,              16'h0000},
+        '{ADDRESS_MEM_DATA0,           16'h0000,              16'hFFFF},
+        '{ADDRESS_MEM_DATA1,           16'h0000,              16'hFFFF},
+        '{ADDRESS_MEM_DATA2,           16'h0000,              16'hFFFF},
+        '{ADDRESS_MEM_DATA3,           16'h0000,              16'hFFFF},
+        '{ADDRESS_BIST_RESULT,         16'h0000,              16'h0000},
+        '{ADDRESS_RESIDUAL,            16'h0000,              16'h0000},
+        '{ADDRESS_RECENTRE_STEP,       16'h0000,              RECENTRE_STEP_BITS},
+        '{ADDRESS_RECENTRE_MARGIN,     RECENTRE_MARGIN_RESET, RECENTRE_MARGIN_BITS},
+        '{ADDRESS_REPLICA_OFFSET,      16'h0000,              16'h0000},
+        '{ADDRESS_PEAK_REPLICA_OFFSET, 16'h0000,              16'h0000},
+        '{ADDRESS_WRAP_HOLD,           16'h0000,              WRAP_HOLD_BITS},
+        '{ADDRESS_WRAP_GUARD,          WRAP_GUARD_RESET,      WRAP_GUARD_BITS},
+        '{ADDRESS_SAMPLES_PER_BIN,     SAMPLES_PER_BIN_RESET, SAMPLES_PER_BIN_BITS},
+        '{ADDRESS_BLOCK_COUNT,         16'h0000,              16'h0000},
+        '{ADDRESS_REVISION,            REVISION_VALUE,        16'h0000}
       };
     endfunction
 
@@ -854,9 +873,10 @@ module drs_chip_tb;
 
     // Unlisted addresses: all that lie next to the map, and listed addresses
     // with one upper bit added, which an incomplete decode would alias
-    static bit [6:0] unlisted [] = '{7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F,
-                              7'h20, 7'h21, 7'h22, 7'h26, 7'h2D, 7'h30, 7'h37,
-                              7'h40, 7'h41, 7'h42, 7'h4E, 7'h51, 7'h57, 7'h7F};
+    static bit [6:0] unlisted [] = '{7'h21, 7'h22, 7'h23, 7'h24,
+                              7'h26, 7'h2D, 7'h30, 7'h37, 7'h38, 7'h3B, 7'h3C, 7'h3F,
+                              7'h40, 7'h41, 7'h42, 7'h4E, 7'h51, 7'h57, 7'h59, 7'h5A, 7'h5C, 7'h5F,
+                              7'h60, 7'h61, 7'h7F};
 
     static task run_registers();
       realtime first;
@@ -906,7 +926,7 @@ module drs_chip_tb;
         if (response[31:16] !== 16'h0)
           tb_error($sformatf("%0d-bit read: spi_miso not low before the data", bits[i]));
       end
-      host::expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "after short frames:");
+      host::expect_register(ADDRESS_ID, ID_VALUE, 16'hFFFF, "after short frames:");
 
       // STATUS: a refused write sets WRITE_ERROR, only a 1 in bit 2 clears it
       host::write_register(ADDRESS_IRQ_ENABLE, 16'h0000);
@@ -914,7 +934,7 @@ module drs_chip_tb;
       host::write_register(ADDRESS_MEM_COMMAND, COMMAND_WRITE);
       host::expect_status(STATUS_WRITE_ERROR, "after a write to the bin state:");
       check_pins(0, 0, 0, "WRITE_ERROR without IRQ_ENABLE");
-      host::write_register(ADDRESS_IRQ_ENABLE, 16'h000A);
+      host::write_register(ADDRESS_IRQ_ENABLE, 16'h010A);
       check_pins(0, 0, 0, "WRITE_ERROR with other IRQ_ENABLE bits");
       host::write_register(ADDRESS_IRQ_ENABLE, STATUS_WRITE_ERROR);
       check_pins(1, 0, 0, "WRITE_ERROR with IRQ_ENABLE");
@@ -1337,7 +1357,7 @@ module drs_chip_tb;
       host::write_register(ADDRESS_LOOP_GAIN, 16'h0007);
       reset_at($realtime + 3.3);
       wait_first_access();
-      host::expect_register(ADDRESS_ID, 16'hD5A1, 16'hFFFF, "first access after reset:");
+      host::expect_register(ADDRESS_ID, ID_VALUE, 16'hFFFF, "first access after reset:");
       expect_reset_values("after a reset alone:");
       reset_at($realtime + 5.1);
       wait_first_access();
@@ -1499,7 +1519,7 @@ module drs_chip_tb;
     // Zero input with the loop on is part of the slip run. Each case here runs
     // past the first full window, so that its first block could be valid.
     static task run_no_signal();
-      watchdog_cycles = 1_500_000;
+      watchdog_cycles = 1_700_000;
 
       // noise only, then a tone on the lower search edge, as the model runs them
       lock_check = LOCK_FROM_FILE;
@@ -1513,6 +1533,16 @@ module drs_chip_tb;
       load_file_phases();
       host::expect_no_write_error("replica load");
       run_file_scenario("noise");
+
+      // No block of the noise is valid, so nothing but the rounding of the
+      // sliding-DFT update sets the bin state read here. Only bin 0, whose
+      // twiddle is real, meets exact ties of the rounding, so it is read in
+      // every channel as well.
+      check_bins("noise, stopped", "bench_noise", 0);
+      check_bins("noise, stopped", "bench_noise", 0, 0);
+
+      // The tone's run has the wrap hold on, at the rising sweep's settings,
+      // so that block 287 is held and block 319 judged
       vectors::read("bench_edge");
       load_file_phases();
       run_file_scenario("tone on bin 2");
@@ -1526,7 +1556,9 @@ module drs_chip_tb;
     // RANDOM REGISTER TRAFFIC WHILE RUNNING
     static bit [6:0] settings [$] = '{ADDRESS_IRQ_ENABLE, ADDRESS_RATIO_INIT_HIGH, ADDRESS_RATIO_INIT_LOW, ADDRESS_LOOP_GAIN,
                                ADDRESS_LOCK_TOLERANCE, ADDRESS_LOCK_COUNT, ADDRESS_POWER_THRESHOLD,
-                               ADDRESS_DRIFT_SCALE, ADDRESS_LAG_CENTRE};
+                               ADDRESS_DRIFT_SCALE, ADDRESS_LAG_CENTRE, ADDRESS_RECENTRE_STEP,
+                               ADDRESS_RECENTRE_MARGIN, ADDRESS_WRAP_HOLD, ADDRESS_WRAP_GUARD,
+                               ADDRESS_SAMPLES_PER_BIN};
 
     static task run_random();
       int        seed;
@@ -1584,10 +1616,18 @@ module drs_chip_tb;
             host::read_register(address, value);
             if (address inside {settings} && value != shadow[address])
               tb_error($sformatf("register 0x%02x reads 0x%04x, written 0x%04x", address, value, shadow[address]));
-            if (address == ADDRESS_ID && value != 16'hD5A1)
+            if (address == ADDRESS_ID && value != ID_VALUE)
               tb_error($sformatf("ID reads 0x%04x", value));
+            if (address == ADDRESS_REVISION && value != REVISION_VALUE)
+              tb_error($sformatf("REVISION reads 0x%04x", value));
             if (address == ADDRESS_BIST_RESULT && value != 16'h0000)
               tb_error($sformatf("BIST_RESULT reads 0x%04x", value));
+            // No run here reaches frame 256, the earliest re-centring
+            if (address inside {ADDRESS_REPLICA_OFFSET, ADDRESS_PEAK_REPLICA_OFFSET} && value != 16'h0000)
+              tb_error($sformatf("register 0x%02x reads 0x%04x without a re-centre", address, value));
+            // nor frame 33, where the first block is counted
+            if (address == ADDRESS_BLOCK_COUNT && value != 16'h0000)
+              tb_error($sformatf("BLOCK_COUNT reads 0x%04x before the first block", value));
             if (address == ADDRESS_CONTROL && value != (CONTROL_RUN | (loop_enable ? CONTROL_LOOP_ENABLE : 16'h0)))
               tb_error($sformatf("CONTROL reads 0x%04x while running", value));
           end else if (action == 6) begin
@@ -1611,6 +1651,317 @@ module drs_chip_tb;
         check_stopped("random traffic");
       end
       ratio_follows_blocks = 0;
+    endtask
+
+    // RE-CENTRING AND WRAP HOLD
+    // Both scenarios run on the falling sweep. Each frame reads PEAK, then
+    // PEAK_REPLICA_OFFSET and one more register: three reads are all that fit
+    // in a frame at 10 MHz.
+    static realtime frame_zero_start;
+    static bit      count_in_file = 0;         // BLOCK_COUNT is in the vectors and read around each update
+    static int      ratio_first = -1;          // frames in which RATIO_HIGH was sampled
+    static int      ratio_last = -1;
+
+    static function string register_name(bit [6:0] address);
+      case (address)
+        ADDRESS_STATUS:              return "STATUS";
+        ADDRESS_RATIO_HIGH:          return "RATIO_HIGH";
+        ADDRESS_RATIO_LOW:           return "RATIO_LOW";
+        ADDRESS_LAG:                 return "LAG";
+        ADDRESS_PEAK:                return "PEAK";
+        ADDRESS_RESIDUAL:            return "RESIDUAL";
+        ADDRESS_RECENTRE_STEP:       return "RECENTRE_STEP";
+        ADDRESS_REPLICA_OFFSET:      return "REPLICA_OFFSET";
+        ADDRESS_PEAK_REPLICA_OFFSET: return "PEAK_REPLICA_OFFSET";
+        ADDRESS_WRAP_HOLD:           return "WRAP_HOLD";
+        ADDRESS_WRAP_GUARD:          return "WRAP_GUARD";
+        ADDRESS_SAMPLES_PER_BIN:     return "SAMPLES_PER_BIN";
+        ADDRESS_BLOCK_COUNT:         return "BLOCK_COUNT";
+        default:                     return $sformatf("register 0x%02x", address);
+      endcase
+    endfunction
+
+    // Run frames are taken from the ADC frames, which the chip's frame sync
+    // starts. The clock's half period rounds to 4.340 ns, so a time counted
+    // from frame_zero_start with period_ns falls a cycle behind every 12 frames.
+    static function int frame_at(realtime when);
+      return u_adc.frame_started(when) - run_first_frame;
+    endfunction
+
+    static function realtime frame_time(int t);
+      int number;
+      number = u_adc.frames_sent - 1;
+      return u_adc.record_start[u_adc.find_record(number)]
+             + (run_first_frame + t - number) * FRAME_CYCLES * period_ns;
+    endfunction
+
+    static task wait_until(realtime when);
+      if (when < $realtime)
+        tb_error($sformatf("bench timing: %0.1f ns asked for at %0.1f ns", when, $realtime));
+      else
+        #(when - $realtime);
+    endtask
+
+    // A read is sampled between the 8th and 16th rising edges of spi_sclk. Eight
+    // core cycles either side cover the synchronizer and the update in the cycle
+    // after a frame start, so a read away from a frame start names one frame.
+    static task read_in_frames(bit [6:0] address, output bit [15:0] value, output int first, output int last);
+      realtime issued;
+      issued = $realtime;
+      host::read_register(address, value);
+      first = frame_at(issued + 7.5 * spi_period_ns - 8 * period_ns);
+      last = frame_at(issued + 15.5 * spi_period_ns + 8 * period_ns);
+    endtask
+
+    static function void check_in_frames(string where, bit [6:0] address, bit [15:0] value, int first, int last);
+      for (int t = first; t <= last; t++)
+        if (t >= 0 && t < file_frames && vectors::register_value(address, t) == value)
+          return;
+      tb_error($sformatf("%s frame %0d: %s reads 0x%04x, expected 0x%04x", where, first, register_name(address),
+                         value, vectors::register_value(address, first)));
+    endfunction
+
+    static function bit changes_near(bit [6:0] address, int t);
+      if (t > 0 && vectors::register_value(address, t) != vectors::register_value(address, t - 1))
+        return 1;
+      return t + 1 < file_frames && vectors::register_value(address, t) != vectors::register_value(address, t + 1);
+    endfunction
+
+    // Third read of frame t. The pinned register is read in both frames around
+    // each of its changes, so that the change is placed to the frame.
+    static function bit [6:0] third_register(int t, bit [6:0] pinned);
+      if (changes_near(pinned, t))
+        return pinned;
+      if (count_in_file && t % 32 <= 1)
+        return ADDRESS_BLOCK_COUNT;
+      case (t % 32)
+        3:       return ADDRESS_RATIO_HIGH;
+        4:       return ADDRESS_RATIO_LOW;
+        5:       return ADDRESS_RESIDUAL;
+        6:       return ADDRESS_LAG;
+        default: return (t % 2 == 1) ? ADDRESS_REPLICA_OFFSET : ADDRESS_STATUS;
+      endcase
+    endfunction
+
+    // PEAK and the offset that the read copies
+    static task read_peak(string where);
+      bit [15:0] value;
+      int        first;
+      int        last;
+      int        offset_first;
+      int        offset_last;
+      read_in_frames(ADDRESS_PEAK, value, first, last);
+      check_in_frames(where, ADDRESS_PEAK, value, first, last);
+      read_in_frames(ADDRESS_PEAK_REPLICA_OFFSET, value, offset_first, offset_last);
+      check_in_frames(where, ADDRESS_PEAK_REPLICA_OFFSET, value, first, last);
+    endtask
+
+    // Three accesses in each frame from first to last, the first 20 cycles into it.
+    // A write of the model's run is the first access of its frame, so that it
+    // completes well inside the frame, and it is read back in the next frame
+    // in which the pinned register does not change.
+    static task read_every_frame(string where, int first_frame, int last_frame, bit [6:0] pinned);
+      bit [6:0]  readback_address;
+      bit [15:0] readback_value;
+      int        readback_frame = -1;
+      ratio_first = -1;
+      for (int t = first_frame; t <= last_frame; t++) begin
+        bit [6:0]  address;
+        bit [15:0] value;
+        int        first;
+        int        last;
+        wait_until(frame_time(t) + 20 * period_ns);
+        if (vectors::write_in_frame(t, address, value)) begin
+          host::write_register(address, value);
+          readback_address = address;
+          readback_value = value;
+          readback_frame = t;
+          read_peak(where);
+          continue;
+        end
+        read_peak(where);
+        address = third_register(t, pinned);
+        if (readback_frame >= 0 && !changes_near(pinned, t)) begin
+          host::expect_register(readback_address, readback_value, 16'hFFFF,
+                                $sformatf("%s frame %0d: %s written in frame %0d:", where, t,
+                                          register_name(readback_address), readback_frame));
+          readback_frame = -1;
+        end else if (address == ADDRESS_RATIO_LOW) begin
+          if (ratio_first >= 0) begin
+            read_in_frames(ADDRESS_RATIO_LOW, value, first, last);
+            check_in_frames(where, ADDRESS_RATIO_LOW, value, ratio_first, ratio_last);
+          end
+        end else begin
+          read_in_frames(address, value, first, last);
+          check_in_frames(where, address, value, first, last);
+          if (address == ADDRESS_RATIO_HIGH) begin
+            ratio_first = first;
+            ratio_last = last;
+          end
+        end
+      end
+    endtask
+
+    // Runs the scenario read last from its start to its stop frame, reading
+    // every frame, and clears RUN 100 cycles into the stop frame
+    static task run_every_frame(string where, bit [6:0] pinned, output bit loop_enable);
+      int stop;
+      stop = vectors::final_frame();
+      vectors::apply_registers(loop_enable, ratio_init_value, lag_centre_value);
+      stimulus = STIMULUS_VECTOR;
+      start_run_aligned(loop_enable, frame_zero_start);
+      host::expect_register(ADDRESS_REPLICA_OFFSET, 16'h0000, 16'hFFFF, {where, ", clearing:"});
+      host::expect_register(ADDRESS_BLOCK_COUNT, 16'h0000, 16'hFFFF, {where, ", clearing:"});
+      read_every_frame(where, 0, stop - 2, pinned);
+      wait_until(frame_time(stop - 1) + 20 * period_ns);
+      read_peak(where);
+      waits::spi_edge_at(frame_time(stop) + 100 * period_ns);
+      stop_run(loop_enable);
+      check_stopped(where);
+      if (last_frame_number != run_first_frame + stop)
+        tb_error($sformatf("%s: the run ended with frame %0d, expected %0d", where, last_frame_number - run_first_frame,
+                           stop));
+      stimulus = STIMULUS_ZERO;
+    endtask
+
+    // Registers that keep their values while stopped, against the stop frame
+    static task expect_stopped(string where, bit [6:0] stopped_registers []);
+      int stop;
+      stop = vectors::final_frame();
+      host::expect_status(vectors::status_register(stop) & ~STATUS_ACTIVE, where);
+      foreach (stopped_registers[i])
+        host::expect_register(stopped_registers[i], vectors::register_value(stopped_registers[i], stop), 16'hFFFF,
+                              where);
+    endtask
+
+    // Bin (step c + first_bin) mod 32 of channel c. The usual step of 7 reads
+    // 16 even and 16 odd bins.
+    static task check_bins(string where, string name, int first_bin, int step = 7);
+      $readmemh({CASES, name, "_bins.hex"}, file_bins);
+      for (int c = 0; c < CHANNELS; c++) begin
+        int       k;
+        bit [8:0] address;
+        k = (step * c + first_bin) % 32;
+        address = {5'(c), 4'(k >> 1)};
+        host::expect_memory(2'(2 + k % 2), address, {16'h0, file_bins[(k % 2) * 512 + address]}, 3, 0,
+                            $sformatf("%s: bin %0d of channel %0d:", where, k, c));
+      end
+    endtask
+
+    static bit [6:0] offset_registers [] = '{ADDRESS_REPLICA_OFFSET, ADDRESS_PEAK, ADDRESS_PEAK_REPLICA_OFFSET};
+    static bit [6:0] wrap_registers [] = '{ADDRESS_BLOCK_COUNT, ADDRESS_REPLICA_OFFSET, ADDRESS_PEAK,
+                                           ADDRESS_PEAK_REPLICA_OFFSET};
+    static bit [6:0] settings_written [] = '{ADDRESS_RECENTRE_STEP, ADDRESS_WRAP_HOLD, ADDRESS_WRAP_GUARD,
+                                             ADDRESS_SAMPLES_PER_BIN};
+
+    static task run_recentre();
+      watchdog_cycles = 4_000_000;
+      stimulus = STIMULUS_ZERO;
+      lock_check = LOCK_FROM_FILE;
+      irq_from_file = 1;
+      load_file_tables("replica_falling.hex");
+      load_replica(0, 512);
+      vectors::read("recentre_lower");
+      load_file_phases();
+      vectors::read("wrap_hold");
+      load_file_phases(1);
+      host::expect_no_write_error("replica and coefficient load");
+      run_lower();
+      run_wrap_hold();
+    endtask
+
+    // LOWER EDGE
+    // An echo inside the lower margin, judged at block 287, which sets LOCK
+    // and re-centres. RECENTRE_STEP is written in the hold and RUN cleared in
+    // it, then rst_n follows while the chip is stopped.
+    static task run_lower();
+      bit        loop_enable;
+      bit [15:0] stopped;
+      vectors::read("recentre_lower");
+      if (!file_status[vectors::final_frame()][2])
+        tb_error($sformatf("recentre_lower: not in a hold at frame %0d", vectors::final_frame()));
+      host::write_register(ADDRESS_IRQ_ENABLE, STATUS_RECENTRED);
+      run_every_frame("lower", ADDRESS_STATUS, loop_enable);
+
+      // stopped in the hold: the offsets, RECENTRING and the hold stay
+      stopped = vectors::status_register(vectors::final_frame()) & ~STATUS_ACTIVE;
+      expect_stopped("lower, stopped:", offset_registers);
+      waits::cycles(3 * FRAME_CYCLES);
+      expect_stopped("lower, three frames after the stop:", offset_registers);
+      host::expect_register(ADDRESS_RECENTRE_STEP, vectors::last_setting(ADDRESS_RECENTRE_STEP), 16'hFFFF,
+                            "lower, stopped:");
+      check_pins(1, 0, 0, "lower, stopped with RECENTRED");
+
+      // Bin state after the last frame. The entering read has used the new
+      // offset since frame 289 and the leaving read still 0, so every bin
+      // depends on both.
+      check_bins("lower, stopped", "recentre_lower", 0);
+
+      // a 0 in RECENTRED keeps it, and RECENTRING takes no write
+      host::write_register(ADDRESS_STATUS, ~(STATUS_RECENTRED | STATUS_SLIP));
+      host::expect_status(stopped, "lower, after writing 0 to RECENTRED and 1 to RECENTRING:");
+      check_pins(1, 0, 0, "lower, RECENTRED kept");
+
+      // rst_n in the hold ends it and clears the offsets. The memories keep
+      // their contents through rst_n.
+      reset_at($realtime);
+      wait_first_access();
+      check_pins(0, 0, 0, "lower, after rst_n in the hold");
+      bench_log::pin("lock", lock, 0, "lower, after rst_n in the hold");
+      make_register_table();
+      expect_reset_values("after rst_n in the hold:");
+      check_bins("lower, after rst_n", "recentre_lower", 16);
+    endtask
+
+    // WRAP HOLD
+    // An echo near the upper edge with the wrap hold on. Block 287 is judged
+    // and sets LOCK, block 319 is wrap-held and re-centres, block 703 is
+    // judged after the hold, and the 17th held block in a row after it
+    // clears LOCK once the echo has ended. The writes of the run turn the
+    // sweep's sign in the last frame of a judged block, hold a block by two
+    // writes that each alone would not, and clear WRAP_HOLD in the last frame
+    // of a held block. The run stops after a held block, and a restart clears
+    // the hold's state.
+    static task run_wrap_hold();
+      bit        loop_enable;
+      bit [15:0] stopped;
+      vectors::read("wrap_hold");
+      if (!file_status[vectors::final_frame()][4])
+        tb_error($sformatf("wrap_hold: no held block at frame %0d", vectors::final_frame()));
+      host::write_register(ADDRESS_IRQ_ENABLE, STATUS_RECENTRED);
+      count_in_file = 1;
+      run_every_frame("wrap hold", ADDRESS_STATUS, loop_enable);
+      irq_from_file = 0;
+      count_in_file = 0;
+
+      // Stopped after a held block: the run of held blocks, WRAP_HELD and
+      // BLOCK_COUNT keep their values, and so do the settings last written
+      stopped = vectors::status_register(vectors::final_frame()) & ~STATUS_ACTIVE;
+      expect_stopped("wrap hold, stopped:", wrap_registers);
+      foreach (settings_written[i])
+        host::expect_register(settings_written[i], vectors::last_setting(settings_written[i]), 16'hFFFF,
+                              "wrap hold, stopped:");
+      waits::cycles(3 * FRAME_CYCLES);
+      expect_stopped("wrap hold, three frames after the stop:", wrap_registers);
+      check_pins(1, 0, 0, "wrap hold, stopped with RECENTRED");
+
+      // Both offsets have been 96 since the hold ended
+      check_bins("wrap hold, stopped", "wrap_hold", 8);
+
+      // RUN again clears the offsets, the run of held blocks, WRAP_HELD and
+      // BLOCK_COUNT, and leaves RECENTRED
+      lock_check = LOCK_LOW;
+      start_run_aligned(loop_enable, frame_zero_start);
+      host::expect_status(STATUS_CLEARING | STATUS_RECENTRED, "wrap hold, restart, clearing:");
+      host::expect_register(ADDRESS_BLOCK_COUNT, 16'h0000, 16'hFFFF, "wrap hold, restart, clearing:");
+      host::expect_register(ADDRESS_REPLICA_OFFSET, 16'h0000, 16'hFFFF, "wrap hold, restart, clearing:");
+      waits::frames(2, "wrap hold, restart");
+      host::expect_status(STATUS_ACTIVE | STATUS_RECENTRED, "wrap hold, restart:");
+      stop_run(loop_enable);
+      check_stopped("wrap hold, restart");
+      host::write_register(ADDRESS_STATUS, STATUS_RECENTRED);
+      host::expect_status(16'h0000, "wrap hold, after the restart:");
+      check_pins(0, 0, 0, "wrap hold, after the restart");
     endtask
 
   endclass
@@ -1642,9 +1993,7 @@ module drs_chip_tb;
   endtask
 
   // RUN SELECTION
-  // Each run is a process of its own
   string test = "";
-  bit    ready = 0;
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -1654,25 +2003,23 @@ module drs_chip_tb;
     #(0.1);
     rst_n = 1'b0;
     runs::apply_reset(10);
-    ready = 1;
-    if (!(test inside {"workload", "still", "registers", "memory", "bist", "slip", "lag_zero", "no_signal",
-                       "resets", "capture", "random", "bist_stuck"})) begin
-      tb_error($sformatf("unknown test %s", test));
-      finish_run(test);
-    end
+    case (test)
+      "workload":   runs::run_workload();
+      "still":      runs::run_still();
+      "registers":  runs::run_registers();
+      "memory":     runs::run_memory();
+      "bist":       runs::run_bist();
+      "slip":       runs::run_slip();
+      "lag_zero":   runs::run_lag_zero();
+      "no_signal":  runs::run_no_signal();
+      "resets":     runs::run_resets();
+      "capture":    runs::run_capture();
+      "random":     runs::run_random();
+      "recentre":   runs::run_recentre();
+      "bist_stuck": runs::run_bist_stuck();
+      default:      tb_error($sformatf("unknown test %s", test));
+    endcase
+    finish_run(test);
   end
-
-  initial begin wait (ready); if (test == "workload") begin runs::run_workload(); finish_run(test); end end
-  initial begin wait (ready); if (test == "still") begin runs::run_still(); finish_run(test); end end
-  initial begin wait (ready); if (test == "registers") begin runs::run_registers(); finish_run(test); end end
-  initial begin wait (ready); if (test == "memory") begin runs::run_memory(); finish_run(test); end end
-  initial begin wait (ready); if (test == "bist") begin runs::run_bist(); finish_run(test); end end
-  initial begin wait (ready); if (test == "slip") begin runs::run_slip(); finish_run(test); end end
-  initial begin wait (ready); if (test == "lag_zero") begin runs::run_lag_zero(); finish_run(test); end end
-  initial begin wait (ready); if (test == "no_signal") begin runs::run_no_signal(); finish_run(test); end end
-  initial begin wait (ready); if (test == "resets") begin runs::run_resets(); finish_run(test); end end
-  initial begin wait (ready); if (test == "capture") begin runs::run_capture(); finish_run(test); end end
-  initial begin wait (ready); if (test == "random") begin runs::run_random(); finish_run(test); end end
-  initial begin wait (ready); if (test == "bist_stuck") begin runs::run_bist_stuck(); finish_run(test); end end
 
 endmodule

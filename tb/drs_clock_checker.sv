@@ -107,7 +107,9 @@ module drs_clock_checker
   end
 
   // Both clocks run whenever the chip is out of reset, checked every 24
-  // cycles rather than in every cycle
+  // cycles rather than in every cycle. A window in which judging restarted is
+  // skipped, because a short reset inside it stops the clocks while judge is
+  // high at both of its ends.
   int bclk_edges = 0;
   int out_edges  = 0;
 
@@ -121,14 +123,16 @@ module drs_clock_checker
     int bclk_seen;
     int out_seen;
     bit was_judged;
+    realtime window_start;
     was_judged = 0;
     forever begin
       bclk_seen = bclk_edges;
       out_seen = out_edges;
+      window_start = $realtime;
       #(24.0 * clock_period_ns);
-      if (judged() && was_judged && bclk_edges == bclk_seen)
+      if (judged() && was_judged && fresh(window_start) && bclk_edges == bclk_seen)
         tb_error("adc_bclk stopped");
-      if (judged() && was_judged && out_edges == out_seen)
+      if (judged() && was_judged && fresh(window_start) && out_edges == out_seen)
         tb_error("out_clk stopped");
       was_judged = judged();
     end

@@ -3,31 +3,44 @@
 package drs_tb_pkg;
 
   // REGISTER ADDRESSES
-  localparam bit [6:0] ADDRESS_ID              = 7'h00;
-  localparam bit [6:0] ADDRESS_CONTROL         = 7'h01;
-  localparam bit [6:0] ADDRESS_STATUS          = 7'h02;
-  localparam bit [6:0] ADDRESS_IRQ_ENABLE      = 7'h03;
-  localparam bit [6:0] ADDRESS_RATIO_INIT_HIGH = 7'h04;
-  localparam bit [6:0] ADDRESS_RATIO_INIT_LOW  = 7'h05;
-  localparam bit [6:0] ADDRESS_RATIO_HIGH      = 7'h06;
-  localparam bit [6:0] ADDRESS_RATIO_LOW       = 7'h07;
-  localparam bit [6:0] ADDRESS_LOOP_GAIN       = 7'h08;
-  localparam bit [6:0] ADDRESS_LOCK_TOLERANCE  = 7'h09;
-  localparam bit [6:0] ADDRESS_LOCK_COUNT      = 7'h0A;
-  localparam bit [6:0] ADDRESS_POWER_THRESHOLD = 7'h0B;
-  localparam bit [6:0] ADDRESS_DRIFT_SCALE     = 7'h0C;
-  localparam bit [6:0] ADDRESS_LAG_CENTRE      = 7'h0D;
-  localparam bit [6:0] ADDRESS_LAG             = 7'h0E;
-  localparam bit [6:0] ADDRESS_PEAK            = 7'h0F;
-  localparam bit [6:0] ADDRESS_MEM_ADDRESS     = 7'h10;
-  localparam bit [6:0] ADDRESS_MEM_COMMAND     = 7'h11;
-  localparam bit [6:0] ADDRESS_MEM_DATA0       = 7'h12;
-  localparam bit [6:0] ADDRESS_MEM_DATA1       = 7'h13;
-  localparam bit [6:0] ADDRESS_MEM_DATA2       = 7'h14;
-  localparam bit [6:0] ADDRESS_MEM_DATA3       = 7'h15;
-  localparam bit [6:0] ADDRESS_BIST_RESULT     = 7'h16;
-  localparam bit [6:0] ADDRESS_RESIDUAL        = 7'h17;
-  localparam int       REGISTER_COUNT          = 24;
+  localparam bit [6:0] ADDRESS_ID                  = 7'h00;
+  localparam bit [6:0] ADDRESS_CONTROL             = 7'h01;
+  localparam bit [6:0] ADDRESS_STATUS              = 7'h02;
+  localparam bit [6:0] ADDRESS_IRQ_ENABLE          = 7'h03;
+  localparam bit [6:0] ADDRESS_RATIO_INIT_HIGH     = 7'h04;
+  localparam bit [6:0] ADDRESS_RATIO_INIT_LOW      = 7'h05;
+  localparam bit [6:0] ADDRESS_RATIO_HIGH          = 7'h06;
+  localparam bit [6:0] ADDRESS_RATIO_LOW           = 7'h07;
+  localparam bit [6:0] ADDRESS_LOOP_GAIN           = 7'h08;
+  localparam bit [6:0] ADDRESS_LOCK_TOLERANCE      = 7'h09;
+  localparam bit [6:0] ADDRESS_LOCK_COUNT          = 7'h0A;
+  localparam bit [6:0] ADDRESS_POWER_THRESHOLD     = 7'h0B;
+  localparam bit [6:0] ADDRESS_DRIFT_SCALE         = 7'h0C;
+  localparam bit [6:0] ADDRESS_LAG_CENTRE          = 7'h0D;
+  localparam bit [6:0] ADDRESS_LAG                 = 7'h0E;
+  localparam bit [6:0] ADDRESS_PEAK                = 7'h0F;
+  localparam bit [6:0] ADDRESS_MEM_ADDRESS         = 7'h10;
+  localparam bit [6:0] ADDRESS_MEM_COMMAND         = 7'h11;
+  localparam bit [6:0] ADDRESS_MEM_DATA0           = 7'h12;
+  localparam bit [6:0] ADDRESS_MEM_DATA1           = 7'h13;
+  localparam bit [6:0] ADDRESS_MEM_DATA2           = 7'h14;
+  localparam bit [6:0] ADDRESS_MEM_DATA3           = 7'h15;
+  localparam bit [6:0] ADDRESS_BIST_RESULT         = 7'h16;
+  localparam bit [6:0] ADDRESS_RESIDUAL            = 7'h17;
+  localparam bit [6:0] ADDRESS_RECENTRE_STEP       = 7'h18;
+  localparam bit [6:0] ADDRESS_RECENTRE_MARGIN     = 7'h19;
+  localparam bit [6:0] ADDRESS_REPLICA_OFFSET      = 7'h1A;
+  localparam bit [6:0] ADDRESS_PEAK_REPLICA_OFFSET = 7'h1B;
+  localparam bit [6:0] ADDRESS_WRAP_HOLD           = 7'h1C;
+  localparam bit [6:0] ADDRESS_WRAP_GUARD          = 7'h1D;
+  localparam bit [6:0] ADDRESS_SAMPLES_PER_BIN     = 7'h1E;
+  localparam bit [6:0] ADDRESS_BLOCK_COUNT         = 7'h1F;
+  localparam bit [6:0] ADDRESS_REVISION            = 7'h20;
+  localparam int       REGISTER_COUNT              = 33;
+
+  // IDENTITY
+  localparam bit [15:0] ID_VALUE       = 16'hD5A1;
+  localparam bit [15:0] REVISION_VALUE = 16'h0200;   // major, minor
 
   // STATUS AND CONTROL BITS
   localparam bit [15:0] CONTROL_RUN         = 16'h0001;
@@ -40,6 +53,10 @@ package drs_tb_pkg;
   localparam bit [15:0] STATUS_CLEARING     = 16'h0020;
   localparam bit [15:0] STATUS_ACTIVE       = 16'h0040;
   localparam bit [15:0] STATUS_MEM_BUSY     = 16'h0080;
+  localparam bit [15:0] STATUS_RECENTRED    = 16'h0100;
+  localparam bit [15:0] STATUS_RECENTRING   = 16'h0200;
+  localparam bit [15:0] STATUS_WRAP_HELD    = 16'h0400;
+  localparam bit [15:0] IRQ_ENABLE_BITS     = 16'h010E;
 
   // MEMORY WINDOWS AND COMMANDS
   localparam bit [1:0]  WINDOW_REPLICA     = 2'd0;
@@ -56,6 +73,15 @@ package drs_tb_pkg;
   localparam bit [15:0] POWER_THRESHOLD_BITS  = 16'hFFFF;
   localparam bit [15:0] DRIFT_SCALE_RESET     = 16'h0800;
   localparam bit [15:0] DRIFT_SCALE_BITS      = 16'hFFFF;
+  localparam bit [15:0] RECENTRE_STEP_BITS    = 16'h01FF;
+  localparam bit [15:0] RECENTRE_MARGIN_RESET = 16'h0004;
+  localparam bit [15:0] RECENTRE_MARGIN_BITS  = 16'h000F;
+  localparam bit [15:0] REPLICA_OFFSET_BITS   = 16'h01FF;
+  localparam bit [15:0] WRAP_HOLD_BITS        = 16'h0001;
+  localparam bit [15:0] WRAP_GUARD_RESET      = 16'h0008;
+  localparam bit [15:0] WRAP_GUARD_BITS       = 16'h00FF;
+  localparam bit [15:0] SAMPLES_PER_BIN_RESET = 16'h0040;
+  localparam bit [15:0] SAMPLES_PER_BIN_BITS  = 16'h01FF;
 
   // FRAME AND OUTPUT
   localparam int        FRAME_CYCLES       = 1200;
@@ -98,14 +124,16 @@ package drs_tb_pkg;
 
   // MODEL VECTORS
   // Written by the reference model: samples, words and register values of a
-  // run from its first frame
-  localparam int FILE_FRAMES = 1024;
-  logic [31:0] file_replica [512];
-  logic [63:0] file_coefficients [512];
-  logic [23:0] file_registers [16];
-  logic [15:0] file_input [FILE_FRAMES * CHANNELS];
-  logic [15:0] file_output [FILE_FRAMES * CHANNELS];
-  logic [95:0] file_status [FILE_FRAMES];
+  // run from its first frame, in the formats that the README of the vectors gives
+  localparam string CASES       = "tests/cases/";
+  localparam int    FILE_FRAMES = 1300;
+  logic [31:0]  file_replica [512];
+  logic [63:0]  file_coefficients [512];
+  logic [23:0]  file_registers [16];
+  logic [39:0]  file_writes [16];          // writes during the run: frame in 39:24, address, data
+  logic [15:0]  file_input [FILE_FRAMES * CHANNELS];
+  logic [15:0]  file_output [FILE_FRAMES * CHANNELS];
+  logic [143:0] file_status [FILE_FRAMES];
   logic [47:0] file_bins [1024];          // bin state, index {k[0], channel, k[4:1]}
   int          file_frames = 0;
 
@@ -295,12 +323,12 @@ package drs_tb_pkg;
     static task write_register(bit [6:0] address, bit [15:0] data);
       logic [31:0] response;
       if (address == ADDRESS_IRQ_ENABLE)
-        irq_enable_value |= data & 16'h000E;
+        irq_enable_value |= data & IRQ_ENABLE_BITS;
       frame({1'b0, address, 8'($urandom), data}, response, 32, 1);
       if (response !== 32'h0)
         tb_error($sformatf("write of register 0x%02x: spi_miso gave 0x%08x, expected 0", address, response));
       if (address == ADDRESS_IRQ_ENABLE)
-        irq_enable_value = data & 16'h000E;
+        irq_enable_value = data & IRQ_ENABLE_BITS;
       if (address >= ADDRESS_MEM_DATA0 && address <= ADDRESS_MEM_DATA3) begin
         memory_data_written[address - ADDRESS_MEM_DATA0] = data;
         memory_data_known[address - ADDRESS_MEM_DATA0] = 1;
@@ -403,7 +431,7 @@ package drs_tb_pkg;
       bit [63:0] mask;
       set_memory_address(window, address);
       memory_read_next(data, halves, poll);
-      mask = (halves == 4) ? '1 : 64'hFFFF_FFFF;
+      mask = (halves == 4) ? '1 : (64'd1 << (16 * halves)) - 1;
       if ((data & mask) !== (expected & mask))
         tb_error($sformatf("%s window %0d word 0x%03x reads 0x%016x, expected 0x%016x", where, window, address,
                            data & mask, expected & mask));
@@ -423,16 +451,17 @@ package drs_tb_pkg;
   class vectors;
 
     static function void read(string name);
-      string folder;
-      folder = "tests/cases/";
       for (int i = 0; i < FILE_FRAMES; i++)
         file_status[i] = '1;
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < 16; i++) begin
         file_registers[i] = '1;
-      $readmemh({folder, name, "_registers.hex"}, file_registers);
-      $readmemh({folder, name, "_input.hex"}, file_input);
-      $readmemh({folder, name, "_output.hex"}, file_output);
-      $readmemh({folder, name, "_status.hex"}, file_status);
+        file_writes[i] = '1;
+      end
+      $readmemh({CASES, name, "_registers.hex"}, file_registers);
+      $readmemh({CASES, name, "_writes.hex"}, file_writes);
+      $readmemh({CASES, name, "_input.hex"}, file_input);
+      $readmemh({CASES, name, "_output.hex"}, file_output);
+      $readmemh({CASES, name, "_status.hex"}, file_status);
       file_frames = 0;
       while (file_frames < FILE_FRAMES && file_status[file_frames] !== '1)
         file_frames++;
@@ -440,11 +469,37 @@ package drs_tb_pkg;
         tb_error($sformatf("no vectors read for %s", name));
     endfunction
 
+    // Last frame of the run: the bench clears RUN in frame F - 8 of F
+    static function int final_frame();
+      return file_frames - 8;
+    endfunction
+
+    // A setting as the last write of the run left it
+    static function bit [15:0] last_setting(bit [6:0] address);
+      bit [15:0] value;
+      value = setting(address, 16'h0000);
+      for (int i = 0; i < 16 && file_writes[i] !== '1; i++)
+        if (file_writes[i][22:16] == address)
+          value = file_writes[i][15:0];
+      return value;
+    endfunction
+
+    // The write that completes in frame t, if any
+    static function bit write_in_frame(int t, output bit [6:0] address, output bit [15:0] value);
+      for (int i = 0; i < 16 && file_writes[i] !== '1; i++)
+        if (int'(file_writes[i][39:24]) == t) begin
+          address = file_writes[i][22:16];
+          value = file_writes[i][15:0];
+          return 1;
+        end
+      return 0;
+    endfunction
+
     static function bit [31:0] ratio(int t);
       return file_status[t][95:64];
     endfunction
 
-    // Register settings of the model's run, all but CONTROL
+    // Register settings of the model's run, up to CONTROL, which is left out
     static task apply_registers(output bit loop_enable, output bit [31:0] ratio_init, output int lag_centre);
       ratio_init = RATIO_ONE;
       lag_centre = 120;
@@ -463,14 +518,47 @@ package drs_tb_pkg;
           ADDRESS_LAG_CENTRE:      lag_centre = int'(value[7:0]);
           default:                 ;
         endcase
-        if (address != ADDRESS_CONTROL)
-          host::write_register(address, value);
+        if (address == ADDRESS_CONTROL)
+          break;
+        host::write_register(address, value);
       end
     endtask
 
+    // A register setting of the model's run, or the value given when it has none
+    static function bit [15:0] setting(bit [6:0] address, bit [15:0] otherwise);
+      for (int i = 0; i < 16 && file_registers[i] !== '1; i++)
+        if (file_registers[i][22:16] == address)
+          otherwise = file_registers[i][15:0];
+      return otherwise;
+    endfunction
+
+    // STATUS while frame t runs
+    static function bit [15:0] status_register(int t);
+      return STATUS_ACTIVE | 16'(file_status[t][0]) | (16'(file_status[t][1]) << 1)
+             | (16'(file_status[t][3]) << 8) | (16'(file_status[t][2]) << 9)
+             | (16'(file_status[t][4]) << 10);
+    endfunction
+
+    // What a register reads during frame t. PEAK_REPLICA_OFFSET and RATIO_LOW
+    // are given for a read of PEAK or RATIO_HIGH in that frame.
+    static function bit [15:0] register_value(bit [6:0] address, int t);
+      case (address)
+        ADDRESS_STATUS:              return status_register(t);
+        ADDRESS_RATIO_HIGH:          return file_status[t][95:80];
+        ADDRESS_RATIO_LOW:           return file_status[t][79:64];
+        ADDRESS_RESIDUAL:            return file_status[t][63:48];
+        ADDRESS_PEAK:                return file_status[t][47:32];
+        ADDRESS_LAG:                 return file_status[t][31:16];
+        ADDRESS_REPLICA_OFFSET:      return 16'(file_status[t][104:96]);
+        ADDRESS_PEAK_REPLICA_OFFSET: return 16'(file_status[t][120:112]);
+        ADDRESS_BLOCK_COUNT:         return file_status[t][143:128];
+        default:                     return 16'h0000;
+      endcase
+    endfunction
+
     static function bit field_near(int first, int last, int low_bit, int width, bit [31:0] value);
       for (int t = first; t <= last; t++)
-        if (t >= 0 && t < file_frames && ((file_status[t] >> low_bit) & ((96'd1 << width) - 1)) == 96'(value))
+        if (t >= 0 && t < file_frames && ((file_status[t] >> low_bit) & ((144'd1 << width) - 1)) == 144'(value))
           return 1;
       return 0;
     endfunction
@@ -478,6 +566,7 @@ package drs_tb_pkg;
     // The values of LOOP_REGISTERS against the model's frames first to last
     static function void check_loop_registers(string where, int first, int last, bit [15:0] values [6]);
       bit [15:0] status;
+      bit        found;
       status = values[5];
       if (!field_near(first, last, 64, 32, {values[0], values[1]}))
         tb_error($sformatf("%s frame %0d: ratio reads 0x%04x_%04x, the model has 0x%08x", where, first + 1,
@@ -491,9 +580,13 @@ package drs_tb_pkg;
       if (!field_near(first, last, 16, 16, values[4]))
         tb_error($sformatf("%s frame %0d: LAG reads 0x%04x, the model has 0x%04x", where, first + 1, values[4],
                            file_status[first + 1][31:16]));
-      if (!field_near(first, last, 0, 16, {8'h0, status[7:0] & 8'hBF}) || !status[6] || status[15:8] != 0)
-        tb_error($sformatf("%s frame %0d: STATUS reads 0x%04x, the model has LOCK and SLIP 0x%01x", where,
-                           first + 1, status, file_status[first + 1][1:0]));
+      found = 0;
+      for (int t = first; t <= last; t++)
+        if (t >= 0 && t < file_frames && status == status_register(t))
+          found = 1;
+      if (!found)
+        tb_error($sformatf("%s frame %0d: STATUS reads 0x%04x, expected 0x%04x", where, first + 1, status,
+                           status_register(first + 1)));
     endfunction
 
   endclass

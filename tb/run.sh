@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/tb}
 mkdir -p "$build"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
-runs=${RUNS:-"workload still registers memory bist slip lag_zero no_signal resets capture random"}
+runs=${RUNS:-"workload still registers memory bist slip lag_zero no_signal resets capture random recentre"}
 plusargs=${PLUSARGS:-}
 period_ns=8.6806
 
