@@ -65,8 +65,10 @@ package drs_pkg;
   localparam logic [6:0] REG_WRAP_GUARD          = 7'h1D;
   localparam logic [6:0] REG_SAMPLES_PER_BIN     = 7'h1E;
   localparam logic [6:0] REG_BLOCK_COUNT         = 7'h1F;
+  localparam logic [6:0] REG_REVISION            = 7'h20;
 
-  localparam logic [15:0] CHIP_ID = 16'hD5A1;
+  localparam logic [15:0] CHIP_ID  = 16'hD5A1;
+  localparam logic [15:0] REVISION = 16'h0200;   // major, minor
 
   // Settings that the register file hands to the datapath
   typedef struct packed {

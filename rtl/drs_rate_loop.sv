@@ -242,6 +242,7 @@ module drs_rate_loop
   logic                    error_inside;
   logic signed [ERROR_WIDTH:0]    ratio_sum;
   logic                    wrap_fail;       // the block sees the wrap or ends weak
+  logic                    block_falling;   // SAMPLES_PER_BIN negative at the block's last frame
   logic                    block_held;      // no result, by either hold
 
   assign scan_bin    = step + 5'd1;
@@ -433,13 +434,18 @@ module drs_rate_loop
   end
 
   // DRIFT TIMES SCALE
-  // Sixteen shift-and-add steps, most significant scale bit first.
+  // Sixteen shift-and-add steps, most significant scale bit first. A block of
+  // a falling sweep subtracts, so that its drift enters the loop negated.
+  logic signed [SCALED_WIDTH-1:0] scale_term;
+
+  assign scale_term = scale_bits[15] ? SCALED_WIDTH'(drift) : '0;
+
   always_ff @(posedge clk) begin
     if (state == STATE_FRAME) begin
       scaled     <= '0;
       scale_bits <= config_bus.drift_scale;
     end else if (state == STATE_MULTIPLY) begin
-      scaled     <= (scaled <<< 1) + (scale_bits[15] ? SCALED_WIDTH'(drift) : '0);
+      scaled     <= block_falling ? (scaled <<< 1) - scale_term : (scaled <<< 1) + scale_term;
       scale_bits <= {scale_bits[14:0], 1'b0};
     end
   end
@@ -677,11 +683,13 @@ module drs_rate_loop
       wrap_closed    <= 1'b0;
       wrap_limit     <= '0;
       wrap_magnitude <= '0;
+      block_falling  <= 1'b0;
     end else if (wrap_snapshot) begin
       wrap_enable    <= config_bus.wrap_hold;
       wrap_closed    <= wrap_limit_next[10] || (wrap_falling && ({2'b00, wrap_index} < WRAP_SPAN));
       wrap_limit     <= wrap_limit_next[7:0];
       wrap_magnitude <= wrap_falling ? -config_bus.samples_per_bin : config_bus.samples_per_bin;
+      block_falling  <= wrap_falling;
     end
   end
 

@@ -457,6 +457,7 @@ module drs_registers
       REG_WRAP_GUARD:          read_value = {8'd0, wrap_guard};
       REG_SAMPLES_PER_BIN:     read_value = {7'd0, samples_per_bin};
       REG_BLOCK_COUNT:         read_value = block_count;
+      REG_REVISION:            read_value = REVISION;
       default:                 read_value = 16'h0000;
     endcase
   end

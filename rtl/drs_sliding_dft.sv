@@ -375,15 +375,12 @@ module drs_sliding_dft
     rotated_q <= ROTATE_WIDTH'(product_1) + ROTATE_WIDTH'(product_2);
   end
 
-  // TRUNCATION AND SATURATION
-  // Rounding toward zero never grows a state, so the damped recursion cannot
-  // hold a limit cycle once the input stops.
+  // ROUNDING AND SATURATION
+  // Rounded to nearest, ties up: bit 21 of the sum is carried in here rather
+  // than in the partial products, which hold the block's longest paths.
   function automatic logic signed [BIN_WIDTH-1:0] shrink (input logic signed [ROTATE_WIDTH-1:0] value);
-    logic signed [ROTATE_WIDTH-23:0] whole;
-    whole = value[ROTATE_WIDTH-1:22];
-    if (value[ROTATE_WIDTH-1] && value[21:0] != '0) begin
-      whole = whole + 1'b1;
-    end
+    logic signed [ROTATE_WIDTH-22:0] whole;
+    whole = (ROTATE_WIDTH-21)'(signed'(value[ROTATE_WIDTH-1:22])) + (ROTATE_WIDTH-21)'(value[21]);
     if (whole > (2 ** (BIN_WIDTH - 1)) - 1) begin
       shrink = {1'b0, {(BIN_WIDTH - 1){1'b1}}};
     end else if (whole < -(2 ** (BIN_WIDTH - 1))) begin
