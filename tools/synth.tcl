@@ -34,6 +34,12 @@ link_design $design
 set_dont_touch [get_cells u_pad_*]
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FILE)
 
+# Synthesis stops once its estimate meets the clock, a few picoseconds to
+# spare, so the sliding-DFT multipliers' partial-product stage ended 0.1 ns
+# under the slack of release 1.3 after layout. A late cell derate 5% above
+# the layout's builds the longest stages faster.
+set_timing_derate -late -cell_delay 1.10
+
 # BUILD
 synthesize -effort high -stages [file join [file dirname $output] synth_stages]
 
