@@ -306,6 +306,14 @@ handoff-check:
 	  [ $$status -eq 0 ] && grep -q '^handoff_model: PASS$$' $(LOG_DIR)/handoff_model_$$corner.log || exit 1; \
 	done
 
+# The LEF held to another build's, such as the release before, built from
+# its own commit in a folder of its own: the same size, pins and pin shapes
+HANDOFF_REFERENCE_LEF ?=
+.PHONY: handoff-compare
+handoff-compare:
+	@test -n "$(HANDOFF_REFERENCE_LEF)" || { echo "handoff-compare: HANDOFF_REFERENCE_LEF names no LEF"; exit 1; }
+	python3 scripts/compare_lef.py $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_REFERENCE_LEF)
+
 # PAD ORDER
 # The routed layout's pads, edge by edge, held against the interface
 # specification. doc/pad_order.rst is the generated table that the
@@ -371,6 +379,22 @@ ci-early: $(RESULTS_DIR)/place.odb
 
 ci-reset: $(RESULTS_DIR)/synth.v
 	python3 scripts/four_state_reset.py --simulator "$(FOUR_STATE_SIM)" --netlist $(RESULTS_DIR)/synth.v
+
+# MODEL STUDY
+# The rate loop on a physical echo, both sweeps, with every loop register
+# given. Release 1.3's figures come from the model in that release's mode
+# for the cases its own study lacks, and the report sets them side by side.
+STUDY_OUT  ?= build/study
+STUDY_JOBS ?= 7
+STUDY_REGISTERS = --drift-scale 0x1000 --loop-gain 3 --lock-count 4 --lock-tolerance 0x0800 --power-threshold 0x0010 \
+                  --recentre-margin 4 --recentre-step 96 --wrap-guard 8 --samples-per-bin 0x040
+STUDY_RELEASE_13_CASES = 'falling_*1000_a*' 'falling_static_*' 'falling_end_*' '*_seed11' '*_fast_*' 'disagree_*' \
+                         repeat_static_d130_a3000
+.PHONY: model-study
+model-study:
+	python3 model/loop_study.py $(STUDY_REGISTERS) --jobs $(STUDY_JOBS) --out $(STUDY_OUT)/runs20
+	python3 model/loop_study.py $(STUDY_REGISTERS) --release 1.3 --jobs $(STUDY_JOBS) --out $(STUDY_OUT)/runs13 $(STUDY_RELEASE_13_CASES)
+	python3 model/loop_study.py $(STUDY_REGISTERS) --jobs $(STUDY_JOBS) --out $(STUDY_OUT)/runs20 --report --beside $(STUDY_OUT)/runs13
 
 # SIZE BY UNIT
 .PHONY: unit-sizes
