@@ -5,11 +5,10 @@ The tracking datapath turns the raw channel samples into one resampling ratio.
 The dechirp unit multiplies each entering and leaving sample by the chirp
 replica, the sliding-DFT lane keeps 32 damped beat-frequency bins per channel,
 and the rate loop finds the power peak, measures its drift over 32-frame blocks
-and filters that into the ratio. From release 1.2 the rate loop also moves the
-replica index to keep the peak away from the search edges, and from release
-1.3 it holds the blocks whose windows see the sweep wrap. The polyphase bank
-then uses the ratio as the interface specification, section Output word,
-describes.
+and filters that into the ratio. The rate loop also moves the replica index
+to keep the peak away from the search edges, and holds the blocks whose
+windows see the sweep wrap. The polyphase bank then uses the ratio as the
+interface specification, section Output word, describes.
 
 The reference model (``model/drs_model.py``) is the arithmetic specification.
 Every rounding and word length below is taken from it, and the RTL of
@@ -33,8 +32,8 @@ The leaving address is ``(t - 256 + O_leave) mod 512``, which is the same
 sum with bit 8 inverted, so one 9-bit adder serves both reads. It adds
 ``O_enter`` for the entering read and ``O_leave`` for the leaving one, and
 its sum is registered ahead of the SRAM wrapper's input flip-flops, off the
-critical path. With both offsets at 0 the reads are release 1.1's,
-``r[t mod 512]`` and ``r[(t - 256) mod 512]``. A replica word holds I in
+critical path. With both offsets at 0 the reads are ``r[t mod 512]`` and
+``r[(t - 256) mod 512]``. A replica word holds I in
 bits 31:16 and Q in bits 15:0, both Q1.15.
 
 The leaving word is damped once per frame on the same multiplier pair:
@@ -59,46 +58,63 @@ One bin is updated per cycle:
 
 .. code-block:: text
 
-   u = S_k + d                                          (25 bits)
-   S_k <- sat24(trunc((u * W_k) / 2^22))
+   u   = S_k + d                                        (25 bits)
+   v   = u * W_k                                        (exact, I and Q)
+   S_k <- sat24(floor(v / 2^22) + v[21])
    W_k = rho * exp(j 2 pi k / 256),  k = 0..31,  Q1.22 in 24 bits
 
-``trunc`` rounds each component toward zero. In exact arithmetic the leaving
-term cancels the entering one 256 frames later, so ``S_k`` is a DFT over the
-last 256 samples with the window ``rho^m``.
+Each component is rounded to nearest, and a tie goes toward plus infinity
+(half up): ``floor(v / 2^22) + v[21]`` is ``floor((v + 2^21) / 2^22)``. The
+rounding bit is added after the product, in the saturation stage, so the
+partial-product stages of the rotator's multipliers are unchanged. In exact
+arithmetic the leaving term cancels the entering one 256 frames later, so
+``S_k`` is a DFT over the last 256 samples with the window ``rho^m``.
 
-We chose ``rho = 1 - 2^-12`` and magnitude truncation. Truncation never grows
-a component, so the recursion cannot hold a limit cycle, and a lone state
-decays to zero once the input stops. Round-half-up has a dead band near
-``0.5 / (1 - rho)`` LSB in which a state can persist. The cost of truncation is
-a small loss that grows as the bin gets weaker, because the dropped fraction
-acts as extra damping next to ``1 - rho``. The model shows why the damping
-cannot be as small as ``2^-14``:
+We chose ``rho = 1 - 2^-12`` and rounding to nearest. Releases up to 1.3
+truncated each component toward zero, because truncation never grows a
+component and so cannot hold a limit cycle. It leaves each bin a residue of
+a fixed number of LSBs, however, which fades over about ``1 / (1 - rho)`` =
+4,096 frames. When the delay is off a multiple of 4 samples, the beat's
+phase steps from one sweep period to the next, the residue no longer adds
+in phase, and each block end reads its own steady error. The residue does
+not scale with the echo, so the error grows as the echo weakens. Release
+1.3's study (run record "Wrap hold: model study") measured the cost:
 
-.. list-table:: Bin magnitude of a steady tone on a bin centre, relative to the ideal, after 20,000 frames
-   :header-rows: 1
+- ``LOCK`` held for 28.9% to 97.6% of the frames after first lock at
+  1,000 LSB, and for 6.8% to 48.5% at 500 LSB,
+- static echoes at delays off a multiple of 4 samples held ``LOCK`` for
+  under 18% of their frames,
+- in the study's free-block table, rounding the update to nearest took the
+  error of a static echo at delay 130 and 500 LSB from about 1,800 ppm to
+  under 63 ppm.
 
-   * - beat amplitude (LSB)
-     - rho = 1 - 2^-12
-     - rho = 1 - 2^-13
-     - rho = 1 - 2^-14
-   * - 30
-     - 0.78
-     - 0.53, still falling
-     - 0 (decayed)
-   * - 300
-     - 0.97
-     - 0.94
-     - 0.91, still falling
-   * - 3000
-     - 1.00
-     - 0.99
-     - 0.99, still falling
+Rounding has a dead band instead. A lone state loses ``(1 - rho) |S|`` per
+update, which rounds away while it is below half an LSB, so a component up
+to about ``0.5 / (1 - rho)`` = 2,048 LSB can stay after the input stops.
+The round-off that a live bin carries is bounded in the same way, because
+each update adds at most half an LSB a component and shrinks what is
+already there by ``rho``: at most ``0.5 sqrt(2) / (1 - rho)``, about 2,900
+LSB in magnitude. Only bin 0, whose twiddle ``W_0 = rho`` is real, can hold
+a full dead band. The other bins rotate, so the rounding of each component
+changes from one update to the next. Bin 0 enters only ``P_1``, which the
+peak search skips, so it enters no searched power.
+
+For scale, a 500 LSB echo's peak bin is near 64,000 LSB, and 30 LSB rms of
+noise gives each bin about 480 LSB rms. Three neighbouring bins at the
+bound on all 32 channels would give ``h`` = 32 a component and ``P`` =
+65,536, exactly the reset threshold, so the bound alone does not keep a
+stopped tone out of the search. The model therefore measures what the dead
+band actually leaves after a tone stops. Its test records the largest state
+left in any bin, with no input and no noise, and asserts that the largest
+searched power ``P`` left is under a quarter of the reset threshold. The
+run record "Release 2.0: loop model study" gives the measured figures.
 
 With ``2^-12`` the window tapers to ``rho^255 = 0.94`` at its oldest sample,
-which the Hann weighting tolerates. Without the ``rho^256`` factor on the
-leaving term, a tone on a bin centre decays (to 30% of its level after 20,000
-frames with ``2^-14``), and the model test of a 100,000-frame tone fails.
+which the Hann weighting tolerates. A smaller damping would taper less, but
+the dead band and the time the bins take to forget a residue both grow as
+``1 / (1 - rho)``. Without the ``rho^256`` factor on the leaving term, a
+tone on a bin centre decays, and the model test of a 100,000-frame tone
+fails.
 
 Bin-state storage
 ^^^^^^^^^^^^^^^^^
@@ -172,9 +188,25 @@ frames is valid. Its drift and the loop filter are:
 .. code-block:: text
 
    drift = sum of q over frames 16..31 - sum of q over frames 0..15   (2^-16 bin)
-   m     = sat32((drift * DRIFT_SCALE) >> 4)                           (2^-30)
+   sd    = -drift if SAMPLES_PER_BIN < 0, else drift
+   m     = sat32((sd * DRIFT_SCALE) >> 4)                              (2^-30)
    e     = m - (R - 2^30)            for a valid block, else 0
    R     <- clamp(R + (e >> LOOP_GAIN), RATIO_MIN, RATIO_MAX)          if LOOP_ENABLE
+
+A falling sweep moves the beat down as the delay grows, so its drift has
+the opposite sign for the same time scale. Negating it makes ``R - 1``
+settle at the time scale on either sweep, while ``DRIFT_SCALE`` stays
+unsigned. The drift is negated before the product and the shift floors the
+result, so a drift of 10,241 at ``DRIFT_SCALE`` 3 gives ``m`` = 1,920 on a
+rising sweep and -1,921 on a falling one. The drift fits in 26 bits (16
+frames of at most 29.5 bins on each side), so negating it cannot overflow
+its 28-bit register.
+
+The sign is the one taken with the wrap test's snapshot at the start of the
+block's last frame (section Wrap hold), whether or not ``WRAP_HOLD`` is
+set, and a 0 counts as a rising sweep. A write of ``SAMPLES_PER_BIN``
+therefore changes the sign from the first block whose last frame starts
+after the write, for that block's whole drift.
 
 ``m`` is the time scale measured from the input alone, which does not depend
 on ``R``. The filter therefore integrates the difference between the
@@ -195,11 +227,8 @@ change together in the cycle after that ``frame_start`` pulse and hold for the
 rest of the frame. The polyphase bank steps with the ratio it sees at
 ``frame_start``, which is the ratio of the frame that ends. During clearing,
 ``ratio`` is ``RATIO_INIT`` and the lock, its count and the status fields are
-0, and ``PEAK`` stays 0 until the first valid block of the run. Release 1.1
-keeps the last valid peak of the previous run inside the rate loop and shows
-it again in ``PEAK`` from frame 33 of the next run. The bench run
-``recentre`` found this (run record Re-centring bench run), and release 1.2
-clears it with the other status fields.
+0, and ``PEAK`` stays 0 until the first valid block of the run, because the
+start of a run also clears the peak that the rate loop keeps for ``PEAK``.
 
 Re-centring
 ^^^^^^^^^^^
@@ -209,8 +238,9 @@ grows by ``s`` samples a frame, and with the model's sweep the beat moves
 0.125 bin per sample of delay, so over whole sweep periods the peak moves
 0.125 ``s`` bin a frame. From bin 16 the model's peak reached bin 29 after
 479,437 frames at +200 ppm and bin 2 after 509,564 frames at -200 ppm (about
-5 s). From there every block is invalid. Release 1.2 brings the peak back by
-moving the replica index, as the dechirp's offsets allow (section Dechirp).
+5 s). From there every block is invalid. The rate loop brings the peak back
+by moving the replica index, as the dechirp's offsets allow (section
+Dechirp).
 
 The offsets follow these rules:
 
@@ -232,17 +262,25 @@ frame ``t`` triggers when all of these hold:
 
 Only the block's last frame counts, and the fit does not. A peak on bin 2 or
 29 therefore triggers at any margin, although its block is invalid. The
-direction is fixed for a rising sweep, where the beat sits at
-``(delay + O_enter) / 8`` bins with the model's sweep:
+step is signed, and the offset moves as follows:
 
 .. code-block:: text
 
    n >= 29 - M    O_enter <- (O_enter - RECENTRE_STEP) mod 512
    n <= 2 + M     O_enter <- (O_enter + RECENTRE_STEP) mod 512
 
-When both hold (``M`` of 14 or more), the second line wins. The triggering
-block is judged as any other, and its result is applied at the start of
-frame ``t + 2``. At that frame start ``O_enter`` takes its new value,
+When both hold (``M`` of 14 or more), the second line wins. With the
+model's sweep the beat sits at ``(delay + O_enter) / 8`` bins on the rising
+sweep and at ``(-(delay + O_enter) / 8) mod 64`` bins on the falling one,
+so the peak moves back toward the centre when the step has the sweep's
+sign: 96 on the rising sweep and -96 on the falling one. The sign of
+``SAMPLES_PER_BIN`` does not enter the step. A step of the other sign moves
+the peak away from the centre, and the interface specification, section
+Re-centring, gives what follows.
+
+The triggering block has the outcome of any other block (it may be
+wrap-held, section Wrap hold), and a judged result is applied at the start
+of frame ``t + 2``. At that frame start ``O_enter`` takes its new value,
 ``RECENTRING`` rises and the sticky ``RECENTRED`` is set. At the start of
 frame ``t + 258`` ``O_leave`` takes the new value and ``RECENTRING`` falls,
 so it is high for exactly 256 frames.
@@ -260,9 +298,11 @@ drift is measured inside each block, so no reference crosses the change.
 The offset kept with ``PEAK`` is updated together with ``PEAK``, and so only
 by a judged, valid block, to the ``O_enter`` of that block's last frame.
 
-The model study (run record "Re-centring: model study on a physical echo")
-ran a physical echo from bin 16 with ``DRIFT_SCALE`` 0x1000 and the other
-loop registers at reset, with and without re-centring (step 104, margin 4):
+The model study of re-centring (run record "Re-centring: model study on a
+physical echo") ran a physical echo on the rising sweep from bin 16 with
+``DRIFT_SCALE`` 0x1000 and the other loop registers at reset, with and
+without re-centring (step 104, margin 4), before the wrap hold and with the
+update truncated toward zero:
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +390,8 @@ the rate loop takes:
 - ``hold_enable = WRAP_HOLD``,
 - ``magnitude = |S|``, with ``S`` = ``SAMPLES_PER_BIN`` signed (9 bits, 0
   to 256 in 1/8 sample),
+- ``falling = S < 0``, which also sets the sign of the block's drift
+  (section Drift and loop filter),
 - the limit, from ``u_t = (t + O_enter) mod 512`` and ``G`` =
   ``WRAP_GUARD``:
 
@@ -377,14 +419,14 @@ With ``S`` = +8 a block is free when ``u_t >= 286 + 8n + G``, and with
 ``S`` = -8 when ``286 <= u_t <= 511 - 8n - G``. The limit is never above
 225, so no block is free once ``D_est + G`` is past 225. The condition
 ``t >= 287`` is the trigger's ``t >= 256`` at a block end, so the first
-eight blocks of a run are judged as in release 1.2. They are invalid, and
+eight blocks of a run are judged without the test. They are invalid, and
 the first of them still clamps an out-of-range ``RATIO_INIT``.
 
 Hold. A run count ``H`` (0 to 16) counts the blocks held by the wrap test
 in a row. Each block end takes the first of these that applies:
 
 1. The block's result is computed while ``RECENTRING`` is 1: it is held by
-   the re-centring hold exactly as in release 1.2. ``H`` is cleared and
+   the re-centring hold (section Re-centring). ``H`` is cleared and
    ``WRAP_HELD`` set to 0.
 2. ``wrap_fail`` and ``H < 16``: the block is wrap-held. ``R``, ``LOCK``,
    the lock count, ``RESIDUAL``, ``PEAK`` and the offset kept with it stay
@@ -395,8 +437,8 @@ in a row. Each block end takes the first of these that applies:
 3. ``wrap_fail`` and ``H`` = 16: the block is judged invalid (``e`` = 0,
    lock and the count clear, ``RESIDUAL`` 0, ``R`` clamped and so held,
    ``PEAK`` unchanged). ``H`` and ``WRAP_HELD`` are cleared.
-4. Any other block is judged as in release 1.2. ``H`` and ``WRAP_HELD``
-   are cleared.
+4. Any other block is judged (section Drift and loop filter). ``H`` and
+   ``WRAP_HELD`` are cleared.
 
 ``BLOCK_COUNT`` steps with every judged block (cases 3 and 4), modulo
 65,536. ``WRAP_HELD`` and ``BLOCK_COUNT`` change at the start of frame
@@ -404,9 +446,9 @@ in a row. Each block end takes the first of these that applies:
 ``PEAK`` change. ``H``, ``WRAP_HELD`` and ``BLOCK_COUNT`` are cleared by
 ``rst_n`` and by every start of a run (``clearing``), keep their values
 while ``RUN`` is 0, and freeze under the BIST until ``rst_n``. With
-``WRAP_HOLD`` at 0 no block fails, ``WRAP_HELD`` stays 0, and ``R``,
-``LOCK``, ``PEAK``, the offsets and the words are release 1.2's bit for
-bit.
+``WRAP_HOLD`` at 0 no block fails, ``WRAP_HELD`` stays 0, and every block
+that ends outside a re-centring hold is judged. The sign of ``S`` still
+sets the sign of the drift.
 
 The weak-frame rule comes from the wrap's effect on power. A split window
 keeps as little as 3% of the peak's power at bin 16 and 0.04% near the upper
@@ -427,8 +469,8 @@ multiple of 32 a block ends at ``u`` = 511 (and at 287 for a falling sweep)
 in every period, so a present echo with ``D_est + G <= 225`` passes at least
 once every 16 blocks and never reaches the limit. Without it, a lost echo,
 or a peak past the last passing bin with the step at 0, would hold every
-block and keep ``LOCK`` on a frozen ratio for as long as it lasted. Release
-1.2 drops lock at the first edge block in that case. With the limit,
+block and keep ``LOCK`` on a frozen ratio for as long as it lasted. With
+the hold off, lock drops at the first invalid block instead. With the limit,
 ``LOCK`` falls at the 17th failing block and the ratio holds. The blocks of
 a re-centring hold clear ``H``, so a re-centre never drops lock with the
 echo present.
@@ -440,13 +482,15 @@ Sizes. ``|S|`` is 9 bits (0 to 256), and ``|S| * n + 4`` is at most 7,428,
 kept. The fit then needs one small product, a shift and one compare, off
 the critical path. ``H`` is 5 bits and ``BLOCK_COUNT`` 16 bits.
 
-The model study of release 1.3 (run record "Wrap hold: model study") first
-replayed release 1.2's recorded drifts with this rule (integer ``D_est``,
-the guard, the block-end replica index, the weak-frame rule and the limit
-of 16). ``LOCK`` after first lock stayed above 95% of frames at both signs
-of 200 ppm with re-centring, so lock keeps release 1.2's rule. The study then
-runs the physical echo with the hold on against the targets of the
-specification, section Wrap hold, and its table gives the figures.
+The model study of release 1.3 (run record "Wrap hold: model study")
+replayed the recorded drifts of the re-centring study with this rule
+(integer ``D_est``, the guard, the block-end replica index, the weak-frame
+rule and the limit of 16). ``LOCK`` after first lock stayed above 95% of
+frames at both signs of 200 ppm with re-centring, so lock keeps the rule of
+section Drift and loop filter, with no count of failing blocks. The model
+study of release 2.0 (run record "Release 2.0: loop model study") runs the
+physical echo with the hold on, on both sweeps, against the targets of the
+specification, section Wrap hold.
 
 Rate loop registers
 -------------------
@@ -474,8 +518,9 @@ Rate loop registers
        ``P_n >= 65,536``, an echo of about 45 LSB on every channel
    * - ``DRIFT_SCALE``
      - 0x0800
-     - bits 15:0, unsigned; ``m = (drift * DRIFT_SCALE) >> 4``, so one bin of
-       block drift is ``DRIFT_SCALE * 2^-18`` of time scale
+     - bits 15:0, unsigned; ``m = (sd * DRIFT_SCALE) >> 4`` with ``sd`` the
+       drift in the sweep's sign, so one bin of block drift is
+       ``DRIFT_SCALE * 2^-18`` of time scale
    * - ``RESIDUAL``
      - 0x0000
      - ``sat16(e >> 8)``, signed, in units of 2^-22 of the ratio, from the last
@@ -488,7 +533,8 @@ Rate loop registers
    * - ``RECENTRE_STEP``
      - 0x0000
      - bits 8:0, two's complement, in samples of sweep index; the change of
-       ``O_enter`` at a re-centre, 0 to turn re-centring off
+       ``O_enter`` at a re-centre, with the sweep's sign, 0 to turn
+       re-centring off
    * - ``RECENTRE_MARGIN``
      - 0x0004
      - bits 3:0, unsigned, in bins; the width of the trigger zone at each
@@ -511,7 +557,7 @@ Rate loop registers
      - bits 8:0, two's complement Q5.3, in 1/8 sample of delay per bin of
        beat; ``S`` of the wrap test, ``1 / (256 a)`` for a sweep whose
        frequency changes by ``a`` cycles per sample each sample, negative
-       for a falling sweep
+       for a falling sweep; its sign also sets the sign of the drift
    * - ``BLOCK_COUNT``
      - 0x0000
      - bits 15:0, judged blocks since the start of the run, modulo 65,536
@@ -521,7 +567,8 @@ scale, which the sweep sets. For a peak that moves ``kappa`` bins per frame
 per unit of time scale, the block drift is ``256 kappa`` bins per unit, and
 ``DRIFT_SCALE = 1024 / kappa``. The reset value is for ``kappa = 0.5``, which
 a sweep across the whole sample rate in 512 samples gives from the delay change
-alone. An upward drift raises the ratio.
+alone. An upward drift raises the ratio on a rising sweep, and a downward
+drift raises it on a falling one.
 
 A physical echo of the model's sweep moves ``kappa = 0.25`` bin a frame per
 unit of time scale inside a sweep period, half from its growing delay and
@@ -611,46 +658,30 @@ only that every channel of a frame passes before the next frame's first.
 Limitations
 -----------
 
-- A physical echo is tracked only with ``WRAP_HOLD`` set. With it at 0,
-  release 1.3 repeats release 1.2, in which the blocks that see the sweep
-  wrap drove the ratio to the clamp, and ``LOCK`` was held for 160 frames
-  of 1.2 million at +200 ppm (section Re-centring). With the hold on,
-  release 1.3 judges only the blocks that pass the wrap test (section Wrap
-  hold), and the run record "Wrap hold: model study" gives lock and the
-  ratio against their targets. With a 3,000 LSB echo on the rising sweep
-  every target was met: ``LOCK`` in 99.39% to 100% of the frames after
-  first lock at ±200 and ±1,000 ppm, with no drop at a re-centre, and the
-  ratio within 488 ppm in 100% of them. At 1,000 LSB ``LOCK`` held for
-  28.9% to 97.6% and at 500 LSB for 6.8% to 48.5%: see the item on the
-  blocks free of the wrap below.
-- A falling sweep is held correctly (``LOCK`` in 99.02% and 99.62% of the
-  frames at 3,000 LSB), but its drift has the opposite sign for the same
-  time scale, and ``DRIFT_SCALE`` is unsigned, so the loop settles at
-  ``1 - s``: -178 ppm for an echo at +200 ppm. A signed drift scale, or a
-  drift negated when ``SAMPLES_PER_BIN`` is negative, would cure it; it is
-  not built.
+- A physical echo is tracked only with ``WRAP_HOLD`` set. With it at 0 the
+  blocks that see the sweep wrap drive the ratio to its clamp, and the
+  re-centring study held ``LOCK`` for 160 frames of 1.2 million at +200
+  ppm (section Re-centring). With the hold on, the loop judges only the
+  blocks that pass the wrap test (section Wrap hold). The run record
+  "Release 2.0: loop model study" gives lock and the ratio against their
+  targets on both sweeps at 3,000, 1,000 and 500 LSB.
 - With the hold on, the loop updates only with the passing blocks: six a
   sweep period at bin 6, three at bin 16 and one at bin 25, with the
   model's sweep, a guard of 8 and an offset that is a multiple of 32. Its
   time constant of about ``2^LOOP_GAIN`` judged blocks is then up to 16
   times longer in frames than with every block judged. ``BLOCK_COUNT``
   shows the rate.
-- Blocks free of the wrap still err by 100 to 600 ppm at 3,000 LSB unless
-  ``D`` is a multiple of 4 samples, and more at weaker echoes (about 900 ppm
-  at 1,000 LSB and 1,600 ppm at 500 LSB for a static echo at delay 130), and
-  no hold removes that error. Static echoes at delays 58, 130 and 194
-  therefore held ``LOCK`` in only 0.7% to 17.9% of the frames, all but the
-  3,000 LSB echo at 194 (100%). The bins keep a
-  small remainder of samples that have left the window, from the rounding of
-  the recursive update, and after the beat's phase step at a sweep restart
-  it pulls the fitted peak by about 0.002 bin, as large as a block's drift
-  at 200 ppm.
+- The chip does not check that ``RECENTRE_STEP`` has the sign of
+  ``SAMPLES_PER_BIN``. A step of the wrong sign moves the peak away from
+  the centre, and with the model's step of 96 out of the search, at the
+  first re-centre (interface specification, section Re-centring).
 - A signal that starts during a run fills the window over 256 frames. Its first
   blocks read the narrowing peak as drift, unless they stay below
   ``POWER_THRESHOLD``.
-- The drift gain of the Hann and log-parabolic fit varies across the bin. The
-  model gives a mean gain of 1.08, 0.98 and 0.90 for beats at offsets 0, 0.25
-  and 0.5 bin, so the settled ratio carries that error of the time scale.
+- The drift gain of the Hann and log-parabolic fit varies across the bin.
+  Release 1.3's model gave a mean gain of 1.08, 0.98 and 0.90 for beats at
+  offsets 0, 0.25 and 0.5 bin, and the model test holds it within 0.8 to
+  1.1, so the settled ratio carries that error of the time scale.
 - Block-to-block scatter of the drift is about 10% of a 200 ppm time scale in
   the model's workload, so ``LOCK_TOLERANCE`` below about 30 ppm can drop lock
   at that scale.
@@ -658,26 +689,34 @@ Limitations
 Model and vectors
 -----------------
 
-The model runs with NumPy. ``python3 -m pytest model`` runs its tests in
-about 15 seconds, and ``python3 model/make_vectors.py`` rewrites the vector
-files in ``tests/cases``, which that folder's README describes. With
-``--recentre-out eco/recentre/cases`` it writes the vectors of the bench run
-``recentre`` instead. ``python3 model/recentre_study.py`` runs the model
-study of re-centring, whose run record gives its commands.
-``python3 model/wrap_hold_study.py`` runs the replay and the model study of
-the wrap hold (run record "Wrap hold: model study"). The vectors of the
-bench's wrap hold case are in ``eco/wrap_hold/cases``, whose README names
-their generator.
+The model runs with NumPy. ``python3 -m pytest model`` runs its tests, and
+``python3 model/make_vectors.py`` rewrites the vector files in
+``tests/cases``, which that folder's README describes. Every vector comes
+from the model of release 2.0. ``make model-study`` runs the model study of
+release 2.0 (``model/loop_study.py``), whose run record gives its commands.
+The studies of re-centring and of the wrap hold are in the release 1.3
+basis commit (7e0c3e1) with their run records.
 
 .. list-table:: Model tests
    :header-rows: 1
 
    * - test
      - result
-   * - steady tone on bin 5 for 100,000 frames
-     - magnitude within 1% of the ideal from frame 20,000 on, with no trend
+   * - steady tone on bin 5 for 100,000 frames, at 3,000 and 500 LSB
+     - bin power within 1% of the ideal from frame 20,000 on, with no trend
+   * - full-scale tone on every channel, on bins 2, 16 and 29
+     - no bin state reaches the rail
+   * - tone stopped (3,000 LSB on bins 16.25 and 5, full scale on bin 13.3),
+       then 8,192 frames of no input and no noise
+     - largest state left and largest searched power printed; that power
+       under a quarter of the reset threshold from the 4,096th quiet frame
+       on
+   * - lone state, no input, 20,000 updates
+     - within 2,048 LSB a component rounded to nearest, 0 when truncated
+   * - update with ``W`` = 1/2, so every odd ``u`` is a tie
+     - -3, -1, 1, 3 give -1, 0, 1, 2 (half up)
    * - drift gain at offsets 0, 0.25, 0.5 bin
-     - 1.08, 0.98, 0.90
+     - mean gain within 0.8 to 1.1
    * - ratio exactly 1.0
      - lag and phase stand still for 5,000 frames
    * - ratio 1 + 2^-10
@@ -688,9 +727,16 @@ their generator.
      - every block invalid, residual 0
    * - beat at 13.3 bins with 200 ppm, ``LOOP_GAIN`` 1
      - ratio settles within 15% of 1 + 200 ppm and locks
-   * - vectors regenerated at ``RECENTRE_STEP`` 0, and the re-centring
-       vectors
-     - equal byte for byte to ``tests/cases`` and ``eco/recentre/cases``
+   * - block drift 10,241 at ``DRIFT_SCALE`` 3
+     - ``m`` = 1,920 with ``SAMPLES_PER_BIN`` 0x040 or 0, -1,921 with 0x1C0
+   * - a rising peak track at ``SAMPLES_PER_BIN`` 0x040, and its mirror at
+       0x1C0
+     - both settle at the same ratio, above 1
+   * - ``SAMPLES_PER_BIN`` written just before and just after the start of
+       a block's last frame
+     - the new sign is used by that block, or first by the next
+   * - vectors regenerated
+     - equal byte for byte to the committed ones
    * - physical echo with a delay of 100, 101 and 104 samples
      - peak within 0.02 bin of ``delay / 8``
    * - physical echo on bin 25.5 at +200 ppm, step 104
@@ -704,10 +750,9 @@ their generator.
      - the lower side wins
    * - noise of 100 LSB rms, margin 15
      - no trigger, since no peak is strong
-   * - bins of the upper scenario at its stop (frame 400), and with the
-       leaving read on ``O_enter``
-     - equal to ``recentre_upper_bins.hex``, and every word changes
-   * - bins of the lower scenario before its reset (frame 359)
-     - equal to ``recentre_lower_bins.hex``
+   * - bins of the lower re-centring and the wrap hold scenarios, and the
+       lower one with the leaving read on ``O_enter``
+     - equal to ``recentre_lower_bins.hex`` and ``wrap_hold_bins.hex``, and
+       every word of the lower one changes with the fault
    * - each offset bit held at 0 in turn
      - every bin word of a scenario whose offset has that bit set changes

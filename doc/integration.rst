@@ -2,14 +2,15 @@ Istres-DRS integration notes
 ============================
 
 The Istres-DRS is delivered as one flat chip, ``drs_chip``, with its pad ring,
-seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. Release 1.2 is
-release 1.1's routed layout with the re-centring added as a functional ECO,
-and release 1.3 adds the wrap hold to release 1.2's routed layout as a
-second one. Both keep release 1.1's pads, pinout, outline, macros and grid.
-Each layout figure below names the run that made it. The pads, ports and
-registers are specified in the interface specification, and the design and
-its budgets in the specification. These notes collect what the board and the
-test floor must provide and keep, and the views that we hand over.
+seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. Release 2.0 is one
+RTL with the re-centring, the wrap hold, the bins rounded to nearest, the
+sweep sign and the ``REVISION`` register, laid out again by the full flow
+on release 1.1's floorplan. Its pinout, pad order, outline, macro places,
+grid and clock plan are those of releases 1.1 to 1.3. Each layout figure
+below names the run that made it. The pads, ports and registers are
+specified in the interface specification, and the design and its budgets in
+the specification. These notes collect what the board and the test floor
+must provide and keep, and the views that we hand over.
 
 Supplies and power-up
 ---------------------
@@ -121,7 +122,8 @@ A normal start takes these steps:
 
 1. Hold ``rst_n`` low for at least 8 cycles with ``clk`` running and
    ``spi_cs_n`` high, then release it.
-2. Read ``ID`` (``0xD5A1``) as a check of the SPI link.
+2. Read ``ID`` (``0xD5A1``) as a check of the SPI link, and ``REVISION``
+   (``0x0200``), which reads 0 on the releases 1.x.
 3. Load the 512 replica words through memory window 0 and the 512 coefficient
    words through window 1 (``MEM_ADDRESS``, ``MEM_DATA*``, ``MEM_COMMAND``).
    The address steps by one after each command. At 10 MHz the load takes about
@@ -129,7 +131,8 @@ A normal start takes these steps:
    in a few core cycles, so ``STATUS.WRITE_ERROR`` can be checked once at the
    end instead of polling ``MEM_BUSY``.
 4. Set ``RATIO_INIT``, ``LAG_CENTRE``, ``LOOP_GAIN``, ``LOCK_TOLERANCE``,
-   ``LOCK_COUNT``, ``POWER_THRESHOLD``, ``DRIFT_SCALE`` and ``IRQ_ENABLE``.
+   ``LOCK_COUNT``, ``POWER_THRESHOLD``, ``DRIFT_SCALE`` and ``IRQ_ENABLE``,
+   and ``SAMPLES_PER_BIN`` with the sign of the loaded sweep.
 5. Write ``CONTROL`` with ``RUN`` and ``LOOP_ENABLE`` set. The chip clears the
    history and bin state (512 cycles) and starts capture at the next frame.
 6. Watch ``lock`` or ``STATUS.LOCK``, and ``irq`` for a slip or a refused write.
@@ -137,12 +140,11 @@ A normal start takes these steps:
 A new sweep or filter is loaded by clearing ``RUN``, waiting one frame (about
 10.4 µs) for ``STATUS.ACTIVE`` to drop, loading, and setting ``RUN`` again.
 
-Wrap hold (release 1.3)
-^^^^^^^^^^^^^^^^^^^^^^^
+Wrap hold
+^^^^^^^^^
 
-A physical echo is tracked only with the wrap hold on. Release 1.3 adds
-four registers and a status bit for it (interface specification, section
-Wrap hold):
+A physical echo is tracked only with the wrap hold on. It uses four
+registers and a status bit (interface specification, section Wrap hold):
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +164,8 @@ Wrap hold):
    * - 0x1E
      - ``SAMPLES_PER_BIN``
      - 0x0040
-     - delay per bin of beat, Q5.3, set from the loaded sweep
+     - delay per bin of beat, Q5.3, set from the loaded sweep with its sign,
+       which also sets the sign of the drift
    * - 0x1F
      - ``BLOCK_COUNT``
      - 0x0000
@@ -172,30 +175,70 @@ Wrap hold):
      - 0
      - the last block was held by the wrap test (live, no interrupt)
 
-With ``WRAP_HOLD`` at 0, its reset value, release 1.3 behaves exactly as
-release 1.2 at the pins and in every register that release 1.2 has.
-Addresses 0x1D, 0x1E and 0x1F read their own values instead of 0, and
-``BLOCK_COUNT`` counts whether or not the hold is on. To turn the hold on,
-the host adds these writes to step 4 of the start-up, in this order:
+With ``WRAP_HOLD`` at 0, its reset value, no block is held by the wrap test,
+and ``BLOCK_COUNT`` counts whether or not the hold is on. To turn the hold
+on, the host adds these writes to step 4 of the start-up, in this order:
 
 1. ``SAMPLES_PER_BIN`` for the sweep that is loaded, ``1 / (256 a)`` for a
    sweep whose frequency changes by ``a`` cycles per sample each sample,
-   with the sweep's sign (+8.0, 0x040, for the model's rising sweep).
+   with the sweep's sign (+8.0, 0x040, for the model's rising sweep, -8.0,
+   0x1C0, for it falling).
 2. ``WRAP_GUARD``.
 3. ``RECENTRE_STEP``, a multiple of 32 samples with the sign of the sweep
-   (96 for the model's sweep), and ``RECENTRE_MARGIN`` wide enough that
-   ``(29 - M) x SAMPLES_PER_BIN + WRAP_GUARD <= 225``.
-4. ``DRIFT_SCALE`` and ``LOCK_TOLERANCE`` for a physical echo: 0x1000,
-   as the datapath description derives for the model's sweep, and 0x0800
-   (488 ppm), the tolerance of the model study, because the blocks free of
-   the wrap still err by 100 to 600 ppm.
+   (96 for the model's rising sweep, -96 for it falling), and
+   ``RECENTRE_MARGIN`` wide enough that ``(29 - M) x |SAMPLES_PER_BIN| +
+   WRAP_GUARD <= 225``.
+4. ``DRIFT_SCALE`` and ``LOCK_TOLERANCE`` for a physical echo: 0x1000, as
+   the datapath description derives for the model's sweep, and 0x0800
+   (488 ppm), the tolerance of release 1.3's model study.
 5. ``WRAP_HOLD`` set to 1.
 
-The run record "Wrap hold: model study" gives the guard, margin and step
-that it chose and the lock and ratio figures with them. The settings are
-taken once per block, so they are best written before ``RUN`` is set. A
-change during a run takes effect with the first block whose last frame
-starts after the write.
+The run records "Wrap hold: model study" and "Release 2.0: loop model
+study" give the guard, margin, step and tolerance that each study set and
+the lock and ratio figures with them. The settings are taken once per
+block, so they are best written before ``RUN`` is set. A change during a
+run takes effect with the first block whose last frame starts after the
+write.
+
+Changes from release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A host of release 1.3 needs these changes for release 2.0. Every other
+function at the pins and in the registers is release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 2.0
+     - host
+   * - ``SAMPLES_PER_BIN`` (0x1E)
+     - sign sets the wrap test only
+     - sign also negates the block's drift when negative, so a falling
+       sweep settles at ``1 + s``
+     - set the sign to the sweep, also with ``WRAP_HOLD`` at 0
+   * - ``RECENTRE_STEP`` (0x18)
+     - signed
+     - signed, not turned by ``SAMPLES_PER_BIN``
+     - set the sign to the sweep as well; a step of the other sign moves
+       the peak out of the search (interface specification, section Sign
+       of the step)
+   * - ``REVISION`` (0x20)
+     - not present, reads 0
+     - reads 0x0200
+     - read it to tell release 2.0 from the releases 1.x
+   * - bin state, ``PEAK``, ``RESIDUAL``, ratio, lag and phase, words
+     - update truncated toward zero
+     - update rounded to nearest, a tie toward plus infinity
+     - regenerate host-side references recorded on release 1.3, because
+       they differ in the low bits
+
+A host that leaves ``SAMPLES_PER_BIN`` at its reset value (+8.0) with a
+falling sweep gets release 1.3's ratio of ``1 - s``. The set of hand-off
+views, the pinout and the pad order are unchanged (sections Pad order and
+Hand-off views), so the board and the package need no change. Board-level
+timing takes release 2.0's own Liberty and SPEF.
 
 Memory BIST
 -----------
@@ -278,25 +321,24 @@ differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
 edge, and the bond pads are 70 x 70 µm. The table is of ECO run 14
-(release 1.3), and equal to releases 1.1's and 1.2's, since neither ECO
-moves a pad.
-Against release 1.0, whose outline was one site column narrower, the order
-and edges are unchanged and only the east edge's bond pads moved, 1 µm
-east.
+(release 1.3), and equal to releases 1.1's and 1.2's. Release 2.0 places
+the pads with release 1.1's floorplan scripts, and ``make pad-order`` holds
+its layout to the interface specification in the same way. Against release
+1.0, whose outline was one site column narrower, the order and edges are
+unchanged and only the east edge's bond pads moved, 1 µm east.
 
 .. include:: pad_order.rst
 
 Hand-off views
 --------------
 
-``make wrap-handoff`` builds these views from release 1.3's patched
-database in ``build/wrap_hold/handoff`` (``make eco-handoff`` builds release
-1.2's in ``build/recentre/handoff`` and ``make handoff`` release 1.1's in
-``build/drs_chip/handoff``), with the installed tools and nothing
-committed.
+``make handoff`` builds these views from the routed database in
+``build/drs_chip/handoff``, with the installed tools and nothing committed.
 OpenROAD extracts the parasitics with sign-off's rules and command, on the
 database that sign-off reads. The layout tool writes the other views, one
-corner and mode a session.
+corner and mode a session. Release 2.0 keeps the outline and the pads, so
+its LEF is held to release 1.3's, built once from that release's basis
+commit in a folder of its own: the same size, pins and pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -516,40 +558,26 @@ and 19.9% in release 1.0).
 Known limitations
 -----------------
 
-- A physical echo of the model's sweep is not tracked in releases 1.1 and
-  1.2, nor in release 1.3 with ``WRAP_HOLD`` at 0. For most frames of each
-  sweep period the window holds the beat from both sides of the received
-  sweep's restart, the blocks read that as drift, and the ratio reaches its
-  clamp (run record "Re-centring: model study on a physical echo").
-  Release 1.3 with ``WRAP_HOLD`` set holds those blocks, and the loop then
-  updates only with the blocks that pass, from one to six a sweep period
-  with the model's sweep (datapath description, sections Wrap hold and
-  Limitations, and the run record "Wrap hold: model study").
-- With the hold on, the model study met its lock and ratio targets with a
-  3,000 LSB echo on the rising sweep (``LOCK`` in 99.39% to 100% of the
-  frames after first lock at ±200 and ±1,000 ppm, the ratio within 488 ppm
-  in 100%), but not with weaker echoes: ``LOCK`` was held in 28.9% to 97.6%
-  of the frames at 1,000 LSB and 6.8% to 48.5% at 500 LSB, because blocks
-  free of the wrap still carry the bins' remainder error, which grows as the
-  echo weakens. Static echoes at delays that are not a multiple of 4 samples
-  (58, 130, 194) held ``LOCK`` in only 0.7% to 17.9% of the frames, all but
-  the 3,000 LSB echo at 194 (100%).
-- A falling sweep is held correctly, but the loop settles at ``1 - s``
-  instead of ``1 + s``: ``DRIFT_SCALE`` is unsigned and no part of the loop
-  takes the sweep's sign. At ±200 ppm the ratio then errs by about 400 ppm;
-  at larger time scales it errs by twice the time scale.
-- Release 1.2 re-centres the peak at the edge of the search, with a step
-  that the host sets from the sweep it loads (interface specification,
-  section Re-centring). Release 1.1 does not: a steady time scale takes the
-  peak to bin 2 or 29 in about half a million frames (5 s) at 200 ppm, and
-  from then on every block is invalid, ``lock`` drops and the ratio holds.
-  Release 1.1 reads 0 at addresses 0x18 to 0x1B, and release 1.2 reads 4 at
-  ``RECENTRE_MARGIN`` (0x19), which tells them apart. Releases 1.1 and 1.2
-  read 0 at 0x1C to 0x1F, and release 1.3 reads 8 at ``WRAP_GUARD`` (0x1D)
-  after reset.
-- Release 1.1 keeps the last valid ``PEAK`` of a run into the next run until
-  that run's first valid block; release 1.2 clears it at the start of a run,
-  as the interface specification says.
+- A physical echo of the model's sweep is tracked only with ``WRAP_HOLD``
+  set. With it at 0, for most frames of each sweep period the window holds
+  the beat from both sides of the received sweep's restart, the blocks
+  read that as drift, and the ratio reaches its clamp (run record
+  "Re-centring: model study on a physical echo"). With the hold on, the
+  loop updates only with the blocks that pass, from one to six a sweep
+  period with the model's sweep (datapath description, sections Wrap hold
+  and Limitations). The run record "Release 2.0: loop model study" gives
+  lock and the ratio against their targets on both sweeps.
+- The chip does not compare the signs of ``RECENTRE_STEP`` and
+  ``SAMPLES_PER_BIN``. When they disagree, the first re-centre moves the
+  peak away from the centre, with the model's step out of the search. On a
+  weak echo ``LOCK`` then falls; on a strong one the offset moves back and
+  forth and ``LOCK`` stays set on a frozen ratio (interface specification,
+  section Sign of the step).
+- The re-centring step is set by the host from the sweep it loads
+  (interface specification, section Re-centring). With ``RECENTRE_STEP``
+  at 0 a steady time scale takes the peak to bin 2 or 29 in about half a
+  million frames (5 s) at 200 ppm, and from then on every block is
+  invalid, ``lock`` drops and the ratio holds.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
   against the limit of 20 (sign-off run 20, bench workload), and 15 with
   four columns on the RTL (``make latency-four-columns``).
@@ -563,19 +591,19 @@ Known limitations
 Open items
 ----------
 
-Release 1.3 rests on ``make signoff`` from an empty ``build/`` (flow run 21
-and ECO run 15, sign-off run 25: every check but the record, whose rows were
-committed after it) and on ``make signoff`` again on the same build once
-they were (sign-off run 28, SIGNOFF PASS of release 1.3's configuration,
-own checks pass), and on ``signoff run --release`` of the same build
-(sign-off run 27, SIGNOFF PASS); see the release note Istres-DRS releases.
-What stays open:
+The layout figures in these notes come from the layouts of releases 1.1 to
+1.3, each with its run, until release 2.0's runs replace them. Release 1.3
+rests on ``make signoff`` from an empty ``build/`` (flow run 21 and ECO run
+15, sign-off run 25: every check but the record, whose rows were committed
+after it) and on ``make signoff`` again on the same build once they were
+(sign-off run 28, SIGNOFF PASS of release 1.3's configuration, own checks
+pass), and on ``signoff run --release`` of the same build (sign-off run 27,
+SIGNOFF PASS); see the release note Istres-DRS releases. What stays open:
 
-- With the wrap hold on, echoes of 1,000 and 500 LSB, static echoes at
-  delays that are not a multiple of 4 samples and the falling sweep's ratio
-  miss the model study's targets (see Known limitations). With
-  ``WRAP_HOLD`` at 0 release 1.3 behaves as release 1.2, which tracks no
-  physical echo.
+- Release 2.0's lock and ratio against their targets are measured on the
+  model (run record "Release 2.0: loop model study"). The bench holds the
+  RTL and the netlist to the model's vectors bit for bit, but no lock study
+  runs on either.
 - Noise on the reset ports: the router's estimate counts the ``rst_n`` and
   ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
   0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,

@@ -231,20 +231,17 @@ turnaround byte gives the core eight ``spi_sclk`` periods to answer.
 Registers
 ---------
 
-Addresses are 7 bits and registers 16 bits. Unlisted addresses (0x20 to
-0x7F) read 0 and ignore writes. Bits not listed read 0.
+Addresses are 7 bits and registers 16 bits. Unlisted addresses (0x21 to
+0x7F) read 0 and ignore writes. Bits not listed read 0. A write to a
+register whose access is R alone is ignored and sets no error.
 
-Release 1.2 adds re-centring (section Re-centring): the registers at 0x18 to
-0x1B, ``STATUS`` bits 8 and 9, ``IRQ_ENABLE`` bit 8 and the copy that a read
-of ``PEAK`` makes. Release 1.1 has none of them. There, addresses 0x18 to 0x1B
-are unlisted and read 0, and the new bits read 0. A host can tell the two
-apart by ``RECENTRE_MARGIN``, which reads 0x0004 after reset in release 1.2.
-
-Release 1.3 adds the wrap hold (section Wrap hold): the registers at 0x1C to
-0x1F and ``STATUS`` bit 10. Releases 1.1 and 1.2 have neither. There,
-addresses 0x1C to 0x1F are unlisted and read 0, and bit 10 reads 0. A host
-tells release 1.3 from the earlier releases by ``WRAP_GUARD``, which reads
-0x0008 after reset in release 1.3.
+``REVISION`` gives the release as a major and a minor byte and reads 0x0200.
+The releases 1.x have no register at 0x20 and read 0 there, so a host tells
+release 2.0, which rounds the bins to nearest and takes the sweep's sign
+(section Rate loop), from all of them with one read. Among the releases
+1.x, release 1.3 reads 0x0008 at ``WRAP_GUARD`` after reset, release 1.2
+reads 0 there and 0x0004 at ``RECENTRE_MARGIN``, and release 1.1 reads 0 at
+both.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +366,7 @@ tells release 1.3 from the earlier releases by ``WRAP_GUARD``, which reads
      - RW
      - 0x0000
      - bits 8:0, replica offset step in samples, two's complement (-256 to
-       255); 0 turns re-centring off
+       255), with the sweep's sign; 0 turns re-centring off
    * - 0x19
      - ``RECENTRE_MARGIN``
      - RW
@@ -401,12 +398,18 @@ tells release 1.3 from the earlier releases by ``WRAP_GUARD``, which reads
      - RW
      - 0x0040
      - bits 8:0, delay per bin of beat, two's complement Q5.3 in units of
-       1/8 sample (-32.0 to +31.875); negative for a falling sweep
+       1/8 sample (-32.0 to +31.875); negative for a falling sweep, which
+       also negates the block's drift
    * - 0x1F
      - ``BLOCK_COUNT``
      - R
      - 0x0000
      - bits 15:0, blocks judged since the start of the run, modulo 65,536
+   * - 0x20
+     - ``REVISION``
+     - R
+     - 0x0200
+     - bits 15:8 major and bits 7:0 minor release (2.0)
 
 ``irq`` is high while any ``STATUS`` bit 1, 2, 3 or 8 is set together with
 its ``IRQ_ENABLE`` bit. Writing 1 to ``STATUS`` bit 1, 2 or 8 clears it. The
@@ -509,13 +512,37 @@ frame ``t + 2``. The ``lock`` pin
 follows ``LOCK`` at the next falling edge of ``out_clk``, at most four core
 cycles later, so it changes in the same phase as the output bus.
 
+Each bin-state update is rounded to nearest, with a tie toward plus
+infinity, as the datapath description, section Sliding DFT, gives bit for
+bit. The bins that the memory windows 2 and 3 return, and every figure
+derived from them (``PEAK``, ``RESIDUAL``, the ratio, the lag and phase and
+the output words), follow that rounding.
+
+Sweep sign
+^^^^^^^^^^
+
+A falling sweep moves the beat down as the echo's delay grows. When
+``SAMPLES_PER_BIN`` is negative, the chip negates the drift of each block
+before ``DRIFT_SCALE``, so the ratio settles at ``1 + s`` for a time scale
+``s`` on a falling sweep as on a rising one. ``DRIFT_SCALE`` stays unsigned,
+and 0 in ``SAMPLES_PER_BIN`` counts as a rising sweep. The sign applies
+whether or not ``WRAP_HOLD`` is set, and ``RESIDUAL`` shows the error of
+the negated drift.
+
+The sign of ``SAMPLES_PER_BIN`` sets the wrap test and the drift only.
+``RECENTRE_STEP`` stays signed and is never turned by it, so the host gives
+the step the sweep's sign as well (section Sign of the step). The chip
+takes the sign with the wrap test's settings at the start of a block's last
+frame, so a write takes effect from the first block whose last frame starts
+after the write (section Timing of a decision).
+
 Re-centring
 -----------
 
 A steady time scale keeps the beat peak moving across the bins, and without
 help it reaches a search edge (bin 2 or 29), where every block is invalid and
-the ratio freezes. In release 1.2 the chip re-centres the peak by moving the
-replica index: the entering replica read of frame ``t`` uses the sweep index
+the ratio freezes. The chip re-centres the peak by moving the replica
+index: the entering replica read of frame ``t`` uses the sweep index
 ``(t + O) mod 512`` instead of ``t mod 512``, and ``REPLICA_OFFSET`` shows
 ``O``. A sample leaves the window with the replica word it entered with, so
 the bins stay a true sliding sum across a change. The trigger, its direction
@@ -526,15 +553,16 @@ changes.
 Settings
 ^^^^^^^^
 
-``RECENTRE_STEP`` at 0, its reset value, turns re-centring off, and the chip
-then behaves exactly as release 1.1. The host derives the step from the sweep
-it loads. A sweep that rises by ``B`` cycles per sample over its 512 samples
-moves the beat by ``beta = B / 2`` bins per sample of offset, since the bins
-are 1/256 cycle per sample apart. The model's sweep (0.125 to 0.375 cycles
-per sample) gives ``beta`` = 0.125 bin a sample, so a step of 104 samples
+``RECENTRE_STEP`` at 0, its reset value, turns re-centring off: both offsets
+stay 0 and no block is held for a re-centre. The host derives the step from
+the sweep it loads. A sweep that rises by ``B`` cycles per sample over its
+512 samples moves the beat by ``beta = B / 2`` bins per sample of offset,
+since the bins are 1/256 cycle per sample apart, and a falling sweep has a
+negative ``B`` and ``beta``. The model's sweep (0.125 to 0.375 cycles per
+sample) gives ``beta`` = 0.125 bin a sample, so a step of 104 samples
 (0x068) brings a peak near bin 29 back to near bin 16, 13 bins away. The
-sign of the step is set for a rising sweep. A falling sweep needs a negative
-step.
+step has the sweep's sign: positive for a rising sweep and negative for a
+falling one (section Sign of the step).
 
 ``RECENTRE_MARGIN`` (``M``) is the width of the trigger zone at each edge: a
 peak at bin ``2 + M`` or below, or at bin ``29 - M`` or above, triggers. An
@@ -566,7 +594,8 @@ With ``n`` the peak bin (``PEAK`` bits 4:0), ``F`` the signed fraction
 ``PEAK_REPLICA_OFFSET``, the echo's delay in samples is::
 
    delay = ((n + F / 256) / beta - O_p) mod 512
-         = (8 (n + F / 256) - O_p) mod 512        (model's sweep)
+         = (8 (n + F / 256) - O_p) mod 512        (model's sweep, rising)
+         = (-8 (n + F / 256) - O_p) mod 512       (model's sweep, falling)
 
 For example, a peak at 16.25 bins (``n`` = 16, ``F`` = 0x40) measured after
 one re-centre with a step of 104 (``O_p`` = 408) gives 130 - 408 + 512 = 234
@@ -617,8 +646,39 @@ A block can trigger only when its last frame is 256 or later, so the
 earliest re-centre of a run is decided with the block that ends with frame
 287, and its hold starts at frame 289. A re-centre triggered inside the
 margin keeps ``LOCK``. One triggered by a peak on bin 2 or 29 comes with an
-invalid block, which clears ``LOCK`` at ``t + 2`` as in release 1.1, and lock
-is then regained by the judged blocks after the hold.
+invalid block, which clears ``LOCK`` at ``t + 2`` as any invalid block does,
+and lock is then regained by the judged blocks after the hold.
+
+Sign of the step
+^^^^^^^^^^^^^^^^
+
+The chip subtracts the step from ``O_enter`` at the upper edge and adds it
+at the lower one, whatever the sign of ``SAMPLES_PER_BIN``. With the step
+in the sweep's sign (96 on the model's rising sweep, -96 on its falling
+one) the peak moves 12 bins back toward the centre. When the two signs
+disagree, the re-centre moves the peak 12 bins away from the centre.
+For example, with ``SAMPLES_PER_BIN`` 0x1C0 (falling) and ``RECENTRE_STEP``
++96, a peak near bin 25 moves to bin 37, outside the search:
+
+- The block that triggers has its usual outcome, and the re-centring hold
+  follows it.
+- With a weak echo (1,000 and 500 LSB in the model study) every frame
+  after the hold is weak. With ``WRAP_HOLD`` set, each block is held for
+  its weak last frame, and the 17th held block in a row is judged invalid,
+  which drops ``LOCK`` about 800 frames after the new offset (544 after the
+  hold). With ``WRAP_HOLD`` at 0, the first judged block after the hold is
+  invalid and drops ``LOCK``. No peak is left in the search to trigger a
+  re-centre back, so ``LOCK`` stays low and the ratio holds until the
+  echo's own drift brings the beat back into the search.
+- With a strong echo (3,000 LSB in the study) the beat's leakage still puts
+  a strong peak on a search edge. That peak triggers further re-centres,
+  and the offset moves back and forth between two values every 288 to 576
+  frames. Each re-centre starts a new hold and the
+  count of held blocks starts again, so ``LOCK`` stays set on a ratio that
+  no judged block updates.
+
+The same holds with a rising sweep and a negative step. The chip does not
+compare the two signs, so the host must set both to the sweep.
 
 Requests during a re-centre
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -642,6 +702,8 @@ Requests during a re-centre
 - A step that moves the peak past the opposite edge: the chip does not check
   it. After the hold the peak lies outside the search, or inside the other
   edge's margin and triggers back.
+- A step whose sign disagrees with ``SAMPLES_PER_BIN``: the re-centre moves
+  the peak away from the centre (section Sign of the step).
 - A read of ``PEAK`` in the cycle in which ``PEAK`` changes: ``PEAK`` and the
   offset copied into ``PEAK_REPLICA_OFFSET`` are taken in the same cycle and
   always belong to the same block.
@@ -654,28 +716,28 @@ Wrap hold
 The received sweep restarts ``D = (d + O) mod 512`` frames before the
 replica does, with ``d`` the echo's delay. A window that holds that restart
 holds two pieces of the beat, and a block that reads such a window measures
-a false drift of thousands of ppm (specification, section Wrap hold). In
-release 1.3, with ``WRAP_HOLD`` set, the chip holds every block whose
-windows may see the restart, and every block whose last frame is weak. The
-rule and its arithmetic are given in the datapath description, section Wrap
-hold. This section gives what the host sets and reads, and when it changes.
+a false drift of thousands of ppm (specification, section Wrap hold). With
+``WRAP_HOLD`` set, the chip holds every block whose windows may see the
+restart, and every block whose last frame is weak. The rule and its
+arithmetic are given in the datapath description, section Wrap hold. This
+section gives what the host sets and reads, and when it changes.
 
 Wrap hold settings
 ^^^^^^^^^^^^^^^^^^
 
-``WRAP_HOLD`` at 0, its reset value, turns the hold off. Ratio, lag, lock,
-``PEAK``, the offsets, the words and every other status bit are then
-release 1.2's bit for bit. ``WRAP_HELD`` reads 0, and ``BLOCK_COUNT``
-counts the judged blocks as it does with the hold on.
+``WRAP_HOLD`` at 0, its reset value, turns the hold off. No block is then
+held by the wrap test, ``WRAP_HELD`` reads 0, and ``BLOCK_COUNT`` counts the
+judged blocks as it does with the hold on. The sign of ``SAMPLES_PER_BIN``
+still sets the sign of the drift (section Sweep sign).
 
 ``SAMPLES_PER_BIN`` (``S``) is the echo delay, in samples, that moves the
 beat by one bin. For a sweep whose frequency changes by ``a`` cycles per
-sample in each sample, ``S = 1 / (256 a)``, and its sign is the sweep's. It
-is the inverse of the ``beta`` of section Re-centring. ``S`` is a 9-bit
-two's complement number in units of 1/8 sample (Q5.3). The model's sweep
-rises by 0.25 cycle per sample over 512 samples, so ``a = 2^-11`` and ``S``
-is +8.0 (0x040, the reset value). The same sweep falling gives -8.0
-(0x1C0).
+sample in each sample, ``S = 1 / (256 a)``, and its sign is the sweep's,
+which also sets the sign of the drift. It is the inverse of the ``beta`` of
+section Re-centring. ``S`` is a 9-bit two's complement number in units of
+1/8 sample (Q5.3). The model's sweep rises by 0.25 cycle per sample over
+512 samples, so ``a = 2^-11`` and ``S`` is +8.0 (0x040, the reset value).
+The same sweep falling gives -8.0 (0x1C0).
 
 ``WRAP_GUARD`` (``G``) is added to the estimated delay, in samples. It
 covers the rounding of the peak to a whole bin (half a bin, 4 samples with
@@ -714,7 +776,7 @@ No block is free once ``D_est + G`` is past 225. A block's last frame is
 weak when its peak power ``P_n`` is below ``POWER_THRESHOLD x 2^12``, the
 test of a valid frame and of the trigger. With ``WRAP_HOLD`` set, a block
 whose last frame is 287 or later fails the test when it is not free or its
-last frame is weak. Blocks that end earlier are judged as in release 1.2, so
+last frame is weak. Blocks that end earlier are judged without the test, so
 an out-of-range ``RATIO_INIT`` is still clamped by the first block.
 
 Each block has one of four outcomes, taken in this order:
@@ -728,7 +790,7 @@ Each block has one of four outcomes, taken in this order:
      - ``BLOCK_COUNT``
      - held blocks in a row
    * - ends inside a re-centring hold
-     - unchanged, as in release 1.2
+     - unchanged (section Timing of a re-centre)
      - 0
      - unchanged
      - cleared
@@ -744,7 +806,7 @@ Each block has one of four outcomes, taken in this order:
      - one more
      - cleared
    * - any other
-     - judged as in release 1.2
+     - judged (section Rate loop)
      - 0
      - one more
      - cleared
@@ -764,8 +826,9 @@ Timing of a decision
    * - frame
      - event
    * - start of ``t``
-     - The chip takes ``WRAP_HOLD``, ``WRAP_GUARD``, ``SAMPLES_PER_BIN`` and
-       ``u_t`` for the block that ends with ``t``.
+     - The chip takes ``WRAP_HOLD``, ``WRAP_GUARD``, ``SAMPLES_PER_BIN``
+       (its size and its sign) and ``u_t`` for the block that ends with
+       ``t``.
    * - ``t``
      - The block's last frame, whose peak decides.
    * - ``t + 1``
@@ -779,24 +842,26 @@ Timing of a decision
 
 A write of ``WRAP_HOLD``, ``WRAP_GUARD`` or ``SAMPLES_PER_BIN`` that
 completes before the start of frame ``t`` is used by the block that ends
-with ``t``. A later write is first used by the block that ends with frame
-``t + 32``. The host sees no frame number, so the settings are best written
-before ``RUN`` is set, and a change during a run takes effect within one
-block.
+with ``t``, for the wrap test and for the sign of its drift. A later write,
+one in the cycle of that frame start included, is first used by the block
+that ends with frame ``t + 32``. The host sees no frame number, so the
+settings are best written before ``RUN`` is set, and a change during a run
+takes effect within one block.
 
 Guidance for the host
 ^^^^^^^^^^^^^^^^^^^^^
 
-- ``SAMPLES_PER_BIN`` is set from the sweep that is loaded, with its sign.
-- ``RECENTRE_STEP`` is a multiple of 32 samples: 96 (12 bins) for the
-  model's sweep, and -96 for it falling. Every block ends with a frame
-  ``t mod 32`` = 31, so block ends sit where ``u mod 32 = (31 + O) mod
-  32``. Only with an offset that is a multiple of 32 do they fall at ``u``
-  = 287, 319, ..., 511 in every period, which includes 511, the last index
-  at which a block of a rising sweep can pass, and 287, the first at which
-  a block of a falling sweep can. Any other step moves the block ends away
-  from these indices by up to 31 samples, and the bins near the margin
-  then lose their only passing block.
+- ``SAMPLES_PER_BIN`` is set from the sweep that is loaded, with its sign,
+  also with the hold off, because the sign sets the drift's.
+- ``RECENTRE_STEP`` is a multiple of 32 samples with the sweep's sign: 96
+  (12 bins) for the model's sweep, and -96 for it falling. Every block
+  ends with a frame ``t mod 32`` = 31, so block ends sit where ``u mod 32
+  = (31 + O) mod 32``. Only with an offset that is a multiple of 32 do
+  they fall at ``u`` = 287, 319, ..., 511 in every period, which includes
+  511, the last index at which a block of a rising sweep can pass, and 287,
+  the first at which a block of a falling sweep can. Any other step moves
+  the block ends away from these indices by up to 31 samples, and the bins
+  near the margin then lose their only passing block.
 - ``RECENTRE_MARGIN`` (``M``) is wide enough that ``(29 - M) x S + G <=
   225``, so that every bin short of the trigger zone has a passing block.
   At ``M`` = 4, ``S`` = 8 and ``G`` = 8 the left side is 208.
@@ -812,20 +877,20 @@ Requests during a wrap hold
 
 - A block both held by the wrap test and inside a re-centring hold
   (``RECENTRING`` 1 when its outcome is decided): the re-centring hold
-  wins. The block is held as in release 1.2, ``WRAP_HELD`` reads 0 from
-  ``t + 2``, the run of wrap-held blocks is cleared and ``BLOCK_COUNT``
-  does not change.
+  wins. The block is held by it, ``WRAP_HELD`` reads 0 from ``t + 2``,
+  the run of wrap-held blocks is cleared and ``BLOCK_COUNT`` does not
+  change.
 - A trigger in a block held by the wrap test: the re-centre happens. At the
   start of ``t + 2`` ``REPLICA_OFFSET`` takes its new value, ``RECENTRING``
   rises and ``RECENTRED`` is set, while the ratio, ``LOCK``, ``PEAK`` and
   its offset stay unchanged and ``WRAP_HELD`` reads 1.
 - A write of ``WRAP_HOLD``, ``WRAP_GUARD`` or ``SAMPLES_PER_BIN`` in the
   middle of a block, or during a hold of either kind: the hold in progress
-  is not changed. The new value is first used by the block whose last frame
-  starts after the write completes. When ``WRAP_HOLD`` is cleared during a
-  run of held blocks, the first block to use the new value is judged,
-  unless it ends inside a re-centring hold, and either way the run is
-  cleared.
+  is not changed. The new value, the sign of ``SAMPLES_PER_BIN`` included,
+  is first used by the block whose last frame starts after the write
+  completes. When ``WRAP_HOLD`` is cleared during a run of held blocks,
+  the first block to use the new value is judged, unless it ends inside a
+  re-centring hold, and either way the run is cleared.
 - ``WRAP_HOLD`` set with ``RECENTRE_STEP`` at 0: blocks are held as above,
   but no re-centre brings the peak back. Once the peak has passed the last
   bin that can pass, every block fails, and every 17th is judged invalid.
@@ -850,6 +915,12 @@ Requests during a wrap hold
   be held after it. Being judged, it can trigger a re-centre.
 - A read of ``BLOCK_COUNT`` in the cycle in which it steps: the read
   returns the count before or after the step, whole.
+- A change of the sign of ``SAMPLES_PER_BIN`` during a run: the first block
+  that takes it uses the new sign for its whole drift and for its wrap
+  test, so no block mixes the two signs, and its outcome follows the table
+  above. A judged block whose drift turns against the ratio it holds gives
+  an error near twice the time scale, which clears ``LOCK`` unless it lies
+  within ``LOCK_TOLERANCE``.
 
 Memory BIST
 -----------

@@ -59,8 +59,8 @@ below, one module per file.
    * - rate loop
      - ``drs_rate_loop``
      - ``u_rate_loop``
-     - bin power, peak search and fit, drift, loop filter, lock, re-centring,
-       wrap hold
+     - bin power, peak search and fit, drift and its sign, loop filter,
+       lock, re-centring, wrap hold
    * - polyphase bank
      - ``drs_polyphase_bank``
      - ``u_polyphase_bank``
@@ -108,8 +108,13 @@ Samples flow through the units in this order:
   loop re-centres the beat peak. The factor ``rho^256`` matches the damping
   of the bins, because without it a tone on a bin centre decays to zero.
 - ``u_sliding_dft`` updates one bin per cycle, ``S <- rho W_k (S + d)`` with
-  ``W_k = exp(j 2 pi k / 256)`` for ``k`` = 0 to 31. The damping ``rho`` is
-  folded into the twiddle table so that round-off cannot accumulate.
+  ``W_k = exp(j 2 pi k / 256)`` for ``k`` = 0 to 31, as
+  ``S_k <- sat24(round(u x W_k / 2^22))`` with ``u = S_k + d``. Each
+  component is rounded to nearest, a tie toward plus infinity (half up),
+  by adding the product's bit 21 after the product in the saturation stage:
+  ``floor(v / 2^22) + v[21]`` for a product ``v``. The damping ``rho`` is
+  folded into the twiddle table, so round-off stays bounded (datapath
+  description, section Sliding DFT).
 - ``u_rate_loop`` receives the bins in order, settles the ratio ``R``,
   re-centres the beat peak and holds the blocks that see the sweep wrap (see
   Rate loop below).
@@ -122,41 +127,39 @@ Samples flow through the units in this order:
 The phase, lag and output word arithmetic is the interface specification's,
 section Output word.
 
-Release 1.2 as a functional ECO
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Release 2.0
+^^^^^^^^^^^
 
-Release 1.2 adds re-centring (see Rate loop) as a functional change on the
-routed layout of release 1.1. ``rtl/`` and the bench stay at release 1.1, so
-that ``make`` still rebuilds that layout and ``make signoff-base`` signs it
-off. The change is a patch in ``eco/recentre/`` that ``make`` applies to a
-copy of the RTL and bench. The copy is synthesized with the same script, and
-the difference is placed on release 1.1's routed database. The pinout, pad
-order, outline, macros and power grid stay as released. We estimate the
-change at 50 to 80 flip-flops and 400 to 900 cells in ``u_dechirp``,
-``u_rate_loop`` and ``u_registers``, about 2% of the logic. The ECO has its
-own sign-off configuration with the same limits, and ``make
-signoff-recentre`` signs off its layout. The integration notes describe the
-layout side.
+``rtl/`` holds the whole design as one RTL: the datapath with the
+re-centring and the wrap hold, the bins rounded to nearest, the sweep sign
+and the ``REVISION`` register, behind one register read multiplexer. The
+bench, the model and every vector follow the same RTL.
 
-Release 1.3 as a functional ECO
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The rounding replaces the fan-in of every bin-state register, in the
+densest logic, which is too large a change for a functional ECO on a routed
+layout. Release 2.0 is therefore laid out again by the full flow, from
+synthesis on, with release 1.1's floorplan scripts: the frozen core and
+die, the north strip, the macro rows and places, the pads, the power grid
+and the clock plan. The pinout, pad order, outline, macro places,
+grid and clock plan are therefore those of releases 1.1 to 1.3. The
+floorplan check holds the outline, the pad-order check holds the pads
+against the interface specification, and the hand-off LEF is held to
+release 1.3's (integration notes, section Hand-off views).
 
-Release 1.3 adds the wrap hold (see Rate loop) as a second functional change,
-on the routed layout of release 1.2. ``rtl/`` and the bench stay at release
-1.1 and ``eco/recentre/`` at release 1.2, so that ``make`` still rebuilds
-both earlier layouts. The change is a patch in ``eco/wrap_hold/``, which
-``make`` applies to the copy after release 1.2's patches. The copy is
-synthesized with the same script, and its changed cones are placed on
-release 1.2's database after its timing ECO stage, before fill. The pinout,
-pad order, outline, macros, power grid and the re-centring stay as
-released. We estimate the change at 30 to 70 flip-flops and 300 to 900
-cells in ``u_rate_loop`` and ``u_registers``, isolation buffers included:
-a small product, two adds and two compares once per block, two short
-counters and the registers, all off the critical path. Release 1.3 has its
-own sign-off configuration with the same limits. ``make signoff`` builds
-releases 1.1, 1.2 and 1.3 in turn and signs off release 1.3, the design that
-ships. Its GDS is written without a write time, so that a rebuild repeats
-the file's hash.
+We estimate that the rounding bit and the negation of the drift add tens of
+cells, while one RTL drops the 173 isolation buffers of release 1.3's patch
+and the copy of the register read multiplexer's cone that it made (run
+record "Wrap hold ECO on release 1.2's layout"). The logic count should
+therefore stay near release 1.3's 38,746 cells (flow run 21 and ECO run
+15), between 38,000 and 39,500 at ``COLUMNS`` = 2. The
+rounding bit sits in the saturation stage, away from the partial-product
+stages that held release 1.1's worst path, and it replaces the wide OR of
+the low product bits that truncation toward zero needed.
+
+``make signoff`` builds release 2.0 from an empty ``build/`` and signs it
+off with one configuration. Its GDS is written without a write time, so
+that a rebuild repeats the file's hash. The earlier releases build from
+their basis commits, which the release note Istres-DRS releases names.
 
 Frame schedule
 --------------
@@ -224,7 +227,9 @@ The rate loop works on the bins of all channels together:
   power of rectangular-window bins has a drift gain between 0 and 9 across one
   bin, and the Hann weights with the log fit keep it within about 0.8 to 1.1.
 - The drift of the peak over each block of 32 frames is scaled by
-  ``DRIFT_SCALE`` into a measured time scale ``m``.
+  ``DRIFT_SCALE`` into a measured time scale ``m``. A falling sweep moves
+  the beat down as the delay grows, so when ``SAMPLES_PER_BIN`` is
+  negative the block's drift is negated before it is scaled.
 
 The measurement is open-loop, since the beat peak moves with the time scale of
 the received signal whatever ratio the bank applies. The loop filter therefore
@@ -244,6 +249,14 @@ the tolerance, clears lock and the count, so lock drops whenever there is no
 valid measurement. With ``LOOP_ENABLE`` at 0 the ratio holds while the
 measurement, ``PEAK``, ``RESIDUAL`` and lock still update.
 
+With the drift negated for a falling sweep, ``R`` settles at ``1 + s`` for
+a time scale ``s`` on either sweep, and ``DRIFT_SCALE`` stays unsigned. The
+sign of ``SAMPLES_PER_BIN`` is taken with the wrap test's settings at the
+start of a block's last frame, so a write takes effect from the first block
+whose last frame starts after the write. That sign sets only the drift and
+the wrap test, and the re-centring step carries its own (section
+Re-centring).
+
 The units and reset values of ``DRIFT_SCALE``, ``LOCK_TOLERANCE``,
 ``POWER_THRESHOLD``, ``RESIDUAL`` and the ``PEAK`` fraction are given in the
 datapath description, section Rate loop registers.
@@ -257,7 +270,7 @@ physical echo the delay grows with the time scale, and with the model's sweep
 after 479,437 frames (5.0 s) in the model study. From then on every block is
 invalid and the ratio holds.
 
-Release 1.2 moves the replica index instead. Both replica reads of a frame
+The rate loop moves the replica index instead. Both replica reads of a frame
 carry an offset, and a change of the entering offset moves the beat by the
 sweep's slope, 13 bins for 104 samples with the model's sweep. The rules are
 the datapath description's, section Re-centring, and the host's view is the
@@ -268,8 +281,13 @@ interface specification's, section Re-centring. In short:
   and the bins stay a true sliding sum. At most two offsets are live.
 - When ``RECENTRE_STEP`` is not 0, a block whose last frame has a strong
   peak within ``RECENTRE_MARGIN`` bins of a search edge, or on the edge,
-  moves the entering offset by the step, down at the upper edge and up at
-  the lower one for a rising sweep.
+  subtracts the step from the entering offset at the upper edge and adds
+  it at the lower one. The step is signed and the host gives it the
+  sweep's sign (positive for a rising sweep, negative for a falling one),
+  so the peak moves back toward the centre. The chip does not compare it
+  with the sign of ``SAMPLES_PER_BIN``. A step of the other sign moves the
+  peak away from the centre, and with the model's step out of the search
+  (interface specification, section Sign of the step).
 - For the 256 frames until the window holds only samples of the new offset,
   every block that ends is held. It leaves the ratio, lock, ``PEAK`` and
   ``RESIDUAL`` as they were and is not counted as invalid, so lock stays up
@@ -277,17 +295,17 @@ interface specification's, section Re-centring. In short:
 - The host reads the offset that ``PEAK`` was measured with together with
   ``PEAK`` and gets the echo's delay modulo 512 samples from the pair.
 
-With ``RECENTRE_STEP`` at 0, its reset value, the datapath is release 1.1's
-bit for bit.
+With ``RECENTRE_STEP`` at 0, its reset value, both offsets stay 0 and no
+block is held for a re-centre.
 
-The model study (run record "Re-centring: model study on a physical echo")
-re-centred every approach to an edge, 16 of 16 at ±200 and ±10,000 ppm over
-up to 1.2 million frames, and no frame had its peak on an edge bin. A step of
-104 samples with a margin of 4 bins, the reset value, left every landing at
-least 4 bins from the opposite margin. The same study showed that the
-sweep wrap, not the edge, limits the tracking of a physical echo, in release
-1.1 as in release 1.2. Release 1.3 holds the blocks that see it (section
-Wrap hold below).
+The model study of re-centring (run record "Re-centring: model study on a
+physical echo", rising sweep, update truncated toward zero) re-centred every
+approach to an edge, 16 of 16 at ±200 and ±10,000 ppm over up to 1.2
+million frames, and no frame had its peak on an edge bin. A step of 104
+samples with a margin of 4 bins, the reset value, left every landing at
+least 4 bins from the opposite margin. The same study showed that the sweep
+wrap, not the edge, limits the tracking of a physical echo, so the rate
+loop also holds the blocks that see it (section Wrap hold below).
 
 Wrap hold
 ^^^^^^^^^
@@ -301,10 +319,10 @@ beat about 64 bins away, and a 256-sample window holds such frames for
 all 32 of its frames, so the block that ends with frame ``t`` reads frames
 ``t - 286`` to ``t``. When any of them is wrapped, the fit moves, the block
 stays valid and reads tens of thousands of ppm, and the ratio is driven to
-its clamp. In release 1.2's model study ``LOCK`` was then held for 160
+its clamp. In the model study of re-centring ``LOCK`` was then held for 160
 frames of 1.2 million at +200 ppm.
 
-Release 1.3 holds those blocks. The rules are the datapath description's,
+The rate loop holds those blocks. The rules are the datapath description's,
 section Wrap hold, and the host's view is the interface specification's,
 section Wrap hold. In short:
 
@@ -326,35 +344,48 @@ section Wrap hold. In short:
   is judged invalid, so ``LOCK`` falls and the ratio holds when the echo is
   lost or the peak lies past the last bin that can pass. Blocks in a
   re-centring hold end such a run, so a re-centre never drops lock.
-- Blocks that end before frame 287 of a run, and blocks inside a
-  re-centring hold, are handled as in release 1.2.
+- Blocks that end before frame 287 of a run are judged without the test,
+  and blocks inside a re-centring hold are held by it.
 
-With ``WRAP_HOLD`` at 0, its reset value, the datapath is release 1.2's bit
-for bit. The host sets ``SAMPLES_PER_BIN`` from the sweep it loads, and with
-the hold on it keeps ``RECENTRE_STEP`` a multiple of 32 samples and the
-margin wide enough that every bin short of the trigger zone has a passing
-block.
+With ``WRAP_HOLD`` at 0, its reset value, no block is held by the wrap
+test. The host sets ``SAMPLES_PER_BIN`` from the sweep it loads, with its
+sign, whether or not the hold is on, because the sign also sets the drift's.
+With the hold on it keeps ``RECENTRE_STEP`` a multiple of 32 samples and
+the margin wide enough that every bin short of the trigger zone has a
+passing block.
 
-The model study of release 1.3 (run record "Wrap hold: model study") first
-replays release 1.2's recorded drifts with the chip's own rule, which
-settled the lock rule: ``LOCK`` keeps release 1.2's rule, with no count of
-failing blocks before it falls. It then runs the physical echo with the hold
-on, for echoes of 3,000, 1,000 and 500 LSB. The targets are these:
+Release 1.3's model study (run record "Wrap hold: model study") replayed
+the re-centring study's drifts with the chip's own rule, which settled the
+lock rule: ``LOCK`` falls at the first judged block outside the tolerance,
+with no count of failing blocks before it. With the hold on, that study met
+every target for a moving 3,000 LSB echo on the rising sweep. It missed
+them for moving echoes of 1,000 and 500 LSB and for static echoes off a
+multiple of 4 samples, because of the update's truncation toward zero, and
+on the falling sweep, whose ratio settled at ``1 - s``. The rounding and
+the sweep sign above remove those two causes.
+
+The model study of release 2.0 (run record "Release 2.0: loop model
+study") runs the physical echo with the hold on, on both sweeps, for echoes
+of 3,000, 1,000 and 500 LSB, and again at 1,000 LSB and ±200 ppm with a
+second noise seed. Every loop register is set on its command line. The
+targets hold for both sweep directions:
 
 - at +200 and -200 ppm through at least two re-centres each, and at +1,000
   and -1,000 ppm through at least five, first lock within 24,000 frames,
   then ``LOCK`` in at least 95% of frames with no drop at a re-centre, and
   the ratio within 488 ppm of the time scale in at least 95% of frames and
   never at a clamp,
-- static echoes at delays of 58, 130 and 194 samples, and on bins 6 and 25
-  with the step at 0, locked with the ratio within 488 ppm of 1,
-- a falling sweep at +200 and -200 ppm, to the same targets,
+- static echoes on beat bins 7.25, 16.25 and 24.25 with re-centring
+  (delays 58, 130 and 194 on the rising sweep, 454, 382 and 318 on the
+  falling one), and on bins 6 and 25 with the step at 0, locked with the
+  ratio within 488 ppm of 1,
 - ``LOCK`` falling within 1,024 frames of the echo's end.
 
-The study's table gives each figure against its target, and the guard,
-margin and step that it sets for the host. Runs at ±10,000 ppm are recorded
-without a target, and with ``WRAP_HOLD`` at 0 the study repeats release
-1.2's misses.
+The study's table gives each figure against its target and beside release
+1.3's. Runs at ±10,000 ppm are recorded without a target. The same study
+checks the lock rule with rounding, by the test that settled it for release
+1.3 (``LOCK`` in 95% or more of the frames after first lock at either sign
+of 200 ppm and every amplitude).
 
 Memories
 --------
@@ -1068,3 +1099,34 @@ Two columns double the MAC step to 8 cycles and bring the total to about 19,
 which leaves one cycle. Eight columns save two. The bench measures the worst
 latency over all frames of the workload run, and the longest gap between
 complete 32-word frames.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - layout
+   * - 1.0
+     - first release
+     - full flow, outline derived from the netlist
+   * - 1.1
+     - north strip under the north signal pads, core and die fixed
+     - full flow
+   * - 1.2
+     - re-centring: registers 0x18 to 0x1B, ``STATUS`` bits 8 and 9,
+       ``IRQ_ENABLE`` bit 8
+     - functional ECO on release 1.1's routed layout, with RTL and bench
+       patches
+   * - 1.3
+     - wrap hold: registers 0x1C to 0x1F, ``STATUS`` bit 10
+     - second functional ECO, on release 1.2's routed layout
+   * - 2.0
+     - one RTL with the changes of 1.2 and 1.3, the bins rounded to
+       nearest, the sweep sign, ``REVISION`` at 0x20
+     - full flow on release 1.1's floorplan
+
+The release note Istres-DRS releases names each release's basis commit and
+release runs.
