@@ -513,3 +513,83 @@ The same reading found these parts of the plan sound:
 - the cost, which the reading put at 35 to 45 flip-flops and more than 500
   cells with isolation and repair; the estimate was widened to 30 to 70
   flip-flops and 300 to 900 cells
+
+Revision 2.0: one RTL, rounding and the sweep's sign
+----------------------------------------------------
+
+Revision 2.0 takes both functional ECOs back into one RTL, rounds the
+sliding-DFT update to nearest, negates a falling sweep's drift and adds
+``REVISION``, and is laid out again by the full flow on release 1.1's
+floorplan. Reading the plan of the revision against the requirements, the
+release 1.3 documents and its model study gave cases Y1 to Y4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Y1
+     - Release 1.3's twelve bench runs already read 43 to 53 s with other
+       work beside them, and a falling-sweep case needs a falling replica
+       (512 words over SPI) and a run past frame 289 to fail on release
+       1.3, 4 to 7 s more.
+     - serious
+     - The runs are priced first (a frame, a replica load), and the new
+       cases take their frames out of existing runs: run ``recentre``
+       loads the falling replica in place of the rising one and drops its
+       upper scenario. A remaining excess is recorded as a miss with its
+       figure.
+     - run record "Release 2.0: testbench, vectors and bench time"
+       (pricing, run plan, 42 s at a load of about 4)
+   * - Y2
+     - The mutant target allowed outcomes that neither can reach: the three
+       survivors of release 1.1 (a BIST compare flag's synchronous clear, a
+       history read strobe during BIST writes, the enable of the rate
+       loop's previous-bin registers) change no pin.
+     - serious
+     - A survivor that changes no pin stays listed with its reason, named by
+       its change. No logic is changed to remove one, and a new survivor
+       gets a better test.
+     - sign-off's mutants check (28 of 30 and 19 of 20, the same three
+       survivors, none new), run record "Release 2.0: testbench, vectors
+       and bench time"
+   * - Y3
+     - The sweep's sign set in two registers: with ``SAMPLES_PER_BIN`` 0x1C0
+       and ``RECENTRE_STEP`` +96 a peak at bin 25 moves to bin 37, outside
+       the search.
+     - serious
+     - The step stays signed, the sign of ``SAMPLES_PER_BIN`` sets only the
+       wrap test and the drift, and the interface specification (section
+       Sign of the step) gives the outcome. The model shows that outcome at
+       1,000 and 500 LSB; at 3,000 LSB the leakage keeps a strong edge peak,
+       the offset moves back and forth and ``LOCK`` stays set on a frozen
+       ratio, which the specification now states.
+     - the disagreeing-signs runs of the run record "Release 2.0: loop model
+       study"
+   * - Y4
+     - On the falling sweep a delay ``d`` puts the beat at ``(-d/8) mod 64``
+       bins, so the static delays 58, 130 and 194 land outside the search.
+     - moderate
+     - The static cases are defined by beat bin (7.25, 16.25, 24.25): delays
+       58, 130 and 194 on the rising sweep and 454, 382 and 318 on the
+       falling one.
+     - the static runs of the run record "Release 2.0: loop model study"
+
+The same reading found these parts of the plan sound:
+
+- rounding removing the remainder error, with a residue of about 4e-5
+  independent of amplitude, and the dead band full only on bin 0, which
+  enters no searched power; the model's test now has a pass limit (a
+  quarter of the reset threshold)
+- a full-scale product on one bin staying under 2^23 with a dead band added
+- negating the drift with the wrap test, the ``RATIO_INIT`` clamp, the lock
+  test and ``RESIDUAL``, without overflow
+- ``REVISION`` at 0x20 reading 0 on the releases 1.x
+- the rounding carry in the saturation stage, away from release 1.1's worst
+  path
+- the outline, utilization, latency, pad order and the buildability of
+  releases 1.1 to 1.3 from their basis commit

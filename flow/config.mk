@@ -166,7 +166,10 @@ export CLOCK_GATE_SPAN ?= 40
 export CLOCK_BALANCE_CELL   = sg13g2_buf_1
 export CLOCK_BALANCE_STEP   ?= 0.08
 export CLOCK_BALANCE_ROUNDS ?= 8
-export CLOCK_BALANCE_WINDOW ?= 0.1
+# Gated registers are aimed at the latest gated branch itself. With a window
+# of 0.1 ns the routed tree of release 2.0 left the rate loop's gates 0.603
+# ns ahead of the latest register, over the skew limit.
+export CLOCK_BALANCE_WINDOW ?= 0.0
 # A gate drives at most this many registers itself, and more through one
 # leaf buffer
 export CLOCK_BALANCE_DIRECT ?= 2
