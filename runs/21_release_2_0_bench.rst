@@ -346,6 +346,13 @@ The draw put no mutant into the sweep sign, the rounding carry or
 ``REVISION``. The variants above and the failing runs on release 1.3's RTL
 stand in for it.
 
+Later, on the committed bench and RTL with only one single-threaded DRC
+process of sign-off run 32 beside it (load average 1.00 before, 1.85 after),
+``signoff run signoff/drs_chip.toml --only bench`` passed in 26 s with the
+twelve runs at 30.3 s together (figure ``rtl_simulation_s``), within the 40
+s aimed at. A machine with nothing at all beside the bench was not
+available in this work, so that figure stands for the idle one.
+
 Not checked
 -----------
 
@@ -355,5 +362,6 @@ Not checked
 - ``rst_n`` now comes in a re-centring hold after ``RUN`` was cleared there,
   where release 1.3's bench asserted it in a running hold while the
   sliding-DFT lane was idle. The resets run keeps ``rst_n`` in mid-traffic.
-- The bench time misses 40 s (42 s above), and the figure varies by a
-  factor of two with other work on the machine.
+- The bench time varies by a factor of two with other work on the
+  machine: 42 s at a load of about 4, 30.3 s with one DRC process beside
+  it; no run had the machine to itself.

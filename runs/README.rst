@@ -5,9 +5,10 @@ One row for each run that decided something. Slacks are at the slow corner
 in ns unless marked; hold is the worst register hold over both corners.
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/drs_chip.toml --record``), which later runs are held to. Its rows
-``drs_chip`` hold release 1.1's figures: the layout figures of sign-off run
-12 on flow run 16, the bench and synthesis figures of sign-off run 5. Its
-rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
+``drs_chip`` held release 1.1's figures (the layout figures of sign-off run
+12 on flow run 16, the bench and synthesis figures of sign-off run 5) until
+sign-off run 32 wrote release 2.0's, those of flow run 24, with
+``--record``. Its rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
 ECO run 11, written by ``signoff run signoff/drs_chip_recentre.toml
 --record``. Its rows ``drs_chip_wrap_hold`` hold release 1.3's, those of
 sign-off run 24 on ECO run 14, written by ``signoff run
@@ -451,3 +452,72 @@ main figures.
      - DRC (extra rules included) and LVS: clean
      - 38,746 logic cells
      - 19_release_1_3.rst
+   * - model study of release 2.0
+     - rounding to nearest and the sweep sign, both sweeps, 3,000, 1,000 and
+       500 LSB: every target met, no lock-drop count needed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - 20_loop_study.rst
+   * - bench of release 2.0
+     - one bench, every vector from the 2.0 model; the new cases fail on
+       release 1.3's RTL and pass on 2.0's; twelve runs 42 s at a load of
+       about 4
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - twelve runs
+     - 21_release_2_0_bench.rst
+   * - flow 22, sign-off 29
+     - release 2.0's RTL on release 1.1's settings; slack, electrical and
+       clocks only
+     - +0.454 (rotator product)
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0 router markers
+     - 39,486 cells in synthesis; skew 0.603 over the limit
+     - 22_release_2_0_layout.rst
+   * - flow 23
+     - setup margin 0.8, gate window 0; overwritten before it was timed
+     - router's +0.600
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - not measured
+     - 22_release_2_0_layout.rst
+   * - flow 24, sign-off 30
+     - synthesis late derate 1.10, gate window 0: release 2.0's layout
+     - +0.695
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0 router markers
+     - 39,645 cells in synthesis; skew 0.574, insertion 3.180
+     - 22_release_2_0_layout.rst
+   * - flow 25, sign-off 31
+     - flow 24 with a gate window of 0.05 ns
+     - +0.674
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 router markers
+     - skew 0.716 over the limit
+     - 22_release_2_0_layout.rst
+   * - sign-off 32
+     - every check of ``signoff/drs_chip.toml`` with ``--record`` on flow
+       24 in a clone of 8e86019: SIGNOFF PASS (30 passed; rebuilt, levels,
+       faults and record not applicable); own checks PASS
+     - +0.695
+     - 0
+     - +0.074 (fast)
+     - 0
+     - DRC (extra rules included) and LVS: clean
+     - 38,355 logic cells; skew 0.574, insertion 3.180
+     - 23_release_2_0_signoff.rst

@@ -3,20 +3,20 @@ drs_chip,bench_bist_end_ns,515953
 drs_chip,bench_bist_start_ns,471374
 drs_chip,bench_frame_cycles,1200
 drs_chip,bench_latency_cycles,19
-drs_chip,cell_area_um2,1.00925e+06
+drs_chip,cell_area_um2,1.04505e+06
 drs_chip,core_area_um2,3.9986e+06
 drs_chip,die_area_um2,7.46158e+06
-drs_chip,excepted_endpoints,1902
+drs_chip,excepted_endpoints,2038
 drs_chip,exceptions,31
-drs_chip,hold_slack_ns,0.069241
-drs_chip,max_delays_ns,88.3886
+drs_chip,hold_slack_ns,0.073532
+drs_chip,max_delays_ns,88.4426
 drs_chip,multicycles,29
 drs_chip,period_ns,8.6806
-drs_chip,power_mw,99.3681
-drs_chip,setup_slack_ns,0.629863
-drs_chip,synth_cells,38405
-drs_chip,timed_endpoints,77838
-drs_chip,wire_length_um,3.17872e+06
+drs_chip,power_mw,103.293
+drs_chip,setup_slack_ns,0.694872
+drs_chip,synth_cells,39621
+drs_chip,timed_endpoints,79284
+drs_chip,wire_length_um,3.27367e+06
 drs_chip_recentre,bench_bist_end_ns,515953
 drs_chip_recentre,bench_bist_start_ns,471374
 drs_chip_recentre,bench_frame_cycles,1200

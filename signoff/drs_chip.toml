@@ -103,9 +103,9 @@ to = ["u_core.u_spi_slave.frame_valid", "u_core.u_spi_slave.spi_address", "u_cor
 reason = "the core reset clears the SPI side's request registers; they load only at the eighth and 32nd edges of a frame that frame_valid admits, and a frame running across the release is ignored, so a release near an spi_sclk edge leaves them at their reset value"
 
 # PEAK WORKLOAD
-# The BIST run draws the most: 93.2 mW between its start and its end, against
-# 50.2 mW on the tracking workload (make power-workloads on flow run 10). This
-# table stays last, since that target replaces it.
+# The BIST run draws the most: 103.3 mW between its start and its end,
+# against 59.6 mW on the tracking workload (make power-workloads on flow run
+# 24). This table stays last, since that target replaces it.
 [power]
 workload = "test=bist,seed=1"
 from_ns = "bist_start_ns"
