@@ -257,7 +257,7 @@ The BIST runs March C- on all ten macros at once at the full clock.
    ``RUN``, because the BIST leaves the memories with test patterns.
 
 Sign-off's gate-level simulation of the routed netlist ran the BIST from
-471,374 to 515,953 ns of its run (sign-off run 28, release 1.3).
+471,374 to 515,953 ns of its run (sign-off run 32, release 2.0).
 
 Scan test
 ---------
@@ -289,27 +289,27 @@ Port timing.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 2,091, of which 16 on the falling edge of ``clk``
-     - 2,090
+     - 2,081, of which 16 on the falling edge of ``clk``
+     - 2,080
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 2,091
-     - 2,091
+     - 2,080
+     - 2,080
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2,090
-     - 2,090
+     - 2,080
+     - 2,080
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2,090
-     - 2,090
+     - 2,080
+     - 2,080
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (ECO run 15, release 1.3, ``make check-routed`` within
-``make signoff``). A full load takes 2,091 cycles, 83.6 µs at 25 MHz.
+routed netlist (flow run 24, release 2.0, ``make check-routed`` after
+sign-off run 32). A full load takes 2,080 cycles, 83.2 µs at 25 MHz.
 
 Pad order
 ---------
@@ -320,10 +320,9 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of ECO run 14
-(release 1.3), and equal to releases 1.1's and 1.2's. Release 2.0 places
-the pads with release 1.1's floorplan scripts, and ``make pad-order`` holds
-its layout to the interface specification in the same way. Against release
+edge, and the bond pads are 70 x 70 µm. The table is of flow run 24
+(release 2.0), which places the pads with release 1.1's floorplan scripts,
+and equal to releases 1.1's to 1.3's. Against release
 1.0, whose outline was one site column narrower, the order and edges are
 unchanged and only the east edge's bond pads moved, 1 µm east.
 
@@ -458,14 +457,15 @@ the slow one (setup +0.7141 ns, 56.5 ps off), with a fast model written with
 both corners loaded (least period 8.024 ns, as at slow), and with a LEF that
 lacked the pin ``adc_bclk`` (63 bond-pad pins).
 
-For release 1.3, ``make wrap-handoff`` built the views of ECO run 14, whose
-GDS and final DEF equal those of the release build (ECO run 15) byte for
-byte, and ``make wrap-handoff-check`` passed: the netlist and slow SPEF gave
-setup +0.5469 ns and hold +0.1996 ns in func at slow, equal to the sign-off
-runs' figures; the GDS and LEF hold 64 bond pads on the frozen outline; and
-each timing model's figures fall from slow to fast (slow: ``clk`` to
-``out_clk`` 7.701 ns, least ``clk`` period 8.136 ns). The release note
-lists the views' hashes.
+For release 2.0, ``make handoff`` built the views of flow run 24 and ``make
+handoff-check`` passed against sign-off run 32: the netlist and slow SPEF
+gave setup +0.6949 ns and hold +0.1965 ns in func at slow, equal to the
+sign-off run's; the GDS and LEF hold 64 bond pads on the frozen outline;
+and each timing model's figures fall from slow to fast (slow: ``clk`` to
+``out_clk`` 7.882 ns, least ``clk`` period 7.986 ns). ``make
+handoff-compare`` held the LEF to release 1.3's, built by that release's
+own target in a clean clone of 7e0c3e1: the same size, 54 pins and 78 pin
+shapes, and the two files are equal byte for byte.
 
 ``HANDOFF_CHECK_SDC`` names the constraints that the sign-off run in
 ``SIGNOFF_OUT`` read, where they have changed since.
@@ -474,7 +474,7 @@ Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 28 on ECO run 15 (release 1.3). func and bist time the same
+sign-off run 32 on flow run 24 (release 2.0). func and bist time the same
 paths, as do shift and capture.
 
 .. list-table::
@@ -488,31 +488,29 @@ paths, as do shift and capture.
      - hold typical
      - hold fast
    * - func, bist
-     - +0.547
-     - +3.409
-     - +4.358
-     - +0.200
-     - +0.124
-     - +0.069
+     - +0.695
+     - +3.350
+     - +4.354
+     - +0.197
+     - +0.122
+     - +0.074
    * - shift, capture
-     - +4.990
-     - +6.929
-     - +7.975
-     - +0.200
-     - +0.124
-     - +0.069
+     - +6.126
+     - +8.217
+     - +8.733
+     - +0.197
+     - +0.122
+     - +0.074
 
-The worst setup path in func and bist at slow is release 1.2's re-centring
-target, from ``RECENTRE_MARGIN`` to ``recentre_target[8]`` (release 1.2:
-+0.630 ns, the sliding-DFT lane's second multiplier, which stays the worst
-path at typical). The worst hold path at fast is the write mask of the
-coefficient SRAM into the macro. In shift and capture the worst setup-side
-check is the recovery of the SPI flip-flops from ``rst_n`` (+4.990 ns;
-release 1.2 +5.038 ns, release 1.1 +5.083 ns, release 1.0 +5.479 ns). No
-register of the wrap hold is on any worst path. With the metal fill
-extracted, func setup was +0.422 ns and hold at fast +0.088 ns on release
-1.2's layout (``make fill-coupling`` on ECO run 11); it was not measured
-again on release 1.3's.
+The worst setup path in func and bist at slow is the sliding-DFT rotator's
+first product, from ``operand_twiddle[14]`` into its partial-product stage
+(release 1.3: +0.547 ns, the re-centring target). The worst hold path at
+fast is a shift step of the capture lanes, ``lane_shift[107]`` to
+``lane_shift[108]``. In shift and capture the worst setup-side path is the
+SPI output register to ``spi_miso`` (+6.126 ns; release 1.3's worst there
+was the recovery of the SPI flip-flops from ``rst_n`` at +4.990 ns, now
++7.171 ns). With the metal fill extracted, func setup is +0.396 ns and hold
+at fast +0.085 ns (``make fill-coupling`` on flow run 24).
 
 IR drop and power
 -----------------
@@ -529,31 +527,29 @@ points. The limit at the peak workload is the specification's 1.6%.
      - VSS drop
      - run
    * - BIST of all ten macros, mode bist (the peak)
-     - 100.2 mW (release 1.2: 99.8 mW)
-     - 0.241% (2.89 mV)
-     - 0.221% (2.65 mV)
-     - sign-off run 28 on ECO run 15; ``make wrap-power-workloads`` on ECO
-       run 14
+     - 103.3 mW (release 1.3: 100.2 mW)
+     - 0.232% (2.79 mV)
+     - 0.238% (2.85 mV)
+     - ``make power-workloads`` on flow run 24
    * - tracking on all channels, mode func
-     - 56.7 mW (release 1.2: 56.3 mW)
-     - 0.153% (1.83 mV)
-     - 0.142% (1.70 mV)
-     - ``make wrap-power-workloads`` on ECO run 14, whose GDS and final DEF
-       ECO run 15 repeats
+     - 59.6 mW (release 1.3: 56.7 mW)
+     - 0.157% (1.88 mV)
+     - 0.151% (1.81 mV)
+     - ``make power-workloads`` on flow run 24
 
-The worst VDD drop at the BIST run is near (1,824, 869) µm and the worst
-VSS bounce near (1,379, 889) µm, both in channel 1-2, which the north strip
+The worst VDD drop at the BIST run is near (1,424, 892) µm and the worst
+VSS bounce near (1,368, 896) µm, both in channel 1-2, which the north strip
 made 45 µm lower and denser than in release 1.0. ``make drop-map`` draws
-both rails with a scale in mV (VDD left, VSS right; ``make wrap-drop-map``
-on the BIST run of ECO run 14):
+both rails with a scale in mV (VDD left, VSS right; on the BIST run of flow
+run 24):
 
 .. image:: images/drs_chip_drop_bist.png
    :alt: static drop of VDD and VSS at the BIST run
 
-Current density at 1.25 times the BIST currents reaches at most 24.3% of the
+Current density at 1.25 times the BIST currents reaches at most 25.4% of the
 specification's limit of 70% of the technology LEF's DC limits, on Metal1
-(own check in ``make signoff``, ECO run 15; 24.3% in releases 1.1 and 1.2
-and 19.9% in release 1.0).
+(own check after sign-off run 32 on flow run 24; 24.3% in releases 1.1 to
+1.3 and 19.9% in release 1.0).
 
 Known limitations
 -----------------
@@ -579,7 +575,7 @@ Known limitations
   million frames (5 s) at 200 ppm, and from then on every block is
   invalid, ``lock`` drops and the ratio holds.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
-  against the limit of 20 (sign-off run 20, bench workload), and 15 with
+  against the limit of 20 (sign-off run 32, bench workload), and 15 with
   four columns on the RTL (``make latency-four-columns``).
 - The replica and coefficients cannot be written while the datapath runs.
 - Scan leaves the chip in an unknown state, and the BIST leaves the memories
@@ -591,14 +587,11 @@ Known limitations
 Open items
 ----------
 
-The layout figures in these notes come from the layouts of releases 1.1 to
-1.3, each with its run, until release 2.0's runs replace them. Release 1.3
-rests on ``make signoff`` from an empty ``build/`` (flow run 21 and ECO run
-15, sign-off run 25: every check but the record, whose rows were committed
-after it) and on ``make signoff`` again on the same build once they were
-(sign-off run 28, SIGNOFF PASS of release 1.3's configuration, own checks
-pass), and on ``signoff run --release`` of the same build (sign-off run 27,
-SIGNOFF PASS); see the release note Istres-DRS releases. What stays open:
+The layout figures in these notes are release 2.0's, from flow run 24 and
+sign-off run 32, unless a line names an earlier release. Release 2.0 is not
+yet released: its clean ``make signoff`` and ``--release`` runs are still
+to come (release note Istres-DRS releases), and release 1.3 stays the
+signed-off release until then. What stays open:
 
 - Release 2.0's lock and ratio against their targets are measured on the
   model (run record "Release 2.0: loop model study"). The bench holds the
@@ -608,16 +601,15 @@ SIGNOFF PASS); see the release note Istres-DRS releases. What stays open:
   ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
   0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,
   about 50 µm each to a strong buffer at the pad, and every net behind the
-  buffers are not flagged (``make noise-estimate`` on ECO run 11, as on
-  release 1.1's layout). No noise analysis runs, so a glitch
-  from the board side on either asynchronous reset is neither ruled out nor
-  measured; the board should keep both lines quiet and short.
-- Clock skew over every sink is 0.531 ns at slow, within the 0.6 ns limit
-  but above the plan's 0.4 ns; insertion reaches 3.022 ns, above the plan's
-  3.0 ns.
-- The setup side of shift and capture at slow is 0.49 ns below release
-  1.0's (+4.990 ns), more than revision 1.1's 0.1 ns.
-- The metal fill is in no view's parasitics. Its measured cost on release
-  1.2's layout was 0.208 ns of func setup slack, with every mode still met
-  (``make fill-coupling`` on ECO run 11); it was not measured on release
-  1.3's.
+  buffers are not flagged (``make noise-estimate`` on flow run 24, as on
+  release 1.1's layout). No noise analysis runs, so a glitch from the board
+  side on either asynchronous reset is neither ruled out nor measured; the
+  board should keep both lines quiet and short.
+- Clock skew over every clock pin is 0.574 ns at slow, within the 0.6 ns
+  limit but above release 1.3's 0.531 ns and the plan's 0.4 ns, over the
+  registers and macro pins alone as well; insertion reaches 3.180 ns, above
+  release 1.3's 3.022 ns and the plan's 3.0 ns (run record "Release 2.0:
+  layout by the full flow").
+- The metal fill is in no view's parasitics. With it extracted, func setup
+  is +0.396 ns against +0.695 ns without, with every mode still met
+  (``make fill-coupling`` on flow run 24).

@@ -4,14 +4,34 @@ Istres-DRS releases
 Each release of ``drs_chip`` is named here by its basis commit, the commit
 from whose files its release runs were made, and by those runs. A tag may
 mark a release too, but nothing here rests on one. The newest release comes
-first.
+first. The make targets that a release's section names are those of its
+basis commit: releases 1.1 to 1.3 build and sign off from a checkout of
+7e0c3e1 (``make signoff``, ``make signoff-recentre``, ``make
+signoff-base``), release 1.0 from 8b1413c.
+
+Release 2.0, in preparation
+---------------------------
+
+Release 2.0 is not released yet. Its RTL is one design with release 1.3's
+re-centring and wrap hold, the sliding-DFT update rounded to nearest, the
+sweep's sign in the drift and ``REVISION`` (the specification, section
+Release 2.0), frozen at commit 51e6a9c and laid out by the full flow on
+release 1.1's floorplan (flow run 24). Sign-off run 32 on that layout wrote
+the rows of ``runs/signoff.csv`` for ``signoff/drs_chip.toml``; its verdict,
+the own checks, power, fill coupling, the hand-off views and the LEF
+compared with release 1.3's are in the run record Release 2.0: sign-off.
+The release runs are still to come: ``make signoff`` from a clean checkout
+with an empty ``build/``, then ``signoff run signoff/drs_chip.toml
+--release`` on that build, whose GDS must repeat flow run 24's hash. A host
+moving from release 1.3 reads the integration notes, section Changes from
+release 1.3.
 
 Release 1.3
 -----------
 
 Release 1.3 has the basis commit 7e0c3e1: its last release runs were made
 from a clone of that commit. It is release 1.2's routed layout with the
-wrap hold added as a second functional ECO (the specification, section
+wrap hold added as a second functional ECO (the specification of its basis commit, section
 Release 1.3 as a functional ECO). ``rtl/`` and ``tb/`` stay at release 1.1
 and ``eco/recentre/`` at release 1.2; release 1.3's changes are the patches
 ``eco/wrap_hold/rtl.patch`` and ``eco/wrap_hold/bench.patch``, which make
@@ -21,8 +41,8 @@ timing ECO stage of release 1.3 is ``eco/eco.tcl``. The pads, pinout,
 outline, macros, grid, the clock tree's cells and every start cell's place
 are release 1.2's, as the sign-off check ``frozen`` holds. The design that
 ships is signed off by ``signoff/drs_chip_wrap_hold.toml``; releases 1.2
-and 1.1 stay signable from the same checkout with ``make signoff-recentre``
-and ``make signoff-base``. The commits after 7e0c3e1 change only records
+and 1.1 stay signable from a checkout of 7e0c3e1 with ``make
+signoff-recentre`` and ``make signoff-base``. The commits after 7e0c3e1 change only records
 and documents.
 
 Verdict
@@ -215,7 +235,7 @@ Release 1.2
 Release 1.2 has the basis commit dae7af5: the release runs below were made
 from a clean checkout of it with an empty ``build/``. It is release 1.1's
 routed layout with the re-centring of the beat peak added as a functional
-ECO (the specification, section Release 1.2 as a functional ECO). The RTL
+ECO (the specification of its basis commit, section Release 1.2 as a functional ECO). The RTL
 and bench stay at release 1.1 in ``rtl/`` and ``tb/``; their changes are the
 patches ``eco/recentre/rtl.patch`` and ``eco/recentre/bench.patch``, which
 make applies to a copy, and ``eco/recentre/patch.tcl`` puts the new logic

@@ -151,7 +151,9 @@ cells, while one RTL drops the 173 isolation buffers of release 1.3's patch
 and the copy of the register read multiplexer's cone that it made (run
 record "Wrap hold ECO on release 1.2's layout"). The logic count should
 therefore stay near release 1.3's 38,746 cells (flow run 21 and ECO run
-15), between 38,000 and 39,500 at ``COLUMNS`` = 2. The
+15), between 38,000 and 39,500 at ``COLUMNS`` = 2. Release 2.0's layout
+has 38,355 logic cells, buffers and ties aside (sign-off run 32 on flow run
+24). The
 rounding bit sits in the saturation stage, away from the partial-product
 stages that held release 1.1's worst path, and it replaces the wide OR of
 the low product bits that truncation toward zero needed.
