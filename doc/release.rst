@@ -22,7 +22,10 @@ the own checks, power, fill coupling, the hand-off views and the LEF
 compared with release 1.3's are in the run record Release 2.0: sign-off.
 The release runs are still to come: ``make signoff`` from a clean checkout
 with an empty ``build/``, then ``signoff run signoff/drs_chip.toml
---release`` on that build, whose GDS must repeat flow run 24's hash. A host
+--release`` on that build. Flow run 26, ``make gds`` from an empty
+``build/`` in a clean clone of f3d93e9, already repeated flow run 24's GDS
+(SHA-256 ``0636e45727bd043b73c5d91c135462fd5f1f26a2a78a4f1d5370fae060c46cb3``)
+byte for byte. A host
 moving from release 1.3 reads the integration notes, section Changes from
 release 1.3.
 

@@ -85,7 +85,11 @@ written; those configurations are in the release 1.3 basis commit.
 
 The GDS of flow run 24 has the SHA-256
 ``0636e45727bd043b73c5d91c135462fd5f1f26a2a78a4f1d5370fae060c46cb3`` and
-its final DEF ``74b2bc94ce52a3c3bbd3...``.
+its final DEF ``74b2bc94ce52a3c3bbd3...``. Flow run 26, ``make gds`` in a
+clean clone of commit f3d93e9 with an empty ``build/`` (940 s at 8 threads,
+beside a CI run), gave the same netlist, final DEF and GDS byte for byte,
+so the GDS hash is repeated by two builds. Only the sign-off runs of the
+release remain to be made on such a build.
 
 Own checks
 ----------

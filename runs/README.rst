@@ -521,3 +521,12 @@ main figures.
      - DRC (extra rules included) and LVS: clean
      - 38,355 logic cells; skew 0.574, insertion 3.180
      - 23_release_2_0_signoff.rst
+   * - flow 26
+     - ``make gds`` from an empty ``build/`` in a clean clone of f3d93e9
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - netlist, final DEF and GDS equal to flow 24's byte for byte
+     - 23_release_2_0_signoff.rst
