@@ -544,7 +544,9 @@ release 1.3 documents and its model study gave cases Y1 to Y4.
        upper scenario. A remaining excess is recorded as a miss with its
        figure.
      - run record "Release 2.0: testbench, vectors and bench time"
-       (pricing, run plan, 42 s at a load of about 4)
+       (pricing, run plan, 42 s at a load of about 4); run record "Release
+       2.0: release runs" (36.2 and 32.3 s with nothing else on the
+       machine)
    * - Y2
      - The mutant target allowed outcomes that neither can reach: the three
        survivors of release 1.1 (a BIST compare flag's synchronous clear, a

@@ -5,29 +5,208 @@ Each release of ``drs_chip`` is named here by its basis commit, the commit
 from whose files its release runs were made, and by those runs. A tag may
 mark a release too, but nothing here rests on one. The newest release comes
 first. The make targets that a release's section names are those of its
-basis commit: releases 1.1 to 1.3 build and sign off from a checkout of
+basis commit: release 2.0 builds and signs off from a checkout of c7637ac
+(``make signoff``), releases 1.1 to 1.3 from a checkout of
 7e0c3e1 (``make signoff``, ``make signoff-recentre``, ``make
 signoff-base``), release 1.0 from 8b1413c.
 
-Release 2.0, in preparation
----------------------------
+Release 2.0
+-----------
 
-Release 2.0 is not released yet. Its RTL is one design with release 1.3's
-re-centring and wrap hold, the sliding-DFT update rounded to nearest, the
-sweep's sign in the drift and ``REVISION`` (the specification, section
-Release 2.0), frozen at commit 51e6a9c and laid out by the full flow on
-release 1.1's floorplan (flow run 24). Sign-off run 32 on that layout wrote
-the rows of ``runs/signoff.csv`` for ``signoff/drs_chip.toml``; its verdict,
-the own checks, power, fill coupling, the hand-off views and the LEF
-compared with release 1.3's are in the run record Release 2.0: sign-off.
-The release runs are still to come: ``make signoff`` from a clean checkout
-with an empty ``build/``, then ``signoff run signoff/drs_chip.toml
---release`` on that build. Flow run 26, ``make gds`` from an empty
-``build/`` in a clean clone of f3d93e9, already repeated flow run 24's GDS
-(SHA-256 ``0636e45727bd043b73c5d91c135462fd5f1f26a2a78a4f1d5370fae060c46cb3``)
-byte for byte. A host
-moving from release 1.3 reads the integration notes, section Changes from
-release 1.3.
+Release 2.0 has the basis commit c7637ac: its release runs were made from a
+clone of that commit. Its RTL is one design with release 1.3's re-centring
+and wrap hold, the sliding-DFT update rounded to nearest, the sweep's sign
+in the drift and ``REVISION`` (the specification, section Release 2.0),
+frozen at commit 51e6a9c and laid out by the full flow on release 1.1's
+floorplan: the same outline, pads and pad order, macro places, grid and
+clock plan. The design that ships is signed off by
+``signoff/drs_chip.toml``. A host moving from release 1.3 reads the
+integration notes, section Changes from release 1.3. The commits after
+c7637ac change only records and documents.
+
+Verdict
+^^^^^^^
+
+The chip is signed off: ``make signoff`` from a clean checkout with an empty
+``build/`` gives SIGNOFF PASS of ``signoff/drs_chip.toml`` and the own
+checks on the routed layout pass, and ``signoff run signoff/drs_chip.toml
+--release`` on that build gives SIGNOFF PASS. The targets that are missed
+stay listed (see Open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - verdict
+     - wall time
+   * - flow run 27
+     - synthesis to the sealed and filled GDS, the first part of ``make
+       signoff``, from an empty ``build/`` in a clean clone of c7637ac
+     - netlist, final DEF and GDS equal to flow runs 24 and 26 byte for
+       byte
+     - 907 s at 8 threads, about 70 s of it with synthesis stopped for a bench timing
+   * - sign-off run 33
+     - ``make signoff``: the timing of each mode, the sign-off command on
+       ``signoff/drs_chip.toml``, then the own checks on the routed layout
+     - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable; record 20 of 20); own checks PASS
+     - 7,824 s; 9,027 s for the whole ``make signoff``, the build included
+   * - sign-off run 34
+     - ``signoff run -j 6 signoff/drs_chip.toml --release --out
+       build/signoff/release`` on the same build, beside run 33
+     - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable; record 20 of 20)
+     - 5,263 s at 6 threads
+
+The GDS of release 2.0 is written without its write time. Flow runs 24
+(the working build), 26 and 27 (clean clones with an empty ``build/``)
+gave the same GDS, with the SHA-256
+``0636e45727bd043b73c5d91c135462fd5f1f26a2a78a4f1d5370fae060c46cb3``, and
+the same final DEF (``74b2bc94ce52a3c3bbd3...``). The record of these runs
+is the run record Release 2.0: release runs.
+
+Main figures
+^^^^^^^^^^^^
+
+From sign-off runs 33 and 34 and the own checks of the same ``make
+signoff``, unless the row says otherwise. The run records Release 2.0:
+layout by the full flow and Release 2.0: sign-off set each against release
+1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or target
+     - release 2.0
+   * - worst setup slack, func and bist at slow
+     - 0 ns at 8.6806 ns; at least release 1.3's +0.547 ns
+     - +0.695 ns (the sliding-DFT rotator's first product)
+   * - worst setup-side slack, shift and capture at slow
+     - 0 ns at 40 ns
+     - +6.126 ns (SPI output register to ``spi_miso``)
+   * - worst hold slack, every mode
+     - 0 ns
+     - +0.197 ns at slow, +0.074 ns at fast
+   * - setup with the metal fill extracted
+     - positive
+     - +0.396 ns, func at slow (``make fill-coupling`` on flow run 24)
+   * - clock insertion, slow
+     - 3.5 ns limit; release 1.3's 3.022 ns; 3.0 ns planned
+     - 2.606 to 3.180 ns over 9,074 sinks (own check)
+   * - clock skew over every clock pin, slow and fast
+     - 0.6 ns limit; release 1.3's 0.531 ns; 0.4 ns planned on registers
+       and macro pins
+     - 0.574 ns (registers and macro pins alone 0.574 ns) and 0.250 ns
+       (own check)
+   * - north signal pad nets
+     - 60 µm
+     - 47.0 to 52.3 µm (own check)
+   * - static drop, BIST run (the peak)
+     - 1.6%
+     - VDD 0.232% (2.79 mV), VSS 0.238% (2.85 mV), at 103.3 mW
+   * - static drop, tracking workload
+     - 1.6%
+     - VDD 0.157% (1.88 mV), VSS 0.151% (1.81 mV), at 59.6 mW (``make
+       power-workloads`` in the release build)
+   * - current density at 1.25 times the BIST currents
+     - 70% of the technology's DC limits
+     - at most 25.4% of the limit (Metal1), own check
+   * - logic cells, buffers and ties aside
+     - 38,000 to 39,500 planned at COLUMNS = 2
+     - 38,355
+   * - scan
+     - four balanced chains, every flop
+     - 2,081, 2,080, 2,080 and 2,080 flops, each shifts on the routed
+       netlist
+   * - four-state reset
+     - no control output unknown after reset
+     - 0 of 12 on the routed netlist
+   * - DRC and LVS
+     - no marker
+     - clean with the density and extra rules (run 33) and without the
+       extra rules (run 34, a release of over 10,000 cells); LVS 27 of 27
+   * - latency; frame
+     - 20 cycles (19 at COLUMNS = 2); 1,200 cycles
+     - 19 cycles; 1,200 cycles
+   * - bench, coverage, mutants
+     - sign-off's bars, at least release 1.3's; twelve runs within 40 s
+       together (plan)
+     - lines 98.97% (98.970% against release 1.3's 98.973%) and branches
+       98.46%; mutants 28 of 30 and control mutants 19 of 20, release 1.1's
+       three survivors; the gate-level bench on the final netlist passes.
+       The twelve runs took 36.2 and 32.3 s with nothing else on the
+       machine
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff`` built the views in the release build (817 s), and ``make
+handoff-check`` passed against sign-off run 33: the netlist and slow SPEF
+in OpenROAD's timer gave setup +0.6949 ns and hold +0.1965 ns in func at slow,
+equal to the sign-off run's; the GDS and LEF each hold 64 bond pads on the
+frozen outline; and each timing model's figures fall from slow to fast
+(slow: ``clk`` to ``out_clk`` 7.882 ns, least ``clk`` period 7.986 ns).
+``make handoff-compare`` held the LEF to release 1.3's: the same size, pins
+and pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - SHA-256, first 16 digits
+   * - GDS with seal ring and fill
+     - ``drs_chip.gds``
+     - 0636e45727bd043b (the release build's GDS)
+   * - LEF abstract
+     - ``drs_chip.lef``
+     - 490009803fa9a585, equal to releases 1.1 to 1.3's
+   * - Liberty, slow, typical, fast
+     - ``drs_chip_slow.lib``, ``drs_chip_typ.lib``, ``drs_chip_fast.lib``
+     - e139aa3aa047a40e, 598e939547097acb, 5c09ae9d97275967
+   * - netlist, logical and physical
+     - ``drs_chip.v``, ``drs_chip_physical.v``
+     - affc59bfbbfe1a45, b6ec79a610355f17
+   * - SDC, func, bist, shift, capture
+     - ``drs_chip_func.sdc`` and the others
+     - a7396c100d068ccb (func and bist), 85b403103460bbb6,
+       13f578bd7bdac7d4
+   * - SPEF, slow, typical, fast
+     - ``drs_chip_slow.spef`` and the others
+     - carry their extraction time in ``*DATE``; apart from that line
+       equal to those of flow run 24's views
+
+``make pad-order`` passes and leaves ``doc/pad_order.rst`` as it was: the
+pad order, edges and places are release 1.1's.
+
+Open items
+^^^^^^^^^^
+
+- Clock skew 0.574 ns and insertion 3.180 ns at slow, within their limits
+  and over release 1.3's 0.531 and 3.022 ns and the plan's 0.4 and 3.0 ns.
+  Three gate-balancing windows were tried; the gate balancing aims by
+  placement estimates, which the routed tree misses by up to 0.4 ns between
+  regions (run record Release 2.0: layout by the full flow).
+- Line coverage 98.970% against release 1.3's 98.973%: the same 15 lines
+  uncovered, five lines fewer in all.
+- With the signs of ``SAMPLES_PER_BIN`` and ``RECENTRE_STEP`` disagreeing,
+  a strong echo makes the offset bounce and ``LOCK`` stays set on a frozen
+  ratio (interface specification, section Sign of the step).
+- Noise on the reset ports, as in releases 1.1 to 1.3 (``signoff/pending``).
+- Metal fill is in no view's parasitics; with the fill extracted, func
+  setup at slow is +0.396 ns.
+- Three mutants of release 1.1's logic survive; none changes a pin.
+- The twelve bench runs take 36.2 and 32.3 s together with nothing else on
+  the machine, within the plan's 40 s, but 42 and 46 s inside sign-off runs
+  33 and 34, each with the other beside it; sign-off only notes it.
+- ``make timing`` times each mode on the layout tool's own extraction,
+  which gives each pad net 1.62 pF of bond-pad metal, so that the input
+  pad cells take 2.3 to 2.5 ns on a falling edge: func at slow reads
+  -1.671 ns there (``scan_in[0]`` to the SPI shift register's scan data
+  pin) where sign-off, on its own extraction, reads +0.695 ns. Release
+  1.3's ``make signoff`` showed the same (-1.868 ns). Only sign-off's
+  figures count (run record Release 2.0: release runs).
+- What sign-off leaves out, as its notes say, as for release 1.3.
 
 Release 1.3
 -----------

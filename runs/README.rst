@@ -530,3 +530,34 @@ main figures.
      - not run
      - netlist, final DEF and GDS equal to flow 24's byte for byte
      - 23_release_2_0_signoff.rst
+   * - flow 27, sign-off 33
+     - release 2.0's ``make signoff`` from an empty ``build/`` in a clean
+       clone of c7637ac: netlist, DEF and GDS equal to flow 24's; SIGNOFF
+       PASS (31 passed; rebuilt, levels and faults not applicable); own checks PASS
+     - +0.695
+     - 0
+     - +0.074 (fast)
+     - 0
+     - DRC (extra rules included) and LVS: clean
+     - 38,355 logic cells; skew 0.574, insertion 3.180
+     - 24_release_2_0.rst
+   * - sign-off 34
+     - ``--release`` on the same build: SIGNOFF PASS (31 passed; rebuilt,
+       levels and faults not applicable), record 20 of 20
+     - +0.695
+     - 0
+     - +0.074 (fast)
+     - 0
+     - DRC (without the extra rules, as at a release) and LVS: clean
+     - 38,355 logic cells
+     - 24_release_2_0.rst
+   * - bench alone
+     - ``--only bench`` with nothing else on the machine, twice: twelve
+       runs 36.2 and 32.3 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - twelve runs
+     - 24_release_2_0.rst
