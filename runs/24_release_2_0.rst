@@ -293,3 +293,15 @@ copy of the func constraints with the driver replaced by a zero input
 transition, one corner a session as ``make handoff`` writes them: both
 Liberty files were equal to ``make handoff``'s byte for byte. The driver
 enters no arc of the models.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 390e0ea, the commit that brought this
+record, with an empty ``HOME``:
+
+.. code-block:: text
+
+   84 passed in 52.93s
+   ci: model, function, flow, early and reset steps passed
+   645.73 s
