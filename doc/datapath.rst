@@ -63,12 +63,14 @@ One bin is updated per cycle:
    S_k <- sat24(floor(v / 2^22) + v[21])
    W_k = rho * exp(j 2 pi k / 256),  k = 0..31,  Q1.22 in 24 bits
 
-Each component is rounded to nearest, and a tie goes toward plus infinity
-(half up): ``floor(v / 2^22) + v[21]`` is ``floor((v + 2^21) / 2^22)``. The
-rounding bit is added after the product, in the saturation stage, so the
-partial-product stages of the rotator's multipliers are unchanged. In exact
-arithmetic the leaving term cancels the entering one 256 frames later, so
-``S_k`` is a DFT over the last 256 samples with the window ``rho^m``.
+The table holds each component of ``W_k`` rounded to nearest. Each
+component of the update is rounded to nearest, and a tie goes toward plus
+infinity (half up): ``floor(v / 2^22) + v[21]`` is
+``floor((v + 2^21) / 2^22)``. The rounding bit is added after the product,
+in the saturation stage, so the partial-product stages of the rotator's
+multipliers are unchanged. In exact arithmetic the leaving term cancels the
+entering one 256 frames later, so ``S_k`` is a DFT over the last 256
+samples with the window ``rho^m``.
 
 We chose ``rho = 1 - 2^-12`` and rounding to nearest. Releases up to 1.3
 truncated each component toward zero, because truncation never grows a
@@ -216,9 +218,10 @@ at ``m``. ``RATIO_MIN`` and ``RATIO_MAX`` are ``1 -/+ 2^-6``. With
 still update.
 
 A block counts toward lock when it is valid and ``|e| <= LOCK_TOLERANCE *
-2^8``. The count saturates at 255 and clears on any other block, and ``LOCK``
-is set after a block that brings the count to ``LOCK_COUNT`` or more. Lock
-therefore drops at the first block without a valid measurement.
+2^8``. The count saturates at 255 and clears on any other judged block.
+After each judged block, ``LOCK`` is 1 exactly when that block counts and
+the count is then ``LOCK_COUNT`` or more. Lock therefore drops at the first
+block without a valid measurement.
 
 The bins of frame ``t`` are complete early in frame ``t + 1``. The result of
 a block that ends with frame ``t`` is computed then and applied at the frame
@@ -226,8 +229,9 @@ start of frame ``t + 2``: ``ratio``, ``locked``, ``PEAK`` and ``RESIDUAL``
 change together in the cycle after that ``frame_start`` pulse and hold for the
 rest of the frame. The polyphase bank steps with the ratio it sees at
 ``frame_start``, which is the ratio of the frame that ends. During clearing,
-``ratio`` is ``RATIO_INIT`` and the lock, its count and the status fields are
-0, and ``PEAK`` stays 0 until the first valid block of the run, because the
+``ratio`` is ``RATIO_INIT``, and ``LOCK``, the lock count, ``RESIDUAL``,
+``PEAK`` and the offset kept with it, ``WRAP_HELD`` and ``BLOCK_COUNT`` are
+0. ``PEAK`` stays 0 until the first valid block of the run, because the
 start of a run also clears the peak that the rate loop keeps for ``PEAK``.
 
 Re-centring
@@ -420,7 +424,8 @@ With ``S`` = +8 a block is free when ``u_t >= 286 + 8n + G``, and with
 225, so no block is free once ``D_est + G`` is past 225. The condition
 ``t >= 287`` is the trigger's ``t >= 256`` at a block end, so the first
 eight blocks of a run are judged without the test. They are invalid, and
-the first of them still clamps an out-of-range ``RATIO_INIT``.
+when ``LOOP_ENABLE`` is set the first of them still clamps an out-of-range
+``RATIO_INIT``.
 
 Hold. A run count ``H`` (0 to 16) counts the blocks held by the wrap test
 in a row. Each block end takes the first of these that applies:
@@ -445,7 +450,7 @@ in a row. Each block end takes the first of these that applies:
 ``t + 2``, in the cycle in which a judged block's ``R``, ``LOCK`` and
 ``PEAK`` change. ``H``, ``WRAP_HELD`` and ``BLOCK_COUNT`` are cleared by
 ``rst_n`` and by every start of a run (``clearing``), keep their values
-while ``RUN`` is 0, and freeze under the BIST until ``rst_n``. With
+while ``RUN`` is 0 once the run's last frame is judged, and freeze under the BIST until ``rst_n``. With
 ``WRAP_HOLD`` at 0 no block fails, ``WRAP_HELD`` stays 0, and every block
 that ends outside a re-centring hold is judged. The sign of ``S`` still
 sets the sign of the drift.

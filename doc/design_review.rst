@@ -458,7 +458,7 @@ gave cases X1 to X5.
        multiple of 32 samples (96) and a margin with ``(29 - M) x
        SAMPLES_PER_BIN + WRAP_GUARD <= 225``. Blocks that end before frame
        287 of a run are judged as before, so an out-of-range ``RATIO_INIT``
-       is still clamped by the first block.
+       is still clamped by the first block when ``LOOP_ENABLE`` is set.
      - the model study's echo-end and step-0 runs, whose figures the run
        record "Wrap hold: model study" gives; the echo's end in bench
        ``recentre``, extended with the wrap hold case (run record "Wrap

@@ -160,10 +160,10 @@ before and after each rising edge of ``out_clk``.
 
 Each frame gives one word per channel, 32 in all, in arrival order: slot 0
 (channels 0, 4, ..., 28), then slot 1 (channels 1, 5, ..., 29), and so on.
-``out_sync`` is high with channel 0's word. The eight words of a slot follow
-the slot's last bit within the latency limit below. Between words, and while
-the datapath is stopped, ``out_valid`` and ``out_sync`` are low and
-``out_data`` is 0.
+``out_sync`` is high with channel 0's word. The first word of slot ``s`` is
+sampled within the latency limit below of the ``adc_bclk`` falling edge that
+starts bit ``16s + 15``. Between words, and while the datapath is stopped,
+``out_valid`` and ``out_sync`` are low and ``out_data`` is 0.
 
 Latency is at most 20 core cycles from the ``adc_bclk`` falling edge that
 starts the last bit of channel 0 (bit 15) to the ``out_clk`` rising edge that
@@ -219,10 +219,11 @@ low while ``spi_cs_n`` falls and rises. A frame is 32 bits, MSB first:
      - write data, or ignored
      - read data, or 0
 
-A write takes effect after the 32nd rising edge; a write frame with fewer than
-32 rising edges before ``spi_cs_n`` rises is ignored. A read frame cut short
-after its eighth rising edge has still read the register, which matters only
-for the copies that reads of ``RATIO_HIGH`` and ``PEAK`` make. Read data is
+A write takes effect in the core at the third or fourth ``clk`` edge after
+the 32nd rising edge of ``spi_sclk``. A write frame with fewer than 32 rising
+edges before ``spi_cs_n`` rises is ignored. A read frame cut short after its
+eighth rising edge has still read the register, which matters only for the
+copies that reads of ``RATIO_HIGH`` and ``PEAK`` make. Read data is
 the register's value some time after the eighth rising edge and before the
 16th. The chip drives bit 15 of it after the 16th falling edge, so the
 turnaround byte gives the core eight ``spi_sclk`` periods to answer.
@@ -426,9 +427,21 @@ loads ``RATIO_INIT``, ``LAG_CENTRE`` and a zero phase, sets both replica
 offsets to 0, ends a re-centring hold, clears the wrap hold's run of held
 blocks, ``WRAP_HELD`` and ``BLOCK_COUNT``, and restarts the rate loop. Capture
 then starts at the next frame, the first of the run (``t`` = 0,
-``ACTIVE``). Clearing ``RUN`` stops capture at the next frame start, after the
-32 words of the frame in progress. ``RATIO_INIT`` and ``LAG_CENTRE`` are read
-only at the start of a run.
+``ACTIVE``). A run takes ``RATIO_INIT`` and ``LAG_CENTRE`` as they stand in
+the last cycle of clearing, and every slip reads ``LAG_CENTRE`` again
+(section Output word).
+
+Clearing ``RUN`` stops capture at the next frame start, after the 32 words of
+the frame in progress. The rate loop still judges the run's last frame, so a
+result that was due and the result of a block that ends with that frame
+appear at their frame starts as in a run, up to two frames after the last
+captured frame.
+
+``RUN`` cleared during clearing starts no run, and the clearing still runs
+its 512 cycles. When ``RUN`` is set again before the last frame of a
+stopping run ends, that frame's 32 words are still sent, and clearing for the
+new run starts at the next frame start. That clearing restarts the rate
+loop, so the stopped run's last frame is not judged.
 
 Memory windows
 ^^^^^^^^^^^^^^
@@ -470,7 +483,8 @@ and sets ``WRITE_ERROR``.
      - as window 2
      - never
 
-A refused write changes no memory and sets ``WRITE_ERROR``. The replica and
+A refused write changes no memory, sets ``WRITE_ERROR``, sets no
+``MEM_BUSY`` and leaves ``MEM_ADDRESS`` as it was. The replica and
 coefficients are refused while the datapath runs because a replica word
 changed between a sample's entering and leaving reads leaves a residue in every
 bin, and a phase rewritten over several frames mixes two filters. The
@@ -777,7 +791,8 @@ weak when its peak power ``P_n`` is below ``POWER_THRESHOLD x 2^12``, the
 test of a valid frame and of the trigger. With ``WRAP_HOLD`` set, a block
 whose last frame is 287 or later fails the test when it is not free or its
 last frame is weak. Blocks that end earlier are judged without the test, so
-an out-of-range ``RATIO_INIT`` is still clamped by the first block.
+an out-of-range ``RATIO_INIT`` is still clamped by the first block when
+``LOOP_ENABLE`` is set.
 
 Each block has one of four outcomes, taken in this order:
 
@@ -833,12 +848,17 @@ Timing of a decision
      - The block's last frame, whose peak decides.
    * - ``t + 1``
      - The peak ``n`` is known, and the test and the block's outcome are
-       decided, with ``POWER_THRESHOLD`` as it stands then.
+       decided. The validity of frame ``t`` takes ``POWER_THRESHOLD`` as it
+       stands in frame cycle 129 of ``t + 1``, and the weak-frame and trigger
+       tests take it in frame cycle 130.
    * - start of ``t + 2``
      - One cycle after the frame start, ``WRAP_HELD`` and ``BLOCK_COUNT``
        change in the same cycle as the ratio, ``LOCK`` and ``PEAK`` of a
        judged block. A re-centre that the block triggers starts in the
        same cycle.
+
+Frame cycle 0 is the ``clk`` edge at which ``adc_bclk`` falls for bit 0 of a
+frame, and frame cycle ``n`` follows it by ``n`` core cycles.
 
 A write of ``WRAP_HOLD``, ``WRAP_GUARD`` or ``SAMPLES_PER_BIN`` that
 completes before the start of frame ``t`` is used by the block that ends
@@ -900,9 +920,10 @@ Requests during a wrap hold
   last passing bin: the same as above. With re-centring on, the trigger
   still works in held blocks and can bring the peak back.
 - ``RUN`` cleared while blocks are held: the datapath stops at the next
-  frame start. The run of held blocks, ``WRAP_HELD`` and ``BLOCK_COUNT``
-  keep their values and can be read. The next start of a run clears all
-  three.
+  frame start. Once the run's last frame is judged, up to two frames after
+  the last captured frame, the run of held blocks, ``WRAP_HELD`` and
+  ``BLOCK_COUNT`` keep their values and can be read. The next start of a
+  run clears all three.
 - ``rst_n`` while blocks are held: every wrap hold register and bit returns
   to its reset value, and the run of held blocks is cleared.
 - ``bist_start`` while blocks are held: the BIST halts the datapath as
@@ -936,6 +957,10 @@ the memories are left with test patterns; only ``rst_n`` restarts the datapath.
 with it if any read differed. ``BIST_RESULT`` bits are: 0 to 3 history SRAMs
 0 to 3, 4 replica, 5 to 8 bin state (even high, even low, odd high, odd low),
 9 coefficients.
+
+A memory command during or after the BIST still completes, and its data is
+undefined until ``rst_n`` and a reload. Further rising edges of
+``bist_start`` do nothing until ``rst_n``.
 
 Resets
 ------

@@ -1098,9 +1098,11 @@ the budget is as follows:
      - about 15
 
 Two columns double the MAC step to 8 cycles and bring the total to about 19,
-which leaves one cycle. Eight columns save two. The bench measures the worst
-latency over all frames of the workload run, and the longest gap between
-complete 32-word frames.
+which leaves one cycle. Eight columns halve the MAC step to 2 cycles, but
+the word still leaves at the same ``out_clk`` falling edge, so the latency
+stays at 15 core cycles, the budget's figure for four. The bench measures the
+worst latency over all frames of the workload run, and the longest gap
+between complete 32-word frames.
 
 Revisions
 ---------
