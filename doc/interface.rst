@@ -176,7 +176,7 @@ Output word
 The words are the input channels retimed by the resampling ratio ``R`` (input
 samples per output sample, Q2.30, 1.0 is ``0x4000_0000``). Each frame ``t``
 has a lag ``L`` (0 to 240) and a 30-bit phase ``f``. Before frame ``t + 1``
-they step as follows, with ``c`` the integer part of ``f + R`` (0, 1 or 2)::
+they step as follows, with ``c`` the integer part of ``f + R`` (0 to 4)::
 
    f <- (f + R) mod 2^30
    L <- L + 1 - c
@@ -219,7 +219,7 @@ low while ``spi_cs_n`` falls and rises. A frame is 32 bits, MSB first:
      - write data, or ignored
      - read data, or 0
 
-A write takes effect in the core at the third or fourth ``clk`` edge after
+A write takes effect in the core at the fourth or fifth ``clk`` edge after
 the 32nd rising edge of ``spi_sclk``. A write frame with fewer than 32 rising
 edges before ``spi_cs_n`` rises is ignored. A read frame cut short after its
 eighth rising edge has still read the register, which matters only for the
@@ -503,7 +503,9 @@ Where requests meet
 - ``RUN`` set while a memory command is pending: the command completes first
   if it was accepted; a write accepted before ``RUN`` rose is never refused.
 - ``bist_start`` while the datapath runs: the BIST takes every macro at once
-  and halts the datapath, whatever it was doing.
+  and halts the datapath, whatever it was doing. Words of the frame in
+  progress that were computed before the BIST start may still be sent, and
+  the rate loop's registers freeze (section Memory BIST).
 - An SPI write to ``MEM_ADDRESS`` or ``MEM_DATA*`` in the cycle in which a
   command completes: the write wins, so the step or the read data is lost.
   The host avoids it by polling ``MEM_BUSY`` first.
@@ -961,6 +963,16 @@ with it if any read differed. ``BIST_RESULT`` bits are: 0 to 3 history SRAMs
 A memory command during or after the BIST still completes, and its data is
 undefined until ``rst_n`` and a reload. Further rising edges of
 ``bist_start`` do nothing until ``rst_n``.
+
+The BIST start is the first ``clk`` edge that samples ``bist_start`` high.
+Of the frame in progress, the words computed before the BIST start may
+still be sent, in channel order, and no other word is. From the BIST start
+until ``rst_n`` no rate-loop register changes: ``RATIO_HIGH`` and
+``RATIO_LOW``, ``LOCK`` and the ``lock`` pin, ``PEAK`` and the offset kept
+with it (``PEAK_REPLICA_OFFSET``), ``RESIDUAL``, ``REPLICA_OFFSET``,
+``RECENTRING``, ``RECENTRED``, ``WRAP_HELD`` and ``BLOCK_COUNT``. A frame
+start within four cycles after the BIST start may still apply a result that
+was due.
 
 Resets
 ------

@@ -349,6 +349,7 @@ module drs_core
     .active               (active),
     .frame_start          (frame_start),
     .frame_index          (frame_index),
+    .halt                 (bist_request.active),
     .bin_valid            (bin_valid),
     .bin_channel          (bin_channel),
     .bin_index            (bin_index),

@@ -115,7 +115,12 @@ module drs_history
       window_channel_held <= '0;
       window_lane_delay   <= '0;
     end else begin
-      window_delay <= {window_delay[3:0], window_request};
+      // A window read that the BIST may have dropped never becomes valid
+      if (bist_request.active) begin
+        window_delay <= '0;
+      end else begin
+        window_delay <= {window_delay[3:0], window_request};
+      end
       if (window_request) begin
         window_channel_held <= window_channel;
       end

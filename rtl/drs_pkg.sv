@@ -68,7 +68,7 @@ package drs_pkg;
   localparam logic [6:0] REG_REVISION            = 7'h20;
 
   localparam logic [15:0] CHIP_ID  = 16'hD5A1;
-  localparam logic [15:0] REVISION = 16'h0200;   // major, minor
+  localparam logic [15:0] REVISION = 16'h0201;   // major, minor
 
   // Settings that the register file hands to the datapath
   typedef struct packed {

@@ -42,13 +42,13 @@ module drs_polyphase_bank
   // PHASE ACCUMULATOR AND LAG
   logic [29:0]       fraction;
   logic              stepping;         // the run has had a frame, so the next frame steps
-  logic [31:0]       phase_sum;
-  logic [1:0]        carry;
+  logic [32:0]       phase_sum;
+  logic [2:0]        carry;            // 0 to 4
   logic signed [9:0] lag_next;
 
-  assign phase_sum = {2'b00, fraction} + ratio;
-  assign carry     = phase_sum[31:30];
-  assign lag_next  = $signed({2'b00, lag}) + 10'sd1 - $signed({8'd0, carry});
+  assign phase_sum = {3'b000, fraction} + {1'b0, ratio};
+  assign carry     = phase_sum[32:30];
+  assign lag_next  = $signed({2'b00, lag}) + 10'sd1 - $signed({7'd0, carry});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,11 +81,16 @@ module drs_polyphase_bank
   assign window_lag = lag;
 
   // COEFFICIENT SRAM
-  // The four words of the phase are read in frame cycles 2 to 5, after the
-  // step at the frame start, and land in cycles 5 to 8.
+  // The four words of the phase are read in frame cycles 3 to 6, after the
+  // step at the frame start, and land in cycles 6 to 9. The read's request,
+  // phase and word are registered first, because they meet a host command at
+  // the SRAM request and must change at clock edges only, never with an
+  // asynchronous reset.
   logic        coefficient_read;
+  logic [6:0]  coefficient_phase;
+  logic [1:0]  coefficient_group;    // word being read
   logic        coefficient_capture;
-  logic [1:0]  coefficient_group;
+  logic [1:0]  capture_group;        // word being captured
   logic        host_accept;
   logic        host_busy;
   logic [2:0]  host_delay;
@@ -95,9 +100,21 @@ module drs_polyphase_bank
   logic [63:0] sram_write_data;
   logic [63:0] sram_read_data;
 
-  assign coefficient_read    = active && frame_cycle >= 11'd1 && frame_cycle <= 11'd4;
-  assign coefficient_capture = active && frame_cycle >= 11'd5 && frame_cycle <= 11'd8;
-  assign coefficient_group   = frame_cycle[1:0] - 2'd1;
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      coefficient_read <= 1'b0;
+    end else begin
+      coefficient_read <= active && frame_cycle >= 11'd1 && frame_cycle <= 11'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coefficient_phase <= phase;
+    coefficient_group <= frame_cycle[1:0] - 2'd1;
+  end
+
+  assign coefficient_capture = active && frame_cycle >= 11'd6 && frame_cycle <= 11'd9;
+  assign capture_group       = frame_cycle[1:0] - 2'd2;
   assign host_accept         = host_request && !host_busy && !coefficient_read;
 
   always_ff @(posedge clk) begin
@@ -118,7 +135,7 @@ module drs_polyphase_bank
 
   always_ff @(posedge clk) begin
     if (coefficient_read) begin
-      sram_address <= {phase, coefficient_group};
+      sram_address <= {coefficient_phase, coefficient_group};
     end else if (host_accept) begin
       sram_address    <= host_address;
       sram_write_data <= host_write_data;
@@ -140,8 +157,9 @@ module drs_polyphase_bank
 
   // HOST ACCESS
   // Reads and writes alike are acknowledged when a read would have landed.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The handshake feeds the accept edge, so it resets at clock edges only.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       host_delay       <= '0;
       host_acknowledge <= 1'b0;
       host_busy        <= 1'b0;
@@ -173,7 +191,7 @@ module drs_polyphase_bank
 
     drs_clock_gate u_coefficient_gate (
       .clk         (clk),
-      .enable      (coefficient_capture && coefficient_group == 2'(3 - k)),
+      .enable      (coefficient_capture && capture_group == 2'(3 - k)),
       .test_enable (scan_en),
       .gated_clk   (coefficient_clk)
     );

@@ -11,6 +11,7 @@ module drs_rate_loop
   input  logic                        active,
   input  logic                        frame_start,
   input  logic [8:0]                  frame_index,
+  input  logic                        halt,          // the BIST has taken the memories
 
   input  logic                        bin_valid,
   input  logic [4:0]                  bin_channel,
@@ -583,7 +584,7 @@ module drs_rate_loop
     end
   end
 
-  assign recentre_start = frame_start && recentre_request;
+  assign recentre_start = frame_start && recentre_request && !halt;
 
   // REPLICA OFFSETS AND HOLD
   // The leaving offset follows 256 running frames later, when every sample in
@@ -591,7 +592,9 @@ module drs_rate_loop
   logic [7:0] hold_count;
 
   always_comb begin
-    if (clearing) begin
+    if (halt) begin
+      entering_offset_next = entering_offset;
+    end else if (clearing) begin
       entering_offset_next = '0;
     end else if (recentre_start) begin
       entering_offset_next = recentre_target;
@@ -613,6 +616,8 @@ module drs_rate_loop
       leaving_offset <= '0;
       recentring     <= 1'b0;
       hold_count     <= '0;
+    end else if (halt) begin
+      // held through the BIST
     end else if (clearing) begin
       leaving_offset <= '0;
       recentring     <= 1'b0;
@@ -637,6 +642,8 @@ module drs_rate_loop
     if (!rst_n) begin
       pending_peak        <= 1'b0;
       peak_replica_offset <= '0;
+    end else if (halt) begin
+      // held through the BIST
     end else if (clearing) begin
       pending_peak        <= 1'b0;
       peak_replica_offset <= '0;
@@ -718,6 +725,8 @@ module drs_rate_loop
       wrap_run    <= '0;
       wrap_held   <= 1'b0;
       block_count <= '0;
+    end else if (halt) begin
+      // held through the BIST
     end else if (clearing) begin
       wrap_run    <= '0;
       wrap_held   <= 1'b0;
@@ -743,6 +752,9 @@ module drs_rate_loop
       peak_bin    <= '0;
       peak_offset <= '0;
       residual    <= '0;
+    end else if (halt) begin
+      // The BIST overwrites the bins, so every register the host reads holds
+      // from its start until reset.
     end else if (clearing) begin
       ratio       <= config_bus.ratio_init;
       locked      <= 1'b0;

@@ -98,6 +98,10 @@ module drs_registers
   // synchronized toggle differs from the last one served. In reset the core
   // follows the toggle instead of clearing its copy, so both sides of the
   // crossing leave reset equal whatever state the SPI side powered up in.
+  // The event is masked by the reset that changes at clock edges, so that a
+  // memory command is taken whole or not at all. The core reset clears the
+  // toggle within the cycle, and the third stage makes that change arrive
+  // after the mask.
   logic request_sync;
   logic request_seen;
   logic request_event;
@@ -105,7 +109,7 @@ module drs_registers
   logic read_strobe;
 
   drs_synchronizer #(
-    .STAGES (2),
+    .STAGES (3),
     .WIDTH  (1)
   ) u_request_sync (
     .clk      (clk),
@@ -114,7 +118,7 @@ module drs_registers
     .data_out (request_sync)
   );
 
-  assign request_event = rst_n & (request_sync ^ request_seen);
+  assign request_event = sync_rst_n & (request_sync ^ request_seen);
   assign write_strobe  = request_event & spi_write;
   assign read_strobe   = request_event & ~spi_write;
 
@@ -257,9 +261,21 @@ module drs_registers
   assign command_strobe   = written(REG_MEM_COMMAND)
                           & ((spi_write_data == COMMAND_READ) | (spi_write_data == COMMAND_WRITE));
   assign command_write    = (spi_write_data == COMMAND_WRITE);
-  assign window_protected = memory_window[1] | run | clearing | active;
+  assign window_protected = memory_window[1] | run_protected;
   assign command_refused  = command_strobe & (memory_busy | (command_write & window_protected));
   assign command_accepted = command_strobe & ~command_refused;
+
+  // RUN, clearing and active reset asynchronously, so the accept edge sees
+  // them a cycle late through a register that changes at clock edges only.
+  logic run_protected;
+
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      run_protected <= 1'b0;
+    end else begin
+      run_protected <= run | clearing | active;
+    end
+  end
 
   assign memory_done = (replica_request & replica_acknowledge)
                      | (coefficient_request & coefficient_acknowledge)
@@ -314,7 +330,7 @@ module drs_registers
 
   drs_clock_gate u_memory_gate (
     .clk         (clk),
-    .enable      (write_strobe | memory_done | ~rst_n),
+    .enable      (write_strobe | memory_done | ~sync_rst_n),
     .test_enable (scan_en),
     .gated_clk   (memory_clk)
   );
@@ -333,8 +349,9 @@ module drs_registers
     end
   end
 
-  always_ff @(posedge memory_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Reset at clock edges only, because they load the request at an accept edge
+  always_ff @(posedge memory_clk) begin
+    if (!sync_rst_n) begin
       memory_address <= 9'd0;
       memory_window  <= 2'd0;
     end else if (written(REG_MEM_ADDRESS)) begin
@@ -345,8 +362,8 @@ module drs_registers
     end
   end
 
-  always_ff @(posedge memory_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge memory_clk) begin
+    if (!sync_rst_n) begin
       memory_data <= '0;
     end else begin
       for (int word = 0; word < 4; word++) begin

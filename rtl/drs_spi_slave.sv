@@ -96,18 +96,21 @@ module drs_spi_slave (
   // REQUESTS TO THE CORE
   // A read toggles spi_request after the address, a write after the data.
   // Address, data and direction then stay unchanged until the next request.
+  // They have no reset, because the core takes them at its accept edge and a
+  // reset must not change them inside that cycle.
   always_ff @(posedge spi_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      spi_request    <= 1'b0;
-      spi_write      <= 1'b0;
-      spi_address    <= 7'd0;
-      spi_write_data <= 16'h0000;
-    end else if (frame_valid && command_edge && shift_next[7]) begin
+      spi_request <= 1'b0;
+    end else if (frame_valid && (command_edge && shift_next[7] || data_edge && !command_read)) begin
       spi_request <= ~spi_request;
+    end
+  end
+
+  always_ff @(posedge spi_clk) begin
+    if (frame_valid && command_edge && shift_next[7]) begin
       spi_write   <= 1'b0;
       spi_address <= shift_next[6:0];
     end else if (frame_valid && data_edge && !command_read) begin
-      spi_request    <= ~spi_request;
       spi_write      <= 1'b1;
       spi_address    <= command_address;
       spi_write_data <= shift_next;

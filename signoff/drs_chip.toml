@@ -99,8 +99,8 @@ reason = "the armed flag rises once after reset and is sampled once per frame, a
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_clock_reset.u_core_reset.stage"]
-to = ["u_core.u_spi_slave.frame_valid", "u_core.u_spi_slave.spi_address", "u_core.u_spi_slave.spi_request", "u_core.u_spi_slave.spi_write", "u_core.u_spi_slave.spi_write_data", "u_core.u_spi_slave.u_acknowledge_sync.stage"]
-reason = "the core reset clears the SPI side's request registers; they load only at the eighth and 32nd edges of a frame that frame_valid admits, and a frame running across the release is ignored, so a release near an spi_sclk edge leaves them at their reset value"
+to = ["u_core.u_spi_slave.frame_valid", "u_core.u_spi_slave.spi_request", "u_core.u_spi_slave.u_acknowledge_sync.stage"]
+reason = "the core reset clears the SPI side's frame flag, request toggle and acknowledge synchronizer; the toggle loads only at the eighth and 32nd edges of a frame that frame_valid admits, and a frame running across the release is ignored, so a release near an spi_sclk edge leaves them at their reset value"
 
 # PEAK WORKLOAD
 # The BIST run draws the most: 103.3 mW between its start and its end,

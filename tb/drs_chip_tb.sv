@@ -124,6 +124,7 @@ module drs_chip_tb;
   int      run_frames = 0;             // frames of this run checked so far
   int      last_frame_number = -1;
   realtime last_frame_done = 0;
+  realtime run_start_time = 0;         // frame cycle 0 of the run's first frame
   realtime halt_time = 0;
   int      max_latency = 0;
   int      max_gap = 0;
@@ -219,7 +220,7 @@ module drs_chip_tb;
     latency = cycles_between(u_adc.record_slot_end[r][0], frame.times[0]);
     if (latency > max_latency)
       max_latency = latency;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 4 && 8 * s < frame.count; s++) begin
       realtime slot_end;
       int      slot_latency;
       slot_end = u_adc.record_slot_end[r][s];
@@ -230,11 +231,6 @@ module drs_chip_tb;
     end
 
     // Frames that may come at all
-    if (halted) begin
-      if (cycles_between(halt_time, frame.times[0]) > 64)
-        tb_error($sformatf("output frame %0d after the BIST halted the datapath", number));
-      return;
-    end
     if (!run_on && !(stop_write_time >= 0 && start <= stop_write_time + 16 * clock_period_ns)) begin
       tb_error($sformatf("output frame %0d while RUN is 0", number));
       return;
@@ -247,15 +243,18 @@ module drs_chip_tb;
       if (start < run_write_time || cycles_between(run_write_time, start) > 512 + FRAME_CYCLES + 40)
         tb_error($sformatf("the run starts %0d cycles after RUN was set", cycles_between(run_write_time, start)));
       run_first_frame = number;
+      run_start_time = start;
     end else begin
       int gap;
       if (number != last_frame_number + 1)
         tb_error($sformatf("ADC frames %0d to %0d have no output", last_frame_number + 1, number - 1));
-      gap = cycles_between(last_frame_done, frame.times[31]);
-      if (gap > max_gap)
-        max_gap = gap;
-      if (gap > FRAME_CYCLES)
-        tb_error($sformatf("%0d cycles between complete frames", gap));
+      if (frame.count == 32) begin
+        gap = cycles_between(last_frame_done, frame.times[31]);
+        if (gap > max_gap)
+          max_gap = gap;
+        if (gap > FRAME_CYCLES)
+          tb_error($sformatf("%0d cycles between complete frames", gap));
+      end
     end
 
     // Words
@@ -267,7 +266,7 @@ module drs_chip_tb;
     if (!loaded && stimulus != STIMULUS_ZERO)
       tb_error($sformatf("frame %0d uses phase %0d, which the bench did not load", run_frames,
                          reference.phase_index()));
-    for (int k = 0; k < channel_count; k++) begin
+    for (int k = 0; k < frame.count; k++) begin
       if (frame.words[k] !== expected[k])
         tb_error($sformatf("run frame %0d (L %0d, p %0d) channel %0d: word 0x%04x, expected 0x%04x",
                            run_frames, reference.lag, reference.phase_index(), word_channel(k),
@@ -297,7 +296,7 @@ module drs_chip_tb;
     run_frames++;
     frames_checked++;
     last_frame_number = number;
-    last_frame_done = frame.times[31];
+    last_frame_done = frame.times[frame.count - 1];
   endtask
 
   // The checker waits for frame_ready, since a wait on the queue's size woke
@@ -333,6 +332,23 @@ module drs_chip_tb;
 
   always @(posedge bist_fail)
     bist_fail_rise = $realtime;
+
+  // LOCK PIN AFTER A BIST START
+  // The pin holds from the BIST start until reset. Only a result applied at a
+  // frame start within four cycles after the first edge that samples
+  // bist_start may still reach it, at most 12 cycles after that frame start.
+  always @(lock) begin
+    int      number;
+    realtime frame_start;
+    if (judge && halted && $realtime > halt_time) begin
+      number = u_adc.frame_started($realtime);
+      frame_start = (u_adc.find_record(number) >= 0) ? u_adc.record_start[u_adc.find_record(number)] : -1;
+      if (!(frame_start >= halt_time && frame_start <= halt_time + 5 * period_ns
+            && $realtime <= frame_start + 12 * period_ns))
+        tb_error($sformatf("lock changed to %b %0d cycles after the BIST start", lock,
+                           cycles_between(halt_time, $realtime)));
+    end
+  end
 
   // RUNS AND THEIR STEPS
   // Static tasks of a class are compiled once and called, where a module's
@@ -587,7 +603,7 @@ module drs_chip_tb;
     // Runs the model's scenario from its register settings to its stop frame.
     // The loop registers are read early in every block, two frames after the
     // previous block's result has been applied.
-    static task run_file_scenario(string name);
+    static task run_file_scenario(string name, bit keep_running = 0);
       bit      loop_enable;
       realtime first;
       int      last;
@@ -600,6 +616,8 @@ module drs_chip_tb;
         waits::frames(next_check - run_frames, name);
         check_loop_registers(name);
       end
+      if (keep_running)
+        return;
       stop_run_after(last, loop_enable);
       check_stopped(name);
       if (last_frame_number != run_first_frame + last)
@@ -624,6 +642,14 @@ module drs_chip_tb;
       host::expect_no_write_error("replica and coefficient load");
       host::write_register(ADDRESS_IRQ_ENABLE, STATUS_SLIP | STATUS_WRITE_ERROR);
       run_file_scenario("workload");
+
+      // tracking from frame cycle 0 of frame 0 to that of the frame after the last
+      $display("FIGURE tracking_start_ns %0d", longint'($floor(run_start_time)));
+      if (u_adc.find_record(last_frame_number + 1) < 0)
+        tb_error("workload: no ADC frame after the last tracked frame");
+      else
+        $display("FIGURE tracking_end_ns %0d",
+                 longint'($ceil(u_adc.record_start[u_adc.find_record(last_frame_number + 1)])));
 
       // bin state after the last frame, against the model, near the beat and at the ends
       $readmemh({CASES, "workload_bins.hex"}, file_bins);
@@ -771,6 +797,29 @@ module drs_chip_tb;
       check_stopped("upper bound");
       host::write_register(ADDRESS_STATUS, STATUS_SLIP);
 
+      // ratio 3.75: the carry reaches 4 in frame 2, where L steps by -3
+      make_coefficients(32, 1);
+      make_coefficients(96, 1);
+      load_coefficients(32, 1);
+      load_coefficients(96, 1);
+      set_run_registers(32'hF000_0000, 120);
+      start_run_aligned(0, first);
+      wait_until(frame_time(2) + 20 * period_ns);
+      host::expect_register(ADDRESS_LAG, 16'h4073, 16'hFFFF, "ratio 3.75, frame 2:");
+      waits::frames(4, "ratio 3.75");
+      stop_run();
+      check_stopped("ratio 3.75");
+
+      // and from LAG_CENTRE 5, where L reaches 0 and slips below it
+      set_run_registers(32'hF000_0000, 5);
+      start_run_aligned(0, first);
+      waits::frames(8, "ratio 3.75 at the lower bound");
+      host::expect_status(STATUS_ACTIVE | STATUS_SLIP, "ratio 3.75 at the lower bound:");
+      check_lag_register("ratio 3.75 at the lower bound");
+      stop_run();
+      check_stopped("ratio 3.75 at the lower bound");
+      host::write_register(ADDRESS_STATUS, STATUS_SLIP);
+
       // zero input with the loop on: RATIO_INIT holds until the first block,
       // which clamps it
       stimulus = STIMULUS_ZERO;
@@ -797,8 +846,22 @@ module drs_chip_tb;
       check_lag_register("clamp low");
       stop_run(1);
       check_stopped("clamp low");
+
+      // A BIST after the first block is judged, early and late before the
+      // frame start that would clamp the ratio and step BLOCK_COUNT: neither
+      // may happen. The macros keep the BIST's background, and zero samples
+      // make every word 0 whatever the coefficients.
+      foreach (clamp_bist_cycles[i]) begin
+        set_run_registers(32'h6000_0000, 120);
+        start_run_aligned(1, first);
+        waits::frames(8, "clamp after a BIST");
+        bist_holds_loop("clamp after a BIST", 32, clamp_bist_cycles[i]);
+        apply_reset(8);
+      end
       ratio_follows_blocks = 0;
     endtask
+
+    static int clamp_bist_cycles [2] = '{135, 1195};
 
     // REGISTERS
     typedef struct {
@@ -1272,6 +1335,80 @@ module drs_chip_tb;
       host::expect_register(ADDRESS_BIST_RESULT, 16'h0000, 16'hFFFF, "BIST 8 cycles after reset:");
       apply_reset(8);
       check_pins(0, 0, 0, "after the second reset");
+
+      // Started while slot 0's words are computed. With two columns, lane l's
+      // window is read from frame cycle 238 + 8l, so starts five cycles apart
+      // meet every cycle of that step.
+      for (int cycle = 241; cycle <= 281; cycle += 5)
+        bist_during_words(cycle);
+    endtask
+
+    // Raises bist_start so that the first clk edge that samples it is a frame
+    // cycle of a run frame
+    static task start_bist_at(int t, int cycle);
+      int waited;
+      waited = ticks;
+      while (u_adc.frames_sent <= run_first_frame + t && ticks - waited < (t + 4) * FRAME_CYCLES / 100)
+        @(u_adc.frames_sent or ticks);
+      if (u_adc.frames_sent != run_first_frame + t + 1)
+        tb_error($sformatf("bench timing: BIST planned for run frame %0d, at %0d", t,
+                           u_adc.frames_sent - 1 - run_first_frame));
+      wait_until(u_adc.record_start[u_adc.find_record(run_first_frame + t)] + (cycle - 0.5) * period_ns);
+      bist_start = 1'b1;
+      halted = 1;
+      halt_time = $realtime;
+    endtask
+
+    // A BIST in run frame 2 at a frame cycle, on random samples at LAG_CENTRE 2.
+    // Only words computed before the start may still go out, which the monitor
+    // and check_frame judge. The BIST overwrites the coefficients, so they are
+    // loaded again after every reset.
+    static task bist_during_words(int cycle);
+      realtime first;
+      stimulus = STIMULUS_RANDOM;
+      load_coefficients(0, 1);
+      host::write_register(ADDRESS_LAG_CENTRE, 16'd2);
+      lag_centre_value = 2;
+      ratio_init_value = RATIO_ONE;
+      start_run_aligned(0, first);
+      start_bist_at(2, cycle);
+      waits::cycles(300);
+      if (!u_monitor.stopped)
+        tb_error($sformatf("BIST at frame cycle %0d: words still sent 300 cycles after its start", cycle));
+      bist_start = 1'b0;
+      apply_reset(8);
+    endtask
+
+    // RATE LOOP THROUGH A BIST
+    // Every rate-loop register, read before the BIST at a point where it is
+    // stable and again after bist_done, must hold. Reads of RATIO_HIGH and PEAK
+    // come first, because they copy RATIO_LOW and PEAK_REPLICA_OFFSET.
+    static bit [6:0]  loop_held [8] = '{ADDRESS_RATIO_HIGH, ADDRESS_RATIO_LOW, ADDRESS_PEAK,
+                                        ADDRESS_PEAK_REPLICA_OFFSET, ADDRESS_RESIDUAL, ADDRESS_REPLICA_OFFSET,
+                                        ADDRESS_BLOCK_COUNT, ADDRESS_STATUS};
+    static bit [15:0] status_loop = STATUS_LOCK | STATUS_RECENTRED | STATUS_RECENTRING | STATUS_WRAP_HELD;
+
+    static task bist_holds_loop(string where, int t, int cycle);
+      bit [15:0] held [8];
+      bit [15:0] value;
+      int        waited;
+      foreach (loop_held[i])
+        host::read_register(loop_held[i], held[i]);
+      start_bist_at(t, cycle);
+      waited = ticks;
+      while (bist_done !== 1'b1 && ticks - waited < 54)
+        @(bist_done or ticks);
+      if (bist_done !== 1'b1)
+        tb_error($sformatf("%s: bist_done did not rise", where));
+      bist_start = 1'b0;
+      foreach (loop_held[i]) begin
+        bit [15:0] mask;
+        mask = (loop_held[i] == ADDRESS_STATUS) ? status_loop : 16'hFFFF;
+        host::read_register(loop_held[i], value);
+        if ((value & mask) !== (held[i] & mask))
+          tb_error($sformatf("%s, BIST in frame %0d cycle %0d: %s reads 0x%04x, 0x%04x before the BIST", where, t,
+                             cycle, register_name(loop_held[i]), value & mask, held[i] & mask));
+      end
     endtask
 
     // BIST WITH A STUCK BIT
@@ -1519,7 +1656,7 @@ module drs_chip_tb;
     // Zero input with the loop on is part of the slip run. Each case here runs
     // past the first full window, so that its first block could be valid.
     static task run_no_signal();
-      watchdog_cycles = 1_700_000;
+      watchdog_cycles = 1_800_000;
 
       // noise only, then a tone on the lower search edge, as the model runs them
       lock_check = LOCK_FROM_FILE;
@@ -1550,7 +1687,16 @@ module drs_chip_tb;
       // a peak with neighbours far below it, for the top of the fit's range
       vectors::read("bench_peak");
       load_file_phases();
-      run_file_scenario("deep peak");
+      run_file_scenario("deep peak", 1);
+
+      // The run goes on, on zero samples past the vectors, to the last frame
+      // of block 319, where a BIST starts. The block would be judged from bins
+      // that the BIST overwrites, and with LOCK_COUNT 1 a valid one would set
+      // LOCK, but no rate-loop register may change until reset.
+      host::write_register(ADDRESS_LOCK_TOLERANCE, 16'hFFFF);
+      host::write_register(ADDRESS_LOCK_COUNT, 16'h0001);
+      bist_holds_loop("deep peak", 319, 1080);
+      apply_reset(8);
     endtask
 
     // RANDOM REGISTER TRAFFIC WHILE RUNNING

@@ -45,6 +45,13 @@ module drs_output_monitor
   end
 
   // SAMPLING AT THE RISING EDGE
+  // After a BIST start the frame in progress may end early. The datapath has
+  // stopped once no word has come for 16 out_clk periods after the start and
+  // after the last word. The words so far then go to the checker as a short
+  // frame, and no word may follow until reset.
+  int idle_periods = 0;
+  bit stopped = 0;
+
   always @(posedge out_clk) begin
     logic [15:0] data;
     logic        valid;
@@ -54,6 +61,8 @@ module drs_output_monitor
     sync = out_sync;
     if (!judge) begin
       frame_words = -1;
+      idle_periods = 0;
+      stopped = 0;
     end else begin
       if ($isunknown({data, valid, sync}))
         tb_error("unknown value on the output bus");
@@ -64,9 +73,26 @@ module drs_output_monitor
           tb_error($sformatf("frame cut off after %0d words", frame_words));
         frame_words = -1;
       end
+
+      // end of the datapath after a BIST start
+      if (!halted)
+        stopped = 0;
+      idle_periods = (halted && valid !== 1'b1) ? idle_periods + 1 : 0;
+      if (halted && !stopped && idle_periods >= 16) begin
+        stopped = 1;
+        if (frame_words > 0 && frame_words < 32) begin
+          current.count = frame_words;
+          frames.push_back(current);
+          -> frame_ready;
+        end
+        frame_words = -1;
+      end
+
       if (!valid) begin
         if (data !== 16'h0000 || sync !== 1'b0)
           tb_error($sformatf("out_valid low with out_data 0x%04x and out_sync %b", data, sync));
+      end else if (stopped) begin
+        tb_error($sformatf("word 0x%04x after the BIST stopped the datapath", data));
       end else begin
         if (sync === 1'b1) begin
           if (frame_words >= 0 && frame_words < 32)
@@ -82,6 +108,7 @@ module drs_output_monitor
           last_word = $realtime;
           frame_words++;
           if (frame_words == 32) begin
+            current.count = 32;
             frames.push_back(current);
             -> frame_ready;
           end

@@ -40,7 +40,7 @@ package drs_tb_pkg;
 
   // IDENTITY
   localparam bit [15:0] ID_VALUE       = 16'hD5A1;
-  localparam bit [15:0] REVISION_VALUE = 16'h0200;   // major, minor
+  localparam bit [15:0] REVISION_VALUE = 16'h0201;   // major, minor
 
   // STATUS AND CONTROL BITS
   localparam bit [15:0] CONTROL_RUN         = 16'h0001;
@@ -173,10 +173,11 @@ package drs_tb_pkg;
     return $rtoi((later - earlier) / clock_period_ns + ((later >= earlier) ? 0.5 : -0.5));
   endfunction
 
-  // One complete output frame as the receiver samples it
+  // One output frame as the receiver samples it
   typedef struct {
     logic [15:0] words [32];
     realtime     times [32];
+    int          count;                  // 32 unless a BIST cut the frame short
   } output_frame_t;
 
   // Channel carried by output word k of a frame (arrival order)
@@ -265,11 +266,11 @@ package drs_tb_pkg;
 
     // Phase and lag step before the next frame
     function void step();
-      bit [31:0] sum;
+      bit [32:0] sum;
       int        carry;
       int        next_lag;
-      sum = {2'b00, phase} + ratio;
-      carry = int'(sum[31:30]);
+      sum = {3'b000, phase} + {1'b0, ratio};
+      carry = int'(sum[32:30]);                // 0 to 4
       phase = sum[29:0];
       next_lag = lag + 1 - carry;
       if (next_lag < 0 || next_lag > LAG_LIMIT) begin
