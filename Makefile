@@ -169,7 +169,8 @@ SIGNOFF_OUT  ?= build/signoff/$(DESIGN_NAME)
 CHECKS_DIR    = $(RESULTS_DIR)/checks/$(CHECK_LAYOUT)
 .PHONY: check-routed check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed
 
-check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed check-pad-nets
+check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed check-pad-nets \
+              check-accept-edge-routed
 
 check-floorplan-routed: $(RESULTS_DIR)/final.def
 	python3 scripts/check_floorplan.py $(RESULTS_DIR)/final.def --lef $(LEF_FILES)
@@ -360,13 +361,14 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks and the
-# equivalence proof, sign-off's early checks on the placed layout, and the
-# four-state reset check on the RTL and the synthesized netlist.
+# equivalence proof, sign-off's early checks on the placed layout, the
+# four-state reset check on the RTL and the synthesized netlist, and the
+# memory command's accept edge in the synthesized netlist.
 CI_DIR = build/ci
 .PHONY: ci ci-model ci-function ci-early ci-reset
 
-ci: ci-model ci-function ci-flow ci-early ci-reset
-	@echo "ci: model, function, flow, early and reset steps passed"
+ci: ci-model ci-function ci-flow ci-early ci-reset check-accept-edge check-accept-edge-cleared
+	@echo "ci: model, function, flow, early, reset and accept edge steps passed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -379,6 +381,28 @@ ci-early: $(RESULTS_DIR)/place.odb
 
 ci-reset: $(RESULTS_DIR)/synth.v
 	python3 scripts/four_state_reset.py --simulator "$(FOUR_STATE_SIM)" --netlist $(RESULTS_DIR)/synth.v
+
+# MEMORY COMMAND ACCEPT EDGE
+# No register with an asynchronous clear or preset, and no input port, in the
+# fan-in of the registers that take a host memory command or of the enable of
+# the clock gate that loads its address and data, in function mode
+ACCEPT_EDGE_ARGS = --liberty $(LIB_FILES) --loads-only $(IO_BONDPAD_NAME)
+.PHONY: check-accept-edge check-accept-edge-cleared check-accept-edge-routed
+
+check-accept-edge: $(RESULTS_DIR)/synth.v
+	python3 scripts/check_accept_edge.py $< $(ACCEPT_EDGE_ARGS)
+
+check-accept-edge-routed: $(RESULTS_DIR)/$(CHECK_LAYOUT).odb
+	python3 scripts/check_accept_edge.py $(RESULTS_DIR)/$(CHECK_LAYOUT).v $(ACCEPT_EDGE_ARGS)
+
+# The check must refuse a netlist in which bit 0 of the memory address
+# register clears asynchronously from rst_n
+check-accept-edge-cleared: $(RESULTS_DIR)/synth.v
+	perl -0pe 's/(\\u_core\.u_registers\.memory_address\[0\]\S*\s+\([^;]*?\.RESET_B\()[^)]*\)/$${1}rst_n)/' $< \
+	  > $(RESULTS_DIR)/synth_cleared.v
+	python3 scripts/check_accept_edge.py $(RESULTS_DIR)/synth_cleared.v $(ACCEPT_EDGE_ARGS) > $(LOG_DIR)/accept_edge_cleared.log; \
+	  status=$$?; cat $(LOG_DIR)/accept_edge_cleared.log; \
+	  [ $$status -ne 0 ] && grep -q 'memory_address\[0\].* from rst_n, reaches host_address$$' $(LOG_DIR)/accept_edge_cleared.log
 
 # MODEL STUDY
 # The rate loop on a physical echo, both sweeps, with every loop register

@@ -173,10 +173,15 @@ test named here passed in sign-off run 4 (runs/).
        ``0x155``).
      - moderate
      - Registers that drive SRAM request inputs reset synchronously from
-       ``sync_rst_n``, whose assertion is synchronous too.
+       ``sync_rst_n``, whose assertion is synchronous too. Every register in
+       the fan-in of a memory command's accept edges changes at ``clk``
+       edges only, and ``sync_rst_n`` masks the request event
+       (specification, section Resets).
      - bench resets (reset at each cycle offset of a replica write, then every
        word read back) (passes, sign-off run 4); the synchronous reset paths are timed in
-       all modes (met, sign-off run 4)
+       all modes (met, sign-off run 4); ``make check-accept-edge`` on the
+       synthesized and routed netlists (passes, run record "Release 2.1:
+       repairs")
    * - R16
      - ``armed`` could rise 17.4 ns after ``spi_cs_n`` fell, after the first
        ``spi_sclk`` rising edge (10 ns later at 10 MHz), so the frame was taken

@@ -515,6 +515,29 @@ the whole request path changes together at one edge, so a write that the
 wrapper has taken completes and any later one does not start. Address, data and
 mask flip-flops at the macro pins have no reset.
 
+The same holds one step earlier, at the edge at which ``drs_registers``
+accepts a memory command and loads its request, address and data, and at the
+edges at which the coefficient SRAM's request registers and the replica and
+coefficient wrappers' pin flip-flops take it. Everything that these edges
+sample changes only at ``clk`` edges:
+
+- the command's window, address and data registers (``MEM_ADDRESS``,
+  ``MEM_DATA0`` to ``MEM_DATA3``) reset from ``sync_rst_n``;
+- the SPI side's address, direction and write data have no reset, and are
+  held from before the request toggle until the next request;
+- the request event is masked by ``sync_rst_n``, not by ``core_rst_n``. The
+  toggle passes a three-stage synchronizer, so a toggle that ``core_rst_n``
+  clears reaches the core only after ``sync_rst_n`` masks it;
+- ``RUN``, clearing and the active flag refuse a write through a register
+  with a synchronous reset, one cycle late;
+- the units' host handshakes reset from ``sync_rst_n``, and the coefficient
+  read's request, phase and word are registered before they meet a host
+  command.
+
+A command is therefore taken whole or not at all when ``rst_n`` falls in the
+cycle before its accept edge. ``make check-accept-edge`` holds the
+synthesized and routed netlists to this rule.
+
 The functional enables (MEN, WEN, REN) and ``BIST_MEN`` clear at the first edge
 at which ``sync_rst_n`` is low. ``BIST_EN`` follows the BIST active flag through
 two registers and has no reset of its own, so it falls at least one cycle after
