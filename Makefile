@@ -229,10 +229,12 @@ noise-estimate: $(RESULTS_DIR)/eco.odb
 
 # POWER OF BOTH WORKLOADS
 # The tracking workload and the BIST run, each through sign-off's power and
-# drop checks in a folder of its own. [power] in the sign-off configuration,
-# its last table, names the larger of the two.
+# drop checks in a folder of its own, each averaged over its own window: the
+# tracked frames of the workload run, after its memory loads, and the BIST.
+# [power] in the sign-off configuration, its last table, names the larger of
+# the two.
 POWER_RUNS = tracking bist
-power_table_tracking = [power]\nworkload = "test=workload,seed=1"\nmode = "func"\n
+power_table_tracking = [power]\nworkload = "test=workload,seed=1"\nfrom_ns = "tracking_start_ns"\nto_ns = "tracking_end_ns"\nmode = "func"\n
 power_table_bist     = [power]\nworkload = "test=bist,seed=1"\nfrom_ns = "bist_start_ns"\nto_ns = "bist_end_ns"\nmode = "bist"\n
 # SIGNOFF_CONFIG names the configuration and POWER_OUT the folder of the runs.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml

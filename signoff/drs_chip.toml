@@ -103,9 +103,10 @@ to = ["u_core.u_spi_slave.frame_valid", "u_core.u_spi_slave.spi_request", "u_cor
 reason = "the core reset clears the SPI side's frame flag, request toggle and acknowledge synchronizer; the toggle loads only at the eighth and 32nd edges of a frame that frame_valid admits, and a frame running across the release is ignored, so a release near an spi_sclk edge leaves them at their reset value"
 
 # PEAK WORKLOAD
-# The BIST run draws the most: 103.3 mW between its start and its end,
-# against 59.6 mW on the tracking workload (make power-workloads on flow run
-# 24). This table stays last, since that target replaces it.
+# The BIST run draws the most: 99.9 mW between its start and its end,
+# against 71.6 mW over the tracked frames of the workload run (make
+# power-workloads on flow run 28). This table stays last, since that target
+# replaces it.
 [power]
 workload = "test=bist,seed=1"
 from_ns = "bist_start_ns"
