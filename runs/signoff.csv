@@ -3,20 +3,22 @@ drs_chip,bench_bist_end_ns,515953
 drs_chip,bench_bist_start_ns,471374
 drs_chip,bench_frame_cycles,1200
 drs_chip,bench_latency_cycles,19
-drs_chip,cell_area_um2,1.04505e+06
+drs_chip,bench_tracking_end_ns,1.06765e+07
+drs_chip,bench_tracking_start_ns,5.54141e+06
+drs_chip,cell_area_um2,1.03243e+06
 drs_chip,core_area_um2,3.9986e+06
 drs_chip,die_area_um2,7.46158e+06
-drs_chip,excepted_endpoints,2038
+drs_chip,excepted_endpoints,1946
 drs_chip,exceptions,31
-drs_chip,hold_slack_ns,0.073532
-drs_chip,max_delays_ns,88.4426
+drs_chip,hold_slack_ns,0.07243
+drs_chip,max_delays_ns,89.1617
 drs_chip,multicycles,29
 drs_chip,period_ns,8.6806
-drs_chip,power_mw,103.293
-drs_chip,setup_slack_ns,0.694872
-drs_chip,synth_cells,39621
-drs_chip,timed_endpoints,79284
-drs_chip,wire_length_um,3.27367e+06
+drs_chip,power_mw,99.9419
+drs_chip,setup_slack_ns,0.52531
+drs_chip,synth_cells,39834
+drs_chip,timed_endpoints,78798
+drs_chip,wire_length_um,3.3133e+06
 drs_chip_recentre,bench_bist_end_ns,515953
 drs_chip_recentre,bench_bist_start_ns,471374
 drs_chip_recentre,bench_frame_cycles,1200
