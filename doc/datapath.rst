@@ -234,6 +234,16 @@ rest of the frame. The polyphase bank steps with the ratio it sees at
 0. ``PEAK`` stays 0 until the first valid block of the run, because the
 start of a run also clears the peak that the rate loop keeps for ``PEAK``.
 
+The BIST takes the bin-state SRAMs from the reads in flight, so the bins
+that reach the rate loop after its start are the BIST's. From the cycle in
+which the BIST's active flag rises, three edges after the first edge that
+samples ``bist_start``, until ``rst_n``, the rate loop's outputs hold: the
+ratio, ``locked``, ``PEAK`` and its offset, ``RESIDUAL``, both replica
+offsets, ``RECENTRING`` and the re-centre start, ``WRAP_HELD`` and
+``BLOCK_COUNT``. The history likewise clears its window-read pipeline while
+that flag is high, so a window whose read the BIST dropped never reaches
+the MAC columns.
+
 Re-centring
 ^^^^^^^^^^^
 

@@ -573,7 +573,8 @@ the first sample falls at the transition), and ``sync_rst_n`` two edges later.
 The SRAM request paths are therefore out of reset within five edges after
 ``rst_n`` rises. ``rst_n`` clears ``RUN``, all registers, ``bist_done``,
 ``bist_fail`` and the ``armed`` flag. It does not reset the SPI shift logic,
-which has a reset of its own.
+which has a reset of its own, nor the SPI side's request address, direction
+and data, which hold until the next request.
 
 In test mode both ``core_rst_n`` and ``sync_rst_n`` follow ``rst_n`` directly.
 
@@ -660,7 +661,9 @@ Each mode is timed at the slow and the fast corner.
 - bist is entered from func by a rising edge of ``bist_start``, which is
   synchronized inside. March C- runs on all ten macros at once, both ports of
   the two-port macros, in 5,120 cycles plus a few. The datapath halts, and
-  ``bist_done`` and ``bist_fail`` hold their values. Only ``rst_n`` leaves the
+  ``bist_done`` and ``bist_fail`` hold their values. Words computed before
+  the BIST start may still leave, and the rate loop's registers freeze
+  (interface specification, section Memory BIST). Only ``rst_n`` leaves the
   mode, after which the replica and coefficients must be loaded again.
 - shift is entered by setting ``test_mode`` and then ``scan_en``, with ``clk``
   at 25 MHz or less. Both core resets follow ``rst_n`` directly and all clock
