@@ -142,6 +142,15 @@ def test_lag_slip_recentres():
     assert (lag, slip) == (120, True)
 
 
+def test_lag_steps_with_a_carry_of_four():
+    ratio = 0xF000_0000
+    phase, lag, slip = m.lag_step(0, 120, ratio, 120)
+    assert (phase, lag, slip) == (3 << 28, 118, False)
+    phase, lag, slip = m.lag_step(phase, lag, ratio, 120)
+    assert (phase, lag, slip) == (1 << 29, 115, False)
+    assert phase >> 23 == 64
+
+
 # NO SIGNAL
 def test_all_zero_input_holds_ratio():
     status = run_frames(np.zeros((700, m.CHANNELS), dtype=np.int64))
