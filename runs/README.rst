@@ -8,7 +8,8 @@ signoff/drs_chip.toml --record``), which later runs are held to. Its rows
 ``drs_chip`` held release 1.1's figures (the layout figures of sign-off run
 12 on flow run 16, the bench and synthesis figures of sign-off run 5) until
 sign-off run 32 wrote release 2.0's, those of flow run 24, with
-``--record``. Its rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
+``--record``, and sign-off run 35 release 2.1's, those of flow run 28, with
+``--record`` and the checks that give the main figures. Its rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
 ECO run 11, written by ``signoff run signoff/drs_chip_recentre.toml
 --record``. Its rows ``drs_chip_wrap_hold`` hold release 1.3's, those of
 sign-off run 24 on ECO run 14, written by ``signoff run
@@ -561,3 +562,47 @@ main figures.
      - not run
      - twelve runs
      - 24_release_2_0.rst
+   * - flow 28
+     - release 2.1's repaired RTL by the full flow on release 1.1's
+       floorplan; accept-edge check PASS on its netlist; sign-off
+       ``--only slack,electrical,clocks`` and ``--only
+       crossings,structure,frozen`` PASS
+     - +0.525
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0 router markers
+     - 39,834 cells in synthesis; fill coupling +0.302
+     - 25_release_2_1_repairs.rst
+   * - sign-off 35
+     - ``--record`` with bench, size, placement, routing, power, ir, slack,
+       exceptions, sdc and constrained on flow 28: all passed, 20 figures
+       written
+     - +0.525
+     - 0
+     - +0.072 (fast)
+     - 0
+     - not run
+     - BIST 99.9 mW, tracking 71.6 mW (windowed)
+     - 25_release_2_1_repairs.rst
+   * - flow 29, sign-off 36
+     - release 2.1's ``make signoff`` from an empty ``build/`` in a clean
+       clone of 7f55f6f: netlist, DEF and GDS equal to flow 28's; SIGNOFF PASS (31 passed; rebuilt, levels and faults not
+       applicable; record 22 of 22); own checks PASS
+     - +0.525
+     - 0
+     - +0.072 (fast)
+     - 0
+     - DRC (extra rules included) and LVS: clean
+     - 38,656 logic cells; skew 0.562, insertion 3.374
+     - 26_release_2_1.rst
+   * - sign-off 37
+     - ``--release`` on the same build: SIGNOFF PASS (31 passed; rebuilt,
+       levels and faults not applicable), record 22 of 22
+     - +0.525
+     - 0
+     - +0.072 (fast)
+     - 0
+     - DRC (without the extra rules, as at a release) and LVS: clean
+     - 38,656 logic cells
+     - 26_release_2_1.rst
