@@ -2,10 +2,11 @@ Istres-DRS integration notes
 ============================
 
 The Istres-DRS is delivered as one flat chip, ``drs_chip``, with its pad ring,
-seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. Release 2.0 is one
+seal ring and fill, on a die of 2,730.24 x 2,732.94 µm. Release 2.1 is one
 RTL with the re-centring, the wrap hold, the bins rounded to nearest, the
-sweep sign and the ``REVISION`` register, laid out again by the full flow
-on release 1.1's floorplan. Its pinout, pad order, outline, macro places,
+sweep sign and the ``REVISION`` register, with release 2.0's repairs
+(section Changes from release 2.0), laid out again by the full flow on
+release 1.1's floorplan. Its pinout, pad order, outline, macro places,
 grid and clock plan are those of releases 1.1 to 1.3. Each layout figure
 below names the run that made it. The pads, ports and registers are
 specified in the interface specification, and the design and its budgets in
@@ -123,7 +124,8 @@ A normal start takes these steps:
 1. Hold ``rst_n`` low for at least 8 cycles with ``clk`` running and
    ``spi_cs_n`` high, then release it.
 2. Read ``ID`` (``0xD5A1``) as a check of the SPI link, and ``REVISION``
-   (``0x0200``), which reads 0 on the releases 1.x.
+   (``0x0201``), which reads 0x0200 on release 2.0 and 0 on the releases
+   1.x.
 3. Load the 512 replica words through memory window 0 and the 512 coefficient
    words through window 1 (``MEM_ADDRESS``, ``MEM_DATA*``, ``MEM_COMMAND``).
    The address steps by one after each command. At 10 MHz the load takes about
@@ -200,11 +202,53 @@ block, so they are best written before ``RUN`` is set. A change during a
 run takes effect with the first block whose last frame starts after the
 write.
 
+Changes from release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.1 mends release 2.0 where it broke the interface specification. A
+host of release 2.0 needs no change. Every other function at the pins and
+in the registers is release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - a ratio of 3.0 or more (``RATIO_INIT`` with the loop off)
+     - the lag stepped by the carry of ``f + R`` modulo 4, so a carry of 4
+       moved it by +1
+     - the carry is 0 to 4 and the lag steps by ``1 - c`` (interface
+       specification, section Output word)
+   * - ``bist_start`` while the datapath runs
+     - a word read from a macro that the BIST had taken could go out with
+       ``out_valid``, and the rate loop judged a block from the BIST's bins
+       and applied results after the start
+     - only words computed before the start go out, and every rate-loop
+       register and the ``lock`` pin hold from the start until ``rst_n``
+       (interface specification, section Memory BIST)
+   * - ``rst_n`` in the cycle before a memory command is accepted
+     - the command could be taken partly and write a wrong replica or
+       coefficient word
+     - the command is taken whole or not at all (specification, section
+       Resets)
+   * - a register write over SPI
+     - lands at the third or fourth ``clk`` edge after the 32nd rising
+       edge of ``spi_sclk``
+     - lands one edge later, at the fourth or fifth
+   * - ``REVISION`` (0x20)
+     - reads 0x0200
+     - reads 0x0201
+
+The set of hand-off views, the pinout and the pad order are unchanged, and
+the LEF equals release 2.0's byte for byte. Board-level timing takes
+release 2.1's own Liberty and SPEF.
+
 Changes from release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-A host of release 1.3 needs these changes for release 2.0. Every other
-function at the pins and in the registers is release 1.3's.
+A host of release 1.3 needs these changes for release 2.0 and later. Every
+other function at the pins and in the registers is release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +282,7 @@ A host that leaves ``SAMPLES_PER_BIN`` at its reset value (+8.0) with a
 falling sweep gets release 1.3's ratio of ``1 - s``. The set of hand-off
 views, the pinout and the pad order are unchanged (sections Pad order and
 Hand-off views), so the board and the package need no change. Board-level
-timing takes release 2.0's own Liberty and SPEF.
+timing takes each release's own Liberty and SPEF.
 
 Memory BIST
 -----------
@@ -256,8 +300,15 @@ The BIST runs March C- on all ten macros at once at the full clock.
 6. Apply ``rst_n`` and load the replica and coefficients again before setting
    ``RUN``, because the BIST leaves the memories with test patterns.
 
+A BIST started while the datapath runs ends the frame in progress early.
+Words computed before the start may still go out, and the rate loop's
+registers and the ``lock`` pin keep their values from the start until
+``rst_n``, so a host can read the state the run had reached.
+
 Sign-off's gate-level simulation of the routed netlist ran the BIST from
-471,374 to 515,953 ns of its run (sign-off run 32, release 2.0).
+471,374 to 515,953 ns of its run, or from 471,383 to 515,961 ns from the
+random starts at which the synchronizer took one edge more (sign-off run
+36, release 2.1).
 
 Scan test
 ---------
@@ -308,8 +359,8 @@ Port timing.
      - 2,080
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (flow run 24, release 2.0, ``make check-routed`` after
-sign-off run 32). A full load takes 2,080 cycles, 83.2 µs at 25 MHz.
+routed netlist (flow run 29, release 2.1, the own checks of ``make
+signoff`` after sign-off run 36). A full load takes 2,080 cycles, 83.2 µs at 25 MHz.
 
 Pad order
 ---------
@@ -320,9 +371,9 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of flow run 24
-(release 2.0), which places the pads with release 1.1's floorplan scripts,
-and equal to releases 1.1's to 1.3's. Against release
+edge, and the bond pads are 70 x 70 µm. The table is of flow run 28
+(release 2.1), which places the pads with release 1.1's floorplan scripts,
+and equal to releases 1.1's to 2.0's. Against release
 1.0, whose outline was one site column narrower, the order and edges are
 unchanged and only the east edge's bond pads moved, 1 µm east.
 
@@ -335,9 +386,9 @@ Hand-off views
 ``build/drs_chip/handoff``, with the installed tools and nothing committed.
 OpenROAD extracts the parasitics with sign-off's rules and command, on the
 database that sign-off reads. The layout tool writes the other views, one
-corner and mode a session. Release 2.0 keeps the outline and the pads, so
-its LEF is held to release 1.3's, built once from that release's basis
-commit in a folder of its own: the same size, pins and pin shapes.
+corner and mode a session. Release 2.1 keeps the outline and the pads, so
+its LEF equals release 2.0's byte for byte (SHA-256 ``490009803fa9a585...``
+in the release note), as release 2.0's equalled release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -457,15 +508,14 @@ the slow one (setup +0.7141 ns, 56.5 ps off), with a fast model written with
 both corners loaded (least period 8.024 ns, as at slow), and with a LEF that
 lacked the pin ``adc_bclk`` (63 bond-pad pins).
 
-For release 2.0, ``make handoff`` built the views of flow run 24 and ``make
-handoff-check`` passed against sign-off run 32: the netlist and slow SPEF
-gave setup +0.6949 ns and hold +0.1965 ns in func at slow, equal to the
-sign-off run's; the GDS and LEF hold 64 bond pads on the frozen outline;
-and each timing model's figures fall from slow to fast (slow: ``clk`` to
-``out_clk`` 7.882 ns, least ``clk`` period 7.986 ns). ``make
-handoff-compare`` held the LEF to release 1.3's, built by that release's
-own target in a clean clone of 7e0c3e1: the same size, 54 pins and 78 pin
-shapes, and the two files are equal byte for byte.
+For release 2.1, ``make handoff`` built the views of flow run 28, which
+flow run 29 repeats, and ``make handoff-check`` passed against sign-off run
+35: the netlist and slow SPEF gave setup +0.5253 ns and hold +0.2154 ns in
+func at slow, equal to the sign-off run's; the GDS and LEF hold 64 bond
+pads on the frozen outline; and each timing model's figures fall from slow
+to fast (slow: ``clk`` to ``out_clk`` 8.214 ns, least ``clk`` period 8.156
+ns). The LEF has release 2.0's SHA-256, so ``make handoff-compare`` was not
+needed.
 
 ``HANDOFF_CHECK_SDC`` names the constraints that the sign-off run in
 ``SIGNOFF_OUT`` read, where they have changed since.
@@ -474,7 +524,7 @@ Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 32 on flow run 24 (release 2.0). func and bist time the same
+sign-off run 36 on flow run 29 (release 2.1). func and bist time the same
 paths, as do shift and capture.
 
 .. list-table::
@@ -488,29 +538,28 @@ paths, as do shift and capture.
      - hold typical
      - hold fast
    * - func, bist
-     - +0.695
-     - +3.350
-     - +4.354
-     - +0.197
-     - +0.122
-     - +0.074
+     - +0.525
+     - +3.291
+     - +4.310
+     - +0.215
+     - +0.127
+     - +0.072
    * - shift, capture
-     - +6.126
-     - +8.217
-     - +8.733
-     - +0.197
-     - +0.122
-     - +0.074
+     - +5.939
+     - +7.842
+     - +8.570
+     - +0.215
+     - +0.127
+     - +0.072
 
-The worst setup path in func and bist at slow is the sliding-DFT rotator's
-first product, from ``operand_twiddle[14]`` into its partial-product stage
-(release 1.3: +0.547 ns, the re-centring target). The worst hold path at
-fast is a shift step of the capture lanes, ``lane_shift[107]`` to
-``lane_shift[108]``. In shift and capture the worst setup-side path is the
-SPI output register to ``spi_miso`` (+6.126 ns; release 1.3's worst there
-was the recovery of the SPI flip-flops from ``rst_n`` at +4.990 ns, now
-+7.171 ns). With the metal fill extracted, func setup is +0.396 ns and hold
-at fast +0.085 ns (``make fill-coupling`` on flow run 24).
+The worst setup path in func and bist at slow is the dechirp multiplier's,
+from ``operand_q[11]`` into its partial-product stage ``partial_high[23]``
+(release 2.0: +0.695 ns on the sliding-DFT rotator). The worst hold path at
+fast is a bin-state SRAM's read enable to its macro pin. In shift and
+capture the worst setup-side path is the SPI output register to
+``spi_miso`` (+5.939 ns). With the metal fill extracted, func setup is
++0.302 ns and hold at fast +0.088 ns (``make fill-coupling`` on flow run
+28).
 
 IR drop and power
 -----------------
@@ -526,30 +575,32 @@ points. The limit at the peak workload is the specification's 1.6%.
      - VDD drop
      - VSS drop
      - run
-   * - BIST of all ten macros, mode bist (the peak)
-     - 103.3 mW (release 1.3: 100.2 mW)
-     - 0.232% (2.79 mV)
-     - 0.238% (2.85 mV)
-     - ``make power-workloads`` on flow run 24
-   * - tracking on all channels, mode func
-     - 59.6 mW (release 1.3: 56.7 mW)
-     - 0.157% (1.88 mV)
-     - 0.151% (1.81 mV)
-     - ``make power-workloads`` on flow run 24
+   * - BIST of all ten macros, mode bist (the peak), from its start to
+       ``bist_done``
+     - 99.9 mW (release 2.0: 103.3 mW)
+     - 0.283% (3.40 mV)
+     - 0.223% (2.68 mV)
+     - ``make power-workloads`` on flow run 28
+   * - tracking on all channels, mode func, over the 493 tracked frames
+       of the workload run
+     - 71.6 mW
+     - 0.201% (2.41 mV)
+     - 0.169% (2.03 mV)
+     - ``make power-workloads`` on flow run 28
 
-The worst VDD drop at the BIST run is near (1,424, 892) µm and the worst
-VSS bounce near (1,368, 896) µm, both in channel 1-2, which the north strip
+The worst VDD drop at the BIST run is near (1,817, 892) µm and the worst
+VSS bounce near (1,386, 896) µm, both in channel 1-2, which the north strip
 made 45 µm lower and denser than in release 1.0. ``make drop-map`` draws
 both rails with a scale in mV (VDD left, VSS right; on the BIST run of flow
-run 24):
+run 28):
 
 .. image:: images/drs_chip_drop_bist.png
    :alt: static drop of VDD and VSS at the BIST run
 
-Current density at 1.25 times the BIST currents reaches at most 25.4% of the
-specification's limit of 70% of the technology LEF's DC limits, on Metal1
-(own check after sign-off run 32 on flow run 24; 24.3% in releases 1.1 to
-1.3 and 19.9% in release 1.0).
+Current density at 1.25 times the BIST currents reaches at most 19.8% of the
+specification's limit of 70% of the technology LEF's DC limits, on
+Metal1 (own check after sign-off run 36 on flow run 29; 25.4% in
+release 2.0, 24.3% in releases 1.1 to 1.3 and 19.9% in release 1.0).
 
 Known limitations
 -----------------
@@ -575,7 +626,7 @@ Known limitations
   million frames (5 s) at 200 ppm, and from then on every block is
   invalid, ``lock`` drops and the ratio holds.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
-  against the limit of 20 (sign-off run 32, bench workload), and 15 with
+  against the limit of 20 (sign-off run 36, bench workload), and 15 with
   four columns on the RTL (``make latency-four-columns``).
 - The replica and coefficients cannot be written while the datapath runs.
 - Scan leaves the chip in an unknown state, and the BIST leaves the memories
@@ -587,29 +638,28 @@ Known limitations
 Open items
 ----------
 
-The layout figures in these notes are release 2.0's, from flow run 24 and
-sign-off run 32, unless a line names an earlier release. Release 2.0 is not
-yet released: its clean ``make signoff`` and ``--release`` runs are still
-to come (release note Istres-DRS releases), and release 1.3 stays the
-signed-off release until then. What stays open:
+The layout figures in these notes are release 2.1's, from flow runs 28 and
+29 and sign-off runs 35 and 36, unless a line names an earlier release.
+What stays open:
 
-- Release 2.0's lock and ratio against their targets are measured on the
-  model (run record "Release 2.0: loop model study"). The bench holds the
-  RTL and the netlist to the model's vectors bit for bit, but no lock study
-  runs on either.
+- Release 2.1's lock and ratio against their targets are measured on the
+  model (run record "Release 2.0: loop model study"), whose loop the
+  repairs leave as it was. The bench holds the RTL and the netlist to the
+  model's vectors bit for bit, but no lock study runs on either.
 - Noise on the reset ports: the router's estimate counts the ``rst_n`` and
   ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
   0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,
   about 50 µm each to a strong buffer at the pad, and every net behind the
-  buffers are not flagged (``make noise-estimate`` on flow run 24, as on
+  buffers are not flagged (``make noise-estimate`` on flow run 28, as on
   release 1.1's layout). No noise analysis runs, so a glitch from the board
   side on either asynchronous reset is neither ruled out nor measured; the
   board should keep both lines quiet and short.
-- Clock skew over every clock pin is 0.574 ns at slow, within the 0.6 ns
-  limit but above release 1.3's 0.531 ns and the plan's 0.4 ns, over the
-  registers and macro pins alone as well; insertion reaches 3.180 ns, above
-  release 1.3's 3.022 ns and the plan's 3.0 ns (run record "Release 2.0:
-  layout by the full flow").
+- Clock skew over every clock pin is 0.562 ns at slow, within the 0.6 ns
+  limit but above the plan's 0.4 ns; insertion reaches 3.374 ns, within
+  the 3.5 ns limit and above the plan's 3.0 ns and release 2.0's 3.180 ns
+  (own checks of sign-off run 36).
+- Worst setup in func and bist is +0.525 ns, below release 2.0's +0.695 ns;
+  the path is the dechirp multiplier's.
 - The metal fill is in no view's parasitics. With it extracted, func setup
-  is +0.396 ns against +0.695 ns without, with every mode still met
-  (``make fill-coupling`` on flow run 24).
+  is +0.302 ns against +0.525 ns without, with every mode still met
+  (``make fill-coupling`` on flow run 28).

@@ -1157,6 +1157,11 @@ Revisions
      - one RTL with the changes of 1.2 and 1.3, the bins rounded to
        nearest, the sweep sign, ``REVISION`` at 0x20
      - full flow on release 1.1's floorplan
+   * - 2.1
+     - repairs of 2.0: the lag's carry up to 4, the BIST's hold on the
+       output words and the rate loop, a memory command taken whole at a
+       reset; ``REVISION`` 0x0201
+     - full flow on release 1.1's floorplan
 
 The release note Istres-DRS releases names each release's basis commit and
 release runs.
