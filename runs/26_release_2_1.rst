@@ -118,3 +118,12 @@ Sign-off's bench check timed the twelve runs at 38.0 s in run 36 and
 2.0's runs 33 and 34, and gave no note of a slow bench. Sign-off run 35 timed
 them at 23.6 s and the CI run at 30.9 s. No run was made with nothing else
 on the machine.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of d1d7d88, the
+commit that describes release 2.1, in 446 s with nothing else on the
+machine (85 model tests, the function checks, the flow through placement
+with its checks, the early checks, the four-state reset check and the
+accept-edge check with its refusal).
