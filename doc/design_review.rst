@@ -81,10 +81,12 @@ test named here passed in sign-off run 4 (runs/).
        runs from 120 to 241 in 121 frames and the bank slips every 1.26 ms.
      - moderate
      - The ratio is input samples per output sample, and ``L <- L + 1 - c``
-       with ``c`` the accumulator's carry.
+       with ``c`` the accumulator's carry, 0 to 4.
      - model test_lag_and_phase_stand_still_at_one and
        test_lag_and_phase_at_one_plus_2_to_minus_10; bench still (ratio 1
-       and 1 + 2^-10); bench slip; bench lag_zero (pass, sign-off run 4)
+       and 1 + 2^-10); bench slip; bench lag_zero (pass, sign-off run 4);
+       model test_lag_steps_with_a_carry_of_four and bench slip at a ratio
+       of 3.75 (pass, sign-off run 36)
    * - R7
      - Sign-off judges IR drop at the tracking workload by default, but the
        BIST draws about 61 mW of macro power against 14 mW, much of it at the
