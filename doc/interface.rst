@@ -236,13 +236,13 @@ Addresses are 7 bits and registers 16 bits. Unlisted addresses (0x21 to
 0x7F) read 0 and ignore writes. Bits not listed read 0. A write to a
 register whose access is R alone is ignored and sets no error.
 
-``REVISION`` gives the release as a major and a minor byte and reads 0x0200.
-The releases 1.x have no register at 0x20 and read 0 there, so a host tells
-release 2.0, which rounds the bins to nearest and takes the sweep's sign
-(section Rate loop), from all of them with one read. Among the releases
-1.x, release 1.3 reads 0x0008 at ``WRAP_GUARD`` after reset, release 1.2
-reads 0 there and 0x0004 at ``RECENTRE_MARGIN``, and release 1.1 reads 0 at
-both.
+``REVISION`` gives the release as a major and a minor byte and reads 0x0201,
+release 2.1. The releases 1.x have no register at 0x20 and read 0 there, so
+a host tells release 2.0 or later, which rounds the bins to nearest and
+takes the sweep's sign (section Rate loop), from all of them with one read.
+Among the releases 1.x, release 1.3 reads 0x0008 at ``WRAP_GUARD`` after
+reset, release 1.2 reads 0 there and 0x0004 at ``RECENTRE_MARGIN``, and
+release 1.1 reads 0 at both.
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +409,8 @@ both.
    * - 0x20
      - ``REVISION``
      - R
-     - 0x0200
-     - bits 15:8 major and bits 7:0 minor release (2.0)
+     - 0x0201
+     - bits 15:8 major and bits 7:0 minor release (2.1)
 
 ``irq`` is high while any ``STATUS`` bit 1, 2, 3 or 8 is set together with
 its ``IRQ_ENABLE`` bit. Writing 1 to ``STATUS`` bit 1, 2 or 8 clears it. The
