@@ -151,6 +151,9 @@ export HOLD_SLACK_MARGIN  = 0.1
 export CTS_TRUNK_CELL    = sg13g2_buf_16
 export CTS_TRUNK_SPACING = 250
 export CTS_BUF_LIST      = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The buffer of the tree's inner levels; the leaf clusters' buffers come
+# from CTS_BUF_LIST
+export CTS_TREE_BUF     = sg13g2_buf_16
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW      = 0.3

@@ -87,14 +87,17 @@ foreach net $trunk_nets {
 # the branches behind the clock gates and the SPI clock mux with the rest.
 # Naming the trunk's end and the gated nets instead left every gated branch a
 # full gate delay and subtree late. The kit's fanout limit of 8 binds the
-# tree, so leaf clusters hold at most 8 sinks.
+# tree, so leaf clusters hold at most 8 sinks. The tree's inner levels are
+# built of CTS_TREE_BUF alone: left to choose from CTS_BUF_LIST, the tree
+# builder put the weakest buffer on long inner wires, at about 0.2 ns a
+# level, and the tree padded every other branch to the latest.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] clock_gates.tcl]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_TRUNK_CELL) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) -tree_buf $::env(CTS_TREE_BUF)
 detailed_placement
 
 # TIMING REPAIR, OPERATION AND SHIFT
