@@ -191,9 +191,15 @@ $(CHECKS_DIR)/func_slow.spef $(CHECKS_DIR)/func_fast.spef &: $(RESULTS_DIR)/$(CH
 	$(foreach corner,slow fast,RESULTS_DIR=$(CHECKS_DIR) REPORTS_DIR=$(CHECKS_DIR)/reports TIMING_MODE=func TIMING_CORNER=$(corner) \
 	  $(call run_layout,flow/mode_timing.tcl,$<) && mv $(LOG_DIR)/mode_timing.log $(LOG_DIR)/check_timing_func_$(corner).log;)
 
-# Both corners run, and the target fails after them if either misses
+# Both corners run, and the target fails after them if either misses. The
+# insertion bound at slow is release 2.0's measured 3.180 ns, which a new
+# layout keeps, inside the specification's 3.5 ns limit; at fast it is the
+# limit. Skew is bound by the limit, 0.6 ns.
+CLOCK_TREE_MAX_INSERTION_slow ?= 3.180
+CLOCK_TREE_MAX_INSERTION_fast ?= 3.5
 check-clock-tree: $(CHECKS_DIR)/func_slow.spef $(CHECKS_DIR)/func_fast.spef
 	@status=0; $(foreach corner,slow fast,( CLOCK_TREE_CORNER=$(corner) CLOCK_TREE_SPEF=$(CHECKS_DIR)/func_$(corner).spef \
+	  CLOCK_TREE_MAX_INSERTION_NS=$(CLOCK_TREE_MAX_INSERTION_$(corner)) \
 	  CLOCK_TREE_OUT=$(CHECKS_DIR)/clock_tree $(call run_layout,scripts/clock_tree.tcl,$(RESULTS_DIR)/$(CHECK_LAYOUT).odb) ) > /dev/null \
 	  || status=1; mv $(LOG_DIR)/clock_tree.log $(LOG_DIR)/clock_tree_$(corner).log;) \
 	grep -h '^clock_tree' $(LOG_DIR)/clock_tree_slow.log $(LOG_DIR)/clock_tree_fast.log; exit $$status

@@ -102,6 +102,17 @@ from = ["u_core.u_clock_reset.u_core_reset.stage"]
 to = ["u_core.u_spi_slave.frame_valid", "u_core.u_spi_slave.spi_request", "u_core.u_spi_slave.u_acknowledge_sync.stage"]
 reason = "the core reset clears the SPI side's frame flag, request toggle and acknowledge synchronizer; the toggle loads only at the eighth and 32nd edges of a frame that frame_valid admits, and a frame running across the release is ignored, so a release near an spi_sclk edge leaves them at their reset value"
 
+# SETUP OF THE OPERATING MODES
+# Worst setup of func and bist at the slow corner: at least +0.547 ns, the
+# figure that releases 1.3 and 2.0 held
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.547
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.547
+
 # PEAK WORKLOAD
 # The BIST run draws the most: 99.9 mW between its start and its end,
 # against 71.6 mW over the tracked frames of the workload run (make
