@@ -154,6 +154,8 @@ export CTS_BUF_LIST      = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # The buffer of the tree's inner levels; the leaf clusters' buffers come
 # from CTS_BUF_LIST
 export CTS_TREE_BUF     = sg13g2_buf_16
+# The SPI clock mux, whose branch loses its chained buffers after the tree
+export SPI_CLOCK_MUX    = u_core.u_clock_reset.u_spi_clock_mux
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW      = 0.3

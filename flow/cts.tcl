@@ -98,6 +98,66 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_TRUNK_CELL) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -tree_buf $::env(CTS_TREE_BUF)
+
+# SPI CLOCK BRANCH
+# Behind the SPI clock mux the tree builder pads the branch with chains of
+# single-fanout buffers, up to eight levels for about 60 registers in the
+# north strip, so that in the test modes, where the mux passes clk, the SPI
+# registers come over 1.2 ns after the other registers on port paths. Below
+# the first buffer after the mux, each buffer whose output drives one other
+# buffer alone is taken out.
+proc collapse_chains {net} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL"} {
+                continue
+            }
+            set output_net [$output getNet]
+            set loads {}
+            foreach load [$output_net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+            if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set load [lindex $loads 0]
+                $load disconnect
+                $load connect $net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output_net
+                incr removed
+                set again 1
+                break
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
+            incr removed [collapse_chains [$output getNet]]
+        }
+    }
+    return $removed
+}
+set spi_branch [[[$block findInst $::env(SPI_CLOCK_MUX)] findITerm X] getNet]
+set spi_removed 0
+foreach iterm [$spi_branch getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
+        incr spi_removed [collapse_chains [$output getNet]]
+    }
+}
+puts "spi clock branch: $spi_removed chained buffers taken out"
 detailed_placement
 
 # TIMING REPAIR, OPERATION AND SHIFT
