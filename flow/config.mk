@@ -140,8 +140,9 @@ export RESET_INPUT_PADS  = u_pad_rst_n
 export SPACED_INPUT_PADS = u_pad_spi_cs_n u_pad_rst_n
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
-# Setup slack kept in hand before routing, for what extraction takes
-export SETUP_SLACK_MARGIN = 0.15
+# Setup slack kept in hand before routing, for what extraction takes and for
+# the routed tree's skew between branches that part at its root
+export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN  = 0.1
 
 # CLOCK TREE
