@@ -5,20 +5,20 @@ drs_chip,bench_frame_cycles,1200
 drs_chip,bench_latency_cycles,19
 drs_chip,bench_tracking_end_ns,1.06765e+07
 drs_chip,bench_tracking_start_ns,5.54141e+06
-drs_chip,cell_area_um2,1.0167e+06
+drs_chip,cell_area_um2,1.02111e+06
 drs_chip,core_area_um2,3.9986e+06
 drs_chip,die_area_um2,7.46158e+06
 drs_chip,excepted_endpoints,1942
 drs_chip,exceptions,31
-drs_chip,hold_slack_ns,0.056243
-drs_chip,max_delays_ns,87.7285
+drs_chip,hold_slack_ns,0.054877
+drs_chip,max_delays_ns,88.3483
 drs_chip,multicycles,29
 drs_chip,period_ns,8.6806
-drs_chip,power_mw,100.732
-drs_chip,setup_slack_ns,0.812882
+drs_chip,power_mw,101.479
+drs_chip,setup_slack_ns,0.743443
 drs_chip,synth_cells,39834
-drs_chip,timed_endpoints,78796
-drs_chip,wire_length_um,3.29272e+06
+drs_chip,timed_endpoints,78788
+drs_chip,wire_length_um,3.2901e+06
 drs_chip_recentre,bench_bist_end_ns,515953
 drs_chip_recentre,bench_bist_start_ns,471374
 drs_chip_recentre,bench_frame_cycles,1200
