@@ -114,9 +114,9 @@ figure = "setup_slack_bist_slow_1p08V_125C_ns"
 min = 0.547
 
 # PEAK WORKLOAD
-# The BIST run draws the most: 99.9 mW between its start and its end,
-# against 71.6 mW over the tracked frames of the workload run (make
-# power-workloads on flow run 28). This table stays last, since that target
+# The BIST run draws the most: 101.5 mW between its start and its end,
+# against 73.2 mW over the tracked frames of the workload run (make
+# power-workloads on flow run 35). This table stays last, since that target
 # replaces it.
 [power]
 workload = "test=bist,seed=1"
