@@ -8,8 +8,11 @@ signoff/drs_chip.toml --record``), which later runs are held to. Its rows
 ``drs_chip`` held release 1.1's figures (the layout figures of sign-off run
 12 on flow run 16, the bench and synthesis figures of sign-off run 5) until
 sign-off run 32 wrote release 2.0's, those of flow run 24, with
-``--record``, and sign-off run 35 release 2.1's, those of flow run 28, with
-``--record`` and the checks that give the main figures. Its rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
+``--record``, and sign-off run 35 release 2.1's first layout's, those of
+flow run 28, with ``--record`` and the checks that give the main figures.
+Sign-off run 45 replaced its layout rows with those of flow run 35, release
+2.1's layout now, in the same way (sign-off run 41 had written flow run
+32's). Its rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
 ECO run 11, written by ``signoff run signoff/drs_chip_recentre.toml
 --record``. Its rows ``drs_chip_wrap_hold`` hold release 1.3's, those of
 sign-off run 24 on ECO run 14, written by ``signoff run
@@ -606,3 +609,105 @@ main figures.
      - DRC (without the extra rules, as at a release) and LVS: clean
      - 38,656 logic cells
      - 26_release_2_1.rst
+   * - sign-off 38
+     - ``--only slack,goals`` on flow 28 with the setup goals of 0d3db5e:
+       goals fail (0.52531 against at least 0.547); make check-clock-tree
+       with the 3.180 ns bound fails (3.374)
+     - +0.525
+     - 0
+     - +0.072 (fast)
+     - not run
+     - not run
+     - insertion 3.374 over the bound
+     - 27_release_2_1_clock_tree.rst
+   * - flow 30, sign-off 39
+     - the tree's inner levels of buf_16 from flow 28's placement;
+       ``--only slack,electrical,clocks``: clocks fail (port skew 1.2355 in
+       shift and capture)
+     - +0.813
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 router markers
+     - insertion 2.139 to 2.587, skew 0.448
+     - 27_release_2_1_clock_tree.rst
+   * - flow 31, sign-off 40
+     - flow 30 with buf_8 leaf buffers; slack, electrical, clocks pass
+     - +0.598
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 router markers
+     - insertion 2.350 to 2.919, skew 0.569
+     - 27_release_2_1_clock_tree.rst
+   * - flow 32, sign-off 41
+     - flow 30 rebuilt in the working build, equal byte for byte;
+       ``--record`` with placement, routing, power, slack, sdc,
+       constrained and exceptions
+     - +0.813
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 router markers
+     - BIST 100.7 mW
+     - 27_release_2_1_clock_tree.rst
+   * - flow 33, sign-off 42
+     - flow 30 with the SPI branch's chained buffers taken out; slack,
+       electrical, clocks pass (port skew 0.822)
+     - +0.488
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0 router markers
+     - insertion 2.144 to 2.587, skew 0.443
+     - 27_release_2_1_clock_tree.rst
+   * - flow 34, sign-off 43
+     - flow 33 with repair_clock_tree; no change in timing
+     - +0.488
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0 router markers
+     - not measured
+     - 27_release_2_1_clock_tree.rst
+   * - flow 35, sign-off 44
+     - flow 33 with a setup margin of 0.4 ns from placement; slack,
+       electrical, clocks pass (port skew 0.992)
+     - +0.743
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0 router markers
+     - insertion 2.413 to 2.899, skew 0.486
+     - 27_release_2_1_clock_tree.rst
+   * - sign-off 45
+     - ``--record`` as sign-off 41, on flow 35: all passed, 13 figures
+       written
+     - +0.743
+     - 0
+     - +0.055 (fast)
+     - 0
+     - not run
+     - BIST 101.5 mW, tracking 73.2 mW (windowed)
+     - 27_release_2_1_clock_tree.rst
+   * - flow 36, sign-off 46
+     - release 2.1's ``make signoff`` from an empty ``build/`` in a clean
+       clone of 8729d17: netlist, DEF and GDS equal to flow 35's; SIGNOFF PASS (31 passed; rebuilt, levels and faults not
+       applicable; record 22 of 22, goals 5 of 5); own checks PASS
+     - +0.743
+     - 0
+     - +0.055 (fast)
+     - 0
+     - DRC (extra rules included) and LVS: clean
+     - 38,656 logic cells; skew 0.486, insertion 2.899
+     - 27_release_2_1_clock_tree.rst
+   * - sign-off 47
+     - ``--release`` on the same build: SIGNOFF PASS (31 passed; rebuilt,
+       levels and faults not applicable), record 22 of 22, goals 5 of 5
+     - +0.743
+     - 0
+     - +0.055 (fast)
+     - 0
+     - DRC (without the extra rules, as at a release) and LVS: clean
+     - 38,656 logic cells
+     - 27_release_2_1_clock_tree.rst
