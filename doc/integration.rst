@@ -242,7 +242,9 @@ in the registers is release 2.0's.
 
 The set of hand-off views, the pinout and the pad order are unchanged, and
 the LEF equals release 2.0's byte for byte. Board-level timing takes
-release 2.1's own Liberty and SPEF.
+release 2.1's own Liberty and SPEF, those of the layout of basis commit
+8729d17, which replaces release 2.1's first layout (basis commit 7f55f6f);
+the RTL of the two is the same.
 
 Changes from release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -340,27 +342,28 @@ Port timing.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 2,081, of which 16 on the falling edge of ``clk``
-     - 2,080
+     - 2,084, of which 16 on the falling edge of ``clk``
+     - 2,083
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 2,080
-     - 2,080
+     - 2,083
+     - 2,083
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2,080
-     - 2,080
+     - 2,083
+     - 2,083
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2,080
-     - 2,080
+     - 2,083
+     - 2,083
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (flow run 29, release 2.1, the own checks of ``make
-signoff`` after sign-off run 36). A full load takes 2,080 cycles, 83.2 µs at 25 MHz.
+routed netlist (flow run 36, release 2.1, the own checks of ``make
+signoff`` after sign-off run 46). A full load takes 2,083 cycles, 83.3 µs at
+25 MHz.
 
 Pad order
 ---------
@@ -371,7 +374,7 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of flow run 28
+edge, and the bond pads are 70 x 70 µm. The table is of flow run 35
 (release 2.1), which places the pads with release 1.1's floorplan scripts,
 and equal to releases 1.1's to 2.0's. Against release
 1.0, whose outline was one site column narrower, the order and edges are
@@ -508,12 +511,12 @@ the slow one (setup +0.7141 ns, 56.5 ps off), with a fast model written with
 both corners loaded (least period 8.024 ns, as at slow), and with a LEF that
 lacked the pin ``adc_bclk`` (63 bond-pad pins).
 
-For release 2.1, ``make handoff`` built the views of flow run 28, which
-flow run 29 repeats, and ``make handoff-check`` passed against sign-off run
-35: the netlist and slow SPEF gave setup +0.5253 ns and hold +0.2154 ns in
+For release 2.1, ``make handoff`` built the views of flow run 35, which
+flow run 36 repeats, and ``make handoff-check`` passed against sign-off run
+45: the netlist and slow SPEF gave setup +0.7434 ns and hold +0.2202 ns in
 func at slow, equal to the sign-off run's; the GDS and LEF hold 64 bond
 pads on the frozen outline; and each timing model's figures fall from slow
-to fast (slow: ``clk`` to ``out_clk`` 8.214 ns, least ``clk`` period 8.156
+to fast (slow: ``clk`` to ``out_clk`` 7.874 ns, least ``clk`` period 7.938
 ns). The LEF has release 2.0's SHA-256, so ``make handoff-compare`` was not
 needed.
 
@@ -524,7 +527,7 @@ Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 36 on flow run 29 (release 2.1). func and bist time the same
+sign-off run 46 on flow run 36 (release 2.1). func and bist time the same
 paths, as do shift and capture.
 
 .. list-table::
@@ -538,28 +541,28 @@ paths, as do shift and capture.
      - hold typical
      - hold fast
    * - func, bist
-     - +0.525
-     - +3.291
-     - +4.310
-     - +0.215
-     - +0.127
-     - +0.072
+     - +0.743
+     - +3.468
+     - +4.401
+     - +0.220
+     - +0.129
+     - +0.055
    * - shift, capture
-     - +5.939
-     - +7.842
-     - +8.570
-     - +0.215
-     - +0.127
-     - +0.072
+     - +6.084
+     - +9.354
+     - +9.814
+     - +0.220
+     - +0.129
+     - +0.065
 
-The worst setup path in func and bist at slow is the dechirp multiplier's,
-from ``operand_q[11]`` into its partial-product stage ``partial_high[23]``
-(release 2.0: +0.695 ns on the sliding-DFT rotator). The worst hold path at
-fast is a bin-state SRAM's read enable to its macro pin. In shift and
+The worst setup path in func and bist at slow is the sliding DFT's first
+product, from ``operand_twiddle[16]`` into its partial-product stage
+``u_product_1.partial_high[36]``. The worst hold path at fast is from the
+``scan_in[2]`` port into a history SRAM's write-data register. In shift and
 capture the worst setup-side path is the SPI output register to
-``spi_miso`` (+5.939 ns). With the metal fill extracted, func setup is
-+0.302 ns and hold at fast +0.088 ns (``make fill-coupling`` on flow run
-28).
+``spi_miso`` (+6.084 ns). With the metal fill extracted, func setup is
++0.603 ns and hold at fast +0.052 ns (``make fill-coupling`` on flow run
+35).
 
 IR drop and power
 -----------------
@@ -577,29 +580,30 @@ points. The limit at the peak workload is the specification's 1.6%.
      - run
    * - BIST of all ten macros, mode bist (the peak), from its start to
        ``bist_done``
-     - 99.9 mW (release 2.0: 103.3 mW)
-     - 0.283% (3.40 mV)
-     - 0.223% (2.68 mV)
-     - ``make power-workloads`` on flow run 28
+     - 101.5 mW (release 2.0: 103.3 mW)
+     - 0.285% (3.43 mV)
+     - 0.235% (2.81 mV)
+     - ``make power-workloads`` on flow run 35
    * - tracking on all channels, mode func, over the 493 tracked frames
        of the workload run
-     - 71.6 mW
-     - 0.201% (2.41 mV)
-     - 0.169% (2.03 mV)
-     - ``make power-workloads`` on flow run 28
+     - 73.2 mW
+     - 0.199% (2.39 mV)
+     - 0.195% (2.34 mV)
+     - ``make power-workloads`` on flow run 35
 
-The worst VDD drop at the BIST run is near (1,817, 892) µm and the worst
-VSS bounce near (1,386, 896) µm, both in channel 1-2, which the north strip
+The worst VDD drop at the BIST run is near (1,488, 892) µm and the worst
+VSS bounce near (1,392, 889) µm, both in channel 1-2, which the north strip
 made 45 µm lower and denser than in release 1.0. ``make drop-map`` draws
 both rails with a scale in mV (VDD left, VSS right; on the BIST run of flow
-run 28):
+run 35):
 
 .. image:: images/drs_chip_drop_bist.png
    :alt: static drop of VDD and VSS at the BIST run
 
-Current density at 1.25 times the BIST currents reaches at most 19.8% of the
+Current density at 1.25 times the BIST currents reaches at most 30.2% of the
 specification's limit of 70% of the technology LEF's DC limits, on
-Metal1 (own check after sign-off run 36 on flow run 29; 25.4% in
+Metal1 near (1,376, 892) µm (own check after sign-off run 46 on flow run
+36; 25.4% in
 release 2.0, 24.3% in releases 1.1 to 1.3 and 19.9% in release 1.0).
 
 Known limitations
@@ -626,7 +630,7 @@ Known limitations
   million frames (5 s) at 200 ppm, and from then on every block is
   invalid, ``lock`` drops and the ratio holds.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
-  against the limit of 20 (sign-off run 36, bench workload), and 15 with
+  against the limit of 20 (sign-off run 46, bench workload), and 15 with
   four columns on the RTL (``make latency-four-columns``).
 - The replica and coefficients cannot be written while the datapath runs.
 - Scan leaves the chip in an unknown state, and the BIST leaves the memories
@@ -638,8 +642,8 @@ Known limitations
 Open items
 ----------
 
-The layout figures in these notes are release 2.1's, from flow runs 28 and
-29 and sign-off runs 35 and 36, unless a line names an earlier release.
+The layout figures in these notes are release 2.1's, from flow runs 35 and
+36 and sign-off runs 45 and 46, unless a line names an earlier release.
 What stays open:
 
 - Release 2.1's lock and ratio against their targets are measured on the
@@ -650,16 +654,10 @@ What stays open:
   ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
   0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,
   about 50 µm each to a strong buffer at the pad, and every net behind the
-  buffers are not flagged (``make noise-estimate`` on flow run 28, as on
+  buffers are not flagged (``make noise-estimate`` on flow run 35, as on
   release 1.1's layout). No noise analysis runs, so a glitch from the board
   side on either asynchronous reset is neither ruled out nor measured; the
   board should keep both lines quiet and short.
-- Clock skew over every clock pin is 0.562 ns at slow, within the 0.6 ns
-  limit but above the plan's 0.4 ns; insertion reaches 3.374 ns, within
-  the 3.5 ns limit and above the plan's 3.0 ns and release 2.0's 3.180 ns
-  (own checks of sign-off run 36).
-- Worst setup in func and bist is +0.525 ns, below release 2.0's +0.695 ns;
-  the path is the dechirp multiplier's.
 - The metal fill is in no view's parasitics. With it extracted, func setup
-  is +0.302 ns against +0.525 ns without, with every mode still met
-  (``make fill-coupling`` on flow run 28).
+  is +0.603 ns against +0.743 ns without, with every mode still met
+  (``make fill-coupling`` on flow run 35).

@@ -5,7 +5,7 @@ Each release of ``drs_chip`` is named here by its basis commit, the commit
 from whose files its release runs were made, and by those runs. A tag may
 mark a release too, but nothing here rests on one. The newest release comes
 first. The make targets that a release's section names are those of its
-basis commit: release 2.1 builds and signs off from a checkout of 7f55f6f
+basis commit: release 2.1 builds and signs off from a checkout of 8729d17
 (``make signoff``), release 2.0 from c7637ac, releases 1.1 to 1.3 from a
 checkout of
 7e0c3e1 (``make signoff``, ``make signoff-recentre``, ``make
@@ -14,7 +14,7 @@ signoff-base``), release 1.0 from 8b1413c.
 Release 2.1
 -----------
 
-Release 2.1 has the basis commit 7f55f6f: its release runs were made from a
+Release 2.1 has the basis commit 8729d17: its release runs were made from a
 clone of that commit. It is release 2.0's RTL with four repairs, each named
 with the bench run that failed on release 2.0 (run record "Release 2.1:
 repairs"):
@@ -30,12 +30,16 @@ repairs"):
   (``make check-accept-edge``). A register write lands one ``clk`` edge
   later than in release 2.0.
 
-The tracking power is now averaged over the tracked frames alone, and
-``REVISION`` reads 0x0201. The chip was laid out again by the full flow on
-release 1.1's floorplan (flow run 28). A host moving from release 2.0 reads
-the integration notes, section Changes from release 2.0. The commits after
-7f55f6f change records and documents, and add one test of the reference
-model.
+The tracking power is averaged over the tracked frames alone, and
+``REVISION`` reads 0x0201. The chip is laid out by the full flow on release
+1.1's floorplan (flow run 35), with the clock tree's inner levels all
+``sg13g2_buf_16``, the SPI clock mux's branch without chained buffers and
+0.4 ns of setup kept in hand before routing (run record "Release 2.1:
+clock tree and setup restored"). This layout replaces release 2.1's first,
+of basis commit 7f55f6f (GDS ``5008915479e124c3...``), whose RTL is the
+same. A host moving from release 2.0 reads the integration notes, section
+Changes from release 2.0. The commits after 8729d17 change records,
+documents and pictures, and a comment of the sign-off configuration.
 
 Verdict
 ^^^^^^^
@@ -53,37 +57,38 @@ stay listed (see Open items).
      - what
      - verdict
      - wall time
-   * - flow run 29
+   * - flow run 36
      - synthesis to the sealed and filled GDS, the first part of ``make
-       signoff``, from an empty ``build/`` in a clean clone of 7f55f6f
-     - netlist, final DEF and GDS equal to flow run 28 byte for byte
-     - 800 s at 8 threads, with CI and other runs beside it
-   * - sign-off run 36
+       signoff``, from an empty ``build/`` in a clean clone of 8729d17
+     - netlist, final DEF and GDS equal to flow run 35 byte for byte
+     - 552 s to the GDS at 8 threads, with the hand-off views of flow run
+       35 beside it
+   * - sign-off run 46
      - ``make signoff``: the timing of each mode, the sign-off command on
        ``signoff/drs_chip.toml``, then the own checks on the routed layout
      - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable;
        record 22 of 22); own checks PASS
-     - 5,190 s; 6,168 s for the whole ``make signoff``, the build included
-   * - sign-off run 37
+     - about 4,840 s (drc, the longest check, 4,837 s); 5,555 s for the
+       whole ``make signoff``, the build included
+   * - sign-off run 47
      - ``signoff run -j 6 signoff/drs_chip.toml --release --out
-       build/signoff/release`` on the same build, beside run 36
+       build/signoff/release`` on the same build, beside run 46
      - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable;
        record 22 of 22)
-     - 2,790 s at 6 threads
+     - 2,782 s at 6 threads
 
-The GDS of release 2.1 is written without its write time. Flow runs 28 (the
-working build) and 29 (a clean clone with an empty ``build/``) gave the same
+The GDS of release 2.1 is written without its write time. Flow runs 35 (the
+working build) and 36 (a clean clone with an empty ``build/``) gave the same
 GDS, with the SHA-256
-``5008915479e124c37e101e9df197f979fdaa40aeb226d8dcab82539e791dea35``, and
-the same final DEF (``f75330353d7d75d8a1b7...``). The record of these runs
-is the run record Release 2.1: release runs.
+``ea9be0b580133461de02fd6dbf1b64f5a91ef2e72cded15b45544226af747d42``, and
+the same final DEF (``c049d69f4c33c2011037...``). The record of these runs
+is the run record Release 2.1: clock tree and setup restored.
 
 Main figures
 ^^^^^^^^^^^^
 
-From sign-off runs 36 and 37 and the own checks of the same ``make
-signoff``, unless the row says otherwise. The run record Release 2.1:
-repairs sets each against release 2.0.
+From sign-off runs 46 and 47 and the own checks of the same ``make
+signoff``, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -92,35 +97,36 @@ repairs sets each against release 2.0.
      - limit or target
      - release 2.1
    * - worst setup slack, func and bist at slow
-     - 0 ns at 8.6806 ns; release 2.0's +0.695 ns
-     - +0.525 ns (the dechirp multiplier's partial product)
+     - 0 ns at 8.6806 ns; at least +0.547 ns (releases 1.3 and 2.0)
+     - +0.743 ns (the sliding DFT's partial product)
    * - worst setup-side slack, shift and capture at slow
      - 0 ns at 40 ns
-     - +5.939 ns (SPI output register to ``spi_miso``)
+     - +6.084 ns (SPI output register to ``spi_miso``)
    * - worst hold slack, every mode
      - 0 ns
-     - +0.215 ns at slow, +0.072 ns at fast
+     - +0.220 ns at slow, +0.055 ns at fast
    * - setup with the metal fill extracted
      - positive
-     - +0.302 ns, func at slow (``make fill-coupling`` on flow run 28)
+     - +0.603 ns, func at slow (``make fill-coupling`` on flow run 35)
    * - clock insertion, slow
-     - 3.5 ns limit; 3.0 ns planned
-     - 2.813 to 3.374 ns over 9,044 sinks (own check)
+     - 3.5 ns limit; 3.0 ns planned; at most 3.180 ns (release 2.0)
+     - 2.413 to 2.899 ns over 9,042 sinks (own check)
    * - clock skew over every clock pin, slow and fast
      - 0.6 ns limit; 0.4 ns planned on registers and macro pins
-     - 0.562 ns and 0.240 ns (own check)
+     - 0.486 ns and 0.207 ns; 0.246 ns at slow over the registers and SRAM
+       clock pins (own check)
    * - north signal pad nets
      - 60 µm
      - 47.0 to 52.3 µm (own check)
    * - static drop, BIST run (the peak)
      - 1.6%
-     - VDD 0.283% (3.40 mV), VSS 0.223% (2.68 mV), at 99.9 mW
+     - VDD 0.285% (3.43 mV), VSS 0.235% (2.81 mV), at 101.5 mW
    * - static drop, tracking over the tracked frames
      - 1.6%
-     - VDD 0.201% (2.41 mV), VSS 0.169% (2.03 mV), at 71.6 mW
+     - VDD 0.199% (2.39 mV), VSS 0.195% (2.34 mV), at 73.2 mW
    * - current density at 1.25 times the BIST currents
      - 70% of the technology's DC limits
-     - at most 19.8% of the limit (Metal1), own check
+     - at most 30.2% of the limit (Metal1), own check
    * - logic cells, buffers and ties aside
      - 38,000 to 39,500 planned at COLUMNS = 2
      - 38,656
@@ -134,8 +140,8 @@ repairs sets each against release 2.0.
        netlist
    * - DRC and LVS
      - no marker
-     - clean with the density and extra rules (run 36) and without the
-       extra rules (run 37, a release of over 10,000 cells); LVS 27 of 27
+     - clean with the density and extra rules (run 46) and without the
+       extra rules (run 47, a release of over 10,000 cells); LVS 27 of 27
    * - latency; frame
      - 20 cycles (19 at COLUMNS = 2); 1,200 cycles
      - 19 cycles; 1,200 cycles
@@ -145,21 +151,21 @@ repairs sets each against release 2.0.
      - lines 98.984% and branches 98.494%; mutants 28 of 30 and control
        mutants 19 of 20, release 1.1's three survivors; the gate-level
        bench on the synthesized and final netlists passes. The twelve runs
-       took 29.7 and 38.0 s inside sign-off runs 37 and 36
+       took 22.9 and 26.2 s of simulation inside sign-off runs 46 and 47
 
-The power figures are of ``make power-workloads`` on flow run 28, whose
-layout flow run 29 repeats.
+The power figures are of ``make power-workloads`` on flow run 35, whose
+layout flow run 36 repeats.
 
 Hand-off views
 ^^^^^^^^^^^^^^
 
-``make handoff`` built the views of flow run 28, whose GDS, DEF and netlist
-flow run 29 repeats, and ``make handoff-check`` passed against sign-off run
-35: the netlist and slow SPEF in OpenROAD's timer gave setup +0.5253 ns and
-hold +0.2154 ns in func at slow, equal to the sign-off run's; the GDS and
+``make handoff`` built the views of flow run 35, whose GDS, DEF and netlist
+flow run 36 repeats, and ``make handoff-check`` passed against sign-off run
+45: the netlist and slow SPEF in OpenROAD's timer gave setup +0.7434 ns and
+hold +0.2202 ns in func at slow, equal to the sign-off run's; the GDS and
 LEF each hold 64 bond pads on the frozen outline; and each timing model's
-figures fall from slow to fast (slow: ``clk`` to ``out_clk`` 8.214 ns,
-least ``clk`` period 8.156 ns). The LEF equals release 2.0's byte for byte.
+figures fall from slow to fast (slow: ``clk`` to ``out_clk`` 7.874 ns,
+least ``clk`` period 7.938 ns). The LEF equals release 2.0's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -169,48 +175,41 @@ least ``clk`` period 8.156 ns). The LEF equals release 2.0's byte for byte.
      - SHA-256, first 16 digits
    * - GDS with seal ring and fill
      - ``drs_chip.gds``
-     - 5008915479e124c3 (the release build's GDS)
+     - ea9be0b580133461 (the release build's GDS)
    * - LEF abstract
      - ``drs_chip.lef``
      - 490009803fa9a585, equal to releases 1.1 to 2.0's
    * - Liberty, slow, typical, fast
      - ``drs_chip_slow.lib``, ``drs_chip_typ.lib``, ``drs_chip_fast.lib``
-     - d39aec4ea12a2cb6, 1031555fc5b2e504, 18176194af99725a
+     - 55106eefa9967034, ecaaace171c572c3, 5cf926c805282338
    * - netlist, logical and physical
      - ``drs_chip.v``, ``drs_chip_physical.v``
-     - 80901b1c320da100, 8c377736c73d8329
+     - 59c4c6625952fecc, c5f166aa64ffced9
    * - SDC, func, bist, shift, capture
      - ``drs_chip_func.sdc`` and the others
-     - b42d6bd43867be0a (func and bist), 85b403103460bbb6,
+     - a20e0f58ade353dd (func and bist), 85b403103460bbb6,
        13f578bd7bdac7d4
    * - SPEF, slow, typical, fast
      - ``drs_chip_slow.spef`` and the others
      - carry their extraction time in ``*DATE``
 
-``make pad-order`` on flow run 28 passes and leaves ``doc/pad_order.rst``
+``make pad-order`` on flow run 35 passes and leaves ``doc/pad_order.rst``
 as it was: the pad order, edges and places are release 1.1's.
 
 Open items
 ^^^^^^^^^^
 
-- Worst setup in func and bist +0.525 ns, below release 2.0's +0.695 ns
-  and release 1.3's +0.547 ns; the path is the dechirp multiplier's.
-- Clock skew 0.562 ns and insertion 3.374 ns at slow, within their
-  limits and over the plan's 0.4 and 3.0 ns (release 2.0: 0.574 and 3.180
-  ns). The gate balancing aims by placement estimates, which the routed
-  tree misses between regions (run record Release 2.0: layout by the full
-  flow).
 - With the signs of ``SAMPLES_PER_BIN`` and ``RECENTRE_STEP`` disagreeing,
   a strong echo makes the offset bounce and ``LOCK`` stays set on a frozen
   ratio (interface specification, section Sign of the step).
 - Noise on the reset ports, as in releases 1.1 to 2.0 (``signoff/pending``).
 - Metal fill is in no view's parasitics; with the fill extracted, func
-  setup at slow is +0.302 ns.
+  setup at slow is +0.603 ns.
 - Three mutants of release 1.1's logic survive; none changes a pin.
 - The accept edge is held by a structural check, not by a simulation with
   delays.
-- ``make timing`` reads func at slow -1.985 ns on the layout tool's own
-  extraction of the pad nets, where sign-off reads +0.525 ns.
+- ``make timing`` reads func at slow -1.914 ns on the layout tool's
+  own extraction of the pad nets, where sign-off reads +0.743 ns.
 
 Release 2.0
 -----------

@@ -1161,7 +1161,8 @@ Revisions
      - repairs of 2.0: the lag's carry up to 4, the BIST's hold on the
        output words and the rate loop, a memory command taken whole at a
        reset; ``REVISION`` 0x0201
-     - full flow on release 1.1's floorplan
+     - full flow on release 1.1's floorplan, the clock tree's inner levels
+       of ``sg13g2_buf_16``
 
 The release note Istres-DRS releases names each release's basis commit and
 release runs.
