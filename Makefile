@@ -170,10 +170,25 @@ CHECKS_DIR    = $(RESULTS_DIR)/checks/$(CHECK_LAYOUT)
 .PHONY: check-routed check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed
 
 check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed check-pad-nets \
-              check-accept-edge-routed
+              check-accept-edge-routed check-topmetal2-spacing
 
 check-floorplan-routed: $(RESULTS_DIR)/final.def
 	python3 scripts/check_floorplan.py $(RESULTS_DIR)/final.def --lef $(LEF_FILES)
+
+# The kit's recommended TopMetal2 space beside wide lines, TM2.bR, on the
+# filled GDS. Sign-off's run of the kit's deck reports no marker of it.
+.PHONY: check-topmetal2-spacing check-topmetal2-spacing-refusal
+check-topmetal2-spacing: $(RESULTS_DIR)/final.gds
+	python3 scripts/topmetal2_spacing.py $< --top $(DESIGN_NAME)
+
+# The check must refuse two 12 um lines 4 um apart and take them 5 um apart
+check-topmetal2-spacing-refusal:
+	@mkdir -p $(CI_DIR)
+	python3 scripts/topmetal2_lines.py $(CI_DIR)/lines_4um.gds --space 4
+	python3 scripts/topmetal2_lines.py $(CI_DIR)/lines_5um.gds --space 5
+	python3 scripts/topmetal2_spacing.py $(CI_DIR)/lines_4um.gds --top lines > $(CI_DIR)/lines_4um.log; \
+	  status=$$?; cat $(CI_DIR)/lines_4um.log; [ $$status -ne 0 ] && grep -q '^TM2.bR: 1 markers .*: FAIL$$' $(CI_DIR)/lines_4um.log
+	python3 scripts/topmetal2_spacing.py $(CI_DIR)/lines_5um.gds --top lines
 
 # Each north signal pad's net, from the pad cell's core pin to its first
 # cell in the north strip, at most PAD_NET_LIMIT um of routed wire
@@ -370,13 +385,14 @@ clean:
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks and the
 # equivalence proof, sign-off's early checks on the placed layout, the
-# four-state reset check on the RTL and the synthesized netlist, and the
-# memory command's accept edge in the synthesized netlist.
+# four-state reset check on the RTL and the synthesized netlist, the
+# memory command's accept edge in the synthesized netlist, and the TopMetal2
+# spacing check's refusal of a bad GDS.
 CI_DIR = build/ci
 .PHONY: ci ci-model ci-function ci-early ci-reset
 
-ci: ci-model ci-function ci-flow ci-early ci-reset check-accept-edge check-accept-edge-cleared
-	@echo "ci: model, function, flow, early, reset and accept edge steps passed"
+ci: ci-model ci-function ci-flow ci-early ci-reset check-accept-edge check-accept-edge-cleared check-topmetal2-spacing-refusal
+	@echo "ci: model, function, flow, early, reset, accept edge and TopMetal2 spacing steps passed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
