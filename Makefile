@@ -170,25 +170,33 @@ CHECKS_DIR    = $(RESULTS_DIR)/checks/$(CHECK_LAYOUT)
 .PHONY: check-routed check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed
 
 check-routed: check-clock-tree check-scan-shift check-reset-routed check-current-density check-floorplan-routed check-pad-nets \
-              check-accept-edge-routed check-topmetal2-spacing
+              check-accept-edge-routed check-wide-line-spacing
 
 check-floorplan-routed: $(RESULTS_DIR)/final.def
 	python3 scripts/check_floorplan.py $(RESULTS_DIR)/final.def --lef $(LEF_FILES)
 
-# The kit's recommended TopMetal2 space beside wide lines, TM2.bR, on the
-# filled GDS. Sign-off's run of the kit's deck reports no marker of it.
-.PHONY: check-topmetal2-spacing check-topmetal2-spacing-refusal
-check-topmetal2-spacing: $(RESULTS_DIR)/final.gds
-	python3 scripts/topmetal2_spacing.py $< --top $(DESIGN_NAME)
+# The kit's rules for the space beside wide lines on Metal1 to Metal5 and
+# TopMetal2, on the filled GDS. Sign-off's run of the kit's deck reports no
+# marker of them.
+WIDE_LINE_RULES = TM2.bR M1.e M1.f $(foreach metal,2 3 4 5,M$(metal).e M$(metal).f)
+.PHONY: check-wide-line-spacing check-wide-line-spacing-refusal
+check-wide-line-spacing: $(RESULTS_DIR)/final.gds
+	python3 scripts/wide_line_spacing.py $< --top $(DESIGN_NAME) --rules $(WIDE_LINE_RULES)
 
-# The check must refuse two 12 um lines 4 um apart and take them 5 um apart
-check-topmetal2-spacing-refusal:
+# The check must refuse two 12 um TopMetal2 lines 4 um apart and two 0.5 um
+# Metal2 lines 0.22 um apart, and take them 5 and 0.24 um apart
+WIDE_LINE_CASES = TM2.bR:134/0:12:4:5 M2.e:10/0:0.5:0.22:0.24
+check-wide-line-spacing-refusal:
 	@mkdir -p $(CI_DIR)
-	python3 scripts/topmetal2_lines.py $(CI_DIR)/lines_4um.gds --space 4
-	python3 scripts/topmetal2_lines.py $(CI_DIR)/lines_5um.gds --space 5
-	python3 scripts/topmetal2_spacing.py $(CI_DIR)/lines_4um.gds --top lines > $(CI_DIR)/lines_4um.log; \
-	  status=$$?; cat $(CI_DIR)/lines_4um.log; [ $$status -ne 0 ] && grep -q '^TM2.bR: 1 markers .*: FAIL$$' $(CI_DIR)/lines_4um.log
-	python3 scripts/topmetal2_spacing.py $(CI_DIR)/lines_5um.gds --top lines
+	@set -e; for case in $(WIDE_LINE_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); rule=$$1; layer=$$2; width=$$3; refused=$$4; taken=$$5; \
+	  python3 scripts/parallel_lines.py $(CI_DIR)/lines_bad.gds --layer $$layer --width $$width --space $$refused; \
+	  python3 scripts/parallel_lines.py $(CI_DIR)/lines_good.gds --layer $$layer --width $$width --space $$taken; \
+	  if python3 scripts/wide_line_spacing.py $(CI_DIR)/lines_bad.gds --top lines --rules $$rule > $(CI_DIR)/lines_bad.log; then \
+	    cat $(CI_DIR)/lines_bad.log; echo "$$rule: lines $$refused um apart were taken"; exit 1; fi; \
+	  cat $(CI_DIR)/lines_bad.log; grep -q "^$$rule: 1 markers .*: FAIL$$" $(CI_DIR)/lines_bad.log; \
+	  python3 scripts/wide_line_spacing.py $(CI_DIR)/lines_good.gds --top lines --rules $$rule; \
+	done
 
 # Each north signal pad's net, from the pad cell's core pin to its first
 # cell in the north strip, at most PAD_NET_LIMIT um of routed wire
@@ -386,13 +394,13 @@ clean:
 # The function checks, the flow through placement with its own checks and the
 # equivalence proof, sign-off's early checks on the placed layout, the
 # four-state reset check on the RTL and the synthesized netlist, the
-# memory command's accept edge in the synthesized netlist, and the TopMetal2
+# memory command's accept edge in the synthesized netlist, and the wide-line
 # spacing check's refusal of a bad GDS.
 CI_DIR = build/ci
 .PHONY: ci ci-model ci-function ci-early ci-reset
 
-ci: ci-model ci-function ci-flow ci-early ci-reset check-accept-edge check-accept-edge-cleared check-topmetal2-spacing-refusal
-	@echo "ci: model, function, flow, early, reset, accept edge and TopMetal2 spacing steps passed"
+ci: ci-model ci-function ci-flow ci-early ci-reset check-accept-edge check-accept-edge-cleared check-wide-line-spacing-refusal
+	@echo "ci: model, function, flow, early, reset, accept edge and wide-line spacing steps passed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
