@@ -98,7 +98,9 @@ export MACRO_ROW_4 = u_core.u_sliding_dft.u_bin_sram_even_high.u_macro u_core.u_
 # Core ring on TopMetal1 and TopMetal2, straps in VDD and VSS pairs; pairs on
 # the lines of the supply pads, the rest spread to the pitch
 export PDN_RING_WIDTH   = 12
-export PDN_RING_SPACING = 4
+# The ring's lines are wider than 5 um and run the whole core edge, so the
+# kit's recommended TopMetal2 space beside wide lines (TM2.bR) sets their gap.
+export PDN_RING_SPACING = 5
 export PDN_RING_OFFSET  = 6
 # The other straps stand close, since the rows' Metal1 rails reach the grid
 # only at the TopMetal1 straps and carry little current themselves
