@@ -116,7 +116,7 @@ min = 0.547
 # PEAK WORKLOAD
 # The BIST run draws the most: 101.5 mW between its start and its end,
 # against 73.2 mW over the tracked frames of the workload run (make
-# power-workloads on flow run 35). This table stays last, since that target
+# power-workloads on flow run 38). This table stays last, since that target
 # replaces it.
 [power]
 workload = "test=bist,seed=1"
