@@ -10,9 +10,10 @@ signoff/drs_chip.toml --record``), which later runs are held to. Its rows
 sign-off run 32 wrote release 2.0's, those of flow run 24, with
 ``--record``, and sign-off run 35 release 2.1's first layout's, those of
 flow run 28, with ``--record`` and the checks that give the main figures.
-Sign-off run 45 replaced its layout rows with those of flow run 35, release
-2.1's layout now, in the same way (sign-off run 41 had written flow run
-32's). Its rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
+Sign-off run 45 replaced its layout rows with those of flow run 35 in the
+same way (sign-off run 41 had written flow run 32's); release 2.1's layout
+of flow run 39, whose core ring alone differs, meets them (sign-off runs 48
+and 49, record 22 of 22). Its rows ``drs_chip_recentre`` hold release 1.2's, those of sign-off run 17 on
 ECO run 11, written by ``signoff run signoff/drs_chip_recentre.toml
 --record``. Its rows ``drs_chip_wrap_hold`` hold release 1.3's, those of
 sign-off run 24 on ECO run 14, written by ``signoff run
@@ -711,3 +712,48 @@ main figures.
      - DRC (without the extra rules, as at a release) and LVS: clean
      - 38,656 logic cells
      - 27_release_2_1_clock_tree.rst
+   * - flow 37
+     - release 2.1's layout of 8729d17 rebuilt from 5b03a05 in the working
+       build, GDS equal to flow 35's; make check-wide-line-spacing: TM2.bR
+       2 markers (FAIL), the ten Metal1 to Metal5 rules none
+     - +0.743 (flow 35's layout)
+     - 0
+     - +0.055 (fast)
+     - 0
+     - TM2.bR: 2 markers (own check)
+     - core ring lines 4 um apart
+     - 28_release_2_1_ring_gap.rst
+   * - flow 38
+     - the core ring's lines 5 um apart (e7dd530), working build: every
+       cell in place, 7 of 58,937 nets routed differently; the own
+       wide-line check, fill coupling, power, handoff-check and pad order
+       pass with flow 35's figures
+     - +0.743
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0 router markers; 0 markers of the eleven wide-line rules
+     - BIST 101.5 mW, tracking 73.2 mW (windowed)
+     - 28_release_2_1_ring_gap.rst
+   * - flow 39, sign-off 48
+     - release 2.1's ``make signoff`` from an empty ``build/`` in a clean
+       clone of e7dd530: netlist, DEF and GDS equal to flow 38's; SIGNOFF
+       PASS (31 passed; rebuilt, levels and faults not applicable; record
+       22 of 22, goals 5 of 5); own checks PASS
+     - +0.743
+     - 0
+     - +0.055 (fast)
+     - 0
+     - DRC (extra rules included) and LVS: clean; wide-line rules: none
+     - 38,656 logic cells; skew 0.486, insertion 2.899
+     - 28_release_2_1_ring_gap.rst
+   * - sign-off 49
+     - ``--release`` on the same build: SIGNOFF PASS (31 passed; rebuilt,
+       levels and faults not applicable), record 22 of 22, goals 5 of 5
+     - +0.743
+     - 0
+     - +0.055 (fast)
+     - 0
+     - DRC (without the extra rules, as at a release) and LVS: clean
+     - 38,656 logic cells
+     - 28_release_2_1_ring_gap.rst
