@@ -243,8 +243,8 @@ in the registers is release 2.0's.
 The set of hand-off views, the pinout and the pad order are unchanged, and
 the LEF equals release 2.0's byte for byte. Board-level timing takes
 release 2.1's own Liberty and SPEF, those of the layout of basis commit
-8729d17, which replaces release 2.1's first layout (basis commit 7f55f6f);
-the RTL of the two is the same.
+e7dd530, which replaces release 2.1's two earlier layouts (basis commits
+7f55f6f and 8729d17); the RTL of the three is the same.
 
 Changes from release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -361,8 +361,8 @@ Port timing.
      - 2,083
 
 The chain lengths and shift counts come from the scan-shift simulation of the
-routed netlist (flow run 36, release 2.1, the own checks of ``make
-signoff`` after sign-off run 46). A full load takes 2,083 cycles, 83.3 µs at
+routed netlist (flow run 39, release 2.1, the own checks of ``make
+signoff`` after sign-off run 48). A full load takes 2,083 cycles, 83.3 µs at
 25 MHz.
 
 Pad order
@@ -374,7 +374,7 @@ table below from the routed DEF and the pad libraries, and fails if any edge
 differs from the interface specification. The order runs west to east on the
 north and south edges and south to north on the west and east edges. The
 offset is the bond-pad centre's distance from the south or west end of its
-edge, and the bond pads are 70 x 70 µm. The table is of flow run 35
+edge, and the bond pads are 70 x 70 µm. The table is of flow run 38
 (release 2.1), which places the pads with release 1.1's floorplan scripts,
 and equal to releases 1.1's to 2.0's. Against release
 1.0, whose outline was one site column narrower, the order and edges are
@@ -511,9 +511,9 @@ the slow one (setup +0.7141 ns, 56.5 ps off), with a fast model written with
 both corners loaded (least period 8.024 ns, as at slow), and with a LEF that
 lacked the pin ``adc_bclk`` (63 bond-pad pins).
 
-For release 2.1, ``make handoff`` built the views of flow run 35, which
-flow run 36 repeats, and ``make handoff-check`` passed against sign-off run
-45: the netlist and slow SPEF gave setup +0.7434 ns and hold +0.2202 ns in
+For release 2.1, ``make handoff`` built the views of flow run 38, which
+flow run 39 repeats, and ``make handoff-check`` passed against sign-off run
+49: the netlist and slow SPEF gave setup +0.7434 ns and hold +0.2202 ns in
 func at slow, equal to the sign-off run's; the GDS and LEF hold 64 bond
 pads on the frozen outline; and each timing model's figures fall from slow
 to fast (slow: ``clk`` to ``out_clk`` 7.874 ns, least ``clk`` period 7.938
@@ -527,7 +527,7 @@ Timing by mode
 --------------
 
 Worst slack of each mode and corner over every path group, in ns, from
-sign-off run 46 on flow run 36 (release 2.1). func and bist time the same
+sign-off run 48 on flow run 39 (release 2.1). func and bist time the same
 paths, as do shift and capture.
 
 .. list-table::
@@ -562,7 +562,7 @@ product, from ``operand_twiddle[16]`` into its partial-product stage
 capture the worst setup-side path is the SPI output register to
 ``spi_miso`` (+6.084 ns). With the metal fill extracted, func setup is
 +0.603 ns and hold at fast +0.052 ns (``make fill-coupling`` on flow run
-35).
+38).
 
 IR drop and power
 -----------------
@@ -583,27 +583,27 @@ points. The limit at the peak workload is the specification's 1.6%.
      - 101.5 mW (release 2.0: 103.3 mW)
      - 0.285% (3.43 mV)
      - 0.235% (2.81 mV)
-     - ``make power-workloads`` on flow run 35
+     - ``make power-workloads`` on flow run 38
    * - tracking on all channels, mode func, over the 493 tracked frames
        of the workload run
      - 73.2 mW
-     - 0.199% (2.39 mV)
+     - 0.199% (2.38 mV)
      - 0.195% (2.34 mV)
-     - ``make power-workloads`` on flow run 35
+     - ``make power-workloads`` on flow run 38
 
 The worst VDD drop at the BIST run is near (1,488, 892) µm and the worst
 VSS bounce near (1,392, 889) µm, both in channel 1-2, which the north strip
 made 45 µm lower and denser than in release 1.0. ``make drop-map`` draws
 both rails with a scale in mV (VDD left, VSS right; on the BIST run of flow
-run 35):
+run 38):
 
 .. image:: images/drs_chip_drop_bist.png
    :alt: static drop of VDD and VSS at the BIST run
 
 Current density at 1.25 times the BIST currents reaches at most 30.2% of the
 specification's limit of 70% of the technology LEF's DC limits, on
-Metal1 near (1,376, 892) µm (own check after sign-off run 46 on flow run
-36; 25.4% in
+Metal1 near (1,376, 892) µm (own check after sign-off run 48 on flow run
+39; 25.4% in
 release 2.0, 24.3% in releases 1.1 to 1.3 and 19.9% in release 1.0).
 
 Known limitations
@@ -630,7 +630,7 @@ Known limitations
   million frames (5 s) at 200 ppm, and from then on every block is
   invalid, ``lock`` drops and the ratio holds.
 - The chip is built with two MAC columns, and its latency is 19 core cycles
-  against the limit of 20 (sign-off run 46, bench workload), and 15 with
+  against the limit of 20 (sign-off run 48, bench workload), and 15 with
   four columns on the RTL (``make latency-four-columns``).
 - The replica and coefficients cannot be written while the datapath runs.
 - Scan leaves the chip in an unknown state, and the BIST leaves the memories
@@ -642,8 +642,8 @@ Known limitations
 Open items
 ----------
 
-The layout figures in these notes are release 2.1's, from flow runs 35 and
-36 and sign-off runs 45 and 46, unless a line names an earlier release.
+The layout figures in these notes are release 2.1's, from flow runs 38 and
+39 and sign-off runs 48 and 49, unless a line names an earlier release.
 What stays open:
 
 - Release 2.1's lock and ratio against their targets are measured on the
@@ -654,10 +654,10 @@ What stays open:
   ``spi_cs_n`` ports at 0.73 of the supply, over its threshold of about
   0.62, because their bond pads extract as 1.6 pF of wire. Their pad nets,
   about 50 µm each to a strong buffer at the pad, and every net behind the
-  buffers are not flagged (``make noise-estimate`` on flow run 35, as on
+  buffers are not flagged (``make noise-estimate`` on flow run 38, as on
   release 1.1's layout). No noise analysis runs, so a glitch from the board
   side on either asynchronous reset is neither ruled out nor measured; the
   board should keep both lines quiet and short.
 - The metal fill is in no view's parasitics. With it extracted, func setup
   is +0.603 ns against +0.743 ns without, with every mode still met
-  (``make fill-coupling`` on flow run 35).
+  (``make fill-coupling`` on flow run 38).

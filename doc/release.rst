@@ -5,7 +5,7 @@ Each release of ``drs_chip`` is named here by its basis commit, the commit
 from whose files its release runs were made, and by those runs. A tag may
 mark a release too, but nothing here rests on one. The newest release comes
 first. The make targets that a release's section names are those of its
-basis commit: release 2.1 builds and signs off from a checkout of 8729d17
+basis commit: release 2.1 builds and signs off from a checkout of e7dd530
 (``make signoff``), release 2.0 from c7637ac, releases 1.1 to 1.3 from a
 checkout of
 7e0c3e1 (``make signoff``, ``make signoff-recentre``, ``make
@@ -14,7 +14,7 @@ signoff-base``), release 1.0 from 8b1413c.
 Release 2.1
 -----------
 
-Release 2.1 has the basis commit 8729d17: its release runs were made from a
+Release 2.1 has the basis commit e7dd530: its release runs were made from a
 clone of that commit. It is release 2.0's RTL with four repairs, each named
 with the bench run that failed on release 2.0 (run record "Release 2.1:
 repairs"):
@@ -32,14 +32,19 @@ repairs"):
 
 The tracking power is averaged over the tracked frames alone, and
 ``REVISION`` reads 0x0201. The chip is laid out by the full flow on release
-1.1's floorplan (flow run 35), with the clock tree's inner levels all
+1.1's floorplan (flow run 38), with the clock tree's inner levels all
 ``sg13g2_buf_16``, the SPI clock mux's branch without chained buffers and
 0.4 ns of setup kept in hand before routing (run record "Release 2.1:
-clock tree and setup restored"). This layout replaces release 2.1's first,
-of basis commit 7f55f6f (GDS ``5008915479e124c3...``), whose RTL is the
-same. A host moving from release 2.0 reads the integration notes, section
-Changes from release 2.0. The commits after 8729d17 change records,
-documents and pictures, and a comment of the sign-off configuration.
+clock tree and setup restored"), and with the core ring's lines 5 µm apart
+(run record "Release 2.1: core ring gap"). This layout replaces release
+2.1's two earlier ones, of basis commits 7f55f6f (GDS
+``5008915479e124c3...``) and 8729d17 (GDS ``ea9be0b580133461...``), whose
+RTL is the same. Those two, like releases 1.0 to 2.0, have the core ring's
+TopMetal2 lines 4 µm apart on the south and north edges, which breaks the
+kit's recommended rule TM2.bR at two places. A host moving from release 2.0
+reads the integration notes, section Changes from release 2.0. The commits
+after e7dd530 change records, documents and pictures, and a comment of the
+sign-off configuration.
 
 Verdict
 ^^^^^^^
@@ -57,37 +62,36 @@ stay listed (see Open items).
      - what
      - verdict
      - wall time
-   * - flow run 36
+   * - flow run 39
      - synthesis to the sealed and filled GDS, the first part of ``make
-       signoff``, from an empty ``build/`` in a clean clone of 8729d17
-     - netlist, final DEF and GDS equal to flow run 35 byte for byte
-     - 552 s to the GDS at 8 threads, with the hand-off views of flow run
-       35 beside it
-   * - sign-off run 46
+       signoff``, from an empty ``build/`` in a clean clone of e7dd530
+     - netlist, final DEF and GDS equal to flow run 38 byte for byte
+     - 693 s to the GDS at 8 threads, beside CI on another clone
+   * - sign-off run 48
      - ``make signoff``: the timing of each mode, the sign-off command on
        ``signoff/drs_chip.toml``, then the own checks on the routed layout
      - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable;
        record 22 of 22); own checks PASS
-     - about 4,840 s (drc, the longest check, 4,837 s); 5,555 s for the
+     - about 4,800 s (drc, the longest check, 4,790 s); 5,931 s for the
        whole ``make signoff``, the build included
-   * - sign-off run 47
+   * - sign-off run 49
      - ``signoff run -j 6 signoff/drs_chip.toml --release --out
-       build/signoff/release`` on the same build, beside run 46
+       build/signoff/release`` on the same build, beside run 48
      - SIGNOFF PASS (31 passed; rebuilt, levels and faults not applicable;
        record 22 of 22)
-     - 2,782 s at 6 threads
+     - 3,129 s at 6 threads
 
-The GDS of release 2.1 is written without its write time. Flow runs 35 (the
-working build) and 36 (a clean clone with an empty ``build/``) gave the same
+The GDS of release 2.1 is written without its write time. Flow runs 38 (the
+working build) and 39 (a clean clone with an empty ``build/``) gave the same
 GDS, with the SHA-256
-``ea9be0b580133461de02fd6dbf1b64f5a91ef2e72cded15b45544226af747d42``, and
-the same final DEF (``c049d69f4c33c2011037...``). The record of these runs
-is the run record Release 2.1: clock tree and setup restored.
+``e8396bd964780b54571652a74782275c87df08b6efced85ce7323a154d605e40``, and
+the same final DEF (``d602cf68f08c399d2c83...``). The record of these runs
+is the run record Release 2.1: core ring gap.
 
 Main figures
 ^^^^^^^^^^^^
 
-From sign-off runs 46 and 47 and the own checks of the same ``make
+From sign-off runs 48 and 49 and the own checks of the same ``make
 signoff``, unless the row says otherwise.
 
 .. list-table::
@@ -107,7 +111,7 @@ signoff``, unless the row says otherwise.
      - +0.220 ns at slow, +0.055 ns at fast
    * - setup with the metal fill extracted
      - positive
-     - +0.603 ns, func at slow (``make fill-coupling`` on flow run 35)
+     - +0.603 ns, func at slow (``make fill-coupling`` on flow run 38)
    * - clock insertion, slow
      - 3.5 ns limit; 3.0 ns planned; at most 3.180 ns (release 2.0)
      - 2.413 to 2.899 ns over 9,042 sinks (own check)
@@ -123,7 +127,7 @@ signoff``, unless the row says otherwise.
      - VDD 0.285% (3.43 mV), VSS 0.235% (2.81 mV), at 101.5 mW
    * - static drop, tracking over the tracked frames
      - 1.6%
-     - VDD 0.199% (2.39 mV), VSS 0.195% (2.34 mV), at 73.2 mW
+     - VDD 0.199% (2.38 mV), VSS 0.195% (2.34 mV), at 73.2 mW
    * - current density at 1.25 times the BIST currents
      - 70% of the technology's DC limits
      - at most 30.2% of the limit (Metal1), own check
@@ -140,8 +144,10 @@ signoff``, unless the row says otherwise.
        netlist
    * - DRC and LVS
      - no marker
-     - clean with the density and extra rules (run 46) and without the
-       extra rules (run 47, a release of over 10,000 cells); LVS 27 of 27
+     - clean with the density and extra rules (run 48) and without the
+       extra rules (run 49, a release of over 10,000 cells); LVS 27 of 27;
+       no marker of the eleven rules on the space beside wide lines (own
+       check)
    * - latency; frame
      - 20 cycles (19 at COLUMNS = 2); 1,200 cycles
      - 19 cycles; 1,200 cycles
@@ -151,17 +157,19 @@ signoff``, unless the row says otherwise.
      - lines 98.984% and branches 98.494%; mutants 28 of 30 and control
        mutants 19 of 20, release 1.1's three survivors; the gate-level
        bench on the synthesized and final netlists passes. The twelve runs
-       took 22.9 and 26.2 s of simulation inside sign-off runs 46 and 47
+       took 36.0 and 31.8 s of simulation inside sign-off runs 48 and 49,
+       which shared the machine with each other and with the working
+       build's runs
 
-The power figures are of ``make power-workloads`` on flow run 35, whose
-layout flow run 36 repeats.
+The power figures are of ``make power-workloads`` on flow run 38, whose
+layout flow run 39 repeats.
 
 Hand-off views
 ^^^^^^^^^^^^^^
 
-``make handoff`` built the views of flow run 35, whose GDS, DEF and netlist
-flow run 36 repeats, and ``make handoff-check`` passed against sign-off run
-45: the netlist and slow SPEF in OpenROAD's timer gave setup +0.7434 ns and
+``make handoff`` built the views of flow run 38, whose GDS, DEF and netlist
+flow run 39 repeats, and ``make handoff-check`` passed against sign-off run
+49: the netlist and slow SPEF in OpenROAD's timer gave setup +0.7434 ns and
 hold +0.2202 ns in func at slow, equal to the sign-off run's; the GDS and
 LEF each hold 64 bond pads on the frozen outline; and each timing model's
 figures fall from slow to fast (slow: ``clk`` to ``out_clk`` 7.874 ns,
@@ -175,25 +183,25 @@ least ``clk`` period 7.938 ns). The LEF equals release 2.0's byte for byte.
      - SHA-256, first 16 digits
    * - GDS with seal ring and fill
      - ``drs_chip.gds``
-     - ea9be0b580133461 (the release build's GDS)
+     - e8396bd964780b54 (the release build's GDS)
    * - LEF abstract
      - ``drs_chip.lef``
      - 490009803fa9a585, equal to releases 1.1 to 2.0's
    * - Liberty, slow, typical, fast
      - ``drs_chip_slow.lib``, ``drs_chip_typ.lib``, ``drs_chip_fast.lib``
-     - 55106eefa9967034, ecaaace171c572c3, 5cf926c805282338
+     - a63c31903e1f6019, c0705799951f5d9a, fabab3987726f208
    * - netlist, logical and physical
      - ``drs_chip.v``, ``drs_chip_physical.v``
      - 59c4c6625952fecc, c5f166aa64ffced9
    * - SDC, func, bist, shift, capture
      - ``drs_chip_func.sdc`` and the others
-     - a20e0f58ade353dd (func and bist), 85b403103460bbb6,
+     - 10b7eb6c68fb3dcd (func and bist), 85b403103460bbb6,
        13f578bd7bdac7d4
    * - SPEF, slow, typical, fast
      - ``drs_chip_slow.spef`` and the others
      - carry their extraction time in ``*DATE``
 
-``make pad-order`` on flow run 35 passes and leaves ``doc/pad_order.rst``
+``make pad-order`` on flow run 38 passes and leaves ``doc/pad_order.rst``
 as it was: the pad order, edges and places are release 1.1's.
 
 Open items
@@ -210,6 +218,10 @@ Open items
   delays.
 - ``make timing`` reads func at slow -1.914 ns on the layout tool's
   own extraction of the pad nets, where sign-off reads +0.743 ns.
+- The kit's rules on the space beside wide lines (TM2.bR, M1.e, M1.f, Mn.e,
+  Mn.f) are held by the own check ``make check-wide-line-spacing`` alone,
+  since sign-off's DRC reports no marker of them. It gives none on flow
+  run 39's GDS.
 
 Release 2.0
 -----------

@@ -933,7 +933,9 @@ Power grid
 The core supply enters only through the five VDD/VSS pad pairs: one on each
 edge and a second on the north edge. The grid is built as follows:
 
-- A core ring on TopMetal1 and TopMetal2 joins the five pairs.
+- A core ring on TopMetal1 and TopMetal2 joins the five pairs. Its lines
+  are 12 µm wide and stand 5 µm apart, the kit's recommended space beside
+  TopMetal2 lines wider than 5 µm over more than 50 µm (TM2.bR).
 - TopMetal2 straps run east-west and TopMetal1 straps north-south. The coarse
   straps sit on the lines of the feed points (the west and east pairs on
   TopMetal2, the north and south pairs on TopMetal1), because feed-point pitch
@@ -1162,7 +1164,7 @@ Revisions
        output words and the rate loop, a memory command taken whole at a
        reset; ``REVISION`` 0x0201
      - full flow on release 1.1's floorplan, the clock tree's inner levels
-       of ``sg13g2_buf_16``
+       of ``sg13g2_buf_16``, the core ring's lines 5 µm apart
 
 The release note Istres-DRS releases names each release's basis commit and
 release runs.
